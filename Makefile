@@ -1,0 +1,129 @@
+include tools/flow.mk
+
+DESIGN = adrastea_mif
+QUEUE_DEPTH ?= 16
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+LAYOUT_DIR = $(BUILD)/layout
+STAMPS = $(BUILD)/stamps
+RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+
+NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+SDC ?= constraints/flow.sdc
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+	FLOW_DIR=$(CURDIR)/flow \
+	NETLIST=$(abspath $(NETLIST)) \
+	SDC=$(abspath $(SDC)) \
+	FLOORPLAN_MK=$(abspath $(LAYOUT_DIR))/floorplan.mk \
+	FLOORPLAN_TCL=$(abspath $(LAYOUT_DIR))/floorplan.tcl
+
+.PHONY: all synth floorplan place place-report check check-cases image clean-layout FORCE
+all: place check
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and never on a newer date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp $(@F) changed"; fi
+endef
+
+# SYNTHESIS
+RTL_FILES = $(wildcard $(shell grep -v '^[+-]' rtl/files.f 2>/dev/null))
+SYNTH_INPUTS = rtl/files.f $(RTL_FILES) tools/synth.tcl tools/flow.mk
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(call synthesize,$(SYNTH_DIR))
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC) $(wildcard constraints/*.sdc)) flow/config.mk flow/floorplan.py flow/make_tracks.tcl \
+	flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl \
+	tools/flow.mk
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(RESULTS)
+	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIBERTY) \
+		--lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --config flow/config.mk \
+		--make-include $(LAYOUT_DIR)/floorplan.mk --tcl $(LAYOUT_DIR)/floorplan.tcl \
+		--report $(LAYOUT_DIR)/floorplan.rpt
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(SDC))' > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan; do \
+		DEF_SOURCE=$(RESULTS)/$$stage.odb DEF_TARGET=$(RESULTS)/$$stage.def \
+			$(call layout_script,flow/write_def.tcl) > $(LAYOUT_DIR)/$$stage.def.log || exit 1; \
+	done
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call content_stamp,$(PLACE_INPUTS),)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	for stage in 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place; do \
+		DEF_SOURCE=$(RESULTS)/$$stage.odb DEF_TARGET=$(RESULTS)/$$stage.def \
+			$(call layout_script,flow/write_def.tcl) > $(LAYOUT_DIR)/$$stage.def.log || exit 1; \
+	done
+
+place: $(RESULTS)/3_place.odb
+
+# PLACED TIMING AND CONGESTION
+SLOW_LIBS = $(SLOW_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+$(LAYOUT_DIR)/place_report.txt: $(RESULTS)/3_place.odb
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_DB=$(RESULTS)/3_place.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
+		REPORT_CONGESTION=$(LAYOUT_DIR)/place_congestion.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		$(call layout_script,flow/report_place.tcl) > $@.tmp
+	mv $@.tmp $@
+
+place-report: $(LAYOUT_DIR)/place_report.txt
+
+# PICTURES
+$(LAYOUT_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.odb
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
+		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
+
+image: $(LAYOUT_DIR)/$(DESIGN)_place.png
+
+# CHECKS
+check: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
+		--floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
+		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS)
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha
+
+# The bad case must fail every check that it was written to break, and
+# nothing else: a crash or a missing section gives another summary.
+check-cases:
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+		--floorplan-def tests/cases/floorplan_bad/floorplan.def --config tests/cases/floorplan_bad/config.mk \
+		--floorplan-mk tests/cases/floorplan_bad/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_cases.txt; \
+		test $$? -eq 1
+	grep -qx '6 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt

@@ -1,0 +1,53 @@
+export DESIGN_NAME = adrastea_mif
+export DESIGN_NICKNAME = adrastea_mif
+export PLATFORM = ihp-sg13g2
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export VERILOG_FILES = $(NETLIST)
+export SDC_FILE = $(SDC)
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# THREADS
+export NUM_CORES = 8
+
+# FLOORPLAN
+include $(FLOORPLAN_MK)
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_TCL)
+export MACRO_PLACE_HALO = 20 20
+export MACRO_HALO = 20
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+
+# SCAN
+export SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export SCAN_CHAIN_COUNT = 8
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TIE_CELL = sg13g2_tiehi L_HI
+export SCAN_CLOCK_ROOTS = mem u_mem_mux.u_cell core u_core_mux.u_cell
+export SCAN_FIRST_STAGE_PATTERN = \.stage\[0\]
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

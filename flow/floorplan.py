@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# MACROS
+TWO_PORT = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SINGLE_PORT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Each entry: role, master, instance pattern, orientation. R0 keeps the pin
+# edge at the bottom of the macro and MX turns it to the top, so every pair
+# has its lower macro in MX and its upper one in R0.
+MACROS = [
+    ("rrb0", TWO_PORT, r"(^|\.)u_rrb0\.u_macro$", "MX"),
+    ("rrb1", TWO_PORT, r"(^|\.)u_rrb1\.u_macro$", "R0"),
+    ("wb0", TWO_PORT, r"(^|\.)u_wb0\.u_macro$", "MX"),
+    ("wb1", TWO_PORT, r"(^|\.)u_wb1\.u_macro$", "R0"),
+    ("sw0", SINGLE_PORT, r"(^|\.)u_sw0\.u_macro$", "MX"),
+    ("sw1", SINGLE_PORT, r"(^|\.)u_sw1\.u_macro$", "R0"),
+    ("sw2", SINGLE_PORT, r"(^|\.)u_sw2\.u_macro$", "MX"),
+    ("sw3", SINGLE_PORT, r"(^|\.)u_sw3\.u_macro$", "R0"),
+]
+
+# Cells placed at the notch corner beside the clock pins
+CORNER_CELLS = [
+    r"(^|\.)u_core_mux\.u_cell$",
+    r"(^|\.)u_mem_mux\.u_cell$",
+    r"(^|\.)u_cfg_gate\.u_cell$",
+]
+
+# GRID AND MARGINS
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_X = 0.48
+TRACK_Y = 0.42
+CORE_MARGIN_X = 10.08            # 21 sites
+CORE_MARGIN_Y = 11.34            # 3 rows
+HALO = 20.0
+CHANNEL = 100.0
+MOUTH_DEPTH = 40.0
+TARGET_UTILIZATION = 0.52
+
+# Plan widths of the strips that hold logic, in um; the solver scales them
+# all by one factor until the starting utilization is met.
+PLAN_STRIPS = {
+    "left": 250.0,             # mc_port, rw_port
+    "gap": 114.51,             # between the RRB and WB pairs
+    "right": 364.51,           # mem crossing halves, axi_regs
+    "bottom": 280.0,           # SDRAM pin registers, sdram_ctrl, queue
+    "middle": 250.46,          # mapper, arbiter, sw_fill, core crossing halves
+    "leg_left": 420.0,         # sw_aligner, sw_store, me_port
+    "leg_right": 95.52,
+    "leg_top": 44.88,
+}
+LEG_BOTTOM = 20.0
+
+PIN_SIZE_VERTICAL = (0.2, 1.0)     # Metal2, on horizontal edges
+PIN_SIZE_HORIZONTAL = (1.0, 0.2)   # Metal3, on vertical edges
+
+
+def snap(value, grid, mode="nearest"):
+    steps = value / grid
+    if mode == "up":
+        steps = math.ceil(steps - 1e-9)
+    elif mode == "down":
+        steps = math.floor(steps + 1e-9)
+    else:
+        steps = round(steps)
+    return round(steps * grid, 4)
+
+
+# INPUTS
+def read_liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        cell = None
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+            if match and cell and cell not in areas:
+                areas[cell] = float(match.group(1))
+    return areas
+
+
+def read_macro_sizes(paths):
+    sizes = {}
+    pin_edge = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not size:
+                continue
+            width, height = float(size.group(1)), float(size.group(2))
+            sizes[name] = (width, height)
+            signal_y = []
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.finditer(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", pin.group(2)):
+                    signal_y.append((float(rect.group(2)) + float(rect.group(4))) / 2)
+            if signal_y:
+                pin_edge[name] = "bottom" if max(signal_y) < height / 2 else "top"
+    return sizes, pin_edge
+
+
+def read_scan_twins(config):
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"\s*export\s+SCAN_TWINS\s*=\s*(.*)$", line)
+        if match:
+            words = match.group(1).split()
+            return dict(zip(words[0::2], words[1::2]))
+    sys.exit(f"floorplan: no SCAN_TWINS in {config}")
+
+
+def read_netlist(path, top):
+    text = Path(path).read_text()
+    module = re.search(r"module\s+%s\b(.*?)endmodule" % re.escape(top), text, re.S)
+    if not module:
+        sys.exit(f"floorplan: module {top} not found in {path}")
+    body = module.group(1)
+    ports = []
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[(\d+):(\d+)\])?\s*([^;]+);", body, re.M):
+        names = [name.strip() for name in match.group(5).split(",")]
+        for name in names:
+            if match.group(2):
+                high, low = int(match.group(3)), int(match.group(4))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports.append((match.group(1), f"{name}[{bit}]"))
+            else:
+                ports.append((match.group(1), name))
+    instances = []
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        master, name = match.group(1), match.group(2)
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        instances.append((master, name.lstrip("\\")))
+    return ports, instances
+
+
+# OUTLINE
+def outline(strips, macro_sizes):
+    rrb_w, rrb_h = macro_sizes[TWO_PORT]
+    sw_w, sw_h = macro_sizes[SINGLE_PORT]
+    width = snap(strips["left"] + 2 * rrb_w + strips["gap"] + strips["right"], SITE_WIDTH)
+    long_height = snap(strips["bottom"] + 2 * rrb_h + CHANNEL + strips["middle"], ROW_HEIGHT)
+    leg_width = snap(strips["leg_left"] + sw_w + strips["leg_right"], SITE_WIDTH)
+    stack = 4 * sw_h + 2 * CHANNEL + 2 * HALO
+    leg_height = snap(LEG_BOTTOM + stack + strips["leg_top"], ROW_HEIGHT)
+    return width, long_height, leg_width, leg_height
+
+
+def l_polygon(width, long_height, leg_width, leg_height, inset_x=0.0, inset_y=0.0):
+    top = long_height + leg_height
+    return [
+        (inset_x, inset_y),
+        (width - inset_x, inset_y),
+        (width - inset_x, long_height - inset_y),
+        (leg_width - inset_x, long_height - inset_y),
+        (leg_width - inset_x, top - inset_y),
+        (inset_x, top - inset_y),
+    ]
+
+
+def polygon_area(points):
+    area = 0.0
+    for index, (x1, y1) in enumerate(points):
+        x2, y2 = points[(index + 1) % len(points)]
+        area += x1 * y2 - x2 * y1
+    return abs(area) / 2
+
+
+def core_dimensions(scale, macro_sizes):
+    strips = {key: value * scale for key, value in PLAN_STRIPS.items()}
+    strips["gap"] = max(strips["gap"], 2 * HALO + 20)
+    dims = outline(strips, macro_sizes)
+    return strips, dims
+
+
+def solve_scale(fill_area, macro_sizes):
+    low, high = 0.2, 4.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        _, dims = core_dimensions(middle, macro_sizes)
+        core = polygon_area(l_polygon(*dims, CORE_MARGIN_X, CORE_MARGIN_Y))
+        if fill_area / core > TARGET_UTILIZATION:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+# PLACEMENT OF MACROS
+def macro_locations(strips, dims, macro_sizes):
+    long_height = dims[1]
+    rrb_w, rrb_h = macro_sizes[TWO_PORT]
+    sw_w, sw_h = macro_sizes[SINGLE_PORT]
+
+    def grid_x(value):
+        return CORE_MARGIN_X + snap(value - CORE_MARGIN_X, SITE_WIDTH)
+
+    def grid_y(value, mode="nearest"):
+        return CORE_MARGIN_Y + snap(value - CORE_MARGIN_Y, ROW_HEIGHT, mode)
+
+    places = {}
+    rrb_x = grid_x(strips["left"])
+    wb_x = grid_x(strips["left"] + rrb_w + strips["gap"])
+    lower_y = grid_y(strips["bottom"])
+    upper_y = grid_y(lower_y + rrb_h + CHANNEL, "up")
+    places["rrb0"] = (rrb_x, lower_y)
+    places["rrb1"] = (rrb_x, upper_y)
+    places["wb0"] = (wb_x, lower_y)
+    places["wb1"] = (wb_x, upper_y)
+
+    sw_x = grid_x(strips["leg_left"])
+    y0 = grid_y(long_height + LEG_BOTTOM, "up")
+    y1 = grid_y(y0 + sw_h + CHANNEL, "up")
+    y2 = grid_y(y1 + sw_h + 2 * HALO, "up")
+    y3 = grid_y(y2 + sw_h + CHANNEL, "up")
+    for role, y in zip(("sw0", "sw1", "sw2", "sw3"), (y0, y1, y2, y3)):
+        places[role] = (sw_x, y)
+    return places
+
+
+# PINS
+def pin_sides(ports, dims):
+    width, long_height, leg_width, leg_height = dims
+    top = long_height + leg_height
+    side_of = {}
+    clock_like = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
+                  "test_mode", "cfg_clk_phase"}
+    for _, name in ports:
+        base = name.split("[")[0]
+        if base.startswith("sdram_"):
+            side_of[name] = "bottom"
+        elif base.startswith("me_"):
+            side_of[name] = "leg_left"
+        elif base.startswith(("mc_", "rw_")):
+            side_of[name] = "long_left"
+        elif base.startswith("axi_"):
+            side_of[name] = "notch_bottom"
+        elif base.startswith("scan_") or base in clock_like:
+            side_of[name] = "notch_left"
+        else:
+            sys.exit(f"floorplan: port {name} has no edge")
+
+    edges = {
+        "bottom": ("h", 0.0, 60.0, width - 60.0),
+        "long_left": ("v", 0.0, 30.0, long_height - 30.0),
+        "leg_left": ("v", 0.0, long_height + 30.0, top - 30.0),
+        "notch_bottom": ("h", long_height, leg_width + 30.0, width - 30.0),
+        "notch_left": ("v", leg_width, long_height + 10.0, top - 30.0),
+    }
+    # The clock and test pins are packed from the corner upward, so that the
+    # clock roots stay beside the clock muxes.
+    packed = {"notch_left": 5.04}
+
+    commands = []
+    for side, (kind, fixed, start, end) in edges.items():
+        names = sorted((n for n in side_of if side_of[n] == side), key=lambda n: pin_key(n, side))
+        if not names:
+            continue
+        if side in packed:
+            step = packed[side]
+        else:
+            step = (end - start) / len(names)
+        for index, name in enumerate(names):
+            along = start + step * (index + 0.5)
+            if kind == "h":
+                x = snap(along, TRACK_X)
+                inward = 1 if side == "bottom" else -1
+                y = fixed + inward * PIN_SIZE_VERTICAL[1] / 2
+                commands.append((name, "Metal2", x, y, PIN_SIZE_VERTICAL))
+            else:
+                y = snap(along, TRACK_Y)
+                inward = 1 if side in ("long_left", "leg_left") else -1
+                x = fixed + inward * PIN_SIZE_HORIZONTAL[0] / 2
+                commands.append((name, "Metal3", x, y, PIN_SIZE_HORIZONTAL))
+    return side_of, commands
+
+
+CORNER_ORDER = ["core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
+                "test_mode", "cfg_clk_phase", "scan_en", "scan_in", "scan_out"]
+
+
+def pin_key(name, side):
+    base, _, rest = name.partition("[")
+    bit = int(rest.rstrip("]")) if rest else -1
+    rank = CORNER_ORDER.index(base) if side == "notch_left" and base in CORNER_ORDER else 0
+    return (rank, base, bit)
+
+
+# OUTPUT
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dims, pins):
+    _, long_height, leg_width, _ = dims
+    lines = []
+    lines.append("set block [ord::get_db_block]")
+    lines.append("set dbu [$block getDbUnitsPerMicron]")
+    lines.append("")
+    lines.append("# MACROS")
+    for role, name in macros.items():
+        x, y = places[role]
+        lines.append(f"place_macro -macro_name {tcl_name(name)} -location {{{x:.3f} {y:.3f}}} "
+                     f"-orientation {orientations[role]} -exact")
+        lines.append(f"[$block findInst {tcl_name(name)}] setPlacementStatus FIRM")
+    lines.append("")
+
+    lines.append("# CHANNEL MOUTHS")
+    for lower, upper in (("rrb0", "rrb1"), ("wb0", "wb1"), ("sw0", "sw1"), ("sw2", "sw3")):
+        x, y_low = places[lower]
+        _, y_up = places[upper]
+        w, h = macro_sizes[masters_of[lower]]
+        y1, y2 = y_low + h + HALO, y_up - HALO
+        for x1, x2 in ((x, x + MOUTH_DEPTH), (x + w - MOUTH_DEPTH, x + w)):
+            box = (x1, y1, x2, y2)
+            lines.append("set mouth [odb::dbBlockage_create $block " +
+                         " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in box) + "]")
+            lines.append("$mouth setSoft")
+    lines.append("")
+
+    lines.append("# NOTCH CORNER CELLS")
+    lines.append("proc place_in_row { inst x y } {")
+    lines.append("  set block [ord::get_db_block]")
+    lines.append("  foreach row [$block getRows] {")
+    lines.append("    set box [$row getBBox]")
+    lines.append("    if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x } {")
+    lines.append("      $inst setOrient [$row getOrient]")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  $inst setLocation $x $y")
+    lines.append("  $inst setPlacementStatus FIRM")
+    lines.append("}")
+    corner_x = leg_width - CORE_MARGIN_X
+    corner_y = long_height - CORE_MARGIN_Y
+    for index, name in enumerate(corner_cells):
+        x = CORE_MARGIN_X + snap(corner_x - 40.0 - CORE_MARGIN_X, SITE_WIDTH)
+        y = CORE_MARGIN_Y + snap(corner_y - (index + 2) * ROW_HEIGHT - CORE_MARGIN_Y, ROW_HEIGHT, "down")
+        lines.append(f"place_in_row [$block findInst {tcl_name(name)}] "
+                     f"[expr {{round({x:.3f} * $dbu)}}] [expr {{round({y:.3f} * $dbu)}}]")
+    lines.append("")
+
+    lines.append("# PINS")
+    for name, layer, x, y, size in pins:
+        lines.append(f"place_pin -pin_name {tcl_name(name)} -layer {layer} "
+                     f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]} {size[1]}}}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+masters_of = {role: master for role, master, _, _ in MACROS}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="adrastea_mif")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--make-include", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    areas = read_liberty_areas(args.liberty)
+    macro_sizes, pin_edge = read_macro_sizes(args.lef)
+    ports, instances = read_netlist(args.netlist, args.top)
+
+    # Macros by master and name
+    macros = {}
+    for role, master, pattern, orientation in MACROS:
+        found = [name for cell, name in instances if cell == master and re.search(pattern, name)]
+        if len(found) != 1:
+            sys.exit(f"floorplan: {len(found)} instances of {master} match {pattern}")
+        macros[role] = found[0]
+        turned = pin_edge[master] if orientation == "R0" else {"top": "bottom", "bottom": "top"}[pin_edge[master]]
+        lower = role in ("rrb0", "wb0", "sw0", "sw2")
+        facing = "top" if lower else "bottom"
+        if turned != facing:
+            sys.exit(f"floorplan: {role} in {orientation} puts its pins on the {turned} edge")
+    orientations = {role: orientation for role, _, _, orientation in MACROS}
+
+    corner_cells = []
+    for pattern in CORNER_CELLS:
+        found = [name for _, name in instances if re.search(pattern, name)]
+        if len(found) != 1:
+            sys.exit(f"floorplan: {len(found)} instances match {pattern}")
+        corner_cells.append(found[0])
+
+    # Measured area and the scan estimate
+    missing = sorted({cell for cell, _ in instances if cell not in areas and cell not in macro_sizes})
+    if missing:
+        sys.exit(f"floorplan: no area for {', '.join(missing[:5])}")
+    cell_area = sum(areas[cell] for cell, _ in instances if cell in areas)
+    macro_area = sum(macro_sizes[cell][0] * macro_sizes[cell][1] for cell, _ in instances if cell in macro_sizes)
+    twins = read_scan_twins(args.config)
+    flops = [cell for cell, _ in instances if cell in twins]
+    scan_area = sum(areas[twins[cell]] - areas[cell] for cell in flops)
+    fill_area = cell_area + scan_area + macro_area
+
+    scale = solve_scale(fill_area, macro_sizes)
+    strips, dims = core_dimensions(scale, macro_sizes)
+    width, long_height, leg_width, leg_height = dims
+    die = l_polygon(*dims)
+    core = l_polygon(*dims, CORE_MARGIN_X, CORE_MARGIN_Y)
+    utilization = fill_area / polygon_area(core)
+    places = macro_locations(strips, dims, macro_sizes)
+    side_of, pins = pin_sides(ports, dims)
+
+    def flat(points):
+        return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+
+    Path(args.make_include).write_text(
+        f"export DIE_AREA = {flat(die)}\n"
+        f"export CORE_AREA = {flat(core)}\n")
+    write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, dims, pins)
+
+    report = [
+        f"cells_um2 {cell_area:.1f}",
+        f"scan_estimate_um2 {scan_area:.1f}",
+        f"flops {len(flops)}",
+        f"macros_um2 {macro_area:.1f}",
+        f"strip_scale {scale:.4f}",
+        f"die_bbox_um {width:.3f} {long_height + leg_height:.3f}",
+        f"notch_um {width - leg_width:.3f} {leg_height:.3f}",
+        f"core_area_um2 {polygon_area(core):.1f}",
+        f"utilization_pct {100 * utilization:.2f}",
+    ]
+    for role in places:
+        report.append(f"macro {role} {macros[role]} {places[role][0]:.3f} {places[role][1]:.3f} {orientations[role]}")
+    Path(args.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report[:9]))
+
+
+if __name__ == "__main__":
+    main()
