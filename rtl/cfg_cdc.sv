@@ -1,0 +1,154 @@
+// Apply handshake that hands the configuration registers to the mem and core domains.
+module cfg_cdc
+  import mif_pkg::*;
+(
+  input  logic      cfg_clk,
+  input  logic      hold_reset_n,
+  input  logic      apply_write,
+  input  mem_cfg_t  register_mem_cfg,
+  input  core_cfg_t register_core_cfg,
+  output logic      apply_pending,
+  input  logic      mem_clk_root,
+  input  logic      mem_reset_n,
+  input  logic      hold_mem_reset_n,
+  output mem_cfg_t  mem_cfg,
+  output logic      mem_cfg_valid,
+  output logic      mem_cfg_new,
+  input  logic      core_clk_root,
+  input  logic      core_reset_n,
+  output core_cfg_t core_cfg
+);
+
+  // HANDSHAKE SIGNALS
+  logic      request;        // cfg to mem toggle
+  logic      acknowledge;    // mem to cfg toggle, follows request
+  logic      ask;            // mem to cfg toggle, asks for the holding set after a mem reset
+  logic      core_load;
+  mem_cfg_t  hold_mem_cfg;
+  core_cfg_t hold_core_cfg;
+
+  // CFG SIDE
+  logic acknowledge_cfg;
+  logic ask_cfg;
+  logic ask_seen;
+  logic apply_started;
+  logic idle;
+  logic start_apply;
+  logic answer_ask;
+
+  sync_2ff #(.WIDTH(2), .STAGES(2)) u_mem_to_cfg (
+    .clk     (cfg_clk),
+    .reset_n (hold_reset_n),
+    .d       ({acknowledge, ask}),
+    .q       ({acknowledge_cfg, ask_cfg})
+  );
+
+  assign idle = request == acknowledge_cfg;
+  assign start_apply = apply_pending & ~apply_started & idle;
+  assign answer_ask = (ask_cfg != ask_seen) & idle;
+
+  // The holding set changes only while no request is open, so the mem side always loads it stable.
+  always_ff @(posedge cfg_clk or negedge hold_reset_n) begin
+    if (!hold_reset_n) begin
+      hold_mem_cfg <= MEM_CFG_RESET;
+      hold_core_cfg <= CORE_CFG_RESET;
+    end else if (start_apply) begin
+      hold_mem_cfg <= register_mem_cfg;
+      hold_core_cfg <= register_core_cfg;
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge hold_reset_n) begin
+    if (!hold_reset_n) begin
+      request <= 1'b0;
+      ask_seen <= 1'b0;
+      core_load <= 1'b0;
+    end else begin
+      core_load <= start_apply;
+      if (start_apply | answer_ask) begin
+        request <= ~request;
+        ask_seen <= ask_cfg;
+      end
+    end
+  end
+
+  // APPLY STATE
+  always_ff @(posedge cfg_clk or negedge hold_reset_n) begin
+    if (!hold_reset_n) begin
+      apply_pending <= 1'b0;
+      apply_started <= 1'b0;
+    end else if (!apply_pending) begin
+      apply_pending <= apply_write;
+      apply_started <= 1'b0;
+    end else if (start_apply) begin
+      apply_started <= 1'b1;
+    end else if (apply_started & idle & ~core_load) begin
+      apply_pending <= 1'b0;
+    end
+  end
+
+  // MEM SIDE
+  // The toggles run on the hold reset, so a mem reset alone never breaks an open request.
+  // mem_live follows mem_reset_n through a synchronizer because its assertion is asynchronous.
+  logic request_mem;
+  logic mem_live;
+  logic asked;
+  logic load;
+
+  sync_2ff #(.WIDTH(2), .STAGES(2)) u_cfg_to_mem (
+    .clk     (mem_clk_root),
+    .reset_n (hold_mem_reset_n),
+    .d       ({request, mem_reset_n}),
+    .q       ({request_mem, mem_live})
+  );
+
+  assign load = (request_mem != acknowledge) & mem_live;
+
+  always_ff @(posedge mem_clk_root or negedge hold_mem_reset_n) begin
+    if (!hold_mem_reset_n) begin
+      acknowledge <= 1'b0;
+      ask <= 1'b0;
+      asked <= 1'b0;
+    end else begin
+      asked <= mem_live;
+      if (mem_live & ~asked) begin
+        ask <= ~ask;
+      end
+      if (load) begin
+        acknowledge <= request_mem;
+      end
+    end
+  end
+
+  always_ff @(posedge mem_clk_root or negedge mem_reset_n) begin
+    if (!mem_reset_n) begin
+      mem_cfg <= MEM_CFG_RESET;
+      mem_cfg_valid <= 1'b0;
+      mem_cfg_new <= 1'b0;
+    end else begin
+      mem_cfg_new <= load;
+      if (load) begin
+        mem_cfg <= hold_mem_cfg;
+        mem_cfg_valid <= 1'b1;
+      end
+    end
+  end
+
+  // CORE SIDE
+  // cfg_clk is core_clk with pulses removed, so the holding set is read here on timed paths.
+  // The copy reloads in the first cycle after a core reset.
+  logic core_fresh;
+
+  always_ff @(posedge core_clk_root or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_fresh <= 1'b1;
+      core_cfg <= CORE_CFG_RESET;
+    end else begin
+      core_fresh <= 1'b0;
+      if (core_fresh | core_load) begin
+        core_cfg <= hold_core_cfg;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,130 @@
+// Domain resets, the crossing reset on both sides of core_clk to mem_clk, and the hold reset.
+module mif_resets (
+  input  logic core_clk_root,
+  input  logic mem_clk_root,
+  input  logic cfg_clk,
+  input  logic core_rst_n,
+  input  logic mem_rst_n,
+  input  logic cfg_rst_n,
+  input  logic test_mode,
+  output logic core_reset_n,
+  output logic mem_reset_n,
+  output logic cfg_reset_n,
+  output logic hold_reset_n,
+  output logic hold_mem_reset_n,
+  output logic cross_core_reset_n,
+  output logic cross_mem_reset_n,
+  output logic cross_core_block,
+  output logic cross_mem_block,
+  output logic ports_open
+);
+
+  // DOMAIN RESETS
+  reset_sync u_core_sync (
+    .clk         (core_clk_root),
+    .reset_n     (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (core_reset_n)
+  );
+
+  reset_sync u_mem_sync (
+    .clk         (mem_clk_root),
+    .reset_n     (mem_rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (mem_reset_n)
+  );
+
+  reset_sync u_cfg_sync (
+    .clk         (cfg_clk),
+    .reset_n     (cfg_rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (cfg_reset_n)
+  );
+
+  // HOLD RESETS
+  // Asserted only while all three resets are low. A mem-domain copy serves the mem half of the
+  // apply handshake.
+  logic any_running_n;
+
+  assign any_running_n = core_rst_n | mem_rst_n | cfg_rst_n;
+
+  reset_sync u_hold_sync (
+    .clk         (cfg_clk),
+    .reset_n     (any_running_n),
+    .test_mode   (test_mode),
+    .reset_n_out (hold_reset_n)
+  );
+
+  reset_sync u_hold_mem_sync (
+    .clk         (mem_clk_root),
+    .reset_n     (any_running_n),
+    .test_mode   (test_mode),
+    .reset_n_out (hold_mem_reset_n)
+  );
+
+  // CROSSING RESET, CORE SIDE
+  // A core reset clears the crossing at once. A mem reset arrives through the synchronizer, whose
+  // output blocks the core side for one cycle before the crossing reset asserts on the next edge.
+  logic mem_running_core;
+  logic cross_core_q;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_mem_to_core (
+    .clk     (core_clk_root),
+    .reset_n (core_reset_n),
+    .d       (mem_rst_n),
+    .q       (mem_running_core)
+  );
+
+  always_ff @(posedge core_clk_root or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      cross_core_q <= 1'b0;
+    end else begin
+      cross_core_q <= mem_running_core;
+    end
+  end
+
+  assign cross_core_reset_n = cross_core_q | test_mode;
+  assign cross_core_block = ~mem_running_core | ~cross_core_q;
+
+  // CROSSING RESET, MEM SIDE
+  logic core_running_mem;
+  logic cross_mem_q;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_core_to_mem (
+    .clk     (mem_clk_root),
+    .reset_n (mem_reset_n),
+    .d       (core_rst_n),
+    .q       (core_running_mem)
+  );
+
+  always_ff @(posedge mem_clk_root or negedge mem_reset_n) begin
+    if (!mem_reset_n) begin
+      cross_mem_q <= 1'b0;
+    end else begin
+      cross_mem_q <= core_running_mem;
+    end
+  end
+
+  assign cross_mem_reset_n = cross_mem_q | test_mode;
+  assign cross_mem_block = ~core_running_mem | ~cross_mem_q;
+
+  // PORTS OPEN
+  // The client ports open once the mem side's release of the crossing has reached the core side.
+  logic mem_released_core;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_release_to_core (
+    .clk     (core_clk_root),
+    .reset_n (cross_core_reset_n),
+    .d       (cross_mem_q),
+    .q       (mem_released_core)
+  );
+
+  always_ff @(posedge core_clk_root or negedge cross_core_reset_n) begin
+    if (!cross_core_reset_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= mem_released_core & ~cross_core_block;
+    end
+  end
+
+endmodule
