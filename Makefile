@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 DESIGN = adrastea_mif
-QUEUE_DEPTH ?= 16
+QUEUE_DEPTH ?= 15
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
@@ -28,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOORPLAN_MK=$(abspath $(LAYOUT_DIR))/floorplan.mk \
 	FLOORPLAN_TCL=$(abspath $(LAYOUT_DIR))/floorplan.tcl
 
-.PHONY: all synth floorplan place place-report check check-cases image clean-layout FORCE
+.PHONY: all synth floorplan place place-report check check-cases image clean-layout FORCE \
+	cts route finish gds eco route-image clock-report hold-buffers
 all: place check
 
 # CONTENT STAMPS
@@ -90,6 +91,73 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	done
 
 place: $(RESULTS)/3_place.odb
+
+# Each stage keeps a DEF beside its database, because openroad reads no
+# database that the router wrote.
+write_defs = for stage in $(1); do \
+		DEF_SOURCE=$(RESULTS)/$$stage.odb DEF_TARGET=$(RESULTS)/$$stage.def \
+			$(call layout_script,flow/write_def.tcl) > $(LAYOUT_DIR)/$$stage.def.log || exit 1; \
+	done
+
+# CLOCK TREE
+CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/post_cts.tcl
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call content_stamp,$(CTS_INPUTS),)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call write_defs,4_1_cts 4_cts)
+
+cts: $(RESULTS)/4_cts.odb
+
+# ROUTING
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/post_global_route.tcl
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+	$(call write_defs,5_1_grt 5_2_route 5_route)
+
+route: $(RESULTS)/5_route.odb
+
+# FINISHING AND GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+# CLOCK AND HOLD REPORTS
+# The specification's limits: skew 0.6 ns per domain with core_clk and
+# cfg_clk flops taken together, insertion delay 2.7 ns, and hold buffers
+# under 8% of the cell area.
+REPORTS = $(BUILD)/reports
+CLOCK_SKEW_LIMIT = 0.6
+CLOCK_INSERTION_LIMIT = 2.7
+HOLD_BUFFER_SHARE = 8
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_LIBS = $(FAST_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+comma = ,
+empty =
+space = $(empty) $(empty)
+REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
+REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
+CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
+
+$(REPORTS)/clock_report.txt: $(RESULTS)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl
+	mkdir -p $(REPORTS)
+	python3 scripts/clock_report.py --def $(RESULTS)/6_final.def --lef $(LEFS) $(REPORT_CORNERS) \
+		$(REPORT_MODES) $(CLOCK_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/clock \
+		--max-skew $(CLOCK_SKEW_LIMIT) --max-insertion $(CLOCK_INSERTION_LIMIT) > $@.tmp; \
+		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; else mv $@.tmp $@.failed; fi; exit $$status
+
+clock-report: $(REPORTS)/clock_report.txt
 
 # PLACED TIMING AND CONGESTION
 SLOW_LIBS = $(SLOW_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)

@@ -55,7 +55,11 @@ Clocks and test
 cfg_clk is made inside the block by dropping every other core_clk pulse, so
 it runs at 57.5 MHz and its rising edges coincide with core_clk rising edges.
 ``cfg_clk_phase`` is 1 in exactly every second core_clk cycle while the core
-domain is out of reset, and 0 throughout a core reset. A core_clk master of
+domain is out of reset. The clock gate's enable is cleared through two
+synchronizer flops, so cfg_clk stops between whole pulses: cfg_clk and
+``cfg_clk_phase`` stop within three core_clk edges after core_rst_n falls,
+stay stopped and 0 for the rest of the core reset, and restart within three
+core_clk edges after core_rst_n rises. A core_clk master of
 the AXI port must change its AXI outputs and sample the block's AXI outputs
 only at the core_clk rising edge that ends a cycle in which
 ``cfg_clk_phase`` was 1.
@@ -426,7 +430,10 @@ READ and WRITE go only to an open bank and ACTIVATE only to a closed one.
 AUTO REFRESH and LOAD MODE REGISTER are issued only with every bank closed.
 Two AUTO REFRESH commands are never more than ``tREFI`` cycles apart once the
 power-up sequence has ended, except that a refresh may wait for the burst in
-progress and the precharges it needs, at most 40 cycles more.
+progress and the precharges it needs, at most
+``16 + max(tRAS, 8 + tWR) + tRP`` cycles more (34 cycles at the reset
+values). A configuration reload also issues one AUTO REFRESH after the mode
+register is loaded, and the interval restarts there.
 
 Power-up sequence: after a mem reset the block holds ``sdram_cke`` at 0 and
 the command at NOP until the mem domain has an applied configuration. It
