@@ -1,0 +1,195 @@
+Adrastea-MIF design review
+==========================
+
+The plan was reviewed twice by reviewers who worked only from the
+requirements and the plan. They found twenty faults, each shown by a
+concrete failing case, and every one is fixed in the plan and in
+*Adrastea-MIF interface*. None is left open. The protocol models then found
+two more faults in the scheduler, listed at the end.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - cfg_rst_n also reset the cfg_clk enable, so cfg_clk stopped, the cfg
+       reset synchronizer never released and AXI hung
+     - high
+     - the enable register is reset by the core reset only
+     - test=cfg_reset
+   * - R2
+     - a core_clk AXI master could not tell which core edges were cfg_clk
+       edges, so a handshake retired between them lost a write and the input
+       budget fell from 9.87 to 1.43 ns
+     - high
+     - ``cfg_clk_phase`` output, and the master transfers only in phase
+       cycles
+     - test=axi, sign-off run
+   * - R3
+     - a registered ``mc_rsp_ready`` that fell for one cycle lost a beat, and
+       one that rose repeated it
+     - high
+     - the ready of a sending channel drives its output register's load
+       enable within the port budget
+     - test=backpressure
+   * - R4
+     - a READ at x=136 after ADVANCE returned stale prefetch pixels, and a
+       READ in the cycle after START read the old window
+     - high
+     - x limited to 128, ready low after START and ADVANCE until the window
+       is complete, and low for a cycle when a fill queue is nearly full
+     - test=me_edges
+   * - R5
+     - a mem reset after 10 of 34 bursts left the MC request waiting for
+       ``mc_rsp_last``, and the next request's beats were taken as its own
+     - high
+     - undelivered bursts end with error beats, lost writes are counted,
+       sw_fill refetches its missing bursts
+     - test=mem_reset, test=reset_sweep
+   * - R6
+     - a cfg reset toggled the apply request to 0, which the mem side took as
+       an apply of default CAS latency in mid-traffic
+     - high
+     - applied copies loaded only by an apply, toggles ignored while the
+       synchronized cfg reset is asserted
+     - test=cfg_reset
+   * - R7
+     - a mem reset cleared the completion write pointer before the core side
+       saw the reset, so the core popped a phantom completion
+     - high
+     - one crossing reset for both sides (refined by S2)
+     - the crossing model, test=reset_sweep
+   * - R8
+     - sw_aligner, me_port and sw_store needed about 138,000 um2 in a strip
+       of 124,000 to 140,000 um2
+     - high
+     - short leg widened to 1,300 um with a logic strip of about 400 um, fill
+       queues and capture flops in the SRAM channels
+     - placement run
+   * - R9
+     - utilization taken before the scan swap rose from 52% to 55-58% in the
+       placed design, and the hold budget used the smaller area
+     - medium
+     - utilization and hold budget both measured after the scan swap
+     - placement run
+   * - R10
+     - the pick budget of 10 - 0.3 ns left out OCV and flop overhead, and
+       about 25 levels needed 6.8 to 8.8 ns against 8.4
+     - medium
+     - 8.4 ns budget, queue and scheduler as one block, registered hit flags
+       as the fallback
+     - placement run, sign-off run
+   * - R11
+     - clock roots 600 um right of the notch corner put the SDRAM pin flops
+       at about 2.8 ns of insertion against 2.7
+     - medium
+     - clock muxes and the cfg_clk gate at the notch corner
+     - clock tree run
+   * - R12
+     - an apply of CL=2 after power-up never reached the mode register, so
+       reads were captured one beat early
+     - medium
+     - every apply closes all banks and reloads the mode register
+     - test=apply
+   * - R13
+     - the throughput margin was given as 25% while the worst MC read is 43
+       bursts, which leaves 12.5%
+     - low
+     - derivation corrected, the 10-cycle figure stays
+     - test=workload
+   * - R14
+     - IR drop was judged at the typical corner
+     - medium
+     - judged at the slow corner
+     - sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - a core reset cleared the cfg_clk enable asynchronously and could cut
+       a cfg_clk pulse short
+     - high
+     - enable and ``cfg_clk_phase`` cleared synchronously from core_rst_n
+       through two plain synchronizer flops, counted in the minimum reset
+       length
+     - test=core_reset, test=reset_sweep
+   * - S2
+     - the crossing reset cleared flops asynchronously under logic still
+       running in the other domain, which could act on a cleared pointer
+     - high
+     - synchronous assertion after one block cycle in the domain not in
+       reset, pointer synchronizers one stage longer than the reset
+       synchronizer
+     - the crossing model, test=reset_sweep
+   * - S3
+     - a mem reset applied register values that software had never applied,
+       and a core reset left the mapper's copy unreloaded
+     - high
+     - a holding set of the last applied values, cleared only by all three
+       resets together, from which each domain reloads at release
+     - test=mem_reset, test=core_reset, test=reset_all
+   * - S4
+     - the scheduler could precharge a row that an older command waited
+       for, and repeat it, starving that command
+     - high
+     - a PRECHARGE only when no older queued command hits that bank's open
+       row
+     - the pick model, test=starvation
+   * - S5
+     - a cfg reset during an apply could load a mixture of new and default
+       settings
+     - high
+     - the apply is sent from the holding set, with toggles that cfg_rst_n
+       alone does not clear
+     - test=cfg_reset, test=apply
+   * - S6
+     - the SDRAM was named 256 Mbit while 4 x 8192 x 512 x 32 bits is 512
+       Mbit, so frames placed by the larger map could alias
+     - medium
+     - a 512 Mbit device, and the bench's SDRAM model has the same geometry
+     - test=order, test=workload
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - an older read needs bank 0 row 1 while bank 0 has row 0 open, and a
+       younger read to row 0 arrives every burst, each one restarts the
+       read-to-precharge time and the precharge never gets a slot
+     - high
+     - a row hit is held while an older entry waits to precharge its bank
+     - the pick model, test=starvation
+   * - M2
+     - an older write is a row hit but waits for the read-to-write
+       turnaround, and a younger read on the other bank every burst restarts
+       the turnaround and the write never issues
+     - high
+     - a read is held while an older write waits only for the turnaround
+     - the pick model, test=starvation

@@ -1,0 +1,512 @@
+Adrastea-MIF plan
+=================
+
+Adrastea-MIF is the reference-frame memory interface of the encoder chip. It
+serves three encoder clients on core_clk (115 MHz) from one external 32-bit
+SDR SDRAM on mem_clk (100 MHz, asynchronous), keeps the motion-estimation
+search window in four single-port SRAMs, and passes all data between the two
+clocks through four two-port SRAMs. It is built in IHP SG13G2 as one flat
+level, ``adrastea_mif``, of about 30,000 standard cells and eight SRAM
+macros. What is seen at the ports and in the registers is specified in
+*Adrastea-MIF interface*. This note gives the structure behind it, the
+floorplan and clocking, and the budgets that the implementation is held to.
+
+The clients are an ME search-window port with 128-bit responses, an MC read
+port and a reconstruction write port, both 64-bit. The address mapper turns a
+frame, a macroblock position and a rectangle into bursts of 32 bytes, each
+with its bank, row and column. Bursts cross to mem_clk as commands, wait in a
+16-entry queue (``QUEUE_DEPTH``, 12 to 24 accepted) and are issued by an
+open-row scheduler that reorders for row hits, opens the next bank under the
+current burst and inserts refresh. Read data come back through the read-return
+buffers and are drained to each client in its own request order. The
+configuration is held in an AXI4-Lite register block on cfg_clk, which is
+core_clk divided by two on the block.
+
+The SDRAM is a 512 Mbit x32 device: 4 banks of 8192 rows of 512 columns of
+32 bits, 2 KB a row in each bank, burst length 8. A burst holds two pixel
+rows of one macroblock, so a luma macroblock is 8 bursts and its chroma 4.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+     - flops
+     - cells
+   * - ``cmd_queue``, ``scheduler``
+     - mem
+     - queue entries, age order, same-burst order, one-cycle pick, bank
+       table and timers
+     - 1,300
+     - 8,000
+   * - ``sdram_ctrl``
+     - mem
+     - power-up, mode register, refresh timer, command pipeline, CAS
+       latency, data beats to and from the buffers
+     - 450
+     - 2,000
+   * - ``cmd_cdc``, ``cpl_cdc``, ``cfg_cdc``
+     - both
+     - command FIFO, completion FIFO, configuration apply
+     - 450
+     - 1,500
+   * - ``addr_mapper``, ``client_arb``
+     - core
+     - rectangle to bursts, one command a burst
+     - 350
+     - 3,000
+   * - ``rrb_ctrl``, ``wb_ctrl``
+     - both
+     - buffer slots, tags, in-order drain
+     - 700
+     - 3,000
+   * - ``mc_port``, ``rw_port``
+     - core
+     - port registers and skid buffers
+     - 300
+     - 1,000
+   * - ``sw_fill``, ``sw_store``
+     - core
+     - window state, prefetch, SRAM addressing, fill queues
+     - 800
+     - 3,500
+   * - ``sw_aligner``, ``me_port``
+     - core
+     - word rotate and byte shift to 16 pixels
+     - 900
+     - 4,000
+   * - ``axi_regs``
+     - cfg
+     - AXI4-Lite slave, registers, holding set of the applied values
+     - 650
+     - 2,500
+   * - ``mif_clocks``, ``mif_resets``, wrappers
+     - all
+     - clock muxes, cfg_clk gate, reset synchronizers, SRAM and cell
+       wrappers
+     - 30
+     - 1,500
+   * - total
+     -
+     -
+     - 5,930
+     - 30,000
+
+Read path
+~~~~~~~~~
+
+The mapper splits each MC rectangle or search-window column into one command
+a burst. A read command first takes a slot of the read-return buffer (RRB),
+and the slot number is its tag. Slots 0 to 63 form the MC ring and 64 to 127
+the fill ring. Commands cross in an 8-entry FIFO with Gray pointers. Read
+data are captured at the SDRAM pins and written 32 bits a beat into the slot,
+and once the last word is in, the tag returns through the completion FIFO.
+Each client drains its own ring strictly in request order, so the order that
+the scheduler changed is restored by tag.
+
+Write path
+~~~~~~~~~~
+
+The reconstruction port writes the four 64-bit beats of a burst into a
+write-buffer (WB) slot before the write command enters the FIFO, so the
+scheduler never waits for data. The slot is freed when its completion comes
+back. A complete write burst wins arbitration over reads, which gives the
+ordering between a write and a later MC read that *Adrastea-MIF interface*
+states in its Ordering section.
+
+Scheduler
+~~~~~~~~~
+
+Each mem_clk cycle every queue entry is compared with its bank's open row
+and timers, one command is chosen and the bank table is updated in the same
+cycle, because a two-cycle pick loses back-to-back column slots. The pick
+follows these rules in order:
+
+- While a refresh is due, no ACTIVATE or column command issues. Open banks
+  are precharged as soon as their own timers allow (the burst in progress
+  always finishes), and AUTO REFRESH follows once every bank is closed and
+  tRP has passed.
+- The oldest ready column command on an open row wins.
+- Otherwise the oldest entry whose ACTIVATE or PRECHARGE is allowed takes the
+  slot. A PRECHARGE for an entry is allowed only when no older queued entry
+  hits that bank's open row, or the older entry would lose its row and could
+  wait for ever.
+- A row hit is held back while an older entry waits to precharge that bank
+  (and no entry older than that one hits the open row). Without this hold a
+  steady stream of younger hits keeps the read-to-precharge timer running
+  and the precharge never finds a free slot.
+- A read is held back while an older write is a row hit that waits only for
+  the read-to-write turnaround. Without this hold a stream of younger reads,
+  one every burst, restarts the turnaround before it ends and the write never
+  issues.
+- A read and a write to the same burst keep their queue order through a
+  dependency bit set at insertion.
+
+The pick is the hardest timing path and is written first. If the first
+synthesis misses the pick budget, the row comparisons become registered
+per-entry hit flags, kept current in the same cycle from a same-row matrix
+written at insertion. Two register stages follow the pick on the way to the
+pins, so that the write-buffer read (one cycle, then 6.6 ns of access at the
+slow corner) lines up with its WRITE command.
+
+Search window
+~~~~~~~~~~~~~
+
+The window is a ring of ten 16-pixel columns (nine active, one prefetched)
+by 48 rows. Its 8-byte word w of row y lies in SRAM w mod 4 at address
+5y + w/4, which uses 240 of the 256 words. A READ names the first of 16
+pixels at x from 0 to 128, so it never touches the prefetched column, and it
+spans at most three words in three different SRAMs, so one access serves it.
+``me_req_ready`` falls in the cycle after every accepted START or ADVANCE and
+stays low until every active column is complete, so every accepted READ is a
+hit. Fill writes use whichever SRAMs the ME read leaves free in a cycle,
+through a 2-word queue per SRAM, and a queue one word from full drops
+``me_req_ready`` for a cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes registers in the cfg domain. An apply copies them into a
+holding set, and from there into the applied copies of the core domain (base
+rows and frame size for the mapper) and of the mem domain (SDRAM timing and
+CAS latency), with a request toggle and an acknowledge for each. The mapper
+and the mem side read only their applied copies. Every apply closes all
+banks and reloads the SDRAM mode register.
+
+The holding set is cleared to the reset values only when all three resets
+are asserted together. At the release of any single reset its domain reloads
+its applied copy from the holding set, so a mem reset never loads values
+that software did not apply, and a core reset gives the mapper back the
+applied bases. An apply is sent from the holding set, and its toggles are
+not cleared by cfg_rst_n alone, so a cfg reset during an apply cannot mix new
+and default settings.
+
+Resets
+~~~~~~
+
+Each of core_rst_n, mem_rst_n and cfg_rst_n asserts asynchronously and is
+released through a two-flop synchronizer in its own domain. The cfg_clk
+enable register and ``cfg_clk_phase`` are core_clk registers. They are
+cleared synchronously from core_rst_n through two plain synchronizer flops,
+so that a core reset ends cfg_clk between whole pulses, and they never see
+cfg_rst_n, so a cfg reset cannot stop the clock its own synchronizer needs.
+
+The crossing (both FIFOs, the command queue and the slot state of both
+buffers) has its own reset in each domain. In the domain whose reset is
+asserted it asserts at once. The other domain sees that reset through its
+synchronizer, stops for one cycle (the core side closes its client ports and
+stops pushing commands and taking completions, the mem side stops taking and
+picking commands) and then asserts its crossing reset synchronously. The
+pointer synchronizers are one stage longer than the reset synchronizer, so a
+pointer that the reset has cleared reaches the other side only after that
+side has stopped. When a core reset makes the mem side assert, a burst
+already on the SDRAM pins finishes with its buffer write and completion
+suppressed. A mem reset cuts such a burst short, and a write cut this way
+leaves its burst undefined in the SDRAM until it is written again. The
+client ports reopen only after the core side has seen the mem side release.
+
+After a mem reset, every accepted MC burst that has not been delivered is
+answered with error beats up to ``mc_rsp_last``, in request order, and every
+write whose completion had not returned is counted in DROPPED. Some of the
+counted writes may already be in the SDRAM. sw_fill requests the missing
+bursts of its column again after the power-up sequence.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two small Murphi models were checked with Rumur before the RTL of these
+units, and ``make model`` runs them.
+
+The crossing model holds an MC reader and a writer, 2 slots in each ring, 2
+burst addresses, FIFOs of depth 2 with Gray-style pointers, a 2-entry mem
+queue that may issue in any order the same-burst rule allows, the burst on
+the pins, and one core reset and one mem reset. It checks that every
+completion and buffer write finds its slot outstanding, that no FIFO entry is
+read twice or read after a reset, that a read returns the last write queued
+before it, that MC bursts are delivered in request order with error beats
+after a mem reset, and that from every state all accepted bursts can still be
+answered and the ports can reopen. It leaves out the fill ring (it behaves as
+the MC ring but is refetched instead of answered with errors), multi-burst
+requests, the configuration apply and the power-up sequence, and it treats
+synchronizer delay as free interleaving apart from the two timing
+assumptions below.
+
+The crossing model needs two timing assumptions, which the RTL and the
+minimum reset lengths must meet:
+
+- A reset pin stays asserted until the other domain has asserted its
+  crossing reset (synchronizer, one block cycle and the assertion). This is
+  part of the minimum reset length.
+- The status of the mem-side crossing reset is synchronized into the core
+  domain beside mem_rst_n with the same number of stages, and resets to
+  "asserted" under core_rst_n.
+
+The pick model runs the scheduler cycle by cycle with 3 entries, 2 banks and
+2 rows (one burst per row), one optional arrival and one optional refresh
+request a cycle. Its timing is shortened: burst length 2, CL 2, tRCD 2,
+tRAS 2, tRP 1, tRC 4, tRRD 2, tWR 1, tRFC 3, burst spacing 2, read to
+precharge 2, write recovery 3 and turnaround 5. At most one new refresh is
+requested while a watched entry waits, as tREFI is far longer than a wait.
+It checks every SDRAM timing rule against the device's own counts, the order
+of same-burst reads and writes, and that a watched entry is picked within a
+bound. With the rules above a watched entry is always picked after at most
+35 cycles in the queue, and a limit of 34 fails. The bound holds for the
+shortened timing only. The age
+matrix is represented by the order of the entries.
+
+Floorplan
+---------
+
+The die is an L. The long leg lies along the bottom, the short leg rises on
+the left, and the notch at the top right holds the chip's clock and reset
+unit. The outline is found by the floorplan script, which scales the logic
+strips until the starting utilization is 52% (see Budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (um from the lower left, plan outline)
+     - contents
+   * - bottom strip, y 0 to 280
+     - SDRAM pin registers and sdram_ctrl along the pins, cmd_queue and
+       scheduler as one compact block in the middle
+   * - left strip, x 0 to 250, y 280 to 1,070
+     - mc_port and rw_port beside their pins
+   * - RRB pair, x 250 to 935, y 280 to 820
+     - u_rrb0 (MX, pins up) and u_rrb1 (R0, pins down) facing a 100 um
+       channel
+   * - WB pair, x 1,050 to 1,735, y 280 to 820
+     - u_wb0 (MX) and u_wb1 (R0) facing a 100 um channel
+   * - middle strip, y 820 to 1,070
+     - addr_mapper, client_arb, sw_fill, core halves of the crossing and of
+       the buffer control
+   * - right strip, x 1,755 to 2,100, y 0 to 1,070
+     - mem halves of the crossing (low), axi_regs (high, under the AXI pins)
+   * - notch corner, (1,300, 1,070)
+     - clock muxes, cfg_clk gate, reset synchronizers
+   * - short leg, x 0 to 1,300, y 1,070 to 1,850
+     - u_sw0 (MX), u_sw1 (R0), u_sw2 (MX), u_sw3 (R0) at x 420 to 1,205 as
+       two facing pairs, with fill queues and capture flops in their 100 um
+       channels, and sw_aligner, sw_store and me_port in the left 420 um
+
+Macros keep their pin edge horizontal (their Metal2 pins are on one long
+edge), so they are only flipped, never rotated, and keep a 20 um halo. Soft
+blockages cover the channel mouths. Every SRAM output goes straight into a
+capture flop placed beside the pins, with no logic before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``sdram_*``
+     - bottom edge of the long leg
+   * - ``mc_*``, ``rw_*``
+     - left edge of the long leg
+   * - ``me_*``
+     - left edge of the short leg
+   * - ``axi_*``
+     - lower inner edge of the notch
+   * - clocks, resets, ``test_mode``, ``cfg_clk_phase``, ``scan_*``
+     - left inner edge of the notch, packed from the corner
+
+Every output comes straight from a flop within about 50 um of its pin, and
+every input goes straight into one. The exceptions are the ready inputs of
+the channels on which the block sends (``me_rsp_ready``, ``mc_rsp_ready``,
+``axi_rready``, ``axi_bready``), which also drive the load enable of that
+channel's output register, because a registered ready would lose or repeat
+a beat. Pins on the notch's inner edges must pass the router's checker.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - sinks
+     - root
+   * - core_clk
+     - ``core_clk`` port, 8.695 ns
+     - about 3,000 flops, u_sw0 to u_sw3, read port of the RRBs, write port
+       of the WBs
+     - ``clock_mux`` at the notch corner
+   * - cfg_clk
+     - core_clk root through an integrated clock gate, 17.39 ns
+     - about 650 flops
+     - the core_clk root
+   * - mem_clk
+     - ``mem_clk`` port, 10.0 ns
+     - about 2,300 flops, write port of the RRBs, read port of the WBs
+     - ``clock_mux`` at the notch corner
+   * - scan_clk
+     - ``scan_clk`` port, 40 ns
+     - all three trees when ``test_mode`` is 1
+     - the two clock muxes
+
+cfg_clk is core_clk with every other pulse removed, declared as a generated
+clock with ``-edges {1 2 5}`` at the gate output. We use a gate rather than a
+divider flop because the gated branch starts at the core_clk root and is
+balanced with core_clk by the tree builder. At the fast corner that keeps
+cfg_clk from landing late on the 2:1 paths, which would otherwise need many
+hold buffers. ``cfg_clk_phase`` leaves the block from a core_clk flop so that
+the chip's AXI master, which runs on core_clk, transfers only in cycles that
+end on a cfg_clk edge.
+
+Both clock muxes and the cfg_clk gate are placed at the notch corner beside
+the clock pins. The targets are at most 0.6 ns of skew in each domain, with
+core_clk and cfg_clk flops taken together, and at most 2.7 ns of insertion
+delay at the slow corner. SRAM clock pins hang on the same leaf nets as
+their interface flops. Clock gates for power are ``sg13g2_slgcp_1`` behind
+the ``clock_gate`` wrapper with the test enable on scan_en.
+
+Between core_clk and mem_clk only the FIFOs, the apply handshake, the reset
+synchronizers and the two-port SRAMs cross. These paths are bounded by
+``set_max_delay -ignore_clock_latency`` at the smaller period, with
+``set_false_path -hold``.
+
+Power grid
+----------
+
+Signals route on Metal2 to Metal5, with Metal1 inside the cells. The block
+grid is Metal1 follow-pin rails, TopMetal1 straps over the whole block with
+the SRAMs, and Metal5 straps only over the SRAMs, crossing their Metal4
+supply pins and joined to TopMetal1. The TopMetal1 straps are the block's
+supply pins. TopMetal2 belongs to the chip, so the stock grid is not used.
+Static IR drop is judged at the slow corner, fed where the chip's TopMetal2
+straps (assumed every 150 um) cross our TopMetal1 straps.
+
+Scan
+----
+
+Every flop is a scan flop, in 8 chains of equal length within one flop,
+swapped in after the floorplan and reordered by placement after the first
+global placement. A chain may pass from one clock tree to another, and each
+such hop gets a lockup latch (``sg13g2_dllrq_1``, reset tied off), so shift
+across trees of different insertion holds with few buffers. No chain ends on
+the first stage of a synchronizer. In shift, ``test_mode`` and ``scan_en``
+are 1, every reset synchronizer output is held inactive, every clock gate is
+open and the SRAMs are disabled.
+
+Budgets
+-------
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are 4 x 685.49 x 219.77 um (two-port) and 4 x 784.48 x 118.78 um
+(single-port), 602,600 + 372,700 = 975,300 um2. The standard cells are
+planned at 634,000 um2 after the scan swap, to be replaced by the area of the
+first synthesis. At 52% the L-shaped core must be
+(634,000 + 975,300) / 0.52 = 3.095 mm2.
+
+The plan outline is a 2,100 x 1,850 um box with an 800 x 780 um notch, 3.261
+mm2 of die. With core margins of 10.08 um (x) and 11.34 um (y) its core is
+2,079.8 x 1,827.3 - 810.1 x 791.3 = 3.160 mm2, which is 50.9%. The floorplan
+script therefore shrinks the strips. Scaled uniformly, 52% is reached at
+about 2,079 x 1,831 um with a 792 x 772 um notch.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are the specification's. Each budget below is the period
+less the external delay and the setup uncertainty (3% of the period), and
+holds the path from the pin to its flop, or from the flop to the pin, before
+the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arithmetic
+     - budget
+   * - ``mc_*``, ``rw_*`` inputs
+     - 8.695 - 3.1 - 0.261
+     - 5.33 ns
+   * - ``mc_*``, ``rw_*`` outputs, ``cfg_clk_phase``
+     - 8.695 - 3.5 - 0.261
+     - 4.93 ns
+   * - ``me_*`` inputs
+     - 8.695 - 3.5 - 0.261
+     - 4.93 ns
+   * - ``me_*`` outputs
+     - 8.695 - 3.9 - 0.261
+     - 4.53 ns
+   * - ``sdram_dq_i``
+     - 10.0 - 5.0 - 0.30
+     - 4.70 ns
+   * - other ``sdram_*`` outputs
+     - 10.0 - 4.5 - 0.30
+     - 5.20 ns
+   * - ``axi_*`` inputs
+     - 17.39 - 7.0 - 0.522
+     - 9.87 ns
+   * - ``axi_*`` outputs
+     - 17.39 - 7.8 - 0.522
+     - 9.07 ns
+
+SRAM capture margins
+~~~~~~~~~~~~~~~~~~~~
+
+The two-port macro's read access at the slow corner is about 6.56 ns (the
+table reaches 6.86 ns at its largest slew and load). The RRB read is captured
+at core_clk, which leaves 8.695 - 0.261 - 6.56 x 1.05 = 1.55 ns for wire,
+setup and skew. The WB read at mem_clk leaves 10.0 - 0.30 - 6.56 x 1.05 =
+2.81 ns, and the single-port search-window read (5.2 ns) leaves
+8.695 - 0.261 - 5.2 x 1.05 = 2.97 ns. The RRB capture is the tightest, which
+is why its capture flops sit beside the macro pins.
+
+Scheduler pick
+~~~~~~~~~~~~~~
+
+The pick has one mem_clk cycle: 10.0 ns less 0.30 ns of uncertainty and about
+0.88 ns of flop clock-to-output and setup at the slow corner leaves 8.82 ns,
+and with the 5% derate on the path 8.82 / 1.05 = 8.4 ns for the entry
+compare, the age select, the field mux and the bank-table update.
+
+ME hit latency
+~~~~~~~~~~~~~~
+
+A READ is accepted at edge n into the request register. The SRAM samples the
+address at edge n+1, the capture flop at n+2, the word rotate at n+3, the
+byte shift at n+4, a transport stage at n+5 and the output register at n+6.
+The response is valid after edge n+6, one edge inside the limit of 7.
+
+Throughput
+~~~~~~~~~~
+
+720p30 is 80 x 45 = 3,600 macroblocks a frame and 108,000 a second, so one
+macroblock has 100 MHz / 108,000 = 926 mem_clk cycles. Its fetch pattern has three parts:
+
+- One search-window column of 3 macroblocks with 8 luma bursts each, 24
+  bursts.
+- The worst MC read. A 21 x 21 luma block spans 3 macroblock columns and 11
+  row pairs (33 bursts), and the two 9 x 9 chroma blocks share bursts and
+  span 2 columns and 5 row pairs (10 bursts), 43 bursts in all.
+- The reconstruction write of 8 luma and 4 chroma bursts, 12 bursts.
+
+That is 79 bursts. At 10 cycles a burst they take 790 cycles, and refresh
+takes about 20 more (926 / 750 = 1.23 refreshes a macroblock at the reset
+tREFI, each about 16 cycles of tRP, tRFC and reopening at 3 + 10 + 3). 810 of 926 cycles leaves 12.5%
+of margin, so the 10-cycle figure is a real requirement. The data beats alone
+take 79 x 8 = 632 cycles.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold-buffer area must stay under 8% of the measured cell area after the
+scan swap, about 0.08 x 634,000 = 50,700 um2 at the planned area, across all
+modes and corners. Each run record splits it into 2:1 cfg_clk paths, SRAM
+inputs and shift hops between trees.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 1.08 V, 32.4 mV on VDD and on VSS each, at the slow
+corner. This level is flat, so the whole share is the block's own grid from
+the TopMetal1 feed points down to the cells.
