@@ -631,7 +631,11 @@ reloads its domain's applied copy from the holding set at release.
        data. The search window refetches the bursts that had not arrived,
        after the power-up sequence, and the rest of the window stays valid.
        After release the mem domain reloads the applied configuration and
-       runs the power-up sequence.
+       runs the power-up sequence. The client ports close within four
+       core_clk cycles of mem_rst_n falling. A request accepted in those
+       cycles is answered as above (error beats, or dropped and counted
+       writes). A write burst cut short on the pins leaves that burst's
+       SDRAM contents undefined until it is written again.
    * - cfg_rst_n
      - The AXI registers return to their reset values and the AXI channels
        go idle. Every applied copy, the holding set and any apply in
