@@ -132,8 +132,8 @@ module cmd_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) (issue & ~entry_valid) == '0);
-  assert property (@(posedge clk) (issue & entry_blocked) == '0);
-  assert property (@(posedge clk) (issue & (issue - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!cross_mem_reset_n) (issue & ~entry_valid) == '0);
+  assert property (@(posedge clk) disable iff (!cross_mem_reset_n) (issue & entry_blocked) == '0);
+  assert property (@(posedge clk) disable iff (!cross_mem_reset_n) (issue & (issue - 1'b1)) == '0);
 
 endmodule

@@ -508,10 +508,10 @@ module sdram_ctrl
   end
 
   // CHECKS
-  assert property (@(posedge clk) !(read_finish && write_finish));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!mem_reset_n) !(read_finish && write_finish));
+  assert property (@(posedge clk) disable iff (!mem_reset_n)
     !((pick_activate || pick_read || pick_write || pick_precharge)
       && (maint_precharge_all || maint_refresh || maint_load_mode)));
-  assert property (@(posedge clk) !(maint_load_mode && pick_bank != 2'b00));
+  assert property (@(posedge clk) disable iff (!mem_reset_n) !(maint_load_mode && pick_bank != 2'b00));
 
 endmodule
