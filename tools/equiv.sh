@@ -12,7 +12,6 @@ if [ $# -lt 2 ]; then
 fi
 root=$(realpath "$(dirname "$0")/..")
 netlist=$(realpath "$1")
-queue_depth=${3:-16}
 mkdir -p "$2"
 work=$(realpath "$2")
 stages=$(dirname "$netlist")/stages
@@ -41,11 +40,15 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
+parameters=()
+if [ $# -ge 3 ]; then
+    parameters=(-G QUEUE_DEPTH="$3")
+fi
 remove=()
 if [ $scan = 1 ]; then
     remove=(--remove-port scan_out)
 fi
-(cd "$root" && gatesyn ref --top adrastea_mif -G QUEUE_DEPTH="$queue_depth" -I rtl \
+(cd "$root" && gatesyn ref --top adrastea_mif "${parameters[@]}" -I rtl \
     "${lib_args[@]}" "${remove[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" -f rtl/files.f)
 
 golden_x=free

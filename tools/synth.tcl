@@ -1,6 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file normalize [lindex $argv 0]]
-set queue_depth [expr {[llength $argv] > 1 ? [lindex $argv 1] : 16}]
 file mkdir $out
 set_thread_count 4
 
@@ -41,7 +40,11 @@ foreach line [split [read $list_file] \n] {
     lappend sources [file join $root $line]
 }
 close $list_file
-read_rtl -top adrastea_mif -include $root/rtl -parameter QUEUE_DEPTH=$queue_depth $sources
+# Without a QUEUE_DEPTH word the RTL's own default stands, which is the one that sign-off compares with.
+if {[llength $argv] > 1} {
+    read_rtl -parameter QUEUE_DEPTH=[lindex $argv 1]
+}
+read_rtl -top adrastea_mif -include $root/rtl $sources
 
 # REGISTERS
 # Registers keep their names and polarity, also constant and equal ones, so that the register-level
