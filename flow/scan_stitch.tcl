@@ -206,3 +206,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 puts "scan stitch: $total flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}], $lockup_total lockup latches"
+
+# Lockup latches and their ties are new instances, so their supply pins are joined here.
+global_connect
