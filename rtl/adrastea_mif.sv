@@ -190,6 +190,7 @@ module adrastea_mif
     .mem_cfg_new       (mem_cfg_new),
     .core_clk_root     (core_clk_root),
     .core_reset_n      (core_reset_n),
+    .ports_open        (ports_open),
     .core_cfg          (core_cfg)
   );
 

@@ -16,6 +16,7 @@ module cfg_cdc
   output logic      mem_cfg_new,
   input  logic      core_clk_root,
   input  logic      core_reset_n,
+  input  logic      ports_open,
   output core_cfg_t core_cfg
 );
 
@@ -136,18 +137,14 @@ module cfg_cdc
 
   // CORE SIDE
   // cfg_clk is core_clk with pulses removed, so the holding set is read here on timed paths.
-  // The copy reloads in the first cycle after a core reset.
-  logic core_fresh;
-
+  // The copy follows the holding set for as long as the client ports are closed after a reset.
+  // That lasts past the first cfg_clk edges, so a holding set that starts without a reset edge in
+  // simulation is cleared before the mapper can use it.
   always_ff @(posedge core_clk_root or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      core_fresh <= 1'b1;
       core_cfg <= CORE_CFG_RESET;
-    end else begin
-      core_fresh <= 1'b0;
-      if (core_fresh | core_load) begin
-        core_cfg <= hold_core_cfg;
-      end
+    end else if (!ports_open | core_load) begin
+      core_cfg <= hold_core_cfg;
     end
   end
 

@@ -483,32 +483,54 @@ module sdram_ctrl
   end
 
   // COMPLETIONS
-  // A write completes in the cycle after the last write-buffer read of its slot, and a read in the
-  // cycle after its last RRB write, so the slot is never reused under the burst.
-  logic       write_finish;
-  logic       column_start;
-  logic [3:0] outstanding;
+  // A read completes in the cycle after its last RRB write. A write completes only once the device
+  // has sampled its last word, two edges after the last write-buffer read, because a mem reset
+  // that cuts the burst before then must leave it counted as dropped.
+  logic                write_finish;
+  logic [1:0]          write_delay;
+  logic [TAG_BITS-1:0] write_delay_tag [2];
+  logic                write_held;
+  logic [TAG_BITS-1:0] write_held_tag;
+  logic                write_complete;
+  logic [TAG_BITS-1:0] write_complete_tag;
+  logic                column_start;
+  logic [3:0]          outstanding;
 
   assign write_finish = write_active && write_live && write_step == 3'd7;
   assign column_start = pick_read | pick_write;
+  assign write_complete = write_held | write_delay[1];
+  assign write_complete_tag = write_held ? write_held_tag : write_delay_tag[1];
 
   always_ff @(posedge clk or negedge cross_mem_reset_n) begin
     if (!cross_mem_reset_n) begin
+      write_delay <= '0;
+      write_delay_tag[0] <= '0;
+      write_delay_tag[1] <= '0;
+      write_held <= 1'b0;
+      write_held_tag <= '0;
       cpl_push <= 1'b0;
       cpl_data <= '0;
       outstanding <= '0;
       completion_room <= 1'b0;
     end else begin
-      cpl_push <= read_finish | write_finish;
+      write_delay <= {write_delay[0], write_finish};
+      write_delay_tag[0] <= write_tag;
+      write_delay_tag[1] <= write_delay_tag[0];
+
+      // A read finishing in the same cycle goes first and the write waits one cycle.
+      write_held <= read_finish && write_complete;
+      write_held_tag <= write_complete_tag;
+
+      cpl_push <= read_finish | write_complete;
       cpl_data <= read_finish ? '{write: 1'b0, tag: rrb_write_address[8:2]}
-                              : '{write: 1'b1, tag: write_tag};
+                              : '{write: 1'b1, tag: write_complete_tag};
       outstanding <= outstanding + 4'(column_start) - 4'(cpl_push);
       completion_room <= cpl_free > outstanding;
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!mem_reset_n) !(read_finish && write_finish));
+  assert property (@(posedge clk) disable iff (!cross_mem_reset_n) !(write_held && write_delay[1]));
   assert property (@(posedge clk) disable iff (!mem_reset_n)
     !((pick_activate || pick_read || pick_write || pick_precharge)
       && (maint_precharge_all || maint_refresh || maint_load_mode)));

@@ -1,0 +1,2187 @@
+// Self-checking top-level testbench of adrastea_mif.
+module adrastea_mif_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mif_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  real core_period_ns = 8.695;
+  real mem_period_ns = 10.0;
+  longint core_cyc = 0;
+  longint mem_cyc = 0;
+  logic core_clk = 1'b0;
+  logic mem_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic mem_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic cfg_clk_phase;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(3.0 * 1ns);
+    forever begin
+      core_cyc++;
+      core_clk = 1'b1;
+      #(core_period_ns * 0.5 * 1ns);
+      core_clk = 1'b0;
+      #(core_period_ns * 0.5 * 1ns);
+    end
+  end
+
+  initial begin
+    #(5.3 * 1ns);
+    forever begin
+      mem_cyc++;
+      mem_clk = 1'b1;
+      #(mem_period_ns * 0.5 * 1ns);
+      mem_clk = 1'b0;
+      #(mem_period_ns * 0.5 * 1ns);
+    end
+  end
+
+  // DESIGN PORTS
+  logic         me_req_valid = 1'b0;
+  logic         me_req_ready;
+  logic [1:0]   me_req_op = '0;
+  logic [1:0]   me_req_frame = '0;
+  logic [6:0]   me_req_mbx = '0;
+  logic [5:0]   me_req_mby = '0;
+  logic [7:0]   me_req_x = '0;
+  logic [5:0]   me_req_y = '0;
+  logic         me_rsp_valid;
+  logic         me_rsp_ready = 1'b0;
+  logic [127:0] me_rsp_data;
+  logic         mc_req_valid = 1'b0;
+  logic         mc_req_ready;
+  rect_t        mc_req_rect = '0;
+  logic         mc_rsp_valid;
+  logic         mc_rsp_ready = 1'b0;
+  logic [63:0]  mc_rsp_data;
+  logic         mc_rsp_last;
+  logic         mc_rsp_error;
+  logic         rw_req_valid = 1'b0;
+  logic         rw_req_ready;
+  rect_t        rw_req_rect = '0;
+  logic         rw_data_valid = 1'b0;
+  logic         rw_data_ready;
+  logic [63:0]  rw_data = '0;
+  logic         sdram_cke;
+  logic         sdram_cs_n;
+  logic         sdram_ras_n;
+  logic         sdram_cas_n;
+  logic         sdram_we_n;
+  logic [1:0]   sdram_ba;
+  logic [12:0]  sdram_addr;
+  logic [3:0]   sdram_dqm;
+  logic [31:0]  sdram_dq_o;
+  logic         sdram_dq_oe;
+  logic [31:0]  sdram_dq_i;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  adrastea_mif dut (
+    .core_clk      (core_clk),
+    .mem_clk       (mem_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_rst_n     (mem_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cfg_clk_phase (cfg_clk_phase),
+    .me_req_valid  (me_req_valid),
+    .me_req_ready  (me_req_ready),
+    .me_req_op     (me_req_op),
+    .me_req_frame  (me_req_frame),
+    .me_req_mbx    (me_req_mbx),
+    .me_req_mby    (me_req_mby),
+    .me_req_x      (me_req_x),
+    .me_req_y      (me_req_y),
+    .me_rsp_valid  (me_rsp_valid),
+    .me_rsp_ready  (me_rsp_ready),
+    .me_rsp_data   (me_rsp_data),
+    .mc_req_valid  (mc_req_valid),
+    .mc_req_ready  (mc_req_ready),
+    .mc_req_frame  (mc_req_rect.frame),
+    .mc_req_plane  (mc_req_rect.plane),
+    .mc_req_mbx    (mc_req_rect.mbx),
+    .mc_req_mby    (mc_req_rect.mby),
+    .mc_req_pair   (mc_req_rect.pair),
+    .mc_req_cols   (mc_req_rect.cols),
+    .mc_req_pairs  (mc_req_rect.pairs),
+    .mc_rsp_valid  (mc_rsp_valid),
+    .mc_rsp_ready  (mc_rsp_ready),
+    .mc_rsp_data   (mc_rsp_data),
+    .mc_rsp_last   (mc_rsp_last),
+    .mc_rsp_error  (mc_rsp_error),
+    .rw_req_valid  (rw_req_valid),
+    .rw_req_ready  (rw_req_ready),
+    .rw_req_frame  (rw_req_rect.frame),
+    .rw_req_plane  (rw_req_rect.plane),
+    .rw_req_mbx    (rw_req_rect.mbx),
+    .rw_req_mby    (rw_req_rect.mby),
+    .rw_req_pair   (rw_req_rect.pair),
+    .rw_req_cols   (rw_req_rect.cols),
+    .rw_req_pairs  (rw_req_rect.pairs),
+    .rw_data_valid (rw_data_valid),
+    .rw_data_ready (rw_data_ready),
+    .rw_data       (rw_data),
+    .sdram_cke     (sdram_cke),
+    .sdram_cs_n    (sdram_cs_n),
+    .sdram_ras_n   (sdram_ras_n),
+    .sdram_cas_n   (sdram_cas_n),
+    .sdram_we_n    (sdram_we_n),
+    .sdram_ba      (sdram_ba),
+    .sdram_addr    (sdram_addr),
+    .sdram_dqm     (sdram_dqm),
+    .sdram_dq_o    (sdram_dq_o),
+    .sdram_dq_oe   (sdram_dq_oe),
+    .sdram_dq_i    (sdram_dq_i),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp)
+  );
+
+  sdram_model u_sdram (
+    .clk   (mem_clk),
+    .rst_n (mem_rst_n),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .addr  (sdram_addr),
+    .dqm   (sdram_dqm),
+    .dq_o  (sdram_dq_o),
+    .dq_oe (sdram_dq_oe),
+    .dq_i  (sdram_dq_i)
+  );
+
+  // CHECK ACCOUNTING
+  string test_name = "workload";
+  bit trace = 0;
+  int errors = 0;
+  int checks = 0;
+
+  int error_kinds [string];
+
+  // Prints the first few errors of each kind, so that one repeated fault does not hide the others.
+  function automatic void fail(string message);
+    string kind;
+    errors++;
+    kind = message.substr(0, message.len() < 24 ? message.len() - 1 : 23);
+    if (!error_kinds.exists(kind))
+      error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3 && errors <= 200)
+      $display("%t BENCH ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void need(bit condition, string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // RESET STATE
+  bit started = 0;
+  real mem_reset_fall = -1.0e9;
+  bit mem_reset_event = 0;
+  int powerups_before = 0;
+  int dropped_min = 0;
+  int dropped_max = 0;
+
+  // CONFIGURATION STATE
+  reg_set_t regs_ref = reset_regs();       // what the AXI registers hold
+  reg_set_t applied = reset_regs();        // the holding set
+  reg_set_t core_cfg = reset_regs();       // mapping used for new client requests
+  reg_set_t core_cfg_old = reset_regs();   // other mapping allowed while an apply is pending
+  bit apply_window = 0;
+  bit apply_outstanding = 0;
+  int applies = 0;
+
+  // REFERENCE MEMORY
+  typedef struct packed {
+    logic [255:0] data;
+    longint cycle;
+  } version_t;
+
+  version_t versions [int unsigned][$];
+  logic [255:0] pending [int unsigned][$];
+  logic [255:0] maybe [int unsigned][$];
+  int pending_count = 0;
+  int maybe_count = 0;
+  real settle_time = 0.0;
+  real confirm_times [$];
+  int writes_confirmed = 0;
+  int mc_read_budget [int unsigned];
+  bit window_allowed [int unsigned];
+  int sdram_reads_checked = 0;
+
+  function automatic void settle_after(real delay_ns);
+    if (settle_time < $realtime + delay_ns)
+      settle_time = $realtime + delay_ns;
+  endfunction
+
+  // Loop bounds held in variables keep the simulator from unrolling these loops at every call.
+  int burst_words = 8;
+  int window_columns = 10;
+  int window_rows = 3;
+  int row_pairs = 8;
+  int read_pixels = 16;
+
+  function automatic logic [255:0] initial_burst(int unsigned key);
+    logic [255:0] data;
+    for (int w = 0; w < burst_words; w++)
+      data[32*w +: 32] = init_word(key + w);
+    return data;
+  endfunction
+
+  function automatic logic [255:0] latest_burst(int unsigned key);
+    if (versions.exists(key) && versions[key].size() > 0)
+      return versions[key][versions[key].size() - 1].data;
+    return initial_burst(key);
+  endfunction
+
+  function automatic logic [255:0] model_burst(int unsigned key);
+    logic [255:0] data;
+    for (int w = 0; w < burst_words; w++)
+      data[32*w +: 32] = u_sdram.read_word(key + w);
+    return data;
+  endfunction
+
+  function automatic void add_version(int unsigned key, logic [255:0] data);
+    versions[key].push_back('{data: data, cycle: core_cyc});
+    if (versions[key].size() > 62)
+      fail($sformatf("bench limit: more than 62 versions of burst 0x%06h", key));
+  endfunction
+
+  // Versions that a read accepted at cycle accepted may return, as a mask:
+  // bit 0 the initial content, bit i+1 version i, bit 63 a write that may have been lost.
+  function automatic longint unsigned match_mask(int unsigned key, longint accepted, int beat, logic [63:0] data);
+    longint unsigned mask;
+    int first;
+    int count;
+    mask = 0;
+    first = -1;
+    count = versions.exists(key) ? versions[key].size() : 0;
+    for (int i = 0; i < count; i++)
+      if (versions[key][i].cycle + 8 <= accepted)
+        first = i;
+    if (first < 0 && initial_burst(key)[64*beat +: 64] == data)
+      mask[0] = 1'b1;
+    for (int i = (first < 0 ? 0 : first); i < count && i < 62; i++)
+      if (versions[key][i].data[64*beat +: 64] == data)
+        mask[i + 1] = 1'b1;
+    if (maybe.exists(key))
+      for (int i = 0; i < maybe[key].size(); i++)
+        if (maybe[key][i][64*beat +: 64] == data)
+          mask[63] = 1'b1;
+    return mask;
+  endfunction
+
+  // SDRAM ACCESS LOG
+  always @(negedge mem_clk) begin
+    process_sdram_logs();
+    if (mem_reset_event && u_sdram.reset_edges > 0) begin
+      mem_reset_event = 0;
+      mem_reset_accounting();
+    end
+    if (settle_time > 0.0 && $realtime >= settle_time) begin
+      settle_time = 0.0;
+      settle_maybe();
+    end
+  end
+
+  function automatic void process_sdram_logs();
+    while (u_sdram.write_log.size() > 0) begin
+      int unsigned key;
+      logic [255:0] data;
+      bit matched;
+      key = u_sdram.write_log[0].key;
+      data = u_sdram.write_log[0].data;
+      void'(u_sdram.write_log.pop_front());
+      matched = 0;
+      checks++;
+      if (pending.exists(key) && pending[key].size() > 0 && pending[key][0] == data) begin
+        void'(pending[key].pop_front());
+        pending_count--;
+        matched = 1;
+      end else if (maybe.exists(key)) begin
+        for (int i = 0; i < maybe[key].size() && !matched; i++)
+          if (maybe[key][i] == data) begin
+            maybe[key].delete(i);
+            maybe_count--;
+            matched = 1;
+          end
+      end
+      if (matched) begin
+        writes_confirmed++;
+        confirm_times.push_back($realtime);
+        while (confirm_times.size() > 0 && confirm_times[0] < $realtime - 2000.0)
+          void'(confirm_times.pop_front());
+      end else if (pending.exists(key) && pending[key].size() > 0) begin
+        fail($sformatf("SDRAM write of burst 0x%06h does not carry the oldest data written to it", key));
+      end else begin
+        fail($sformatf("SDRAM write of burst 0x%06h that no client wrote", key));
+      end
+    end
+    while (u_sdram.read_log.size() > 0) begin
+      int unsigned key;
+      key = u_sdram.read_log[0].key;
+      void'(u_sdram.read_log.pop_front());
+      sdram_reads_checked++;
+      checks++;
+      if (mc_read_budget.exists(key) && mc_read_budget[key] > 0)
+        mc_read_budget[key]--;
+      else if (!window_allowed.exists(key))
+        fail($sformatf("SDRAM read of burst 0x%06h that no client requested", key));
+    end
+  endfunction
+
+  // Writes in doubt after a core reset become the SDRAM's content once the mem side is quiet.
+  function automatic void settle_maybe();
+    foreach (maybe[key]) begin
+      if (maybe[key].size() > 0)
+        add_version(key, model_burst(key));
+      maybe_count -= maybe[key].size();
+    end
+    maybe.delete();
+  endfunction
+
+  // AXI MASTER
+  // One process a channel pair, so that the protocol code exists once however many tests call it.
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          address_lag;
+    int          data_lag;
+  } axi_job_t;
+
+  axi_job_t axi_write_jobs [$];
+  axi_job_t axi_read_jobs [$];
+  int axi_write_issued = 0;
+  int axi_write_done = 0;
+  int axi_read_issued = 0;
+  int axi_read_done = 0;
+  logic [1:0] axi_write_resp [int];
+  logic [33:0] axi_read_result [int];
+  bit axi_hold = 0;
+  bit axi_write_active = 0;
+  bit axi_read_active = 0;
+  int axi_ready_pct = 100;
+  int axi_lag_max = 0;
+  int axi_accesses = 0;
+
+  task automatic cfg_wait(int count = 1);
+    repeat (count) begin
+      do @(posedge core_clk); while (cfg_clk_phase !== 1'b1);
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, input int aw_lag = -1, input int w_lag = -1);
+    int id;
+    id = axi_write_issued++;
+    axi_write_jobs.push_back('{address: address, data: data, strobe: strobe, address_lag: aw_lag, data_lag: w_lag});
+    while (axi_write_done <= id) @(posedge core_clk);
+    resp = axi_write_resp[id];
+    axi_write_resp.delete(id);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          input int ar_lag = -1);
+    int id;
+    id = axi_read_issued++;
+    axi_read_jobs.push_back('{address: address, data: '0, strobe: '0, address_lag: ar_lag, data_lag: 0});
+    while (axi_read_done <= id) @(posedge core_clk);
+    {resp, data} = axi_read_result[id];
+    axi_read_result.delete(id);
+  endtask
+
+  // Stops new AXI accesses and waits for the ones in flight.
+  task automatic axi_quiet();
+    axi_hold = 1;
+    while (axi_write_active || axi_read_active || axi_write_jobs.size() > 0 || axi_read_jobs.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  initial begin
+    axi_job_t job;
+    bit aw_done;
+    bit w_done;
+    bit written;
+    bit done;
+    int n;
+    forever begin
+      cfg_wait();
+      if (axi_write_jobs.size() > 0 && !axi_hold) begin
+        job = axi_write_jobs.pop_front();
+        axi_write_active = 1;
+        if (job.address_lag < 0) job.address_lag = $urandom_range(axi_lag_max);
+        if (job.data_lag < 0) job.data_lag = $urandom_range(axi_lag_max);
+        aw_done = 0;
+        w_done = 0;
+        written = 0;
+        done = 0;
+        n = 0;
+        axi_write_resp[axi_write_done] = 2'bxx;
+        #1ns;
+        while (!done) begin
+          axi_awvalid = !aw_done && n >= job.address_lag;
+          axi_awaddr = job.address;
+          axi_wvalid = !w_done && n >= job.data_lag;
+          axi_wdata = job.data;
+          axi_wstrb = job.strobe;
+          axi_bready = ($urandom_range(99) < axi_ready_pct);
+          cfg_wait();
+          if (axi_bvalid && !(aw_done && w_done))
+            fail("AXI B response before the write address and data");
+          if (axi_bvalid && axi_bready && aw_done && w_done) begin
+            axi_write_resp[axi_write_done] = axi_bresp;
+            done = 1;
+          end
+          if (axi_awvalid && axi_awready) aw_done = 1;
+          if (axi_wvalid && axi_wready) w_done = 1;
+          if (aw_done && w_done && !written) begin
+            written = 1;
+            register_written(job.address, job.data, job.strobe);
+          end
+          n++;
+          if (n > 400) begin
+            fail($sformatf("AXI write to 0x%03h got no response", job.address));
+            done = 1;
+          end
+          #1ns;
+        end
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        axi_accesses++;
+        axi_write_done++;
+        axi_write_active = 0;
+      end
+    end
+  end
+
+  initial begin
+    axi_job_t job;
+    bit ar_done;
+    bit done;
+    bit held;
+    logic [33:0] held_value;
+    int n;
+    forever begin
+      cfg_wait();
+      if (axi_read_jobs.size() > 0 && !axi_hold) begin
+        job = axi_read_jobs.pop_front();
+        axi_read_active = 1;
+        if (job.address_lag < 0) job.address_lag = $urandom_range(axi_lag_max);
+        ar_done = 0;
+        done = 0;
+        held = 0;
+        held_value = '0;
+        n = 0;
+        axi_read_result[axi_read_done] = 'x;
+        #1ns;
+        while (!done) begin
+          axi_arvalid = !ar_done && n >= job.address_lag;
+          axi_araddr = job.address;
+          axi_rready = ($urandom_range(99) < axi_ready_pct);
+          cfg_wait();
+          if (axi_rvalid && !ar_done)
+            fail("AXI R response before the read address");
+          if (held)
+            need(axi_rvalid && {axi_rresp, axi_rdata} == held_value, "AXI R response changed before rready");
+          held = 0;
+          if (axi_rvalid && ar_done) begin
+            if (axi_rready) begin
+              axi_read_result[axi_read_done] = {axi_rresp, axi_rdata};
+              done = 1;
+            end else begin
+              held = 1;
+              held_value = {axi_rresp, axi_rdata};
+            end
+          end
+          if (axi_arvalid && axi_arready) ar_done = 1;
+          n++;
+          if (n > 400) begin
+            fail($sformatf("AXI read of 0x%03h got no response", job.address));
+            done = 1;
+          end
+          #1ns;
+        end
+        axi_arvalid = 0;
+        axi_rready = 0;
+        axi_accesses++;
+        axi_read_done++;
+        axi_read_active = 0;
+      end
+    end
+  end
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    need(resp == (reg_used(address) ? RESP_OKAY : RESP_DECERR),
+         $sformatf("write of 0x%03h answered %b", address, resp));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    need(resp == (reg_used(address) ? RESP_OKAY : RESP_DECERR),
+         $sformatf("read of 0x%03h answered %b", address, resp));
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    reg_read(address, data);
+    expected = reg_used(address) ? mif_ref_pkg::reg_read(regs_ref, address) : 32'h0;
+    need(data == expected, $sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic check_all_registers();
+    logic [31:0] data;
+    reg_read(ADDR_CTRL, data);
+    need(data == 32'h0, $sformatf("CTRL reads 0x%08h", data));
+    for (logic [11:0] a = ADDR_TIMING0; a <= ADDR_CHROMA + 12'h00C; a += 12'h004)
+      reg_check(a);
+  endtask
+
+  // Register side effects, taken at the edge where both write channels have transferred.
+  function automatic void register_written(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    case (address)
+      ADDR_CTRL: if (strobe[0] && data[0]) apply_started();
+      ADDR_DROPPED: begin
+        dropped_min = 0;
+        dropped_max = 0;
+      end
+      ADDR_STATUS: ;
+      default: regs_ref = mif_ref_pkg::reg_write(regs_ref, address, data, strobe);
+    endcase
+  endfunction
+
+  function automatic void apply_started();
+    if (apply_outstanding) begin
+      $display("%t bench note: APPLY written while one is outstanding", $realtime);
+      return;
+    end
+    applies++;
+    if (trace)
+      $display("%t apply %0d", $realtime, applies);
+    applied = regs_ref;
+    u_sdram.holding = regs_ref;
+    u_sdram.apply_pending = 1;
+    core_cfg_old = core_cfg;
+    core_cfg = regs_ref;
+    apply_window = 1;
+    apply_outstanding = 1;
+  endfunction
+
+  task automatic wait_apply_done(int limit_cfg = 4000);
+    logic [31:0] status;
+    int n;
+    n = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      n++;
+    end while (status[0] && n < limit_cfg / 4);
+    need(!status[0], "APPLY_PENDING stayed 1");
+    apply_window = 0;
+    n = 0;
+    while (u_sdram.apply_pending && n < 20000) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(!u_sdram.apply_pending, "no LOAD MODE REGISTER after an apply");
+    apply_outstanding = 0;
+  endtask
+
+  task automatic write_registers(reg_set_t r);
+    reg_write(ADDR_TIMING0, r.timing0);
+    reg_write(ADDR_TIMING1, r.timing1);
+    reg_write(ADDR_INIT, r.init);
+    reg_write(ADDR_FRAME, r.frame);
+    for (int f = 0; f < 4; f++) begin
+      reg_write(ADDR_LUMA + 12'(4 * f), r.luma[f]);
+      reg_write(ADDR_CHROMA + 12'(4 * f), r.chroma[f]);
+    end
+  endtask
+
+  task automatic apply_config(reg_set_t r);
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_apply_done();
+  endtask
+
+  // AXI OUTPUTS DURING A CFG RESET
+  bit cfg_rst_low_q = 0;
+  always @(posedge core_clk) begin
+    if (cfg_clk_phase === 1'b1) begin
+      if (started && cfg_rst_low_q && !cfg_rst_n)
+        need({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} == 5'b0,
+             "AXI channel not idle during cfg reset");
+      cfg_rst_low_q = !cfg_rst_n;
+    end
+  end
+
+  // ME PORT
+  typedef struct packed {
+    logic [1:0] op;
+    logic [1:0] frame;
+    logic [6:0] mbx;
+    logic [5:0] mby;
+    logic [7:0] x;
+    logic [5:0] y;
+  } me_op_t;
+
+  typedef struct packed {
+    logic [7:0] x;
+    logic [5:0] y;
+    logic [1:0] frame;
+    int mbx;
+    int mby;
+    reg_set_t cfg;
+    bit window;
+    longint accepted;
+  } me_read_t;
+
+  me_op_t me_todo [$];
+  me_read_t me_expect [$];
+  me_op_t me_current = '0;
+  bit window_valid = 0;
+  int window_frame = 0;
+  int window_mbx = 0;
+  int window_mby = 0;
+  reg_set_t window_cfg = reset_regs();
+  int me_gap_pct = 0;
+  int me_rsp_ready_pct = 100;
+  int me_starts = 0;
+  int me_advances = 0;
+  int me_reads = 0;
+  int me_responses = 0;
+  int me_checked = 0;
+  int me_latency_max = 0;
+  int me_latency_count = 0;
+  longint me_ready_low_due = -1;
+  longint me_head_valid = -1;
+  longint me_ready_low_last = 0;
+
+  function automatic void allow_window_reads();
+    for (int j = 0; j < window_columns; j++)
+      for (int i = 0; i < window_rows; i++)
+        for (int p = 0; p < row_pairs; p++)
+          window_allowed[burst_address(window_cfg, window_frame, 0, window_mb_column(window_cfg, window_mbx, j),
+                                       window_mb_row(window_cfg, window_mby, i), p)] = 1;
+  endfunction
+
+  function automatic void me_accept(me_op_t op);
+    if (trace)
+      $display("%t me op %0d frame %0d mb %0d,%0d x %0d y %0d", $realtime, op.op, op.frame, op.mbx, op.mby, op.x, op.y);
+    case (op.op)
+      2'd1: begin
+        me_starts++;
+        window_valid = 1;
+        window_frame = int'(op.frame);
+        window_mbx = int'(op.mbx);
+        window_mby = int'(op.mby);
+        window_cfg = core_cfg;
+        allow_window_reads();
+        if (apply_window) begin
+          window_cfg = core_cfg_old;
+          allow_window_reads();
+          window_cfg = core_cfg;
+        end
+        me_ready_low_due = core_cyc + 1;
+      end
+      2'd2: begin
+        me_advances++;
+        window_mbx++;
+        allow_window_reads();
+        me_ready_low_due = core_cyc + 1;
+      end
+      2'd0: begin
+        me_reads++;
+        me_expect.push_back('{x: op.x, y: op.y, frame: 2'(window_frame), mbx: window_mbx, mby: window_mby,
+                              cfg: window_cfg, window: window_valid, accepted: core_cyc});
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [127:0] me_expected(me_read_t r);
+    logic [127:0] data;
+    int unsigned address;
+    int lane;
+    for (int i = 0; i < read_pixels; i++) begin
+      address = window_pixel(r.cfg, int'(r.frame), r.mbx, r.mby, int'(r.x) + i, int'(r.y), lane);
+      data[8*i +: 8] = latest_burst(address & ~32'h7)[32*(address & 7) + 8*lane +: 8];
+    end
+    return data;
+  endfunction
+
+  initial begin
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = me_req_valid && me_req_ready;
+      if (me_ready_low_due == core_cyc)
+        need(!me_req_ready, "me_req_ready high in the cycle after START or ADVANCE");
+      if (accepted)
+        me_accept(me_current);
+      #1ns;
+      if (accepted)
+        me_req_valid = 1'b0;
+      while (!me_req_valid && me_todo.size() > 0 && me_todo[0].op != 2'd1 && !window_valid)
+        void'(me_todo.pop_front());
+      if (!me_req_valid && me_todo.size() > 0 && $urandom_range(99) >= me_gap_pct) begin
+        me_current = me_todo.pop_front();
+        me_req_op = me_current.op;
+        me_req_frame = me_current.frame;
+        me_req_mbx = me_current.mbx;
+        me_req_mby = me_current.mby;
+        me_req_x = me_current.x;
+        me_req_y = me_current.y;
+        me_req_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    bit held;
+    logic [127:0] held_data;
+    held = 0;
+    held_data = '0;
+    forever begin
+      @(posedge core_clk);
+      if (!me_rsp_ready)
+        me_ready_low_last = core_cyc;
+      if (!started)
+        me_head_valid = -1;
+      if (held && core_rst_n)
+        need(me_rsp_valid && me_rsp_data == held_data, "ME response changed before me_rsp_ready");
+      held = 0;
+      if (me_rsp_valid === 1'b1 && me_head_valid < 0)
+        me_head_valid = core_cyc;
+      if (started && core_rst_n && me_rsp_valid === 1'b1 && me_rsp_ready) begin
+        me_responses++;
+        if (me_expect.size() == 0) begin
+          fail("ME response without a READ");
+        end else begin
+          me_read_t r;
+          int latency;
+          r = me_expect.pop_front();
+          latency = int'(me_head_valid - 1 - r.accepted);
+          need(latency >= 6, $sformatf("ME response %0d cycles after its READ", latency));
+          if (me_ready_low_last < r.accepted - 40) begin
+            need(latency <= 7, $sformatf("ME hit latency %0d cycles with me_rsp_ready held high", latency));
+            if (latency > me_latency_max)
+              me_latency_max = latency;
+            me_latency_count++;
+          end
+          if (r.window && r.x <= 128 && r.y <= 47) begin
+            logic [127:0] expected;
+            expected = me_expected(r);
+            me_checked++;
+            need(me_rsp_data == expected,
+                 $sformatf("ME data for x %0d y %0d (window at mb %0d,%0d frame %0d): got %h expected %h",
+                           r.x, r.y, r.mbx, r.mby, r.frame, me_rsp_data, expected));
+          end
+        end
+        me_head_valid = -1;
+      end else if (started && me_rsp_valid === 1'b1) begin
+        held = 1;
+        held_data = me_rsp_data;
+      end
+      #1ns;
+      me_rsp_ready = ($urandom_range(99) < me_rsp_ready_pct);
+    end
+  end
+
+  // MC PORT
+  typedef struct packed {
+    rect_t rect;
+    longint not_before;
+  } mc_todo_t;
+
+  typedef struct packed {
+    int unsigned key;
+    int unsigned key_old;
+    int request;
+    longint accepted;
+    logic [1:0] beat;
+    logic last;
+    logic two_maps;
+  } mc_beat_t;
+
+  mc_todo_t mc_todo [$];
+  mc_beat_t mc_expect [$];
+  mc_todo_t mc_current = '0;
+  int mc_requests = 0;
+  int mc_beats = 0;
+  int mc_error_beats = 0;
+  int mc_gap_pct = 0;
+  int mc_rsp_ready_pct = 100;
+  bit mc_may_error [int];
+  bit mc_map_new [int];
+  bit mc_map_old [int];
+  longint unsigned burst_mask_new = 0;
+  longint unsigned burst_mask_old = 0;
+  bit burst_error = 0;
+  longint mc_last_done [int];            // cycle of each request's last beat
+
+  function automatic void mc_accept(rect_t rect);
+    int unsigned keys [$];
+    int unsigned keys_old [$];
+    int request;
+    int n;
+    request = mc_requests++;
+    rect_keys(core_cfg, rect, keys);
+    if (trace)
+      $display("%t mc request %0d frame %0d plane %0d mb %0d,%0d pair %0d cols %0d pairs %0d first burst 0x%06h",
+               $realtime, request, rect.frame, rect.plane, rect.mbx, rect.mby, rect.pair, rect.cols, rect.pairs, keys[0]);
+    rect_keys(apply_window ? core_cfg_old : core_cfg, rect, keys_old);
+    mc_may_error[request] = (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns);
+    mc_map_new[request] = 1;
+    mc_map_old[request] = apply_window;
+    n = keys.size();
+    for (int b = 0; b < n; b++) begin
+      if (mc_read_budget.exists(keys[b])) mc_read_budget[keys[b]]++; else mc_read_budget[keys[b]] = 1;
+      if (apply_window) begin
+        if (mc_read_budget.exists(keys_old[b])) mc_read_budget[keys_old[b]]++; else mc_read_budget[keys_old[b]] = 1;
+      end
+      for (int k = 0; k < 4; k++)
+        mc_expect.push_back('{key: keys[b], key_old: keys_old[b], request: request, accepted: core_cyc,
+                              beat: 2'(k), last: (b == n - 1 && k == 3), two_maps: apply_window});
+    end
+  endfunction
+
+  function automatic void mc_check_beat(mc_beat_t e);
+    mc_beats++;
+    need(mc_rsp_last == e.last, $sformatf("mc_rsp_last %0d on beat %0d of request %0d", mc_rsp_last, e.beat, e.request));
+    if (mc_rsp_error) begin
+      mc_error_beats++;
+      need(mc_may_error[e.request], $sformatf("mc_rsp_error on request %0d, which no mem reset met", e.request));
+      need(mc_rsp_data == 64'h0, "error beat with data not 0");
+      if (e.beat != 0)
+        need(burst_error, "mc_rsp_error rose inside a burst");
+      burst_error = 1;
+    end else begin
+      longint unsigned mask_new;
+      longint unsigned mask_old;
+      if (e.beat != 0)
+        need(!burst_error, "mc_rsp_error fell inside a burst");
+      burst_error = 0;
+      mask_new = match_mask(e.key, e.accepted, int'(e.beat), mc_rsp_data);
+      mask_old = e.two_maps ? match_mask(e.key_old, e.accepted, int'(e.beat), mc_rsp_data) : 0;
+      if (e.beat == 0) begin
+        burst_mask_new = mask_new;
+        burst_mask_old = mask_old;
+      end else begin
+        burst_mask_new &= mask_new;
+        burst_mask_old &= mask_old;
+      end
+      if (e.beat == 3) begin
+        mc_map_new[e.request] = mc_map_new[e.request] && burst_mask_new != 0;
+        mc_map_old[e.request] = mc_map_old[e.request] && burst_mask_old != 0;
+      end
+      need((mc_map_new[e.request] && burst_mask_new != 0) || (mc_map_old[e.request] && burst_mask_old != 0),
+           $sformatf("MC data of request %0d beat %0d (burst 0x%06h): got %h expected %h", e.request, e.beat,
+                     e.key, mc_rsp_data, latest_burst(e.key)[64*e.beat +: 64]));
+    end
+    if (e.last) begin
+      mc_last_done[e.request] = core_cyc;
+      mc_may_error.delete(e.request);
+      mc_map_new.delete(e.request);
+      mc_map_old.delete(e.request);
+    end
+  endfunction
+
+  initial begin
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = mc_req_valid && mc_req_ready;
+      if (accepted)
+        mc_accept(mc_current.rect);
+      #1ns;
+      if (accepted)
+        mc_req_valid = 1'b0;
+      if (!mc_req_valid && mc_todo.size() > 0 && core_cyc + 1 >= mc_todo[0].not_before &&
+          $urandom_range(99) >= mc_gap_pct) begin
+        mc_current = mc_todo.pop_front();
+        mc_req_rect = mc_current.rect;
+        mc_req_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    bit held;
+    logic [65:0] held_value;
+    held = 0;
+    held_value = '0;
+    forever begin
+      @(posedge core_clk);
+      if (held && core_rst_n)
+        need(mc_rsp_valid && {mc_rsp_last, mc_rsp_error, mc_rsp_data} == held_value,
+             "MC beat changed before mc_rsp_ready");
+      held = 0;
+      if (started && core_rst_n && mc_rsp_valid === 1'b1 && mc_rsp_ready) begin
+        if (mc_expect.size() == 0)
+          fail("MC beat without a request");
+        else
+          mc_check_beat(mc_expect.pop_front());
+      end else if (started && mc_rsp_valid === 1'b1) begin
+        held = 1;
+        held_value = {mc_rsp_last, mc_rsp_error, mc_rsp_data};
+      end
+      #1ns;
+      mc_rsp_ready = ($urandom_range(99) < mc_rsp_ready_pct);
+    end
+  end
+
+  // RECONSTRUCTION WRITE PORT
+  typedef struct packed {
+    int unsigned key;
+    logic [255:0] burst;
+    int request;
+    logic [1:0] beat;
+  } rw_beat_t;
+
+  rect_t rw_todo [$];
+  rw_beat_t rw_beats [$];
+  rect_t rw_current = '0;
+  rw_beat_t rw_beat_current = '0;
+  int rw_requests = 0;
+  int rw_bursts = 0;
+  int rw_beats_sent = 0;
+  int rw_gap_pct = 0;
+  int rw_data_gap_pct = 0;
+  int rw_request_bursts [int];
+  int rw_request_beats [int];
+  real rw_request_time [int];
+  bit rw_dropping [int];
+  longint rw_last_beat = 0;
+  function automatic void rw_accept(rect_t rect);
+    int unsigned keys [$];
+    int request;
+    logic [255:0] burst;
+    request = rw_requests++;
+    rect_keys(core_cfg, rect, keys);
+    if (trace)
+      $display("%t rw request %0d frame %0d plane %0d mb %0d,%0d pair %0d cols %0d pairs %0d first burst 0x%06h",
+               $realtime, request, rect.frame, rect.plane, rect.mbx, rect.mby, rect.pair, rect.cols, rect.pairs, keys[0]);
+    rw_request_bursts[request] = keys.size();
+    rw_request_time[request] = $realtime;
+    rw_request_beats[request] = 0;
+    rw_dropping[request] = 0;
+    foreach (keys[b]) begin
+      for (int w = 0; w < 8; w++)
+        burst[32*w +: 32] = $urandom();
+      for (int k = 0; k < 4; k++)
+        rw_beats.push_back('{key: keys[b], burst: burst, request: request, beat: 2'(k)});
+    end
+  endfunction
+
+  function automatic void rw_beat_done(rw_beat_t beat);
+    rw_beats_sent++;
+    rw_request_beats[beat.request]++;
+    if (beat.beat != 2'd3)
+      return;
+    rw_last_beat = core_cyc;
+    if (trace)
+      $display("%t rw burst 0x%06h of request %0d%s", $realtime, beat.key, beat.request,
+               rw_dropping[beat.request] ? " dropped" : "");
+    if (rw_dropping[beat.request]) begin
+      // counted at the mem reset
+    end else if (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns) begin
+      maybe[beat.key].push_back(beat.burst);
+      maybe_count++;
+      dropped_max++;
+      settle_after(2000.0);
+    end else begin
+      rw_bursts++;
+      add_version(beat.key, beat.burst);
+      pending[beat.key].push_back(beat.burst);
+      pending_count++;
+    end
+    if (rw_request_beats[beat.request] == 4 * rw_request_bursts[beat.request]) begin
+      rw_request_bursts.delete(beat.request);
+      rw_request_beats.delete(beat.request);
+      rw_request_time.delete(beat.request);
+      rw_dropping.delete(beat.request);
+    end
+  endfunction
+
+  initial begin
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = rw_req_valid && rw_req_ready;
+      if (accepted)
+        rw_accept(rw_current);
+      #1ns;
+      if (accepted)
+        rw_req_valid = 1'b0;
+      if (!rw_req_valid && rw_todo.size() > 0 && $urandom_range(99) >= rw_gap_pct) begin
+        rw_current = rw_todo.pop_front();
+        rw_req_rect = rw_current;
+        rw_req_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      accepted = rw_data_valid && rw_data_ready;
+      if (accepted)
+        rw_beat_done(rw_beat_current);
+      #1ns;
+      if (accepted)
+        rw_data_valid = 1'b0;
+      if (!rw_data_valid && rw_beats.size() > 0 && $urandom_range(99) >= rw_data_gap_pct) begin
+        rw_beat_current = rw_beats.pop_front();
+        rw_data = rw_beat_current.burst[64*rw_beat_current.beat +: 64];
+        rw_data_valid = 1'b1;
+      end
+    end
+  end
+
+  // PORTS DURING RESETS
+  bit core_rst_low_q = 0;
+  int core_rst_low_edges = 0;
+  bit phase_running = 0;
+  bit phase_last = 0;
+  longint core_release_cycle = 0;
+  int reset_checks = 0;
+
+  always @(posedge core_clk) begin
+    if (started && core_rst_low_q && !core_rst_n) begin
+      reset_checks++;
+      need({me_req_ready, mc_req_ready, rw_req_ready, rw_data_ready, me_rsp_valid, mc_rsp_valid} == 6'b0,
+           "client port not idle during core reset");
+      // cfg_clk stops between whole pulses, within three core_clk edges of the reset.
+      if (core_rst_low_edges >= 3)
+        need(cfg_clk_phase == 1'b0, "cfg_clk_phase high during core reset");
+      phase_running = 0;
+    end else if (core_rst_n && started) begin
+      if (phase_running)
+        need(cfg_clk_phase == !phase_last, "cfg_clk_phase not high in every second cycle");
+      else if (cfg_clk_phase === 1'b1)
+        phase_running = 1;
+      else
+        need(core_cyc - core_release_cycle < 12, "cfg_clk_phase not running after core reset");
+      phase_last = cfg_clk_phase;
+    end
+    if (started && !mem_rst_n && $realtime > mem_reset_fall + 6.0 * core_period_ns) begin
+      reset_checks++;
+      need({me_req_ready, mc_req_ready, rw_req_ready, rw_data_ready} == 4'b0,
+           "client port ready while the crossing is in reset");
+    end
+    core_rst_low_q = !core_rst_n;
+    core_rst_low_edges = core_rst_n ? 0 : core_rst_low_edges + 1;
+    if (!core_rst_n)
+      core_release_cycle = core_cyc;
+  end
+
+  // Every client transfer in flight is lost with the core domain.
+  function automatic void core_side_flush();
+    mc_req_valid = 0;
+    me_req_valid = 0;
+    rw_req_valid = 0;
+    rw_data_valid = 0;
+    mc_todo.delete();
+    me_todo.delete();
+    rw_todo.delete();
+    mc_expect.delete();
+    me_expect.delete();
+    rw_beats.delete();
+    rw_request_bursts.delete();
+    rw_request_beats.delete();
+    rw_request_time.delete();
+    rw_dropping.delete();
+    mc_may_error.delete();
+    mc_map_new.delete();
+    mc_map_old.delete();
+    window_valid = 0;
+    me_head_valid = -1;
+    burst_error = 0;
+    foreach (pending[key]) begin
+      for (int i = 0; i < pending[key].size(); i++)
+        maybe[key].push_back(pending[key][i]);
+      maybe_count += pending[key].size();
+    end
+    pending.delete();
+    pending_count = 0;
+    settle_after(400.0);
+  endfunction
+
+  function automatic void mem_reset_accounting();
+    int lost;
+    int recent;
+    bit taken;
+    taken = 0;
+    lost = pending_count;
+    foreach (pending[key]) begin
+      if (pending[key].size() > 0)
+        add_version(key, model_burst(key));
+    end
+    pending.delete();
+    pending_count = 0;
+    // The request taking data is the oldest one that lacks beats, even before its first beat.
+    foreach (rw_request_bursts[request]) begin
+      if (!taken && rw_request_time[request] < mem_reset_fall &&
+          rw_request_beats[request] < 4 * rw_request_bursts[request]) begin
+        taken = 1;
+        rw_dropping[request] = 1;
+        lost += rw_request_bursts[request] - rw_request_beats[request] / 4;
+      end
+    end
+    recent = 0;
+    foreach (confirm_times[i])
+      if (confirm_times[i] > mem_reset_fall - 1000.0)
+        recent++;
+    dropped_min += lost;
+    dropped_max += lost + recent;
+    if (trace)
+      $display("%t mem reset drops %0d to %0d write bursts", $realtime, lost, lost + recent);
+    foreach (mc_expect[i])
+      mc_may_error[mc_expect[i].request] = 1;
+  endfunction
+
+  // Each pulse starts a little after the caller's time, so that it never lands on the clock edge
+  // at which the caller woke up.
+  task automatic core_reset_pulse(int cycles = 16);
+    #0.37ns;
+    if (trace)
+      $display("%t core reset for %0d cycles", $realtime, cycles);
+    core_rst_n = 1'b0;
+    core_side_flush();
+    #(cycles * core_period_ns * 1ns);
+    core_rst_n = 1'b1;
+    core_cfg = applied;
+  endtask
+
+  task automatic mem_reset_pulse(int cycles = 16);
+    #0.37ns;
+    if (trace)
+      $display("%t mem reset for %0d cycles", $realtime, cycles);
+    mem_rst_n = 1'b0;
+    mem_reset_fall = $realtime;
+    mem_reset_event = 1;
+    powerups_before = u_sdram.powerups;
+    foreach (mc_expect[i])
+      mc_may_error[mc_expect[i].request] = 1;
+    #(cycles * mem_period_ns * 1ns);
+    mem_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles = 16);
+    #0.37ns;
+    if (trace)
+      $display("%t cfg reset for %0d cycles", $realtime, cycles);
+    cfg_rst_n = 1'b0;
+    regs_ref = reset_regs();
+    dropped_min = 0;
+    dropped_max = 0;
+    #(cycles * core_period_ns * 1ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  function automatic void all_reset_state();
+    applied = reset_regs();
+    regs_ref = reset_regs();
+    core_cfg = reset_regs();
+    u_sdram.holding = reset_regs();
+    u_sdram.apply_pending = 0;
+    apply_window = 0;
+    apply_outstanding = 0;
+  endfunction
+
+  // Waits on an edge so that the reset arrives at a chosen phase of the clock.
+  task automatic at_core_phase(real offset_ns);
+    @(posedge core_clk);
+    #(offset_ns * 1ns);
+  endtask
+
+  // BRING-UP
+  // With fast set, INIT.WAIT is shortened by an apply while mem_rst_n is still held, so the
+  // mem domain takes the new holding set at release.
+  task automatic bring_up(bit fast, reg_set_t r);
+    // The resets fall after time zero, so that every asynchronous clear sees an edge.
+    #(1ns);
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    cfg_rst_n = 0;
+    all_reset_state();
+    #(400 * 1ns);
+    started = 1;
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    mem_reset_fall = $realtime;
+    powerups_before = u_sdram.powerups;
+    cfg_wait(4);
+    if (fast)
+      apply_config_in_reset(r);
+    mem_rst_n = 1;
+    wait_sdram_ready(fast ? 20000 : 60000);
+  endtask
+
+  task automatic apply_config_in_reset(reg_set_t r);
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_sdram_ready(int limit_cfg);
+    logic [31:0] status;
+    int n;
+    n = 0;
+    while (u_sdram.powerups <= powerups_before && n < limit_cfg) begin
+      cfg_wait();
+      n++;
+    end
+    need(u_sdram.powerups > powerups_before, "power-up sequence did not finish");
+    powerups_before = u_sdram.powerups;
+    n = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      n++;
+    end while ((status[0] || !status[1] || status[2]) && n < 200);
+    need(status[2:0] == 3'b010, $sformatf("STATUS 0x%08h after power-up", status));
+    apply_window = 0;
+    apply_outstanding = 0;
+  endtask
+
+  // TRAFFIC
+  int mc_queue_limit = 2;
+  int rw_queue_limit = 2;
+  bit pause_traffic = 0;
+
+  function automatic rect_t random_rect(int frame, bit narrow);
+    rect_t r;
+    int mbw;
+    int mbh;
+    int rows;
+    mbw = frame_mbw(core_cfg);
+    mbh = frame_mbh(core_cfg);
+    if (mbh > 60) mbh = 60;
+    r.frame = 2'(frame);
+    r.plane = 1'($urandom_range(1));
+    r.cols = 2'(narrow ? $urandom_range(1) : $urandom_range(3));
+    r.pairs = 5'(narrow ? $urandom_range(r.plane ? 3 : 7) : $urandom_range(r.plane ? 9 : 15));
+    r.pair = 3'($urandom_range(7));
+    rows = (int'(r.plane ? r.pair[1:0] : r.pair) + int'(r.pairs)) / (r.plane ? 4 : 8) + 1;
+    r.mbx = 7'($urandom_range(mbw - 1 - int'(r.cols)));
+    r.mby = 6'($urandom_range(mbh - rows));
+    return r;
+  endfunction
+
+  task automatic push_mc(rect_t r, longint not_before = 0);
+    while (mc_todo.size() >= mc_queue_limit || pause_traffic) @(posedge core_clk);
+    mc_todo.push_back('{rect: r, not_before: not_before});
+  endtask
+
+  task automatic push_rw(rect_t r);
+    while (rw_todo.size() >= rw_queue_limit || pause_traffic) @(posedge core_clk);
+    rw_todo.push_back(r);
+  endtask
+
+  task automatic push_me(int op, int frame = 0, int mbx = 0, int mby = 0, int x = 0, int y = 0);
+    while (me_todo.size() >= 4 || pause_traffic) @(posedge core_clk);
+    me_todo.push_back('{op: 2'(op), frame: 2'(frame), mbx: 7'(mbx), mby: 6'(mby), x: 8'(x), y: 6'(y)});
+  endtask
+
+  task automatic push_me_reads(int count);
+    for (int i = 0; i < count; i++)
+      push_me(0, 0, 0, 0, $urandom_range(128), $urandom_range(47));
+  endtask
+
+  // MC reads from frames 0 and 1; writes go to frame 1 and the search window reads frame 0 or 2.
+  task automatic random_mc(int count, bit narrow = 0);
+    for (int i = 0; i < count; i++)
+      push_mc(random_rect($urandom_range(1), narrow));
+  endtask
+
+  task automatic random_rw(int count, bit narrow = 1);
+    for (int i = 0; i < count; i++)
+      push_rw(random_rect(1, narrow));
+  endtask
+
+  task automatic random_me(int rounds);
+    for (int i = 0; i < rounds; i++) begin
+      int mbw;
+      int mbh;
+      mbw = frame_mbw(core_cfg);
+      mbh = frame_mbh(core_cfg);
+      push_me(1, 2 * $urandom_range(1), $urandom_range(mbw - 1), $urandom_range((mbh > 63 ? 63 : mbh) - 1));
+      push_me_reads($urandom_range(4, 12));
+      repeat ($urandom_range(2)) begin
+        push_me(2);
+        push_me_reads($urandom_range(2, 8));
+      end
+    end
+  endtask
+
+  task automatic random_traffic(int mc_count, int rw_count, int me_rounds);
+    fork
+      random_mc(mc_count);
+      random_rw(rw_count);
+      random_me(me_rounds);
+    join
+  endtask
+
+  function automatic bit clients_idle();
+    return mc_todo.size() == 0 && me_todo.size() == 0 && rw_todo.size() == 0 && !mc_req_valid && !me_req_valid &&
+           !rw_req_valid && !rw_data_valid && rw_beats.size() == 0;
+  endfunction
+
+  task automatic drain(int limit = 40000);
+    int n;
+    if (trace)
+      $display("%t drain", $realtime);
+    n = 0;
+    while (n < limit && !(clients_idle() && mc_expect.size() == 0 && me_expect.size() == 0 && pending_count == 0)) begin
+      @(posedge core_clk);
+      n++;
+    end
+    need(n < limit, $sformatf("traffic did not drain: %0d MC beats, %0d ME responses, %0d writes outstanding",
+                              mc_expect.size(), me_expect.size(), pending_count));
+    if (n >= limit)
+      finish_run();
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic check_dropped();
+    logic [31:0] value;
+    reg_read(ADDR_DROPPED, value);
+    need(int'(value[15:0]) >= dropped_min && int'(value[15:0]) <= dropped_max && value[31:16] == 16'h0,
+         $sformatf("DROPPED reads %0d, expected %0d to %0d", value, dropped_min, dropped_max));
+  endtask
+
+  function automatic reg_set_t fast_regs();
+    reg_set_t r;
+    r = reset_regs();
+    r.init = 32'd24;
+    return r;
+  endfunction
+
+  // Timing above the reset values, CAS latency 2 and moved base rows, so that a domain that
+  // falls back to the reset values breaks a rule or reads the wrong data.
+  function automatic reg_set_t slow_regs();
+    reg_set_t r;
+    r = fast_regs();
+    r.timing0 = make_timing0(2, 5, 5, 11, 16, 4, 4);
+    r.timing1 = make_timing1(14, 600);
+    for (int f = 0; f < 4; f++) begin
+      r.luma[f] = 32'(1024 + 512 * f);
+      r.chroma[f] = 32'(1280 + 512 * f);
+    end
+    return r;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int mb_count;
+    int mbx0;
+    int mby;
+    real figure;
+    mb_count = 20;
+    mbx0 = 4;
+    mby = 2;
+    bring_up(0, reset_regs());
+    mc_queue_limit = 4;
+    rw_queue_limit = 4;
+    u_sdram.measure = 1;
+    fork
+      begin
+        push_me(1, 0, mbx0, mby);
+        push_me_reads(32);
+        for (int k = 1; k < mb_count; k++) begin
+          push_me(2);
+          push_me_reads(32);
+        end
+      end
+      for (int k = 0; k < mb_count; k++) begin
+        int x;
+        int y;
+        rect_t r;
+        while (me_advances < k - 1) @(posedge core_clk);
+        x = 16 * (mbx0 + k) - 2 + $urandom_range(28) - 14;
+        y = 16 * mby - 2 + $urandom_range(28) - 14;
+        r = '0;
+        r.frame = 0;
+        r.plane = 0;
+        r.mbx = 7'(x / 16);
+        r.mby = 6'(y / 16);
+        r.pair = 3'((y % 16) / 2);
+        r.cols = 2'((x + 20) / 16 - x / 16);
+        r.pairs = 5'((y + 20) / 2 - y / 2);
+        push_mc(r);
+        x = x / 2;
+        y = y / 2;
+        r.plane = 1;
+        r.mbx = 7'(x / 8);
+        r.mby = 6'(y / 8);
+        r.pair = 3'((y % 8) / 2);
+        r.cols = 2'((x + 8) / 8 - x / 8);
+        r.pairs = 5'((y + 8) / 2 - y / 2);
+        push_mc(r);
+      end
+      for (int k = 0; k < mb_count; k++) begin
+        rect_t r;
+        while (me_advances < k - 1) @(posedge core_clk);
+        r = '0;
+        r.frame = 1;
+        r.mbx = 7'(mbx0 + k);
+        r.mby = 6'(mby);
+        r.pairs = 5'd7;
+        push_rw(r);
+        r.plane = 1;
+        r.pairs = 5'd3;
+        push_rw(r);
+      end
+    join
+    drain();
+    u_sdram.measure = 0;
+    figure = real'(u_sdram.measure_last - u_sdram.measure_first + 8) / real'(u_sdram.measure_bursts);
+    $display("workload: %0d bursts in %0d mem_clk cycles, %0d ME READs timed", u_sdram.measure_bursts,
+             u_sdram.measure_last - u_sdram.measure_first + 8, me_latency_count);
+    $display("FIGURE mem_cycles_per_burst %0.2f", figure);
+    $display("FIGURE me_hit_latency_cycles %0d", me_latency_max);
+    need(u_sdram.measure_bursts >= 1200, "workload moved too few bursts");
+    need(me_latency_count >= 500, "workload timed too few ME READs");
+  endtask
+
+  task automatic test_backpressure();
+    bring_up(1, fast_regs());
+    mc_gap_pct = 40;
+    me_gap_pct = 40;
+    rw_gap_pct = 40;
+    rw_data_gap_pct = 40;
+    mc_rsp_ready_pct = 50;
+    me_rsp_ready_pct = 50;
+    axi_ready_pct = 50;
+    axi_lag_max = 3;
+    mc_queue_limit = 3;
+    rw_queue_limit = 3;
+    fork
+      random_traffic(40, 30, 12);
+      for (int i = 0; i < 30; i++)
+        reg_check(ADDR_TIMING0 + 12'(4 * $urandom_range(5)));
+    join
+    drain();
+    need(mc_beats >= 1000 && me_responses >= 100 && rw_bursts >= 100, "backpressure moved too little");
+  endtask
+
+  task automatic write_then_read(rect_t r, int distance);
+    int request;
+    request = rw_requests;
+    push_rw(r);
+    while (rw_request_beats.exists(request) || rw_requests == request || rw_beats.size() > 0) @(posedge core_clk);
+    push_mc(r, rw_last_beat + distance);
+  endtask
+
+  task automatic test_order();
+    rect_t r;
+    bring_up(1, fast_regs());
+
+    // MC read 8 or more cycles after the write's last beat
+    for (int i = 0; i < 24; i++) begin
+      r = '0;
+      r.frame = 1;
+      r.plane = 1'(i % 2);
+      r.mbx = 7'(3 * i);
+      r.mby = 6'(i % 7);
+      r.pair = 3'(i % 8);
+      r.pairs = 5'(i % 3);
+      r.cols = 2'(i % 2);
+      write_then_read(r, 8 + (i % 4));
+    end
+    drain();
+
+    // write then write, then read
+    for (int i = 0; i < 12; i++) begin
+      r = '0;
+      r.frame = 1;
+      r.mbx = 7'(40 + i);
+      r.mby = 6'(20 + i % 3);
+      r.pair = 3'(i);
+      push_rw(r);
+      push_rw(r);
+      write_then_read(r, 8);
+    end
+    drain();
+
+    // read and write of one burst meeting in the queue
+    for (int i = 0; i < 12; i++) begin
+      r = '0;
+      r.frame = 1;
+      r.plane = 1'(i % 2);
+      r.mbx = 7'(60 + i);
+      r.mby = 6'(30);
+      r.pair = 3'(i % 4);
+      push_mc(r);
+      push_rw(r);
+      push_mc(r);
+      write_then_read(r, $urandom_range(7));
+      push_mc(r, core_cyc + 60);
+    end
+    drain();
+
+    // search-window fill after a reconstruction write
+    for (int i = 0; i < 3; i++) begin
+      r = '0;
+      r.frame = 0;
+      r.mbx = 7'(20 + 10 * i);
+      r.mby = 6'(5 + i);
+      r.cols = 2'd3;
+      r.pairs = 5'd15;
+      push_rw(r);
+      while (rw_beats.size() > 0 || rw_todo.size() > 0 || rw_req_valid) @(posedge core_clk);
+      wait_cycles(8);
+      push_me(1, 0, 22 + 10 * i, 6 + i);
+      for (int y = 0; y < 48; y += 3)
+        for (int x = 0; x <= 128; x += 32)
+          push_me(0, 0, 0, 0, x, y);
+      drain();
+    end
+    need(mc_beats >= 300 && rw_bursts >= 80 && me_checked >= 100, "order test checked too little");
+  endtask
+
+  task automatic test_me_edges();
+    reg_set_t r;
+    r = fast_regs();
+    r.frame = make_frame(7, 4);
+    bring_up(1, r);
+
+    // READ in the first cycle after START, x = 128 on every row
+    push_me(1, 0, 0, 0);
+    for (int y = 0; y < 48; y++)
+      push_me(0, 0, 0, 0, 128, y);
+    push_me_reads(16);
+
+    // ADVANCE across the right edge, with READs right behind
+    for (int k = 0; k < 9; k++) begin
+      push_me(2);
+      push_me(0, 0, 0, 0, 128, 47 - k);
+      push_me(0, 0, 0, 0, 0, k);
+      push_me_reads(6);
+    end
+
+    // corners and reserved op
+    push_me(1, 2, 6, 3);
+    for (int y = 0; y < 48; y += 5)
+      for (int x = 0; x <= 128; x += 16)
+        push_me(0, 0, 0, 0, x, y);
+    push_me(3, 1, 1, 1, 5, 5);
+    push_me(0, 0, 0, 0, 128, 0);
+    push_me(0, 0, 0, 0, 200, 50);
+    push_me(1, 0, 3, 1);
+    push_me(2);
+    push_me(2);
+    push_me_reads(24);
+    push_me(1, 2, 1, 2);
+    push_me(0, 0, 0, 0, 0, 0);
+    push_me(0, 0, 0, 0, 128, 47);
+    push_me_reads(24);
+    drain();
+    need(me_checked >= 250 && me_starts >= 4 && me_advances >= 11, "ME edge test checked too little");
+  endtask
+
+  task automatic test_apply();
+    reg_set_t r;
+    bring_up(1, fast_regs());
+    random_traffic(10, 8, 3);
+
+    // CAS latency 2, shorter timing, MC traffic through the apply
+    r = fast_regs();
+    r.timing0 = make_timing0(2, 2, 2, 5, 7, 1, 1);
+    r.timing1 = make_timing1(8, 400);
+    drain();
+    fork
+      apply_config(r);
+      begin
+        wait (apply_window);
+        random_mc(6);
+      end
+    join
+    drain();
+    random_traffic(10, 8, 3);
+
+    // CAS latency 3, longer timing, new base rows and frame size
+    r.timing0 = make_timing0(3, 4, 4, 9, 13, 3, 3);
+    r.timing1 = make_timing1(12, 900);
+    r.frame = make_frame(40, 30);
+    for (int f = 0; f < 4; f++) begin
+      r.luma[f] = 32'(3000 + 700 * f);
+      r.chroma[f] = 32'(6000 + 400 * f);
+    end
+    drain();
+    fork
+      apply_config(r);
+      begin
+        wait (apply_window);
+        random_mc(6);
+      end
+    join
+    drain();
+    random_traffic(10, 8, 3);
+
+    // CAS latency 2 again, then back to the reset values
+    r.timing0 = make_timing0(2, 3, 3, 7, 10, 2, 2);
+    drain();
+    apply_config(r);
+    random_traffic(10, 8, 3);
+    drain();
+    apply_config(fast_regs());
+    random_traffic(8, 6, 2);
+    drain();
+    need(u_sdram.cl_reads[2] >= 100 && u_sdram.cl_reads[3] >= 100, "apply test read too little at each CAS latency");
+    need(u_sdram.mode_loads >= 5 && mc_beats >= 800, "apply test checked too little");
+  endtask
+
+  // One access on every port in the first cycle after a reset ends.
+  task automatic access_after_reset(int frame_me);
+    rect_t r;
+    r = random_rect(0, 1);
+    mc_todo.push_back('{rect: r, not_before: 0});
+    rw_todo.push_back(random_rect(1, 1));
+    me_todo.push_back('{op: 2'd1, frame: 2'(frame_me), mbx: 7'd9, mby: 6'd4, x: 8'd0, y: 6'd0});
+    me_todo.push_back('{op: 2'd0, frame: 2'd0, mbx: 7'd0, mby: 6'd0, x: 8'd100, y: 6'd20});
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bring_up(1, slow_regs());
+    for (int i = 0; i < 4; i++) begin
+      fork
+        random_traffic(12, 10, 3);
+        begin
+          wait_cycles(150 + 97 * i);
+          at_core_phase(2.0 + 1.1 * i);
+          core_reset_pulse(16);
+          @(posedge core_clk);
+          access_after_reset(0);
+        end
+      join
+      drain();
+    end
+    core_reset_pulse(16);
+    cfg_wait();
+    reg_read(ADDR_TIMING0, value);
+    need(value == slow_regs().timing0, "TIMING0 changed by core reset");
+    random_traffic(10, 8, 2);
+    drain();
+    check_dropped();
+    check_all_registers();
+    need(mc_beats >= 800 && me_checked >= 40 && rw_bursts >= 50 && reset_checks >= 60,
+         "core reset test checked too little");
+  endtask
+
+  task automatic test_mem_reset();
+    logic [31:0] value;
+    bring_up(1, slow_regs());
+    mc_queue_limit = 3;
+    for (int i = 0; i < 4; i++) begin
+      fork
+        random_traffic(14, 12, 3);
+        begin
+          wait_cycles(200 + 83 * i);
+          #((0.7 + 2.3 * i) * 1ns);
+          mem_reset_pulse(16);
+          @(posedge core_clk);
+          access_after_reset(0);
+        end
+      join
+      drain();
+      wait_sdram_ready(5000);
+      check_dropped();
+    end
+    reg_write(ADDR_DROPPED, 32'h0);
+    reg_read(ADDR_DROPPED, value);
+    need(value == 32'h0, "DROPPED not cleared by a write");
+    random_traffic(6, 4, 2);
+    drain();
+    need(u_sdram.powerups == 5, $sformatf("%0d power-up sequences, expected 5", u_sdram.powerups));
+    need(mc_beats >= 800 && me_checked >= 40 && rw_bursts >= 50 && mc_error_beats > 0,
+         "mem reset test checked too little");
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [1:0] resp;
+    reg_set_t r;
+    bring_up(1, slow_regs());
+    for (int i = 0; i < 3; i++) begin
+      fork
+        random_traffic(10, 8, 2);
+        begin
+          wait_cycles(120 + 50 * i);
+          axi_quiet();
+          at_core_phase(1.5 + 2.0 * i);
+          cfg_reset_pulse(16);
+          axi_hold = 0;
+          axi_read(ADDR_TIMING0, value, resp, 0);
+          need(resp == RESP_OKAY && value == reset_regs().timing0,
+               $sformatf("first read after cfg reset: 0x%08h resp %b", value, resp));
+        end
+      join
+      drain();
+      check_all_registers();
+    end
+
+    // cfg reset during an apply
+    r = slow_regs();
+    r.timing0 = make_timing0(3, 4, 4, 10, 14, 3, 3);
+    for (int f = 0; f < 4; f++)
+      r.luma[f] = 32'(4000 + 300 * f);
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+    at_core_phase(2.0);
+    cfg_reset_pulse(16);
+    wait_apply_done();
+    check_all_registers();
+    random_traffic(12, 8, 3);
+    drain();
+    need(mc_beats >= 500 && me_checked >= 30 && rw_bursts >= 30, "cfg reset test checked too little");
+  endtask
+
+  task automatic test_reset_sweep();
+    rect_t read_rect;
+    rect_t write_rect;
+    int span;
+    longint accepted;
+    int requests;
+    bring_up(1, fast_regs());
+
+    // Base latency of one burst from acceptance to the last beat
+    read_rect = '0;
+    read_rect.mbx = 7'd50;
+    read_rect.mby = 6'd10;
+    requests = mc_requests;
+    push_mc(read_rect);
+    while (mc_requests == requests) @(posedge core_clk);
+    accepted = core_cyc;
+    drain();
+    span = int'(mc_last_done[requests] - accepted) + 4;
+    $display("reset sweep: one burst takes %0d core cycles from acceptance to the last beat", span - 4);
+    need(span > 8 && span < 200, "single burst latency out of range");
+    if (span > 80) span = 80;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < span; k++) begin
+        read_rect = '0;
+        read_rect.frame = 2'(k % 2);
+        read_rect.mbx = 7'(k + 4 * kind);
+        read_rect.mby = 6'(3 * kind + k % 3);
+        read_rect.pair = 3'(k % 8);
+        write_rect = read_rect;
+        write_rect.frame = 1;
+        write_rect.mby = 6'(40 + kind);
+        requests = mc_requests;
+        push_mc(read_rect);
+        push_rw(write_rect);
+        while (mc_requests == requests) @(posedge core_clk);
+        wait_cycles(k);
+        #((0.4 + 0.37 * (k % 23)) * 1ns);
+        case (kind)
+          0: core_reset_pulse(16);
+          1: mem_reset_pulse(16);
+          default: cfg_reset_pulse(16);
+        endcase
+        @(posedge core_clk);
+        if (kind == 1)
+          wait_sdram_ready(4000);
+        drain();
+        push_mc(read_rect);
+        push_mc(write_rect);
+        drain();
+        if (kind == 1)
+          check_dropped();
+      end
+    end
+    need(mc_beats >= 3 * span * 8 && reset_checks >= span * 10, "reset sweep checked too little");
+  endtask
+
+  task automatic test_reset_all();
+    int gap;
+    bring_up(1, fast_regs());
+    random_traffic(10, 8, 3);
+
+    // all three together at their minimum lengths
+    random_traffic($urandom_range(4, 10), 4, 1);
+    fork
+      random_traffic(8, 6, 2);
+      begin
+        wait_cycles($urandom_range(50, 300));
+        #0.37ns;
+        core_rst_n = 0;
+        mem_rst_n = 0;
+        cfg_rst_n = 0;
+        mem_reset_fall = $realtime;
+        mem_reset_event = 1;
+        powerups_before = u_sdram.powerups;
+        foreach (mc_expect[i])
+          mc_may_error[mc_expect[i].request] = 1;
+        core_side_flush();
+        all_reset_state();
+        #(16 * core_period_ns * 1ns);
+        core_rst_n = 1;
+        cfg_rst_n = 1;
+        core_cfg = applied;
+        #((16 * mem_period_ns - 16 * core_period_ns) * 1ns);
+        mem_rst_n = 1;
+      end
+    join
+    drain();
+    wait_sdram_ready(20000);
+    check_all_registers();
+    apply_config(fast_regs());
+    random_traffic(8, 6, 2);
+    drain();
+
+    // overlapping pairs
+    for (int pair = 0; pair < 3; pair++) begin
+      fork
+        random_traffic(8, 6, 2);
+        begin
+          wait_cycles($urandom_range(50, 300));
+          gap = $urandom_range(12);
+          case (pair)
+            0: fork
+                 core_reset_pulse(16);
+                 begin wait_cycles(gap); mem_reset_pulse(16); end
+               join
+            1: begin
+                 axi_quiet();
+                 fork
+                   mem_reset_pulse(16);
+                   begin wait_cycles(gap); cfg_reset_pulse(16); end
+                 join
+                 axi_hold = 0;
+               end
+            default: begin
+                 axi_quiet();
+                 fork
+                   cfg_reset_pulse(16);
+                   begin wait_cycles(gap); core_reset_pulse(16); end
+                 join
+                 axi_hold = 0;
+               end
+          endcase
+          @(posedge core_clk);
+          access_after_reset(2);
+        end
+      join
+      drain();
+      if (pair < 2)
+        wait_sdram_ready(5000);
+      check_all_registers();
+      if (pair >= 1)
+        apply_config(fast_regs());
+      random_traffic(6, 4, 1);
+      drain();
+    end
+    need(mc_beats >= 800 && me_checked >= 40 && u_sdram.powerups >= 4, "reset_all test checked too little");
+  endtask
+
+  // The older READ waits for its row while WRITE hits to another bank keep arriving below the
+  // device's burst rate. Against its idle latency it may lose the burst on the pins and the at most
+  // two older hits in the queue (3 x 8 cycles), a few command slots to the hits while its PRECHARGE
+  // and ACTIVATE wait (4) and one refresh (tRFC + 40). A pick that prefers younger hits makes it
+  // wait for the whole hit stream instead, over 400 cycles.
+  task automatic test_starvation();
+    reg_set_t r;
+    rect_t hit_rect;
+    rect_t open_rect;
+    rect_t miss_rect;
+    int idle_latency;
+    int bound;
+    int requests;
+    int key;
+    r = fast_regs();
+    r.timing0 = make_timing0(3, 3, 3, 5, 8, 2, 2);
+    bring_up(1, r);
+
+    // Group (gx 0, gy 0) lies in bank 0 and group (gx 1, gy 0) in bank 1, and each frame has its own rows.
+    hit_rect = '0;
+    hit_rect.frame = 1;
+    hit_rect.mbx = 7'd4;
+    hit_rect.cols = 2'd3;
+    hit_rect.pairs = 5'd15;
+    open_rect = '0;
+    open_rect.frame = 0;
+    miss_rect = '0;
+    miss_rect.frame = 2;
+
+    // idle latency of a row miss: open the row of frame 0, then read frame 2 in the same bank
+    push_mc(open_rect);
+    drain();
+    requests = mc_requests;
+    push_mc(miss_rect);
+    while (mc_requests == requests) @(posedge core_clk);
+    key = burst_address(core_cfg, 2, 0, 0, 0, 0);
+    wait_sdram_read(key, 2000, idle_latency);
+    drain();
+    bound = idle_latency + 3 * 8 + 4 + t_rfc(r) + 40;
+    $display("starvation: idle row-miss latency %0d mem_clk cycles, bound %0d", idle_latency, bound);
+
+    for (int i = 0; i < 3; i++) begin
+      int latency;
+      push_mc(open_rect);
+      drain();
+      rw_data_gap_pct = 60;
+      fork
+        begin
+          push_rw(hit_rect);
+          push_rw(hit_rect);
+        end
+        begin
+          while (rw_beats_sent < 60 + 512 * i) @(posedge core_clk);
+          requests = mc_requests;
+          push_mc(miss_rect);
+          while (mc_requests == requests) @(posedge core_clk);
+          wait_sdram_read(key, 5000, latency);
+          $display("starvation: row miss served after %0d mem_clk cycles", latency);
+          need(latency <= bound, $sformatf("older READ waited %0d mem_clk cycles, bound %0d", latency, bound));
+          need(rw_beats.size() > 64, "write hits stopped before the older READ was served");
+        end
+      join
+      drain();
+      rw_data_gap_pct = 0;
+    end
+    need(mc_beats >= 16 && rw_bursts >= 300, "starvation test checked too little");
+  endtask
+
+  // Mem_clk cycles from now to the SDRAM READ of a burst.
+  task automatic wait_sdram_read(int unsigned key, int limit, output int latency);
+    longint start;
+    bit seen;
+    start = mem_cyc;
+    seen = 0;
+    while (!seen && mem_cyc - start < limit) begin
+      @(posedge mem_clk);
+      #1ns;
+      foreach (u_sdram.read_log[i])
+        if (u_sdram.read_log[i].key == key)
+          seen = 1;
+    end
+    latency = int'(mem_cyc - start);
+    need(seen, $sformatf("burst 0x%06h never read", key));
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] resp;
+    logic [1:0] resp2;
+    reg_set_t r;
+    logic [11:0] unused [6] = '{12'h00C, 12'h040, 12'h044, 12'h100, 12'h7FC, 12'hFFC};
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    cfg_rst_n = 0;
+    all_reset_state();
+    #(400 * 1ns);
+    started = 1;
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    mem_reset_fall = $realtime;
+    powerups_before = u_sdram.powerups;
+    cfg_wait(8);
+
+    // reset values and status while mem_rst_n is held
+    check_all_registers();
+    reg_read(ADDR_STATUS, status);
+    need(status[1:0] == 2'b00 && status[2] == 1'b1 && status[31:3] == '0,
+         $sformatf("STATUS 0x%08h while mem_rst_n is held", status));
+    reg_read(ADDR_DROPPED, value);
+    need(value == 32'h0, "DROPPED not 0 after reset");
+
+    // read-back, strobes and unused addresses
+    for (logic [11:0] a = ADDR_TIMING0; a <= ADDR_CHROMA + 12'h00C; a += 12'h004) begin
+      reg_write(a, $urandom());
+      reg_check(a);
+      reg_write(a, $urandom(), 4'(1 << $urandom_range(3)));
+      reg_check(a);
+      reg_write(a, $urandom(), 4'b1010);
+      reg_check(a);
+    end
+    foreach (unused[i]) begin
+      logic [11:0] a;
+      a = unused[i];
+      axi_write(a, 32'hFFFF_FFFF, 4'hF, resp);
+      need(resp == RESP_DECERR, $sformatf("write of unused 0x%03h answered %b", a, resp));
+      axi_read(a, value, resp);
+      need(resp == RESP_DECERR && value == 32'h0, $sformatf("read of unused 0x%03h: 0x%08h %b", a, value, resp));
+    end
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_read(ADDR_STATUS, status);
+    need(status[2:0] == 3'b100, "STATUS changed by a write");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_read(ADDR_CTRL, value);
+    need(value == 32'h0, "CTRL does not read 0");
+
+    // address before data, data before address, both channels at once, back to back
+    axi_write(ADDR_INIT, 32'h0000_1234, 4'hF, resp, 0, 3);
+    need(resp == RESP_OKAY, "write with late data");
+    reg_check(ADDR_INIT);
+    axi_write(ADDR_FRAME, 32'h0000_2A33, 4'hF, resp, 3, 0);
+    need(resp == RESP_OKAY, "write with late address");
+    reg_check(ADDR_FRAME);
+    for (int i = 0; i < 8; i++) begin
+      fork
+        axi_write(ADDR_LUMA + 12'(4 * (i % 4)), $urandom(), 4'hF, resp, 0, 0);
+        axi_read(ADDR_TIMING1, value, resp2, 0);
+      join
+      need(resp == RESP_OKAY && resp2 == RESP_OKAY && value == regs_ref.timing1, "write and read at once");
+      reg_check(ADDR_LUMA + 12'(4 * (i % 4)));
+    end
+    for (int i = 0; i < 6; i++)
+      reg_write(ADDR_CHROMA + 12'(4 * (i % 4)), $urandom());
+    for (int i = 0; i < 6; i++)
+      reg_check(ADDR_CHROMA + 12'(4 * (i % 4)));
+
+    // a configuration applied while mem_rst_n is held
+    r = slow_regs();
+    apply_config_in_reset(r);
+    mem_rst_n = 1;
+    wait_sdram_ready(20000);
+    random_mc(12);
+    drain();
+
+    // written but not applied: a mem reset must bring back the applied set
+    r = fast_regs();
+    r.init = 32'd400;
+    r.timing0 = make_timing0(3, 1, 1, 2, 3, 1, 1);
+    for (int f = 0; f < 4; f++)
+      r.luma[f] = 32'(7000 + f);
+    write_registers(r);
+    #0.37ns;
+    mem_rst_n = 0;
+    mem_reset_fall = $realtime;
+    mem_reset_event = 1;
+    powerups_before = u_sdram.powerups;
+    wait_cycles(40);
+    reg_read(ADDR_STATUS, status);
+    need(status[2:0] == 3'b100, $sformatf("STATUS 0x%08h during a long mem reset", status));
+    mem_rst_n = 1;
+    wait_sdram_ready(20000);
+    check_all_registers();
+    random_mc(12);
+    random_rw(6);
+    drain();
+    reg_write(ADDR_DROPPED, 32'h0);
+    reg_read(ADDR_DROPPED, value);
+    need(value == 32'h0, "DROPPED not cleared by a write");
+    need(axi_accesses >= 150 && mc_beats >= 100, "AXI test checked too little");
+  endtask
+
+  // RUN CONTROL
+  bit finished = 0;
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    errors += u_sdram.errors;
+    $display("%s: %0d bench checks, %0d SDRAM checks, %0d MC beats (%0d error), %0d ME responses (%0d checked), %0d write bursts, %0d SDRAM reads, %0d SDRAM writes, %0d power-ups",
+             test_name, checks, u_sdram.checks, mc_beats, mc_error_beats, me_responses, me_checked, rw_bursts,
+             u_sdram.reads, u_sdram.writes, u_sdram.powerups);
+    if (errors == 0 && checks >= 50 && u_sdram.checks >= 1000) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      if (errors == 0)
+        $display("too few checks");
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    u_sdram.trace = trace;
+    void'($urandom(seed));
+    #1ns;
+    case (test_name)
+      "workload":    test_workload();
+      "backpressure": test_backpressure();
+      "order":       test_order();
+      "me_edges":    test_me_edges();
+      "apply":       test_apply();
+      "core_reset":  test_core_reset();
+      "mem_reset":   test_mem_reset();
+      "cfg_reset":   test_cfg_reset();
+      "reset_sweep": test_reset_sweep();
+      "reset_all":   test_reset_all();
+      "starvation":  test_starvation();
+      "axi":         test_axi();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    need(u_sdram.write_log.size() == 0 && pending_count == 0, "writes left over at the end");
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(1.5ms);
+    fail("watchdog: run did not finish in 1.5 ms of simulated time");
+    $display("at the watchdog: MC %0d queued, valid %0d ready %0d, %0d beats due; RW %0d queued, valid %0d ready %0d, %0d beats queued, data valid %0d ready %0d; ME %0d queued, valid %0d ready %0d, %0d responses due; %0d writes pending",
+             mc_todo.size(), mc_req_valid, mc_req_ready, mc_expect.size(), rw_todo.size(), rw_req_valid, rw_req_ready,
+             rw_beats.size(), rw_data_valid, rw_data_ready, me_todo.size(), me_req_valid, me_req_ready, me_expect.size(),
+             pending_count);
+    finish_run();
+  end
+
+endmodule
