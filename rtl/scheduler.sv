@@ -80,22 +80,86 @@ module scheduler
     end
   end
 
-  // CANDIDATES
+  // OLDER HITS
   // A bank is not precharged while an older entry still hits its open row. Otherwise a younger
   // miss could close the row under an older hit that waits behind hits on other banks.
-  logic [QUEUE_DEPTH-1:0] column_ready;
   logic [QUEUE_DEPTH-1:0] older_hit;
-  logic [QUEUE_DEPTH-1:0] row_ready;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      column_ready[i] = hit[i] & ~entry_blocked[i] & rcd_done[entry_cmd[i].bank]
-                      & (entry_cmd[i].write ? write_allowed : read_allowed);
       older_hit[i] = 1'b0;
       for (int j = 0; j < QUEUE_DEPTH; j++) begin
         older_hit[i] = older_hit[i]
                      | (entry_older[i][j] & hit[j] & (entry_cmd[j].bank == entry_cmd[i].bank));
       end
+    end
+  end
+
+  // STARVATION HOLDS
+  // Row hits are held while the oldest entry of their bank misses the open row, and reads are held
+  // while an older write hit waits only for the turnaround. Otherwise a stream of younger hits or
+  // reads restarts the read to PRECHARGE or READ to WRITE time every burst.
+  // Both holds are taken from the state of the previous cycle to keep them off the pick path. The
+  // cycle before a column command has none itself, and a PRECHARGE, an ACTIVATE or an insertion
+  // alone changes no hold that matters, so the rules are kept. The one exception is a tRCD of one
+  // cycle, where a write hit made by the last ACTIVATE may let one more read pass.
+  logic [3:0]             closing;
+  logic [3:0]             closing_q;
+  logic [3:0]             rcd_ending;
+  logic [QUEUE_DEPTH-1:0] write_waiting;
+  logic [QUEUE_DEPTH-1:0] write_waiting_q;
+  logic                   turnaround_busy;
+  logic [QUEUE_DEPTH-1:0] read_held;
+
+  always_comb begin
+    closing = 4'b0000;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (entry_valid[i] && entry_open[i] && !row_match[i] && !older_hit[i]) begin
+        closing[entry_cmd[i].bank] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      rcd_ending[b] = rcd_count[b] <= 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      write_waiting[i] = hit[i] & entry_cmd[i].write & ~entry_blocked[i]
+                       & rcd_ending[entry_cmd[i].bank] & ~closing[entry_cmd[i].bank];
+    end
+  end
+
+  always_ff @(posedge clk or negedge mem_reset_n) begin
+    if (!mem_reset_n) begin
+      closing_q <= '0;
+      write_waiting_q <= '0;
+    end else begin
+      closing_q <= closing;
+      write_waiting_q <= write_waiting;
+    end
+  end
+
+  assign turnaround_busy = turnaround_count != '0;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      read_held[i] = turnaround_busy & ~entry_cmd[i].write & |(entry_older[i] & write_waiting_q);
+    end
+  end
+
+  // CANDIDATES
+  logic [QUEUE_DEPTH-1:0] column_ready;
+  logic [QUEUE_DEPTH-1:0] row_ready;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      column_ready[i] = hit[i] & ~entry_blocked[i] & rcd_done[entry_cmd[i].bank]
+                      & ~closing_q[entry_cmd[i].bank] & ~read_held[i]
+                      & (entry_cmd[i].write ? write_allowed : read_allowed);
       row_ready[i] = (entry_valid[i] & entry_open[i] & ~row_match[i] & ~older_hit[i]
                       & precharge_done[entry_cmd[i].bank] & queue_allowed)
                    | (entry_valid[i] & ~entry_open[i]
@@ -282,7 +346,7 @@ module scheduler
 
   assign next_kind = {next_activate, next_read, next_write, next_precharge};
 
-  assert property (@(posedge clk) (next_kind & (next_kind - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) !(close_request && (next_activate || next_read || next_write)));
+  assert property (@(posedge clk) disable iff (!mem_reset_n) (next_kind & (next_kind - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (!mem_reset_n) !(close_request && (next_activate || next_read || next_write)));
 
 endmodule
