@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOORPLAN_TCL=$(abspath $(LAYOUT_DIR))/floorplan.tcl
 
 .PHONY: all synth floorplan place place-report check check-cases image clean-layout FORCE \
-	cts route finish gds eco route-image clock-report hold-buffers
+	cts route finish gds eco route-image clock-report hold-buffers report-cases
 all: place check
 
 # CONTENT STAMPS
@@ -112,7 +112,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-ROUTE_INPUTS = $(STAMPS)/cts.sha flow/post_global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/pre_global_route.tcl flow/post_global_route.tcl
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),)
@@ -133,6 +133,22 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
+# ECO
+# The ECO repairs the routed database in place of a new run, and its
+# result is finished and streamed as a flow variant of its own.
+ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	grep -A3 '^ECO' $(ECO_LOGS)/6_0_eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.odb
+
 # CLOCK AND HOLD REPORTS
 # The specification's limits: skew 0.6 ns per domain with core_clk and
 # cfg_clk flops taken together, insertion delay 2.7 ns, and hold buffers
@@ -150,14 +166,50 @@ REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner 
 REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
 
-$(REPORTS)/clock_report.txt: $(RESULTS)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl
+$(REPORTS)/clock_report.txt: $(RESULTS)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl scripts/load_routed.tcl
 	mkdir -p $(REPORTS)
 	python3 scripts/clock_report.py --def $(RESULTS)/6_final.def --lef $(LEFS) $(REPORT_CORNERS) \
 		$(REPORT_MODES) $(CLOCK_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/clock \
 		--max-skew $(CLOCK_SKEW_LIMIT) --max-insertion $(CLOCK_INSERTION_LIMIT) > $@.tmp; \
-		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; else mv $@.tmp $@.failed; fi; exit $$status
+		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; rm -f $@.failed; else mv $@.tmp $@.failed; fi; exit $$status
 
 clock-report: $(REPORTS)/clock_report.txt
+
+HOLD_ROOTS = $(CLOCK_ROOTS) --root cfg=u_clocks.u_cfg_gate.u_cell
+
+$(REPORTS)/hold_buffers.txt: $(RESULTS)/6_final.odb scripts/hold_buffers.py scripts/hold_buffers.tcl scripts/load_routed.tcl
+	mkdir -p $(REPORTS)
+	python3 scripts/hold_buffers.py --def $(RESULTS)/6_final.def --lef $(LEFS) $(REPORT_CORNERS) \
+		$(REPORT_MODES) $(HOLD_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/hold \
+		--max-share $(HOLD_BUFFER_SHARE) > $@.tmp; \
+		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; rm -f $@.failed; else mv $@.tmp $@.failed; fi; exit $$status
+
+hold-buffers: $(REPORTS)/hold_buffers.txt
+
+# Each bad case must end the script with a failure that names its fault.
+ROUTED_BAD = tests/cases/routed_bad
+
+report-cases:
+	mkdir -p $(REPORTS)/cases
+	for case in missing unparsable no_registers; do \
+		modes="$(REPORT_MODES)"; \
+		if [ $$case = no_registers ]; then modes="--mode func=$(ROUTED_BAD)/clock_only.sdc"; fi; \
+		python3 scripts/clock_report.py --def $(ROUTED_BAD)/$$case.def --lef $(LEFS) $(REPORT_CORNERS) \
+			$$modes $(CLOCK_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/cases/clock_$$case \
+			--max-skew $(CLOCK_SKEW_LIMIT) --max-insertion $(CLOCK_INSERTION_LIMIT) > $(REPORTS)/cases/clock_$$case.txt; \
+		test $$? -eq 1 || exit 1; \
+		python3 scripts/hold_buffers.py --def $(ROUTED_BAD)/$$case.def --lef $(LEFS) $(REPORT_CORNERS) \
+			$$modes $(HOLD_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/cases/hold_$$case \
+			--max-share $(HOLD_BUFFER_SHARE) > $(REPORTS)/cases/hold_$$case.txt; \
+		test $$? -eq 1 || exit 1; \
+	done
+	grep -q 'missing input .*missing.def' $(REPORTS)/cases/clock_missing.txt
+	grep -q 'missing input .*missing.def' $(REPORTS)/cases/hold_missing.txt
+	grep -q 'DEF parser returns an error' $(REPORTS)/cases/clock_unparsable.txt
+	grep -q 'DEF parser returns an error' $(REPORTS)/cases/hold_unparsable.txt
+	grep -q 'no register clock pin was found' $(REPORTS)/cases/clock_no_registers.txt
+	grep -q 'no instance matches the hold-buffer pattern' $(REPORTS)/cases/hold_no_registers.txt
+	@echo "report-cases: 6 passed, 0 failed"
 
 # PLACED TIMING AND CONGESTION
 SLOW_LIBS = $(SLOW_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -178,6 +230,12 @@ $(LAYOUT_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.odb
 
 image: $(LAYOUT_DIR)/$(DESIGN)_place.png
 
+$(LAYOUT_DIR)/$(DESIGN)_route.png: $(RESULTS)/6_final.odb
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
+		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
+
+route-image: $(LAYOUT_DIR)/$(DESIGN)_route.png
+
 # CHECKS
 check: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
@@ -195,3 +253,72 @@ check-cases:
 		--floorplan-mk tests/cases/floorplan_bad/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_cases.txt; \
 		test $$? -eq 1
 	grep -qx '6 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# SCAN_STAGE names the layout whose netlist is simulated (3_place, 5_route or 6_final).
+.PHONY: scan-check scan-check-cases reset-x-check reset-x-check-cases reset-x-check-netlist
+SCAN_STAGE ?= 3_place
+SIM_DIR = $(BUILD)/sim
+
+$(SIM_DIR)/$(SCAN_STAGE).v: $(RESULTS)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+	mkdir -p $(SIM_DIR)
+	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(RESULTS)/$(SCAN_STAGE).def NETLIST_TARGET=$@ \
+		$(call layout_script,scripts/write_netlist.tcl) > $(SIM_DIR)/$(SCAN_STAGE).netlist.log
+
+# The shift is repeated with each tree 5 ns late, more than the specification's
+# insertion delay, so that a hop between trees holds only behind its lockup latch.
+SCAN_LATE_ROOTS = --late-root u_clocks.u_core_mux.u_cell --late-root u_clocks.u_mem_mux.u_cell
+
+scan-check: $(SIM_DIR)/$(SCAN_STAGE).v
+	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_$(SCAN_STAGE) \
+		$(SCAN_LATE_ROOTS)
+
+# The first bad case drops chain 7 from the list, leaves one flop of chain 2
+# out of it and cuts chain 5, and must fail those checks alone. The second
+# holds the first lockup latch open, which only a late tree shows.
+scan-check-cases: $(SIM_DIR)/$(SCAN_STAGE).v
+	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_cases \
+		--mutate tests/cases/scan_shift_bad/mutations.txt > $(SIM_DIR)/scan_cases.txt; test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(SIM_DIR)/scan_cases.txt | tr '\n' ,)" = \
+		'FAIL chain count,FAIL chain 2 order,FAIL chain 5 order,FAIL chain 2,FAIL chain 5,'
+	grep -qx '18 passed, 5 failed' $(SIM_DIR)/scan_cases.txt
+	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_lockup_case \
+		$(SCAN_LATE_ROOTS) --mutate tests/cases/scan_shift_lockup/mutations.txt > $(SIM_DIR)/scan_lockup_case.txt; \
+		test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(SIM_DIR)/scan_lockup_case.txt)" = 1
+	grep -q '^FAIL chain [0-7] with u_clocks.u_[a-z]*_mux.u_cell 5.0 ns late: .*length measured [0-9]' \
+		$(SIM_DIR)/scan_lockup_case.txt
+
+reset-x-check:
+	scripts/reset_x_check --files rtl/files.f --work $(SIM_DIR)/reset_x
+
+reset-x-check-netlist: $(SIM_DIR)/$(SCAN_STAGE).v
+	scripts/reset_x_check --netlist $< --work $(SIM_DIR)/reset_x_$(SCAN_STAGE)
+
+# The bad case is axi_regs with the reset of axi_bvalid removed, and only
+# axi_bvalid may be reported unknown.
+reset-x-check-cases:
+	scripts/reset_x_check --files rtl/files.f --work $(SIM_DIR)/reset_x_cases \
+		--replace rtl/axi_regs.sv=tests/cases/reset_x_bad/axi_regs.sv > $(SIM_DIR)/reset_x_cases.txt; test $$? -eq 1
+	test "$$(grep -o 'unknown [a-z_]*$$' $(SIM_DIR)/reset_x_cases.txt | tr '\n' ,)" = 'unknown axi_bvalid,'
+
+# LANDING CHECKS
+SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
+PLACED_DEF = $(RESULTS)/3_place.def
+
+signoff-function:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/function
+
+ci-place: $(RESULTS)/3_place.odb
+	CHECK_LEFS="$(LEFS)" CHECK_DEF=$(PLACED_DEF) $(call layout_script,scripts/check_placed.tcl)
+
+signoff-early: $(RESULTS)/3_place.odb
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+equiv-place: $(SIM_DIR)/3_place.v
+	tools/equiv.sh --scan $< $(BUILD)/equiv/place
+
+check-floorplan: check check-cases
+
+model:
+	models/run.sh

@@ -51,3 +51,33 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# CLOCK TREE
+# IHP's Liberty limits every cell to a fanout of 8, clock buffers included.
+# CTS_BUF_DISTANCE is left unset because the tree builder buffers long clock
+# wires on its own, and a fixed spacing of 200 um deepened the core tree from
+# 10 to 23 levels and its insertion delay from 1.69 to 2.29 ns.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC)
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING STAGES
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# ANTENNAS
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Decap cells break IHP's rule M1.b, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# The ECO mends only the ends that miss, so it keeps a smaller hold margin
+# than the flow's repair.
+export ECO_HOLD_MARGIN = 0.03

@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net that clocks most of its interface
+# flops and still has room under the fanout limit of 8. Where every such
+# leaf is full, the nearest leaf of the same tree with room is taken.
+set leaf_fanout_limit 8
+
+proc leaf_sinks { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root_name flops
+  set inst [$block findInst $inst_name]
+  set sram_pin [$inst findITerm $pin_name]
+  lassign [pin_center $sram_pin] sram_x sram_y
+
+  set votes {}
+  foreach flop_name $flops {
+    set flop [$block findInst $flop_name]
+    if { $flop == "NULL" } {
+      continue
+    }
+    set clock_pin [$flop findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    lassign [pin_center $clock_pin] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    set leaf [[$clock_pin getNet] getName]
+    if { [dict exists $votes $leaf] } {
+      lassign [dict get $votes $leaf] count nearest
+      dict set votes $leaf [list [expr {$count + 1}] [expr {min($nearest, $distance)}]]
+    } else {
+      dict set votes $leaf [list 1 $distance]
+    }
+  }
+  set ranked [lsort -integer -decreasing -index 1 [lsort -integer -index 2 \
+    [lmap {leaf vote} $votes { list $leaf {*}$vote }]]]
+
+  set chosen ""
+  foreach candidate $ranked {
+    set net [$block findNet [lindex $candidate 0]]
+    if { [leaf_sinks $net] < $leaf_fanout_limit } {
+      set chosen $net
+      break
+    }
+  }
+
+  if { $chosen == "" } {
+    # Fall back on the nearest leaf of the same tree, found from the root
+    # through the tree's buffers.
+    set best ""
+    set root [$block findNet $root_name]
+    set frontier [list $root]
+    set leaves {}
+    while { [llength $frontier] > 0 } {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            continue
+          }
+          set cell [$iterm getInst]
+          set master [$cell getMaster]
+          if { [$master isSequential] } {
+            dict set leaves [$net getName] 1
+            continue
+          }
+          if { [string match *buf* [$master getName]] || [string match *inv* [$master getName]] } {
+            foreach out [$cell getITerms] {
+              if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+                lappend next [$out getNet]
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    set best_distance ""
+    foreach leaf [dict keys $leaves] {
+      set net [$block findNet $leaf]
+      if { [leaf_sinks $net] >= $leaf_fanout_limit } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lassign [pin_center $iterm] x y
+          set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+          if { $best_distance eq "" || $distance < $best_distance } {
+            set best_distance $distance
+            set best $net
+          }
+        }
+      }
+    }
+    set chosen $best
+  }
+
+  if { $chosen == "" } {
+    error "no clock leaf with room for $inst_name/$pin_name"
+  }
+  $sram_pin connect $chosen
+  puts "SRAM clock pin $inst_name/$pin_name joins leaf [$chosen getName] ([leaf_sinks $chosen] sinks)"
+}
+
+# TIMING REPAIR BEHIND THE TREE
+# The port budgets follow the built tree through at_mean_arrival, so the
+# flow's constraints are read again before the repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+TCL = Path(__file__).with_name("clock_report.tcl")
+
+
+def parse_pairs(items, what):
+    pairs = {}
+    for item in items:
+        name, sep, value = item.partition("=")
+        if not sep or not name or not value:
+            raise SystemExit(f"clock_report: {what} '{item}' is not NAME=VALUE")
+        pairs[name] = value
+    return pairs
+
+
+def run_session(args, mode, sdc, corner, libs, roots, spef):
+    env = dict(os.environ)
+    env.update({
+        "REPORT_LEFS": " ".join(args.lef),
+        "REPORT_DEF": args.def_file,
+        "REPORT_SDC": os.path.abspath(sdc),
+        "REPORT_CORNERS": corner,
+        "REPORT_RULES": args.rules,
+        "REPORT_SPEF": str(spef),
+        "REPORT_ROOTS": " ".join(f"{tree} {inst}" for tree, inst in roots.items()),
+    })
+    env[f"REPORT_LIBS_{corner.upper()}"] = libs.replace(",", " ")
+    log = Path(args.work) / f"clock_{mode}_{corner}.log"
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-exit", str(TCL)], env=env,
+                                    stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return f"a time-out after {args.timeout} s", log
+    return result.returncode, log
+
+
+def read_sinks(log, corners, roots):
+    sinks = {}
+    problems = []
+    done = None
+    for line in log.read_text(errors="replace").splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "CLOCK_SINK" and len(words) == 7:
+            corner, tree, clock = words[1:4]
+            early, late = float(words[4]), float(words[5])
+            sinks.setdefault((corner, tree), []).append((early, late, clock, words[6]))
+        elif words[0] == "CLOCK_DONE" and len(words) == 2:
+            done = int(words[1])
+        elif words[0] in ("CLOCK_UNTIMED", "CLOCK_ERROR"):
+            problems.append(line)
+        elif words[0].startswith("CLOCK_"):
+            problems.append(f"unparsed line: {line}")
+        elif words[0].startswith("[ERROR") or words[0] == "Error:":
+            problems.append(line)
+    if done is None:
+        problems.append("the run did not finish")
+    elif done == 0:
+        problems.append("no register clock pin was found")
+    for corner in corners:
+        for tree in roots:
+            if (corner, tree) not in sinks:
+                problems.append(f"no register of the {tree} tree is timed at {corner}")
+    return sinks, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock skew and insertion delay per tree, mode and corner")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--corner", action="append", required=True, help="NAME=LIB,LIB,...")
+    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--root", action="append", required=True, help="TREE=INSTANCE")
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--max-skew", type=float, required=True)
+    parser.add_argument("--max-insertion", type=float, required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    corners = parse_pairs(args.corner, "corner")
+    modes = parse_pairs(args.mode, "mode")
+    roots = parse_pairs(args.root, "root")
+    inputs = [args.def_file, args.rules, *args.lef, *modes.values()]
+    inputs += [lib for libs in corners.values() for lib in libs.split(",")]
+    missing = [name for name in inputs if not os.path.isfile(name)]
+    if missing:
+        print("clock_report: missing input " + ", ".join(missing))
+        return 1
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    spef = work / (Path(args.def_file).stem + ".spef")
+    if spef.exists() and spef.stat().st_mtime < os.path.getmtime(args.def_file):
+        spef.unlink()
+
+    # Skew and insertion go by the mean of early and late arrival, so the
+    # derates widen neither. The derated extremes are printed beside them.
+    rows = []
+    failures = []
+    # One session for each mode and corner, because a generated clock's
+    # latency mixes the corners of a session.
+    sessions = [(mode, sdc, corner, libs) for mode, sdc in modes.items() for corner, libs in corners.items()]
+    # The first session writes the SPEF that the others read, side by side.
+    first = run_session(args, *sessions[0], roots, spef)
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        rest = list(pool.map(lambda session: run_session(args, *session, roots, spef), sessions[1:]))
+    for (mode, sdc, corner, libs), (code, log) in zip(sessions, [first, *rest]):
+        sinks, problems = read_sinks(log, [corner], roots)
+        if code != 0:
+            problems.append(f"openroad ended with {code}")
+        for problem in problems[:20]:
+            failures.append(f"{mode} {corner}: {problem} (see {log})")
+        if len(problems) > 20:
+            failures.append(f"{mode} {corner}: {len(problems) - 20} more problems in {log}")
+        for (corner, tree), pins in sorted(sinks.items()):
+            means = sorted(((early + late) / 2, name) for early, late, _, name in pins)
+            skew = means[-1][0] - means[0][0]
+            insertion = means[-1][0]
+            clocks = sorted({clock for _, _, clock, _ in pins})
+            rows.append((mode, corner, tree, "+".join(clocks), len(pins), means[0][0], insertion, skew,
+                         min(p[0] for p in pins), max(p[1] for p in pins), means[0][1], means[-1][1]))
+            if skew > args.max_skew:
+                failures.append(f"{mode} {corner} {tree}: skew {skew:.3f} ns over {args.max_skew} ns")
+            if insertion > args.max_insertion:
+                failures.append(f"{mode} {corner} {tree}: insertion {insertion:.3f} ns over {args.max_insertion} ns")
+
+    header = ("mode", "corner", "tree", "clocks", "sinks", "min_ns", "insertion_ns", "skew_ns",
+              "early_min_ns", "late_max_ns")
+    print(" ".join(f"{word:>12}" for word in header))
+    for row in rows:
+        print(" ".join(f"{value:>12.3f}" if isinstance(value, float) else f"{value:>12}" for value in row[:10]))
+    for row in rows:
+        print(f"{row[0]} {row[1]} {row[2]}: earliest {row[10]}, latest {row[11]}")
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"clock_report: {len(rows)} trees measured, {len(failures)} failures")
+    return 1 if failures or not rows else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
