@@ -67,13 +67,18 @@ module wb_ctrl
   // burst to count as dropped, and zero after it, because the slots are freed by then.
   logic [8:0] lost_walker_bursts;
   logic [8:0] lost_data_bursts;
+  logic [7:0] uncommanded_bursts;
+
+  // Take the pointer distance in eight bits before widening it. A nine-bit difference would gain 256
+  // whenever fill_slot has wrapped and command_slot has not.
+  assign uncommanded_bursts = fill_slot - command_slot;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       lost_walker_bursts <= 9'd0;
       lost_data_bursts   <= 9'd0;
     end else if (crossing_reset) begin
-      lost_walker_bursts <= 9'(fill_slot - command_slot) + 9'(fill_beat != 2'd0) + 9'(rw_unstarted_bursts);
+      lost_walker_bursts <= 9'(uncommanded_bursts) + 9'(fill_beat != 2'd0) + 9'(rw_unstarted_bursts);
       lost_data_bursts   <= 9'(busy_count) + 9'(rw_unstarted_bursts);
     end else begin
       lost_walker_bursts <= 9'd0;
