@@ -1,7 +1,7 @@
 include tools/flow.mk
 
 DESIGN = adrastea_mif
-QUEUE_DEPTH ?= 15
+QUEUE_DEPTH ?= 14
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOORPLAN_TCL=$(abspath $(LAYOUT_DIR))/floorplan.tcl
 
 .PHONY: all synth floorplan place place-report check check-cases image clean-layout FORCE \
-	cts route finish gds eco route-image clock-report hold-buffers report-cases
+	cts route finish gds eco final route-image clock-report hold-buffers report-cases
 all: place check
 
 # CONTENT STAMPS
@@ -149,6 +149,19 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.odb
 
+# HAND-OFF LAYOUT
+# Sign-off and the reports below read the layout after the ECO.
+FINAL_DEF = $(LAYOUT_DIR)/final.def
+FINAL_GDS = $(LAYOUT_DIR)/final.gds
+
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
 # CLOCK AND HOLD REPORTS
 # The specification's limits: skew 0.6 ns per domain with core_clk and
 # cfg_clk flops taken together, insertion delay 2.7 ns, and hold buffers
@@ -166,9 +179,9 @@ REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner 
 REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
 
-$(REPORTS)/clock_report.txt: $(RESULTS)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl scripts/load_routed.tcl
+$(REPORTS)/clock_report.txt: $(FINAL_DEF) scripts/clock_report.py scripts/clock_report.tcl scripts/load_routed.tcl
 	mkdir -p $(REPORTS)
-	python3 scripts/clock_report.py --def $(RESULTS)/6_final.def --lef $(LEFS) $(REPORT_CORNERS) \
+	python3 scripts/clock_report.py --def $(FINAL_DEF) --lef $(LEFS) $(REPORT_CORNERS) \
 		$(REPORT_MODES) $(CLOCK_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/clock \
 		--max-skew $(CLOCK_SKEW_LIMIT) --max-insertion $(CLOCK_INSERTION_LIMIT) > $@.tmp; \
 		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; rm -f $@.failed; else mv $@.tmp $@.failed; fi; exit $$status
@@ -177,9 +190,9 @@ clock-report: $(REPORTS)/clock_report.txt
 
 HOLD_ROOTS = $(CLOCK_ROOTS) --root cfg=u_clocks.u_cfg_gate.u_cell
 
-$(REPORTS)/hold_buffers.txt: $(RESULTS)/6_final.odb scripts/hold_buffers.py scripts/hold_buffers.tcl scripts/load_routed.tcl
+$(REPORTS)/hold_buffers.txt: $(FINAL_DEF) scripts/hold_buffers.py scripts/hold_buffers.tcl scripts/load_routed.tcl
 	mkdir -p $(REPORTS)
-	python3 scripts/hold_buffers.py --def $(RESULTS)/6_final.def --lef $(LEFS) $(REPORT_CORNERS) \
+	python3 scripts/hold_buffers.py --def $(FINAL_DEF) --lef $(LEFS) $(REPORT_CORNERS) \
 		$(REPORT_MODES) $(HOLD_ROOTS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --work $(REPORTS)/hold \
 		--max-share $(HOLD_BUFFER_SHARE) > $@.tmp; \
 		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; rm -f $@.failed; else mv $@.tmp $@.failed; fi; exit $$status
@@ -230,8 +243,8 @@ $(LAYOUT_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.odb
 
 image: $(LAYOUT_DIR)/$(DESIGN)_place.png
 
-$(LAYOUT_DIR)/$(DESIGN)_route.png: $(RESULTS)/6_final.odb
-	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
+$(LAYOUT_DIR)/$(DESIGN)_route.png: $(FINAL_DEF)
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 \
 		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
 
 route-image: $(LAYOUT_DIR)/$(DESIGN)_route.png
@@ -243,7 +256,7 @@ check: $(RESULTS)/3_place.odb
 		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS)
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha
+	rm -rf $(LAYOUT_DIR) $(REPORTS) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(STAMPS)/route.sha
 
 # The bad case must fail every check that it was written to break, and
 # nothing else: a crash or a missing section gives another summary.

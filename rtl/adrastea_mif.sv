@@ -2,7 +2,7 @@
 module adrastea_mif
   import mif_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 15
+  parameter int QUEUE_DEPTH = 14
 ) (
   input  logic         core_clk,
   input  logic         mem_clk,
