@@ -37,6 +37,7 @@ export SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_
 export SCAN_CHAIN_COUNT = 8
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TIE_CELL = sg13g2_tiehi L_HI
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 export SCAN_CLOCK_ROOTS = mem u_mem_mux.u_cell core u_core_mux.u_cell
 export SCAN_FIRST_STAGE_PATTERN = \.stage\[0\]
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
@@ -79,5 +80,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ECO
 # The ECO mends only the ends that miss, so it keeps a smaller hold margin
-# than the flow's repair.
+# than the flow's repair. Sign-off extracts the slow corner at its maximum
+# RC, about 11% over the flow's rules, so the ECO keeps 15% of capacitance
+# and slew in hand.
 export ECO_HOLD_MARGIN = 0.03
+export ECO_DESIGN_MARGIN = 15

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 set before [llength [$block getInsts]]
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach name $placed {

@@ -5,6 +5,8 @@ set block [ord::get_db_block]
 # flops and still has room under the fanout limit of 8. Where every such
 # leaf is full, the nearest leaf of the same tree with room is taken.
 set leaf_fanout_limit 8
+set sram_leaf_weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set sram_leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc leaf_sinks { net } {
   set count 0
@@ -114,7 +116,19 @@ foreach entry $::sram_clock_pins {
     error "no clock leaf with room for $inst_name/$pin_name"
   }
   $sram_pin connect $chosen
-  puts "SRAM clock pin $inst_name/$pin_name joins leaf [$chosen getName] ([leaf_sinks $chosen] sinks)"
+
+  # Swap the leaf driver up to sg13g2_buf_8. An SRAM clock pin loads its leaf
+  # far more than a flop does, and a buffer sized for the flops alone left
+  # the clock edge at its neighbours over 150 ps at the typical corner.
+  foreach iterm [$chosen getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [lsearch -exact $sram_leaf_weak [[$driver getMaster] getName]] >= 0 } {
+        $driver swapMaster $sram_leaf_master
+      }
+    }
+  }
+  puts "SRAM clock pin $inst_name/$pin_name joins leaf [$chosen getName] ([leaf_sinks $chosen] sinks, driver [[$driver getMaster] getName])"
 }
 
 # TIMING REPAIR BEHIND THE TREE

@@ -121,6 +121,16 @@ set start 0
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set tie_master [$db findMaster [lindex $::env(SCAN_TIE_CELL) 0]]
 set tie_pin [lindex $::env(SCAN_TIE_CELL) 1]
+set port_buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
+
+proc place_at_port { inst port } {
+  set box [$port getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 20000), [$die xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 20000), [$die yMax] - 20000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 set lockup_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
@@ -148,11 +158,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { $in_port == "NULL" || $out_port == "NULL" } {
     error "scan stitch: no scan_in or scan_out port for chain $chain"
   }
-  set source [$in_port getNet]
-  if { $source == "NULL" } {
-    set source [odb::dbNet_create $block "scan_in_$chain"]
-    $in_port connect $source
+  set port_net [$in_port getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $in_port connect $port_net
   }
+
+  # Each scan port gets a buffer of its own, placed at the port, as every switching port must.
+  set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $port_net
+  set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm X] connect $source
+  place_at_port $in_buffer $in_port
 
   set lockups 0
   set previous ""
@@ -186,7 +203,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $element
   }
 
-  # Hand the output port from its tie cell to the last flop.
+  # Hand the output port from its tie cell to the last flop, through a port buffer.
+  set out_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$out_buffer findITerm X] connect $source
+  place_at_port $out_buffer $out_port
   set tied [$out_port getNet]
   $out_port connect $source
   if { $tied != "NULL" && [llength [$tied getBTerms]] == 0 } {
