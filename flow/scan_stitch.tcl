@@ -139,12 +139,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # A chain must not end on the first stage of a synchronizer: move such a
   # flop ahead of the nearest earlier flop of its own tree.
+  # Instance names hold escaped brackets, which are taken out before the match.
   set last [expr {$length - 1}]
-  if { [regexp $::env(SCAN_FIRST_STAGE_PATTERN) [[lindex $elements $last 0] getName]] } {
+  if { [regexp $::env(SCAN_FIRST_STAGE_PATTERN) [string map {\\ {}} [[lindex $elements $last 0] getName]]] } {
     for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
       set candidate [lindex $elements $k]
       if { [lindex $candidate 1] eq [lindex $elements $last 1]
-           && ![regexp $::env(SCAN_FIRST_STAGE_PATTERN) [[lindex $candidate 0] getName]] } {
+           && ![regexp $::env(SCAN_FIRST_STAGE_PATTERN) [string map {\\ {}} [[lindex $candidate 0] getName]]] } {
         set moved [lindex $elements $last]
         set elements [lreplace $elements $last $last $candidate]
         set elements [lreplace $elements $k $k $moved]
@@ -170,6 +171,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$in_buffer findITerm X] connect $source
   place_at_port $in_buffer $in_port
+  $in_buffer setDoNotTouch 1
 
   set lockups 0
   set previous ""
@@ -209,6 +211,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source [odb::dbNet_create $block "scan_out_buffered_$chain"]
   [$out_buffer findITerm X] connect $source
   place_at_port $out_buffer $out_port
+  $out_buffer setDoNotTouch 1
   set tied [$out_port getNet]
   $out_port connect $source
   if { $tied != "NULL" && [llength [$tied getBTerms]] == 0 } {
