@@ -335,3 +335,31 @@ check-floorplan: check check-cases
 
 model:
 	models/run.sh
+
+# SIGN-OFF
+# The feed points for the IR-drop check follow the routed straps, so they are
+# written again from each final layout before the run.
+signoff/$(DESIGN).power.toml: $(FINAL_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --output $@
+
+$(SIM_DIR)/final.v: $(FINAL_DEF) scripts/write_netlist.tcl
+	mkdir -p $(SIM_DIR)
+	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_TARGET=$@ \
+		$(call layout_script,scripts/write_netlist.tcl) > $(SIM_DIR)/final.netlist.log
+
+scan-check-final: $(SIM_DIR)/final.v
+	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_final \
+		$(SCAN_LATE_ROOTS)
+
+# The sign-off command first, then the project's own checks of what it does
+# not measure. Every step runs, and the target fails if any of them failed.
+signoff: final signoff/$(DESIGN).power.toml
+	status=0; \
+	$(SIGNOFF_RUN) -j 10 || status=1; \
+	for target in check check-cases clock-report hold-buffers report-cases scan-check-final \
+		scan-check-cases reset-x-check reset-x-check-cases; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff scan-check-final

@@ -1,4 +1,4 @@
-include = "signoff/adrastea_mif.limits.toml"
+include = ["signoff/adrastea_mif.limits.toml", "signoff/adrastea_mif.power.toml"]
 design = "design.json"
 
 [files]
