@@ -431,9 +431,15 @@ AUTO REFRESH and LOAD MODE REGISTER are issued only with every bank closed.
 Two AUTO REFRESH commands are never more than ``tREFI`` cycles apart once the
 power-up sequence has ended, except that a refresh may wait for the burst in
 progress and the precharges it needs, at most
-``16 + max(tRAS, 8 + tWR) + tRP`` cycles more (34 cycles at the reset
+``16 + max(tRAS, 8 + tWR) + tRP`` cycles more (29 cycles at the reset
 values). A configuration reload also issues one AUTO REFRESH after the mode
 register is loaded, and the interval restarts there.
+
+The controller wastes no cycle on a command that waits for a single timing
+rule: when nothing else is queued and no refresh or apply is due, the device
+samples such a command at most 2 cycles after the rule's least distance has
+passed. On the encoder's fetch pattern (the workload run of the testbench)
+the block moves one burst per at most 10 mem_clk cycles.
 
 Power-up sequence: after a mem reset the block holds ``sdram_cke`` at 0 and
 the command at NOP until the mem domain has an applied configuration. It

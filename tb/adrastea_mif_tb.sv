@@ -247,6 +247,7 @@ module adrastea_mif_tb;
   logic [255:0] pending [int unsigned][$];
   logic [255:0] maybe [int unsigned][$];
   int pending_count = 0;
+  int pending_max = 0;
   int maybe_count = 0;
   real settle_time = 0.0;
   real confirm_times [$];
@@ -1002,7 +1003,10 @@ module adrastea_mif_tb;
   int rw_request_beats [int];
   real rw_request_time [int];
   bit rw_dropping [int];
+  bit rw_reset_window [int];             // accepted while the ports close for a mem reset
+  int rw_beats_owed = 0;
   longint rw_last_beat = 0;
+
   function automatic void rw_accept(rect_t rect);
     int unsigned keys [$];
     int request;
@@ -1016,6 +1020,8 @@ module adrastea_mif_tb;
     rw_request_time[request] = $realtime;
     rw_request_beats[request] = 0;
     rw_dropping[request] = 0;
+    rw_reset_window[request] = (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns);
+    rw_beats_owed += 4 * keys.size();
     foreach (keys[b]) begin
       for (int w = 0; w < 8; w++)
         burst[32*w +: 32] = $urandom();
@@ -1026,6 +1032,7 @@ module adrastea_mif_tb;
 
   function automatic void rw_beat_done(rw_beat_t beat);
     rw_beats_sent++;
+    rw_beats_owed--;
     rw_request_beats[beat.request]++;
     if (beat.beat != 2'd3)
       return;
@@ -1035,7 +1042,7 @@ module adrastea_mif_tb;
                rw_dropping[beat.request] ? " dropped" : "");
     if (rw_dropping[beat.request]) begin
       // counted at the mem reset
-    end else if (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns) begin
+    end else if (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns || rw_reset_window[beat.request]) begin
       maybe[beat.key].push_back(beat.burst);
       maybe_count++;
       dropped_max++;
@@ -1045,12 +1052,15 @@ module adrastea_mif_tb;
       add_version(beat.key, beat.burst);
       pending[beat.key].push_back(beat.burst);
       pending_count++;
+      if (pending_count > pending_max)
+        pending_max = pending_count;
     end
     if (rw_request_beats[beat.request] == 4 * rw_request_bursts[beat.request]) begin
       rw_request_bursts.delete(beat.request);
       rw_request_beats.delete(beat.request);
       rw_request_time.delete(beat.request);
       rw_dropping.delete(beat.request);
+      rw_reset_window.delete(beat.request);
     end
   endfunction
 
@@ -1087,6 +1097,22 @@ module adrastea_mif_tb;
         rw_data = rw_beat_current.burst[64*rw_beat_current.beat +: 64];
         rw_data_valid = 1'b1;
       end
+    end
+  end
+
+  // DATA READY WITHOUT OWED BEATS
+  // The owed count is taken at the falling edge, after every process of the rising edge has run.
+  int rw_owed_mid = 0;
+  int rw_ready_checks = 0;
+
+  always @(negedge core_clk)
+    rw_owed_mid = rw_beats_owed;
+
+  always @(posedge core_clk) begin
+    if (started && core_rst_n && rw_owed_mid == 0) begin
+      rw_ready_checks++;
+      need(rw_data_ready !== 1'b1, "rw_data_ready high while no accepted request lacks beats");
+      need(!(rw_data_valid && rw_data_ready), "data beat accepted while no accepted request lacks beats");
     end
   end
 
@@ -1143,6 +1169,8 @@ module adrastea_mif_tb;
     rw_request_beats.delete();
     rw_request_time.delete();
     rw_dropping.delete();
+    rw_reset_window.delete();
+    rw_beats_owed = 0;
     mc_may_error.delete();
     mc_map_new.delete();
     mc_map_old.delete();
@@ -1494,6 +1522,7 @@ module adrastea_mif_tb;
              u_sdram.measure_last - u_sdram.measure_first + 8, me_latency_count);
     $display("FIGURE mem_cycles_per_burst %0.2f", figure);
     $display("FIGURE me_hit_latency_cycles %0d", me_latency_max);
+    need(figure <= 10.0, $sformatf("workload took %0.2f mem_clk cycles a burst, more than 10", figure));
     need(u_sdram.measure_bursts >= 1200, "workload moved too few bursts");
     need(me_latency_count >= 500, "workload timed too few ME READs");
   endtask
@@ -1591,7 +1620,28 @@ module adrastea_mif_tb;
           push_me(0, 0, 0, 0, x, y);
       drain();
     end
-    need(mc_beats >= 300 && rw_bursts >= 80 && me_checked >= 100, "order test checked too little");
+
+    // write backlog deeper than the write buffer, with MC reads and window fills in between
+    rw_queue_limit = 4;
+    fork
+      for (int i = 0; i < 4; i++) begin
+        r = '0;
+        r.frame = 1;
+        r.mbx = 7'(8 * i);
+        r.mby = 6'(40);
+        r.cols = 2'd3;
+        r.pairs = 5'd31;
+        push_rw(r);
+      end
+      random_mc(40, 1);
+      begin
+        wait_cycles(200);
+        random_me(8);
+      end
+    join
+    drain();
+    $display("order: at most %0d write bursts waited for the SDRAM", pending_max);
+    need(mc_beats >= 300 && rw_bursts >= 580 && me_checked >= 100, "order test checked too little");
   endtask
 
   task automatic test_me_edges();
@@ -2090,6 +2140,9 @@ module adrastea_mif_tb;
     // a configuration applied while mem_rst_n is held
     r = slow_regs();
     apply_config_in_reset(r);
+    wait_cycles(60);
+    reg_read(ADDR_STATUS, status);
+    need(status[2:0] == 3'b101, $sformatf("STATUS 0x%08h after an apply while mem_rst_n is held", status));
     mem_rst_n = 1;
     wait_sdram_ready(20000);
     random_mc(12);
@@ -2133,6 +2186,8 @@ module adrastea_mif_tb;
     $display("%s: %0d bench checks, %0d SDRAM checks, %0d MC beats (%0d error), %0d ME responses (%0d checked), %0d write bursts, %0d SDRAM reads, %0d SDRAM writes, %0d power-ups",
              test_name, checks, u_sdram.checks, mc_beats, mc_error_beats, me_responses, me_checked, rw_bursts,
              u_sdram.reads, u_sdram.writes, u_sdram.powerups);
+    $display("%s: refresh at most %0d mem_clk cycles after tREFI, %0d data ready checks", test_name,
+             u_sdram.refresh_late_max, rw_ready_checks);
     if (errors == 0 && checks >= 50 && u_sdram.checks >= 1000) begin
       $display("BENCH PASS");
       $finish;

@@ -73,6 +73,7 @@ module sdram_model
   longint cke_rise = 0;
   longint refresh_limit = 0;
   bit refresh_overdue = 0;
+  int refresh_late_max = 0;            // cycles beyond tREFI, over the run
   int powerup_refreshes = 0;
   int mode_cl = 3;
   bit dqm_low = 0;
@@ -125,6 +126,13 @@ module sdram_model
     checks++;
     if (cycle - from_cycle < longint'(least))
       fail($sformatf("%s violated: %0d cycles, %0d needed", rule, cycle - from_cycle, least));
+  endfunction
+
+  // A refresh may wait for the burst in progress and the precharges it needs.
+  function automatic longint refresh_allowed(reg_set_t r);
+    int recovery;
+    recovery = t_ras(r) > 8 + t_wr(r) ? t_ras(r) : 8 + t_wr(r);
+    return longint'(t_refi(r) + 16 + recovery + t_rp(r));
   endfunction
 
   function automatic logic [31:0] read_word(int unsigned address);
@@ -185,8 +193,10 @@ module sdram_model
     need(all_closed(), "AUTO REFRESH with a bank open");
     for (int b = 0; b < 4; b++)
       need_gap(last_pre[b], t_rp(active), $sformatf("tRP bank %0d to AUTO REFRESH", b));
+    if (state == S_READY && last_ref != NEVER && cycle - last_ref - t_refi(active) > refresh_late_max)
+      refresh_late_max = int'(cycle - last_ref - t_refi(active));
     last_ref = cycle;
-    refresh_limit = longint'(t_refi(active) + 40);
+    refresh_limit = refresh_allowed(active);
     refresh_overdue = 0;
   endfunction
 
@@ -367,8 +377,8 @@ module sdram_model
               CMD_LMR: begin
                 need(apply_pending, "LOAD MODE REGISTER without an apply");
                 do_mode_load();
-                if (t_refi(holding) + 40 > refresh_limit)
-                  refresh_limit = longint'(t_refi(holding) + 40);
+                if (refresh_allowed(holding) > refresh_limit)
+                  refresh_limit = refresh_allowed(holding);
                 active = holding;
                 apply_pending = 0;
               end
