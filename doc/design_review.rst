@@ -145,7 +145,8 @@ Second review
      - high
      - a holding set of the last applied values, cleared only by all three
        resets together, from which each domain reloads at release
-     - test=mem_reset, test=core_reset, test=reset_all
+     - test=axi (a mem reset after registers were written but not
+       applied), test=mem_reset, test=core_reset, test=reset_all
    * - S4
      - the scheduler could precharge a row that an older command waited
        for, and repeat it, starving that command
@@ -165,7 +166,7 @@ Second review
        Mbit, so frames placed by the larger map could alias
      - medium
      - a 512 Mbit device, and the bench's SDRAM model has the same geometry
-     - test=order, test=workload
+     - the reference model's address-map tests, test=order, test=workload
 
 Found by the protocol models
 ----------------------------

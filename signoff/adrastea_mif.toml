@@ -83,3 +83,9 @@ reason = "sg13g2_dllrq_1 lockup latches at each hop of a scan chain from one clo
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "byte offset within the 32-bit registers, which are word aligned"
+
+# DECKS
+# Over 10,000 cells the kit's extra DRC rules are left out, as at a release;
+# on this die they run single-threaded for over 40 minutes.
+[decks]
+extra_rules = false

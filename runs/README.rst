@@ -1,0 +1,69 @@
+Runs
+====
+
+One row a run that decided something. Setup and hold are the worst slack
+at the slow and fast corners of the stage's own timing (ideal clocks before
+the tree); overflow is global routing's; DRC is the router's checker; area
+is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - stage reached
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, depth 14 to 16
+     - synthesis
+     - -0.19 to -1.10 / -1.5 to -35.7 (estimate)
+     - 
+     - 
+     - 
+     - 515,290 to 533,185
+     - synthesis-queue-depth.rst
+   * - synthesis, depth 14 (``50f865b``)
+     - synthesis
+     - -0.33 / -5.18 (estimate)
+     - 
+     - 
+     - 
+     - 522,023
+     - synthesis-queue-depth.rst
+   * - placement (``50f865b``)
+     - detailed placement
+     - +1.07 / 0
+     - 
+     - 60 gcell edges over the adjusted capacity, all with free tracks
+     - 
+     - 613,738 with the scan estimate
+     - placement.rst
+   * - first routed pass (``523fdd0``)
+     - GDS
+     - +0.91 / 0
+     - +0.03
+     - 48 gcell edges by 54 tracks
+     - 131 notch markers
+     - 705,509
+     - first-layout.rst
+   * - first whole sign-off (``c5d8f3b``)
+     - sign-off
+     - +1.03 / 0
+     - +0.06
+     - 0
+     - 131 notch markers (router); 0 (sign-off)
+     - 693,611
+     - first-layout.rst
+   * - layout with the stitch fixes (``5040231``)
+     - GDS
+     - +1.06 / 0
+     - +0.034
+     - 0
+     - 131 notch markers (router); 0 (sign-off)
+     - 694,389
+     - first-layout.rst
+
+The testbench's first integration is recorded in testbench-first.rst.
