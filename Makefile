@@ -320,7 +320,7 @@ SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
 signoff-function:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 ci-place: $(RESULTS)/3_place.odb
 	CHECK_LEFS="$(LEFS)" CHECK_DEF=$(PLACED_DEF) $(call layout_script,scripts/check_placed.tcl)

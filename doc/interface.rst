@@ -436,9 +436,10 @@ values). A configuration reload also issues one AUTO REFRESH after the mode
 register is loaded, and the interval restarts there.
 
 The controller wastes no cycle on a command that waits for a single timing
-rule: when nothing else is queued and no refresh or apply is due, the device
-samples such a command at most 2 cycles after the rule's least distance has
-passed. On the encoder's fetch pattern (the workload run of the testbench)
+rule. When nothing else is queued and no refresh or apply is due, the device
+samples an ACTIVATE that waits for tRP or tRC in exactly the first cycle the
+rule allows, and any other such command at most 2 cycles after the rule's
+least distance has passed. On the encoder's fetch pattern (the workload run of the testbench)
 the block moves one burst per at most 10 mem_clk cycles.
 
 Power-up sequence: after a mem reset the block holds ``sdram_cke`` at 0 and

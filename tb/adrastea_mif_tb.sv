@@ -2047,6 +2047,16 @@ module adrastea_mif_tb;
       rw_data_gap_pct = 0;
     end
     need(mc_beats >= 16 && rw_bursts >= 300, "starvation test checked too little");
+
+    // idle row misses
+    // An MC request takes about 14 mem_clk cycles to reach the pins, so 8 + tWR and tRAS are set
+    // above that, one at a time. With shorter rules the PRECHARGE would wait for the request.
+    r.timing0 = make_timing0(3, 3, 3, 7, 10, 2, 7);
+    apply_config(r);
+    row_miss_latency(1);
+    r.timing0 = make_timing0(3, 3, 3, 20, 23, 2, 2);
+    apply_config(r);
+    row_miss_latency(0);
   endtask
 
   // Mem_clk cycles from now to the SDRAM READ of a burst.
@@ -2064,6 +2074,96 @@ module adrastea_mif_tb;
     end
     latency = int'(mem_cyc - start);
     need(seen, $sformatf("burst 0x%06h never read", key));
+  endtask
+
+  // Device cycle of the first command of a kind on bank 0 after a given cycle.
+  task automatic wait_bank_command(string command, longint after, int limit, output longint stamp);
+    int n;
+    n = 0;
+    do begin
+      case (command)
+        "PRECHARGE": stamp = u_sdram.last_pre[0];
+        "ACTIVATE":  stamp = u_sdram.last_act[0];
+        "READ":      stamp = u_sdram.last_read[0];
+        default:     stamp = u_sdram.last_write[0];
+      endcase
+      if (stamp <= after) begin
+        @(posedge mem_clk);
+        #1ns;
+        n++;
+      end
+    end while (stamp <= after && n < limit);
+  endtask
+
+  // A READ to another row of bank 0 right after a WRITE or READ there, with nothing else queued
+  // and no refresh due. The sequence starts just after an AUTO REFRESH, so that tREFI cannot end
+  // inside it and the controller has been through a refresh since the last apply.
+  task automatic row_miss_latency(bit after_write);
+    rect_t first_rect;
+    rect_t miss_rect;
+    reg_set_t t;
+    int refreshes;
+    longint refresh_cycle;
+    int n;
+    longint column;
+    longint first_activate;
+    longint precharge;
+    longint activate;
+    longint precharge_bound;
+    longint activate_bound;
+    string kind;
+
+    drain();
+    refreshes = u_sdram.refreshes;
+    n = 0;
+    while (u_sdram.refreshes == refreshes && n < 70000) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(n < 70000, "no AUTO REFRESH before the row miss check");
+    repeat (2) @(posedge mem_clk);
+    refreshes = u_sdram.refreshes;
+    refresh_cycle = u_sdram.last_ref;
+    t = u_sdram.active;
+
+    // first access, then the row miss once its column command is on the pins
+    first_rect = '0;
+    first_rect.frame = after_write ? 2'd1 : 2'd0;
+    miss_rect = '0;
+    miss_rect.frame = 2'd2;
+    kind = after_write ? "WRITE" : "READ";
+    column = after_write ? u_sdram.last_write[0] : u_sdram.last_read[0];
+    if (after_write)
+      push_rw(first_rect);
+    else
+      push_mc(first_rect);
+    wait_bank_command(kind, column, 2000, column);
+    first_activate = u_sdram.last_act[0];
+    push_mc(miss_rect);
+    wait_bank_command("PRECHARGE", column, 500, precharge);
+    wait_bank_command("ACTIVATE", precharge, 500, activate);
+
+    // bounds: the PRECHARGE at most 2 cycles after its rule allows it, the ACTIVATE exactly when
+    // tRP or tRC allows it
+    precharge_bound = column + 8 + (after_write ? t_wr(t) : 0);
+    if (first_activate + t_ras(t) > precharge_bound)
+      precharge_bound = first_activate + t_ras(t);
+    precharge_bound += 2;
+    activate_bound = precharge + t_rp(t);
+    if (first_activate + t_rc(t) > activate_bound)
+      activate_bound = first_activate + t_rc(t);
+    $display("row miss after a %s: PRECHARGE %0d cycles after it (at most %0d), ACTIVATE %0d cycles after the PRECHARGE (at most %0d)",
+             kind, precharge - column, precharge_bound - column, activate - precharge, activate_bound - precharge);
+    need(first_activate > refresh_cycle && column > first_activate && precharge > column && activate > precharge,
+         $sformatf("row miss after a %s: commands on bank 0 not seen in order", kind));
+    need(precharge <= precharge_bound,
+         $sformatf("row miss after a %s: PRECHARGE %0d cycles after it, at most %0d allowed", kind,
+                   precharge - column, precharge_bound - column));
+    need(activate <= activate_bound,
+         $sformatf("row miss after a %s: ACTIVATE %0d cycles after the PRECHARGE, at most %0d allowed", kind,
+                   activate - precharge, activate_bound - precharge));
+    need(u_sdram.refreshes == refreshes, $sformatf("row miss after a %s: AUTO REFRESH inside the window", kind));
+    drain();
   endtask
 
   task automatic test_axi();
