@@ -66,4 +66,13 @@ is standard-cell area without fill.
      - 694,389
      - first-layout.rst
 
+   * - final whole sign-off (``274ba3b``)
+     - sign-off, SIGNOFF PASS
+     - +1.04 / 0
+     - +0.020
+     - 0
+     - 131 notch markers (router); 0 (sign-off)
+     - 694,759
+     - signoff-final.rst
+
 The testbench's first integration is recorded in testbench-first.rst.

@@ -96,7 +96,8 @@ With both layout fixes, ``--only crossings,electrical`` on the new layout
      - 1.70%
      - 1.65%
 
-The kit's extra DRC rules ran single-threaded for over 40 minutes on this
-die in the first run; the configuration now leaves them out, as a release
-does over 10,000 cells. The main and well decks had found nothing when the
-run was stopped being waited for.
+The kit's extra DRC rules ran single-threaded on this die in the first
+run: five of their six decks finished with no marker (the longest after 51
+minutes), and the sixth had not finished after 50 minutes. The
+configuration now leaves them out, as a release does over 10,000 cells; the
+main, front-end and well decks found no marker.

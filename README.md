@@ -14,55 +14,68 @@ outline.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off yet**. The last whole sign-off run
-(SIGNOFF FAIL) passed every layout, timing, deck and function check that had
-finished, and failed only the mutation score; the open items are listed
-below and in `signoff/pending`.
+The design is **signed off**: the whole sign-off run on commit `274ba3b`
+ended in `SIGNOFF PASS adrastea_mif: 29 passed`, both modes at the slow,
+typical and fast corners, and the project's own checks passed on the same
+layout (`runs/signoff-final.rst`).
 
 ## Targets and results
 
-Figures at the slow corner (1.08 V, 125 C) unless noted. "Sign-off" is the
-whole `signoff run` on the layout of commit `c5d8f3b`; "layout" is the routed
-layout of commit `5040231` measured by the project's own scripts (it differs
-from `c5d8f3b` only in the scan stitching); "bench" is the testbench's
-workload run.
+Figures at the slow corner (1.08 V, 125 C) unless noted, all from the
+layout and sign-off run of commit `274ba3b`. "Sign-off" is `signoff run`;
+the other sources are the project's own scripts run by `make signoff`;
+"bench" is the testbench's workload run.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| core_clk setup, func | 8.695 ns, 3% uncertainty, 5% OCV | +1.06 ns WNS, TNS 0 | layout, `make clock-report hold-buffers` |
-| mem_clk and cfg_clk setup, func | 10.0 and 17.39 ns | met (worst of all clocks above) | layout |
-| setup, shift | 40 ns | +5.91 ns | layout |
-| hold, slow and fast, both modes | 50 ps uncertainty | +0.034 ns worst (shift, fast) | layout |
-| setup and hold, every mode and corner | slack >= 0 | PASS, 39 of 39 items | sign-off |
-| skew per domain (core_clk and cfg_clk together) | 0.6 ns | 0.129 ns core, 0.093 ns mem | layout, `make clock-report` |
-| insertion delay | 2.7 ns | 1.66 ns core, 1.48 ns mem (1.89 ns latest derated) | layout |
-| hold buffers, all modes and corners | under 8% of cell area | 1.65% (927 buffers, 11,469 um2) | layout, `make hold-buffers` |
-| hold buffers: 2:1 paths, SRAM inputs, shift hops, other | split | 65, 8,542, 7, 2,854 um2 | layout |
+| setup, func (core_clk 8.695 ns, mem_clk 10 ns, cfg_clk 17.39 ns) | 3% uncertainty, 5% OCV | +1.04 ns worst, RRB read into its capture flop | sign-off (slack) |
+| setup, shift (40 ns) | slack >= 0 | +5.78 ns | sign-off (slack) |
+| hold, slow and fast, both modes | 50 ps uncertainty | +0.020 ns worst (shift, fast); func fast +0.047 ns | sign-off (slack) |
+| skew per domain (core_clk and cfg_clk together) | 0.6 ns | 0.129 ns core, 0.093 ns mem (func slow) | `make clock-report` |
+| insertion delay, every corner and mode | 2.7 ns | 1.80 ns worst mean (shift slow, core), 1.89 ns latest derated | `make clock-report` |
+| clock-pin slew, typical | 150 ps | 86 ps | sign-off (clocks) |
+| hold buffers, all modes and corners | under 8% of cell area | 1.65% (927 buffers, 11,469 um2) | `make hold-buffers` |
+| hold buffers: 2:1 paths, SRAM inputs, shift hops, other | split | 65, 8,542, 7, 2,854 um2 | `make hold-buffers` |
 | starting utilization over the L | 52% | 51.98% | floorplan report |
-| static IR drop per rail, feed every 150 um | 3% | 0.05% VDD, 0.04% VSS at 33.4 mW | sign-off (ir) |
-| port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | sign-off (electrical, sdc) |
-| routing and antennas | no marker | PASS, 0 violations | sign-off (routing, antenna) |
-| LVS | clean | PASS, 11 of 11 | sign-off (lvs) |
-| DRC | clean | see the run record | sign-off (drc) |
+| static IR drop per rail, feed every 150 um | 3% | 0.054% VDD, 0.045% VSS at 33.9 mW | sign-off (ir, power) |
+| port budgets, slew, capacitance, fanout | SDC and Liberty | PASS, 19 of 19 | sign-off (electrical, sdc) |
+| routing, antennas | no marker | PASS, 0 violations | sign-off (routing, antenna) |
+| DRC (main rules), LVS | clean | PASS, 0 markers; 0 opens, 0 shorts | sign-off (drc, lvs) |
 | throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.52 | bench, test=workload |
 | search-window hit latency | 7 core_clk cycles | 6 | bench, test=workload |
-| cells | about 30,000 (ceiling 60,000) | 29,965 at QUEUE_DEPTH 14 | synthesis |
-| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, control passes | sign-off (mutants) |
-| scan shift through all 8 chains | every chain | 8 chains of 788 and 789, all pass | `make scan-check-final` |
+| cells | about 30,000 (ceiling 60,000) | 29,957 at QUEUE_DEPTH 14 | sign-off (size) |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off (mutants) |
+| scan shift through all 8 chains | every chain | 8 chains of 788 and 789 flops, all pass | `make scan-check-final` |
+| no control output unknown after reset | four-state | PASS, 24 control bits, 400 cycles | `make reset-x-check` |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
-The SDC sets no clock-path slew limit, so no clock-pin slew script is needed;
-sign-off's own clock-pin slew check at the typical corner passes.
+The SDC sets no clock-path slew limit, so the project has no clock-pin slew
+script; sign-off's own clock-pin slew check is in the table.
 
-## Open items
+## What is not covered
 
-- Mutation score: 24 of 30 caught, against 26. The survivors and the tests
-  being written against them are in `runs/`.
-- The router's own checker reports 131 zero-width "short" markers where pins
-  and wires meet the notch edges of the polygon die (see
-  `runs/first-layout.rst`). Sign-off's routing check, which reruns the
-  checker, finds none.
+- The kit's extra DRC rules are left out of the configuration, as a
+  release leaves them out over 10,000 cells. They ran in an earlier whole
+  run on a layout that differs only in the scan stitching; five of their
+  six decks finished with no marker, and one had not finished after
+  50 minutes.
+- The router's own checker reports 131 zero-width "short" markers where
+  pins and wires meet the notch edges of the polygon die. Sign-off's
+  routing check, which reruns the checker, finds none
+  (`runs/first-layout.rst`).
+- Four mutants of the draw over all modules and two of the control draw
+  survive; they are listed in `runs/signoff-final.rst`.
+- The IR-drop figure rests on feed points every 150 um, the assumed pitch
+  of the chip's TopMetal2 straps; current density is not judged.
+
+## RTL freeze
+
+The RTL is frozen at commit `50f865b` (QUEUE_DEPTH 14), the last RTL change
+that the testbench and the first layouts asked for. Every later commit
+changes the testbench, the layout flow, the sign-off configuration or the
+documents. From here on an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and is recorded in `runs/`.
 
 ## Using the repository
 
