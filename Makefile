@@ -363,3 +363,29 @@ signoff: final signoff/$(DESIGN).power.toml
 	exit $$status
 
 .PHONY: signoff scan-check-final
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with one corner loaded, because
+# with several loaded every view takes the slow corner's clock-to-output.
+HANDOFF = $(BUILD)/handoff
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+VIEW_CORNERS = slow typ fast
+view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+
+$(HANDOFF)/views.sdc: constraints/func.sdc
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $@
+
+$(HANDOFF)/adrastea_mif_%.lib: $(FINAL_DEF) $(HANDOFF)/views.sdc flow/write_views.tcl
+	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(call view_libs,$*)" VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(HANDOFF)/views.sdc \
+		VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) \
+		$(call layout_script,flow/write_views.tcl) > $(HANDOFF)/views_$*.log
+
+handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v
+	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+.PHONY: handoff

@@ -83,10 +83,15 @@ Hand-off views
    * - routed netlist
      - ``adrastea_mif.v``
    * - parasitics, one file a corner
-     - ``adrastea_mif_slow.spef``, ``adrastea_mif_fast.spef``
+     - ``adrastea_mif_slow.spef``, ``adrastea_mif_typ.spef``,
+       ``adrastea_mif_fast.spef``
    * - constraints
      - ``func.sdc``, ``shift.sdc``
 
+The parasitics come from the flow's single set of extraction rules, so the
+three SPEF files differ only in the corner they were timed at; the sign-off
+run extracts its own minimum and maximum RC. The timing views leave out
+path exceptions with -through or -to, so they may be tighter than the block.
 Each timing view is written in a session with one corner loaded, because a
 session with several corners gives every view the slow corner's clock to
 output delay, which would hide hold failures at the chip level.

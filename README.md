@@ -80,7 +80,9 @@ report, a review finding or a failing test, and is recorded in `runs/`.
 ## Using the repository
 
 `make` targets, in flow order: `synth`, `floorplan`, `place`, `cts`,
-`route`, `final` (with the ECO), `signoff` (the whole sign-off run followed
+`route`, `final` (with the ECO), `handoff` (GDS, LEF, a Liberty view and
+SPEF a corner, the routed netlist and both SDC files in `build/handoff`),
+`signoff` (the whole sign-off run followed
 by the project's own checks), `model` (the two protocol models, outside CI).
 Each stage reruns only when the content of its inputs changes. The test
 command is `bash .ci/run`, which runs the model tests, the sign-off function
