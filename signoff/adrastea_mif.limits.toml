@@ -111,3 +111,8 @@ max = 10.0
 [[goal]]
 figure = "bench_me_hit_latency_cycles"
 max = 7
+
+# Outline of the L at 52% starting utilization, as frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 3754500
