@@ -42,24 +42,36 @@ module mif_resets (
   );
 
   // HOLD RESETS
-  // Asserted only while all three resets are low. A mem-domain copy serves the mem half of the
-  // apply handshake.
-  logic any_running_n;
+  // The holding set is cleared only while all three resets are low. The three raw levels are
+  // sampled on mem_clk, which runs through every reset, by one synchronizer with no reset of its
+  // own, and a single flop decides the hold reset for both domains. Its output is a clean pulse of
+  // whole mem_clk cycles: an overlap of at least two mem_clk cycles always gives one, and a shorter
+  // overlap gives either a whole pulse, seen by both domains, or none. The mem half of the apply
+  // handshake takes the pulse directly; the cfg half takes it through a reset synchronizer, since
+  // cfg_clk stops during a core reset. test_mode holds both inactive, so scan shift never resets.
+  logic [2:0] resets_low_mem;
+  logic       hold_q;
+  logic       hold_n;
 
-  assign any_running_n = core_rst_n | mem_rst_n | cfg_rst_n;
+  sync_2ff #(.WIDTH(3), .STAGES(2)) u_hold_level_sync (
+    .clk     (mem_clk_root),
+    .reset_n (1'b1),
+    .d       ({~core_rst_n, ~mem_rst_n, ~cfg_rst_n}),
+    .q       (resets_low_mem)
+  );
+
+  always_ff @(posedge mem_clk_root) begin
+    hold_q <= &resets_low_mem;
+  end
+
+  assign hold_n = ~hold_q | test_mode;
+  assign hold_mem_reset_n = hold_n;
 
   reset_sync u_hold_sync (
     .clk         (cfg_clk),
-    .reset_n     (any_running_n),
+    .reset_n     (hold_n),
     .test_mode   (test_mode),
     .reset_n_out (hold_reset_n)
-  );
-
-  reset_sync u_hold_mem_sync (
-    .clk         (mem_clk_root),
-    .reset_n     (any_running_n),
-    .test_mode   (test_mode),
-    .reset_n_out (hold_mem_reset_n)
   );
 
   // CROSSING RESET, CORE SIDE

@@ -36,6 +36,12 @@ modes = ["shift"]
 reason = "test_mode holds every reset synchronizer output inactive in scan shift"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_resets.hold_q"]
+modes = ["func"]
+reason = "the hold reset, decided by one mem_clk flop from the three synchronized reset levels, reaches the cfg_clk domain only through its reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_cdc.write_gray", "u_cmd_cdc.read_gray", "u_cpl_cdc.write_gray", "u_cpl_cdc.read_gray"]
 reason = "Gray-coded pointers of the command and completion FIFOs"
