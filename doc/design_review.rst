@@ -5,7 +5,8 @@ The plan was reviewed twice by reviewers who worked only from the
 requirements and the plan. They found twenty faults, each shown by a
 concrete failing case, and every one is fixed in the plan and in
 *Adrastea-MIF interface*. None is left open. The protocol models then found
-two more faults in the scheduler, listed at the end.
+two more faults in the scheduler, and a review of the frozen RTL one
+in the resets, listed at the end.
 
 First review
 ------------
@@ -194,3 +195,30 @@ Found by the protocol models
      - high
      - a read is held while an older write waits only for the turnaround
      - the pick model, test=starvation
+
+Review of the frozen RTL
+------------------------
+
+A later review read the frozen RTL against the plan and found one fault in
+the resets. It changed the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - the hold reset was a combinational OR of the three raw resets into
+       two reset synchronizers (cfg_clk and mem_clk); with cfg_rst_n low,
+       mem_rst_n falling as core_rst_n rises gives a runt that one
+       synchronizer takes and the other does not, so the two halves of the
+       apply handshake disagree about the applied configuration
+     - high
+     - the three levels are sampled on mem_clk and one flop decides the hold
+       reset for both halves; an overlap of 2 mem_clk cycles always clears
+       the holding set, a shorter one clears all of it or none
+     - test=hold_overlap, the crossing check (``u_resets.hold_q``)

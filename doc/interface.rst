@@ -617,6 +617,14 @@ The holding set of the last applied configuration is cleared to the reset
 values only when all three resets are asserted at once. Any single reset
 reloads its domain's applied copy from the holding set at release.
 
+mem_clk must run while any reset is asserted, because the three reset
+levels are sampled on it to decide a clear of the holding set. When all
+three resets overlap for at least 2 mem_clk cycles, the holding set is
+cleared. A shorter overlap either clears the whole holding set, as seen by
+both the mem and the cfg side, or leaves all of it, so the applied
+configuration after the resets is either every reset value or every value
+applied before them, never a mixture, and a later apply completes.
+
 .. list-table::
    :header-rows: 1
 

@@ -178,7 +178,14 @@ and the mem side read only their applied copies. Every apply closes all
 banks and reloads the SDRAM mode register.
 
 The holding set is cleared to the reset values only when all three resets
-are asserted together. At the release of any single reset its domain reloads
+are asserted together. The three raw levels go through one two-flop
+synchronizer on mem_clk, which runs through every reset, and a single mem_clk
+flop (``hold_q``) decides the clear. Its output is a clean pulse of whole
+mem_clk cycles. The mem half of the apply handshake is reset by it directly,
+and the cfg half through a reset synchronizer on cfg_clk, which is stopped
+during a core reset, so either both halves are cleared or neither is. An
+overlap of 2 mem_clk cycles always gives the pulse, since at least one
+mem_clk edge then samples all three levels low with margin. At the release of any single reset its domain reloads
 its applied copy from the holding set, so a mem reset never loads values
 that software did not apply, and a core reset gives the mapper back the
 applied bases. An apply is sent from the holding set, and its toggles are

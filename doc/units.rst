@@ -32,8 +32,9 @@ each domain, a reset that asserts asynchronously and releases synchronously:
      - cfg_rst_n, synchronized
    * - ``hold_reset_n``
      - cfg
-     - all three resets asserted together, synchronized; clears the holding
-       set and the apply handshake only
+     - all three resets asserted together, sampled on mem_clk and decided by
+       one flop (``hold_q``), then synchronized to cfg_clk; clears the cfg half
+       of the holding set and the apply handshake only
    * - ``cross_core_reset_n``, ``cross_mem_reset_n``
      - core, mem
      - crossing reset in each domain
