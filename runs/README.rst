@@ -4,7 +4,9 @@ Runs
 One row a run that decided something. Setup and hold are the worst slack
 at the slow and fast corners of the stage's own timing (ideal clocks before
 the tree); overflow is global routing's; DRC is the router's checker; area
-is standard-cell area without fill.
+is standard-cell area without fill. The hold buffers are counted on the
+routed layout by the project's own script (make hold-buffers), by the
+path class that each buffer serves.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,8 @@ is standard-cell area without fill.
      - overflow
      - DRC
      - cell area (um2)
+     - hold buffers, share of cell area
+     - hold-buffer area on 2:1 / SRAM inputs / shift hops / other (um2)
      - record
    * - first synthesis, depth 14 to 16
      - synthesis
@@ -24,6 +28,8 @@ is standard-cell area without fill.
      - 
      - 
      - 515,290 to 533,185
+     -
+     -
      - synthesis-queue-depth.rst
    * - synthesis, depth 14 (``50f865b``)
      - synthesis
@@ -32,6 +38,8 @@ is standard-cell area without fill.
      - 
      - 
      - 522,023
+     -
+     -
      - synthesis-queue-depth.rst
    * - placement (``50f865b``)
      - detailed placement
@@ -40,6 +48,8 @@ is standard-cell area without fill.
      - 60 gcell edges over the adjusted capacity, all with free tracks
      - 
      - 613,738 with the scan estimate
+     -
+     -
      - placement.rst
    * - first routed pass (``523fdd0``)
      - GDS
@@ -48,6 +58,8 @@ is standard-cell area without fill.
      - 48 gcell edges by 54 tracks
      - 131 notch markers
      - 705,509
+     - not measured
+     - not measured
      - first-layout.rst
    * - first whole sign-off (``c5d8f3b``)
      - sign-off
@@ -56,6 +68,8 @@ is standard-cell area without fill.
      - 0
      - 131 notch markers (router); 0 (sign-off)
      - 693,611
+     - 1.70%
+     - 21.8 / 9,264.3 / 0.0 / 2,516.6
      - first-layout.rst
    * - layout with the stitch fixes (``5040231``)
      - GDS
@@ -64,6 +78,8 @@ is standard-cell area without fill.
      - 0
      - 131 notch markers (router); 0 (sign-off)
      - 694,389
+     - 1.65%
+     - 65.3 / 8,542.2 / 7.3 / 2,854.1
      - first-layout.rst
 
    * - final whole sign-off (``274ba3b``)
@@ -73,6 +89,8 @@ is standard-cell area without fill.
      - 0
      - 131 notch markers (router); 0 (sign-off)
      - 694,759
+     - 1.65%
+     - 65.3 / 8,542.2 / 7.3 / 2,854.1
      - signoff-final.rst
 
 The testbench's first integration is recorded in testbench-first.rst.
