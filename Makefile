@@ -139,7 +139,12 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl constraints/shift.sdc constraints/func.sdc
+
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call content_stamp,$(ECO_INPUTS),)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha | $(RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	grep -A3 '^ECO' $(ECO_LOGS)/6_0_eco.log

@@ -63,6 +63,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC)
+export SHIFT_SDC = $(FLOW_DIR)/../constraints/shift.sdc
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.1

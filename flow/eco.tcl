@@ -42,6 +42,17 @@ global_route -start_incremental
 repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# SHIFT MODE HOLD
+# The functional constraints leave the D paths between the core and mem trees untimed, since they
+# cross asynchronously there. In shift one scan_clk drives both trees and sign-off times those paths,
+# so hold is repaired once more under the shift constraints, which replace the functional ones here.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO shift before"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach name $placed {
   set inst [$block findInst $name]
   if { $inst != "NULL" && [$inst getPlacementStatus] eq "PLACED" } {
@@ -71,7 +82,7 @@ write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after.spef
 }
-puts "ECO after"
+puts "ECO after (shift)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
