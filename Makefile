@@ -369,6 +369,12 @@ signoff: final signoff/$(DESIGN).power.toml
 
 .PHONY: signoff scan-check-final
 
+# The kit's extra DRC rules, left out of the whole run, in a run of their own.
+drc-extra: final
+	signoff run signoff/$(DESIGN)_extra_drc.toml --only drc -j 8 --out $(BUILD)/signoff/drc_extra
+
+.PHONY: drc-extra
+
 # HAND-OFF VIEWS
 # Each timing view is written in a session with one corner loaded, because
 # with several loaded every view takes the slow corner's clock-to-output.
