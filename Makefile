@@ -180,7 +180,8 @@ FAST_LIBS = $(FAST_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V
 comma = ,
 empty =
 space = $(empty) $(empty)
-REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
+REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner typ=$(subst $(space),$(comma),$(TYP_LIBS)) \
+	--corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
 REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
 

@@ -93,4 +93,15 @@ path class that each buffer serves.
      - 65.3 / 8,542.2 / 7.3 / 2,854.1
      - signoff-final.rst
 
+   * - hold reset from one mem_clk flop, shift hold in the ECO (``2b0e315``)
+     - GDS, slack and electrical checks
+     - +1.005 / 0
+     - +0.054
+     - 0
+     - 131 notch markers (router)
+     - 697,816
+     - 1.87%
+     - 21.8 / 9,021.2 / 177.8 / 3,846.5
+     - hold-reset.rst
+
 The testbench's first integration is recorded in testbench-first.rst.
