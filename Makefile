@@ -394,10 +394,42 @@ $(HANDOFF)/adrastea_mif_%.lib: $(FINAL_DEF) $(HANDOFF)/views.sdc flow/write_view
 		VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) \
 		$(call layout_script,flow/write_views.tcl) > $(HANDOFF)/views_$*.log
 
-handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v
+# The abstract's obstructions are rebuilt on the L outline with the notch left
+# free, and the block's TopMetal1 straps stay its supply pins.
+PYTHON_EXE ?= python3
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+OBSTRUCTED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(HANDOFF)/adrastea_mif.lef: $(HANDOFF)/adrastea_mif_slow.lib scripts/write_lef.py
+	$(PYTHON_EXE) scripts/write_lef.py --abstract $(HANDOFF)/adrastea_mif_abstract.lef --def $(FINAL_DEF) \
+		--tech-lef $(TECH_LEF) --obstruct $(OBSTRUCTED_LAYERS) --output $@
+
+LEF_CHECK = $(PYTHON_EXE) scripts/check_lef.py --gds $(FINAL_GDS) --tech-lef $(TECH_LEF) \
+	--layer-map $(PLATFORM_DIR)/sg13g2.map --obstruct $(OBSTRUCTED_LAYERS) --supply-layer TopMetal1 --free-layer TopMetal2
+
+handoff-lef-check: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef
+
+# The mutated abstract must fail exactly the checks named below. The moved pin
+# also leaves its old opening uncovered and lands under its layer's
+# obstruction. The layout tool's own abstract must fail on the notch.
+handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef --mutate tests/cases/lef_bad/mutations.txt \
+		> $(HANDOFF)/lef_cases.txt; test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(HANDOFF)/lef_cases.txt | tr '\n' ,)" = \
+		'FAIL outline,FAIL notch,FAIL TopMetal2,FAIL cover Metal3,FAIL cover Metal5,FAIL pins clear,FAIL pins,'
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif_abstract.lef > $(HANDOFF)/lef_abstract_case.txt; test $$? -eq 1
+	grep -q '^FAIL outline' $(HANDOFF)/lef_abstract_case.txt
+	grep -q '^FAIL notch' $(HANDOFF)/lef_abstract_case.txt
+	grep -q '^FAIL TopMetal2' $(HANDOFF)/lef_abstract_case.txt
+	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
+
+handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v \
+	$(HANDOFF)/adrastea_mif.lef
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	ls $(HANDOFF)
 
 .PHONY: handoff
+.PHONY: handoff-lef-check handoff-lef-cases
