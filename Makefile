@@ -424,8 +424,14 @@ handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
 	grep -q '^FAIL TopMetal2' $(HANDOFF)/lef_abstract_case.txt
 	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
 
+# The netlist with supply connections keeps every instance for the chip's LVS.
+$(HANDOFF)/adrastea_mif_pg.v: $(FINAL_DEF) scripts/write_netlist.tcl
+	mkdir -p $(HANDOFF)
+	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_SUPPLY_TARGET=$@ \
+		$(call layout_script,scripts/write_netlist.tcl) > $(HANDOFF)/netlist_pg.log
+
 handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v \
-	$(HANDOFF)/adrastea_mif.lef
+	$(HANDOFF)/adrastea_mif.lef $(HANDOFF)/adrastea_mif_pg.v
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/

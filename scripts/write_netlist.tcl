@@ -24,4 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "netlist: physical-only masters removed: [lsort $physical]"
 
-write_verilog -remove_cells $physical $::env(NETLIST_TARGET)
+if { [info exists ::env(NETLIST_TARGET)] } {
+  write_verilog -remove_cells $physical $::env(NETLIST_TARGET)
+}
+
+# SUPPLY FORM
+# The chip's LVS compares every instance with the layout, antenna diodes and
+# fillers included, so none is removed here.
+if { [info exists ::env(NETLIST_SUPPLY_TARGET)] } {
+  write_verilog -include_pwr_gnd $::env(NETLIST_SUPPLY_TARGET)
+}
