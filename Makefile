@@ -430,8 +430,17 @@ $(HANDOFF)/adrastea_mif_pg.v: $(FINAL_DEF) scripts/write_netlist.tcl
 	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_SUPPLY_TARGET=$@ \
 		$(call layout_script,scripts/write_netlist.tcl) > $(HANDOFF)/netlist_pg.log
 
+SCAN_DOMAINS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell \
+	--domain core_clk=u_clocks.u_core_mux.u_cell --domain mem_clk=u_clocks.u_mem_mux.u_cell \
+	--domain cfg_clk=u_clocks.u_cfg_gate.u_cell
+
+$(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(LAYOUT_DIR)/scan_chains.txt scripts/scan_description.py constraints/shift.sdc
+	mkdir -p $(HANDOFF)
+	python3 scripts/scan_description.py --chains $(LAYOUT_DIR)/scan_chains.txt --def $(FINAL_DEF) \
+		--liberty $(SLOW_LIBERTY) --sdc constraints/shift.sdc $(SCAN_DOMAINS) --output $@
+
 handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v \
-	$(HANDOFF)/adrastea_mif.lef $(HANDOFF)/adrastea_mif_pg.v
+	$(HANDOFF)/adrastea_mif.lef $(HANDOFF)/adrastea_mif_pg.v $(HANDOFF)/adrastea_mif_scan.txt
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
