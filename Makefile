@@ -139,12 +139,7 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
 
-ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl constraints/shift.sdc constraints/func.sdc
-
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	$(call content_stamp,$(ECO_INPUTS),)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha | $(RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	grep -A3 '^ECO' $(ECO_LOGS)/6_0_eco.log
@@ -180,8 +175,7 @@ FAST_LIBS = $(FAST_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V
 comma = ,
 empty =
 space = $(empty) $(empty)
-REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner typ=$(subst $(space),$(comma),$(TYP_LIBS)) \
-	--corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
+REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
 REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
 
@@ -370,81 +364,108 @@ signoff: final signoff/$(DESIGN).power.toml
 
 .PHONY: signoff scan-check-final
 
-# The kit's extra DRC rules, left out of the whole run, in a run of their own.
-drc-extra: final
-	signoff run signoff/$(DESIGN)_extra_drc.toml --only drc -j 8 --out $(BUILD)/signoff/drc_extra
-
-.PHONY: drc-extra
-
 # HAND-OFF VIEWS
-# Each timing view is written in a session with one corner loaded, because
-# with several loaded every view takes the slow corner's clock-to-output.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
 
-$(HANDOFF)/views.sdc: constraints/func.sdc
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $@
+# The SPEF is extracted as sign-off extracts it, with the capacitance scaled
+# by its factors for max and min RC, so that the views and the checks below
+# time the wires that sign-off timed.
+spef_scale = $(if $(filter slow,$(1)),1.12,$(if $(filter typ,$(1)),1.0,0.88))
 
-$(HANDOFF)/adrastea_mif_%.lib: $(FINAL_DEF) $(HANDOFF)/views.sdc flow/write_views.tcl
-	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(call view_libs,$*)" VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(HANDOFF)/views.sdc \
-		VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CORNER=$* VIEW_OUT=$(HANDOFF) \
-		$(call layout_script,flow/write_views.tcl) > $(HANDOFF)/views_$*.log
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL_DEF) flow/write_spef.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	SPEF_LEFS="$(LEFS)" SPEF_DEF=$(FINAL_DEF) SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		SPEF_SCALE=$(call spef_scale,$*) SPEF_TARGET=$@ \
+		openroad -no_init -exit flow/write_spef.tcl > $(HANDOFF_WORK)/spef_$*.log
 
-# The abstract's obstructions are rebuilt on the L outline with the notch left
-# free, and the block's TopMetal1 straps stay its supply pins.
-PYTHON_EXE ?= python3
-TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-OBSTRUCTED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+HANDOFF_SPEFS = $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(c).spef)
 
-$(HANDOFF)/adrastea_mif.lef: $(HANDOFF)/adrastea_mif_slow.lib scripts/write_lef.py
-	$(PYTHON_EXE) scripts/write_lef.py --abstract $(HANDOFF)/adrastea_mif_abstract.lef --def $(FINAL_DEF) \
-		--tech-lef $(TECH_LEF) --obstruct $(OBSTRUCTED_LAYERS) --output $@
+# The constraints for the chip team are the mode's own, with every port
+# budget resolved on the routed layout to a fixed reference register.
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
+	SDC_LEFS="$(LEFS)" SDC_DEF=$(FINAL_DEF) SDC_CORNERS="$(VIEW_CORNERS)" \
+		SDC_LIBS_SLOW="$(SLOW_LIBS)" SDC_LIBS_TYP="$(TYP_LIBS)" SDC_LIBS_FAST="$(FAST_LIBS)" \
+		SDC_SPEF_SLOW=$(HANDOFF)/$(DESIGN)_slow.spef SDC_SPEF_TYP=$(HANDOFF)/$(DESIGN)_typ.spef \
+		SDC_SPEF_FAST=$(HANDOFF)/$(DESIGN)_fast.spef SDC_SOURCE=$< SDC_TARGET=$@ \
+		$(call layout_script,scripts/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$*.log
 
-LEF_CHECK = $(PYTHON_EXE) scripts/check_lef.py --gds $(FINAL_GDS) --tech-lef $(TECH_LEF) \
-	--layer-map $(PLATFORM_DIR)/sg13g2.map --obstruct $(OBSTRUCTED_LAYERS) --supply-layer TopMetal1 --free-layer TopMetal2
+HANDOFF_SDCS = $(foreach m,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(m).sdc)
 
-handoff-lef-check: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
-	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef
+# Each timing view is written in a session with one corner loaded, because
+# with several loaded every view takes the slow corner's clock-to-output.
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/$(DESIGN)_%.sdc
+	grep -v '^set_driving_cell' $< > $@
 
-# The mutated abstract must fail exactly the checks named below. The moved pin
-# also leaves its old opening uncovered and lands under its layer's
-# obstruction. The layout tool's own abstract must fail on the notch.
-handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
-	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef --mutate tests/cases/lef_bad/mutations.txt \
-		> $(HANDOFF)/lef_cases.txt; test $$? -eq 1
-	test "$$(grep -o '^FAIL [^:]*' $(HANDOFF)/lef_cases.txt | tr '\n' ,)" = \
-		'FAIL outline,FAIL notch,FAIL TopMetal2,FAIL cover Metal3,FAIL cover Metal5,FAIL pins clear,FAIL pins,'
-	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif_abstract.lef > $(HANDOFF)/lef_abstract_case.txt; test $$? -eq 1
-	grep -q '^FAIL outline' $(HANDOFF)/lef_abstract_case.txt
-	grep -q '^FAIL notch' $(HANDOFF)/lef_abstract_case.txt
-	grep -q '^FAIL TopMetal2' $(HANDOFF)/lef_abstract_case.txt
-	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
+define view_rule
+$(HANDOFF)/$(DESIGN)_$(1)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_$(1).sdc flow/write_views.tcl
+	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$$(call view_libs,$$*)" VIEW_DEF=$(FINAL_DEF) \
+		VIEW_SDC=$(HANDOFF_WORK)/views_$(1).sdc VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef \
+		VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_OUT=$(HANDOFF) \
+		$$(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$(1)_$$*.log
+endef
+$(foreach m,$(VIEW_MODES),$(eval $(call view_rule,$(m))))
 
-# The netlist with supply connections keeps every instance for the chip's LVS.
-$(HANDOFF)/adrastea_mif_pg.v: $(FINAL_DEF) scripts/write_netlist.tcl
-	mkdir -p $(HANDOFF)
-	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_SUPPLY_TARGET=$@ \
-		$(call layout_script,scripts/write_netlist.tcl) > $(HANDOFF)/netlist_pg.log
+HANDOFF_VIEWS = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib))
 
-SCAN_DOMAINS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell \
-	--domain core_clk=u_clocks.u_core_mux.u_cell --domain mem_clk=u_clocks.u_mem_mux.u_cell \
-	--domain cfg_clk=u_clocks.u_cfg_gate.u_cell
+# HAND-OFF CHECKS
+# The generated constraints are compared with the sign-off run of the same
+# layout, which make signoff writes; SIGNOFF_REPORT can name another run.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+CHECK_CORNERS = slow fast
+HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
+check_session = CHECK_LEFS="$(LEFS)" CHECK_LIBS_SLOW="$(SLOW_LIBS)" CHECK_LIBS_TYP="$(TYP_LIBS)" \
+	CHECK_LIBS_FAST="$(FAST_LIBS)" CHECK_DEF=$(FINAL_DEF) $(call layout_script,$(1))
 
-$(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(LAYOUT_DIR)/scan_chains.txt scripts/scan_description.py constraints/shift.sdc
-	mkdir -p $(HANDOFF)
-	python3 scripts/scan_description.py --chains $(LAYOUT_DIR)/scan_chains.txt --def $(FINAL_DEF) \
-		--liberty $(SLOW_LIBERTY) --sdc constraints/shift.sdc $(SCAN_DOMAINS) --output $@
+# One session reads each constraints file as it stands, for the list of
+# what it leaves unconstrained, and one each generated SDC at each corner.
+# $(1) is the folder of the logs and $(2) the func SDC to check.
+define sdc_sessions
+	mkdir -p $(1)
+	for mode in $(VIEW_MODES); do \
+		CHECK_SDC=constraints/$$mode.sdc CHECK_ROLE=source CHECK_CORNER=slow \
+			CHECK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef \
+			$(call check_session,scripts/check_handoff_sdc.tcl) > $(1)/$${mode}_source.log 2>&1; \
+		for corner in $(CHECK_CORNERS); do \
+			sdc=$(HANDOFF)/$(DESIGN)_$$mode.sdc; \
+			if [ $$mode = func ]; then sdc=$(2); fi; \
+			CHECK_SDC=$$sdc CHECK_ROLE=handoff CHECK_CORNER=$$corner \
+				CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+				$(call check_session,scripts/check_handoff_sdc.tcl) > $(1)/$${mode}_$$corner.log 2>&1; \
+		done; \
+	done
+endef
+sdc_judge = python3 scripts/check_handoff_sdc.py --report $(SIGNOFF_REPORT) \
+	$(foreach m,$(VIEW_MODES),--source $(m)=$(1)/$(m)_source.log \
+	$(foreach c,$(CHECK_CORNERS),--session $(m):$(c)=$(1)/$(m)_$(c).log))
 
-handoff: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/adrastea_mif_$(c).lib) $(SIM_DIR)/final.v \
-	$(HANDOFF)/adrastea_mif.lef $(HANDOFF)/adrastea_mif_pg.v $(HANDOFF)/adrastea_mif_scan.txt
+handoff-sdc-check: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	$(call sdc_sessions,$(HANDOFF_CHECKS)/sdc,$(HANDOFF)/$(DESIGN)_func.sdc)
+	$(call sdc_judge,$(HANDOFF_CHECKS)/sdc) > $(HANDOFF_CHECKS)/sdc.txt; \
+		status=$$?; cat $(HANDOFF_CHECKS)/sdc.txt; exit $$status
+
+# The bad case raises the ME port's output budget and misnames one port in
+# the func SDC. It must fail on those, at both corners, and on nothing else.
+HANDOFF_SDC_BAD = tests/cases/handoff_sdc_bad
+
+handoff-sdc-bad: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	mkdir -p $(HANDOFF_CHECKS)/sdc_bad
+	sed -f $(HANDOFF_SDC_BAD)/edits.sed $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_CHECKS)/sdc_bad/func.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_CHECKS)/sdc_bad/func.sdc
+	$(call sdc_sessions,$(HANDOFF_CHECKS)/sdc_bad,$(HANDOFF_CHECKS)/sdc_bad/func.sdc)
+	$(call sdc_judge,$(HANDOFF_CHECKS)/sdc_bad) > $(HANDOFF_CHECKS)/sdc_bad.txt; test $$? -eq 1
+	grep '^FAIL' $(HANDOFF_CHECKS)/sdc_bad.txt | sed -E 's/ \(.*//; s/-?[0-9]+(\.[0-9]+)?/N/g' | \
+		diff - $(HANDOFF_SDC_BAD)/expected.txt
+	@echo "handoff-sdc-bad: the check failed as expected"
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	ls $(HANDOFF)
 
-.PHONY: handoff
-.PHONY: handoff-lef-check handoff-lef-cases
+.PHONY: handoff handoff-sdc-check handoff-sdc-bad

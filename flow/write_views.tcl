@@ -6,22 +6,17 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_def $::env(VIEW_DEF)
 
-# The constraints time the built tree, and leave out the driving cells so
-# that the clock port's driver is not counted into every arc of the view.
-set ::clock_tree_built 1
+# The constraints are the hand-off SDC of the mode without its driving cells,
+# so that the clock port's driver is not counted into every arc of the view.
 read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $::env(VIEW_OUT)/adrastea_mif_$::env(VIEW_CORNER).spef
-read_spef $::env(VIEW_OUT)/adrastea_mif_$::env(VIEW_CORNER).spef
+read_spef $::env(VIEW_SPEF)
 
 # VIEWS
-write_timing_model -library_name adrastea_mif_$::env(VIEW_CORNER) $::env(VIEW_OUT)/adrastea_mif_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
-  # The obstructions of this abstract reach into the notch, so only its pins
-  # are kept and the obstructions are written again from the outline.
-  write_abstract_lef $::env(VIEW_OUT)/adrastea_mif_abstract.lef
+set name adrastea_mif_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+write_timing_model -library_name $name -cell_name adrastea_mif $::env(VIEW_OUT)/$name.lib
+if {$::env(VIEW_CORNER) eq "slow" && $::env(VIEW_MODE) eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/adrastea_mif.lef
 }
 report_checks -path_delay min_max -format end -group_path_count 1

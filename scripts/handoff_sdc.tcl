@@ -1,0 +1,297 @@
+# DESIGN
+foreach lef $::env(SDC_LEFS) {
+  read_lef $lef
+}
+set corners $::env(SDC_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(SDC_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_def $::env(SDC_DEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SDC_SPEF_[string toupper $corner])
+}
+
+# The port budgets count from the built trees, and every corner is loaded so
+# that the reference register is the one nearest the mean at all of them.
+set ::clock_tree_built 1
+set source_file $::env(SDC_SOURCE)
+set plain_commands {get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins
+  all_inputs all_outputs all_clocks all_registers}
+
+# WORDS AND OBJECTS
+proc split_words { command } {
+  set words {}
+  set word ""
+  set braces 0
+  set brackets 0
+  set quoted 0
+  set length [string length $command]
+  for {set i 0} {$i < $length} {incr i} {
+    set char [string index $command $i]
+    if { $char eq "\\" } {
+      if { [string index $command [expr {$i + 1}]] eq "\n" && !$braces && !$quoted } {
+        set char " "
+        incr i
+      } else {
+        append word $char [string index $command [incr i]]
+        continue
+      }
+    }
+    if { !$braces && !$brackets && !$quoted && [string is space $char] } {
+      if { $word ne "" } {
+        lappend words $word
+        set word ""
+      }
+      continue
+    }
+    append word $char
+    switch -- $char {
+      "\{" { if { !$quoted || $brackets } { incr braces } }
+      "\}" { if { !$quoted || $brackets } { incr braces -1 } }
+      "\[" { if { !$braces } { incr brackets } }
+      "\]" { if { !$braces } { incr brackets -1 } }
+      "\"" { if { !$braces && !$brackets } { set quoted [expr {!$quoted}] } }
+    }
+  }
+  if { $braces || $brackets || $quoted } {
+    error "cannot split the command '$command' into words"
+  }
+  if { $word ne "" } {
+    lappend words $word
+  }
+  return $words
+}
+
+proc is_plain { word } {
+  global plain_commands
+  if { [string index $word 0] eq "\{" } {
+    return 1
+  }
+  if { [string first "\$" $word] >= 0 } {
+    return 0
+  }
+  foreach {match name} [regexp -all -inline {\[\s*([^\s\]]+)} $word] {
+    if { $name ni $plain_commands } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc object_kind { value } {
+  if { [regexp {^_[0-9a-f]+_p_(\w+)$} $value -> kind] } {
+    return $kind
+  }
+  return ""
+}
+
+proc render_objects { objects } {
+  set kinds [lsort -unique [lmap object $objects { object_kind $object }]]
+  if { [llength $kinds] != 1 } {
+    error "cannot write a list of [join $kinds {, }] objects as one SDC word"
+  }
+  switch -- $kinds {
+    Port { set command get_ports }
+    Pin { set command get_pins }
+    Clock { set command get_clocks }
+    Instance { set command get_cells }
+    Net { set command get_nets }
+    LibertyCell { set command get_lib_cells }
+    default { error "no SDC command finds a $kinds object" }
+  }
+  if { $kinds eq "Clock" } {
+    set names [lmap object $objects { get_name $object }]
+  } else {
+    set names [lmap object $objects { get_full_name $object }]
+  }
+  return "\[$command {[join $names { }]}\]"
+}
+
+proc render_value { value } {
+  if { [llength $value] > 0 && [object_kind [lindex $value 0]] ne "" } {
+    return [render_objects $value]
+  }
+  if { [llength $value] == 1 && [string is list -strict $value] && $value eq [lindex $value 0] } {
+    return $value
+  }
+  return "{$value}"
+}
+
+# A word that names a variable or calls something other than a plain
+# SDC query is evaluated here and written as its result.
+proc render_word { word } {
+  if { [string range $word 0 2] eq "\{*\}" } {
+    set value [uplevel #0 [list subst [string range $word 3 end]]]
+    set rendered {}
+    foreach element $value {
+      lappend rendered [render_value $element]
+    }
+    return [join $rendered " "]
+  }
+  if { [is_plain $word] } {
+    return $word
+  }
+  set value [uplevel #0 [list subst $word]]
+  if { $value eq "" } {
+    error "the word $word is empty on this layout"
+  }
+  return [render_value $value]
+}
+
+# CLOCK ARRIVALS
+# Each call of the helper is kept, so that the header can give the
+# reference register and the mean arrival at each corner.
+set chosen {}
+proc record_arrival { words } {
+  global chosen
+  dict set chosen [lindex $words 1] [lindex $words 3]
+}
+
+proc arrival { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if { ![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    error "no rising arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# CONSTRAINTS
+set written {}
+set last_blank 1
+
+proc emit { line } {
+  global written last_blank
+  set blank [expr {[string trim $line] eq ""}]
+  if { $blank && $last_blank } {
+    return
+  }
+  lappend written $line
+  set last_blank $blank
+}
+
+proc unbrace { word } {
+  if { [string index $word 0] eq "\{" } {
+    return [string range $word 1 end-1]
+  }
+  return $word
+}
+
+proc handle { command depth } {
+  set words [split_words $command]
+  set name [lindex $words 0]
+  if { [string first at_mean_arrival $command] >= 0 && $name ne "set" } {
+    error "at_mean_arrival must be called through a variable"
+  }
+  switch -- $name {
+    set - source - proc - namespace - package {
+      uplevel #0 $command
+      return
+    }
+    if {
+      set rest [lrange $words 1 end]
+      while { [llength $rest] } {
+        set condition [lindex $rest 0]
+        set body [lindex $rest 1]
+        if { $body eq "then" } {
+          set body [lindex $rest 2]
+          set rest [lrange $rest 1 end]
+        }
+        if { [uplevel #0 [list expr [unbrace $condition]]] } {
+          process [unbrace $body] [expr {$depth + 1}]
+          return
+        }
+        set rest [lrange $rest 2 end]
+        if { [lindex $rest 0] eq "elseif" } {
+          set rest [lrange $rest 1 end]
+        } elseif { [lindex $rest 0] eq "else" } {
+          process [unbrace [lindex $rest 1]] [expr {$depth + 1}]
+          return
+        }
+      }
+      return
+    }
+    for - foreach - while - switch {
+      error "the constraints use '$name', which the generator does not unroll"
+    }
+  }
+  uplevel #0 $command
+  set rendered [lmap word $words { render_word $word }]
+  foreach word $words {
+    if { [regexp {^\{\*\}\$(\w+)$} $word -> variable] } {
+      set value [set ::$variable]
+      if { [lindex $value 0] eq "-clock" && [lindex $value 2] eq "-reference_pin" } {
+        record_arrival $value
+      }
+    }
+  }
+  emit [join $rendered " "]
+}
+
+proc process { text depth } {
+  set pending ""
+  foreach line [split $text "\n"] {
+    if { $pending eq "" } {
+      set trimmed [string trim $line]
+      if { $trimmed eq "" } {
+        if { $depth == 0 } {
+          emit ""
+        }
+        continue
+      }
+      if { [string index $trimmed 0] eq "#" } {
+        # Comments inside a condition speak of the condition, not the constraint.
+        if { $depth == 0 } {
+          emit $line
+        }
+        continue
+      }
+    }
+    append pending $line "\n"
+    if { [string index [string trimright $line] end] eq "\\" || ![info complete $pending] } {
+      continue
+    }
+    handle [string trim $pending] $depth
+    set pending ""
+  }
+  if { $pending ne "" } {
+    error "the constraints end inside a command"
+  }
+}
+
+set handle [open $source_file]
+set text [read $handle]
+close $handle
+process $text 0
+
+# ROUTED TREES
+emit ""
+emit "# ROUTED TREES"
+emit "set_propagated_clock \[all_clocks\]"
+
+# HEADER
+set header [list \
+  "# Generated by scripts/handoff_sdc.tcl from $source_file on the routed layout" \
+  "# [file tail $::env(SDC_DEF)]. Edit the constraints file, not this one." \
+  "#" \
+  "# Port budgets count from the clock's arrival at the register named by" \
+  "# -reference_pin, the one nearest the mean arrival at every corner." \
+  "#" \
+  [format "# %-10s %-6s %10s %14s" clock corner "mean (ns)" "register (ns)"]]
+dict for {clock pin} $chosen {
+  foreach corner $corners {
+    lappend header [format "# %-10s %-6s %10.3f %14.3f" $clock $corner \
+      [mean_clock_arrival $clock $corner] [arrival $pin $corner]]
+  }
+}
+if { ![dict size $chosen] } {
+  lappend header "# No port budget refers to a clock arrival."
+}
+
+set handle [open $::env(SDC_TARGET).tmp w]
+puts $handle [join [concat $header [list ""] $written] "\n"]
+close $handle
+file rename -force $::env(SDC_TARGET).tmp $::env(SDC_TARGET)
+puts "wrote $::env(SDC_TARGET): [llength $written] lines, reference registers [dict values $chosen]"
