@@ -463,9 +463,46 @@ handoff-sdc-bad: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 		diff - $(HANDOFF_SDC_BAD)/expected.txt
 	@echo "handoff-sdc-bad: the check failed as expected"
 
+# Each view stands in a one-instance context, driven, loaded and budgeted
+# as the SDC says, and its port slacks and clock latency must be the flat
+# block's at the same mode and corner.
+ABSTRACT_CHECKS = $(HANDOFF_CHECKS)/abstract
+abstract_check = python3 scripts/check_abstract.py --tool "$(call layout_script,)" --mode $(1) --corner $(2) \
+	--sdc $(HANDOFF)/$(DESIGN)_$(1).sdc --view $(3) --spef $(HANDOFF)/$(DESIGN)_$(2).spef --def $(FINAL_DEF) \
+	--lef $(LEFS) --lib $(call view_libs,$(2)) --work $(ABSTRACT_CHECKS)/$(4)
+
+abstract-check: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	mkdir -p $(ABSTRACT_CHECKS)
+	status=0; \
+	$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),\
+		$(call abstract_check,$(m),$(c),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib,$(m)_$(c)) \
+			> $(ABSTRACT_CHECKS)/$(m)_$(c).txt || status=1; tail -n 1 $(ABSTRACT_CHECKS)/$(m)_$(c).txt;)) \
+	exit $$status
+
+# The bad case is the slow view compared at the fast corner, which must fail
+# on the port slacks and the clock latency.
+abstract-bad: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	mkdir -p $(ABSTRACT_CHECKS)
+	$(call abstract_check,func,fast,$(HANDOFF)/$(DESIGN)_func_slow.lib,bad) > $(ABSTRACT_CHECKS)/bad.txt; test $$? -eq 1
+	grep -q '^FAIL func fast: [0-9]* port slacks within [0-9]* ps, [1-9][0-9]* faults$$' $(ABSTRACT_CHECKS)/bad.txt
+	grep -q '^FAIL func fast: core_clk latency' $(ABSTRACT_CHECKS)/bad.txt
+	grep -q '^FAIL func fast: mem_clk latency' $(ABSTRACT_CHECKS)/bad.txt
+	@echo "abstract-bad: the check failed as expected"
+
+# Every check runs, and the target fails if any of them failed.
+HANDOFF_CHECK_TARGETS = handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad
+
+handoff-check:
+	status=0; \
+	for target in $(HANDOFF_CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || { echo "handoff-check: $$target failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: all passed"; fi; \
+	exit $$status
+
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
 	ls $(HANDOFF)
 
-.PHONY: handoff handoff-sdc-check handoff-sdc-bad
+.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad
