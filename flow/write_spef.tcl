@@ -4,9 +4,9 @@ foreach lef $::env(SPEF_LEFS) {
 read_def $::env(SPEF_DEF)
 
 # PARASITICS
-# The layout tool's own extraction gave up to 11 ps of hold slack apart from
-# sign-off, so the hand-off SPEF is extracted as sign-off does: the platform's
-# rules, with the capacitance unit scaled for the max and min RC corners.
+# The layout tool's own extraction moved the worst slacks by up to 15 ps from
+# sign-off's, so the hand-off SPEF is extracted as sign-off extracts it, with the
+# platform's rules and the capacitance unit scaled for the max and min RC corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SPEF_RULES)
 set raw $::env(SPEF_TARGET).raw
