@@ -414,8 +414,8 @@ $(foreach m,$(VIEW_MODES),$(eval $(call view_rule,$(m))))
 HANDOFF_VIEWS = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib))
 
 # HAND-OFF CHECKS
-# The generated constraints are compared with the sign-off run of the same
-# layout, which make signoff writes; SIGNOFF_REPORT can name another run.
+# The generated constraints are compared with the sign-off run that make
+# signoff writes for the same layout. SIGNOFF_REPORT can name another run.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 CHECK_CORNERS = slow fast
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
@@ -477,6 +477,7 @@ abstract-check: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),\
 		$(call abstract_check,$(m),$(c),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib,$(m)_$(c)) \
 			> $(ABSTRACT_CHECKS)/$(m)_$(c).txt || status=1; tail -n 1 $(ABSTRACT_CHECKS)/$(m)_$(c).txt;)) \
+	if [ $$status -eq 0 ]; then echo "abstract-check: all views passed"; else echo "abstract-check: failed"; fi; \
 	exit $$status
 
 # The bad case is the slow view compared at the fast corner, which must fail
@@ -497,7 +498,7 @@ handoff-check:
 	for target in $(HANDOFF_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || { echo "handoff-check: $$target failed"; status=1; }; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "handoff-check: all passed"; fi; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: all passed"; else echo "handoff-check: failed"; fi; \
 	exit $$status
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v

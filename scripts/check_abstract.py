@@ -48,7 +48,7 @@ def read_session(log):
         words = line.split()
         if line == "session complete":
             session["complete"] = True
-        elif line.startswith("[ERROR") or line.startswith("Error:"):
+        elif line.startswith("[ERROR") or line.startswith("Error:") or line.startswith("[WARNING STA-"):
             session["errors"].append(line)
         elif words[:1] == ["port"] and len(words) == 5:
             session["ports"][words[1]] = (words[2], slack(words[3]), slack(words[4]))
@@ -193,7 +193,10 @@ def main():
         "ABSTRACT_ROLE": "flat", "ABSTRACT_LIBS": " ".join(options.lib), "ABSTRACT_LEFS": " ".join(options.lef),
         "ABSTRACT_DEF": str(options.layout), "ABSTRACT_SDC": str(options.sdc), "ABSTRACT_SPEF": str(options.spef),
         "ABSTRACT_PINS": " ".join(pins)}, options.work / "flat.log")
-    verdict(flat["complete"] and not flat["errors"], f"{label}: flat session finished ({options.work / 'flat.log'})")
+    verdict(flat["complete"] and not flat["errors"], f"{label}: flat session finished without a timing "
+            f"error or warning ({options.work / 'flat.log'})")
+    for error in flat["errors"]:
+        print(f"  {error}")
     if not flat["complete"] or set(pins) - set(flat["pins"]):
         return finish()
 
@@ -211,7 +214,10 @@ def main():
         "ABSTRACT_ROLE": "model", "ABSTRACT_LIBS": " ".join(options.lib), "ABSTRACT_VIEW": str(options.view),
         "ABSTRACT_NETLIST": str(netlist), "ABSTRACT_TOP": top, "ABSTRACT_SDC": str(constraints)},
         options.work / "model.log")
-    verdict(model["complete"] and not model["errors"], f"{label}: context session finished ({options.work / 'model.log'})")
+    verdict(model["complete"] and not model["errors"], f"{label}: context session finished without a timing "
+            f"error or warning ({options.work / 'model.log'})")
+    for error in model["errors"]:
+        print(f"  {error}")
     if not model["complete"]:
         return finish()
 
