@@ -139,7 +139,12 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl constraints/shift.sdc constraints/func.sdc
+
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call content_stamp,$(ECO_INPUTS),)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha | $(RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS))/6_final.odb \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	grep -A3 '^ECO' $(ECO_LOGS)/6_0_eco.log
@@ -175,7 +180,8 @@ FAST_LIBS = $(FAST_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V
 comma = ,
 empty =
 space = $(empty) $(empty)
-REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
+REPORT_CORNERS = --corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner typ=$(subst $(space),$(comma),$(TYP_LIBS)) \
+	--corner fast=$(subst $(space),$(comma),$(FAST_LIBS))
 REPORT_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 CLOCK_ROOTS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell
 
@@ -364,6 +370,12 @@ signoff: final signoff/$(DESIGN).power.toml
 
 .PHONY: signoff scan-check-final
 
+# The kit's extra DRC rules, left out of the whole run, in a run of their own.
+drc-extra: final
+	signoff run signoff/$(DESIGN)_extra_drc.toml --only drc -j 8 --out $(BUILD)/signoff/drc_extra
+
+.PHONY: drc-extra
+
 # HAND-OFF VIEWS
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
@@ -406,12 +418,57 @@ define view_rule
 $(HANDOFF)/$(DESIGN)_$(1)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_$(1).sdc flow/write_views.tcl
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$$(call view_libs,$$*)" VIEW_DEF=$(FINAL_DEF) \
 		VIEW_SDC=$(HANDOFF_WORK)/views_$(1).sdc VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef \
-		VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_OUT=$(HANDOFF) \
+		VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_OUT=$(HANDOFF) VIEW_WORK=$(HANDOFF_WORK) \
 		$$(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$(1)_$$*.log
 endef
 $(foreach m,$(VIEW_MODES),$(eval $(call view_rule,$(m))))
 
 HANDOFF_VIEWS = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib))
+
+# The abstract's obstructions are rebuilt on the L outline with the notch left
+# free, and the block's TopMetal1 straps stay its supply pins.
+PYTHON_EXE ?= python3
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+OBSTRUCTED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(HANDOFF)/adrastea_mif.lef: $(HANDOFF)/adrastea_mif_func_slow.lib scripts/write_lef.py
+	$(PYTHON_EXE) scripts/write_lef.py --abstract $(HANDOFF_WORK)/adrastea_mif_abstract.lef --def $(FINAL_DEF) \
+		--tech-lef $(TECH_LEF) --obstruct $(OBSTRUCTED_LAYERS) --output $@
+
+LEF_CHECK = $(PYTHON_EXE) scripts/check_lef.py --gds $(FINAL_GDS) --tech-lef $(TECH_LEF) \
+	--layer-map $(PLATFORM_DIR)/sg13g2.map --obstruct $(OBSTRUCTED_LAYERS) --supply-layer TopMetal1 --free-layer TopMetal2
+
+handoff-lef-check: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef
+
+# The mutated abstract must fail exactly the checks named below. The moved pin
+# also leaves its old opening uncovered and lands under its layer's
+# obstruction. The layout tool's own abstract must fail on the notch.
+handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef --mutate tests/cases/lef_bad/mutations.txt \
+		> $(HANDOFF_WORK)/lef_cases.txt; test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(HANDOFF_WORK)/lef_cases.txt | tr '\n' ,)" = \
+		'FAIL outline,FAIL notch,FAIL TopMetal2,FAIL cover Metal3,FAIL cover Metal5,FAIL pins clear,FAIL pins,'
+	$(LEF_CHECK) --lef $(HANDOFF_WORK)/adrastea_mif_abstract.lef > $(HANDOFF_WORK)/lef_abstract_case.txt; test $$? -eq 1
+	grep -q '^FAIL outline' $(HANDOFF_WORK)/lef_abstract_case.txt
+	grep -q '^FAIL notch' $(HANDOFF_WORK)/lef_abstract_case.txt
+	grep -q '^FAIL TopMetal2' $(HANDOFF_WORK)/lef_abstract_case.txt
+	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
+
+# The netlist with supply connections keeps every instance for the chip's LVS.
+$(HANDOFF)/adrastea_mif_pg.v: $(FINAL_DEF) scripts/write_netlist.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_SUPPLY_TARGET=$@ \
+		$(call layout_script,scripts/write_netlist.tcl) > $(HANDOFF_WORK)/netlist_pg.log
+
+SCAN_DOMAINS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_mux.u_cell \
+	--domain core_clk=u_clocks.u_core_mux.u_cell --domain mem_clk=u_clocks.u_mem_mux.u_cell \
+	--domain cfg_clk=u_clocks.u_cfg_gate.u_cell
+
+$(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(LAYOUT_DIR)/scan_chains.txt scripts/scan_description.py constraints/shift.sdc
+	mkdir -p $(HANDOFF)
+	python3 scripts/scan_description.py --chains $(LAYOUT_DIR)/scan_chains.txt --def $(FINAL_DEF) \
+		--liberty $(SLOW_LIBERTY) --sdc constraints/shift.sdc $(SCAN_DOMAINS) --output $@
 
 # HAND-OFF CHECKS
 # The generated constraints are compared with the sign-off run that make
@@ -491,7 +548,8 @@ abstract-bad: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	@echo "abstract-bad: the check failed as expected"
 
 # Every check runs, and the target fails if any of them failed.
-HANDOFF_CHECK_TARGETS = handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad
+HANDOFF_CHECK_TARGETS = handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad \
+	handoff-lef-check handoff-lef-cases
 
 handoff-check:
 	status=0; \
@@ -501,9 +559,11 @@ handoff-check:
 	if [ $$status -eq 0 ]; then echo "handoff-check: all passed"; else echo "handoff-check: failed"; fi; \
 	exit $$status
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.lef \
+	$(HANDOFF)/adrastea_mif_pg.v $(HANDOFF)/adrastea_mif_scan.txt
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
 	ls $(HANDOFF)
 
-.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad
+.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad abstract-check abstract-bad \
+	handoff-lef-check handoff-lef-cases

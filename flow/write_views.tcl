@@ -17,6 +17,8 @@ read_spef $::env(VIEW_SPEF)
 set name adrastea_mif_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
 write_timing_model -library_name $name -cell_name adrastea_mif $::env(VIEW_OUT)/$name.lib
 if {$::env(VIEW_CORNER) eq "slow" && $::env(VIEW_MODE) eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/adrastea_mif.lef
+  # The obstructions of this abstract reach into the notch, so only its pins
+  # are kept and the obstructions are written again from the outline.
+  write_abstract_lef $::env(VIEW_WORK)/adrastea_mif_abstract.lef
 }
 report_checks -path_delay min_max -format end -group_path_count 1
