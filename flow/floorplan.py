@@ -59,6 +59,14 @@ LEG_BOTTOM = 20.0
 PIN_SIZE_VERTICAL = (0.2, 1.0)     # Metal2, on horizontal edges
 PIN_SIZE_HORIZONTAL = (1.0, 0.2)   # Metal3, on vertical edges
 
+# The floorplan covers the notch with an obstruction on every layer, flush
+# with the die edge, and the router's checker counts a pin that ends on that
+# edge as a short to it. On the pin layers the obstruction is rebuilt with a
+# landing in front of each pin, one spacing deep and one spacing clear of its
+# sides, where the unit in the notch meets the pin. Metal2 and Metal3 need
+# 0.21 um at a parallel run under 1 um, which covers the 0.2 um face of a pin.
+LANDING = 0.21
+
 
 def snap(value, grid, mode="nearest"):
     steps = value / grid
@@ -285,6 +293,50 @@ def pin_sides(ports, dims):
     return side_of, commands
 
 
+# NOTCH OBSTRUCTIONS
+def subtract(box, holes):
+    xs = sorted({box[0], box[2]} | {h[0] for h in holes} | {h[2] for h in holes})
+    ys = sorted({box[1], box[3]} | {h[1] for h in holes} | {h[3] for h in holes})
+    pieces = []
+    column_top = {}
+    for y1, y2 in zip(ys, ys[1:]):
+        runs = []
+        for x1, x2 in zip(xs, xs[1:]):
+            if any(h[0] <= x1 and x2 <= h[2] and h[1] <= y1 and y2 <= h[3] for h in holes):
+                continue
+            if runs and runs[-1][1] == x1:
+                runs[-1] = (runs[-1][0], x2)
+            else:
+                runs.append((x1, x2))
+        for x1, x2 in runs:
+            index = column_top.get((x1, x2))
+            if index is not None and pieces[index][3] == y1:
+                pieces[index] = (x1, pieces[index][1], x2, y2)
+            else:
+                column_top[(x1, x2)] = len(pieces)
+                pieces.append((x1, y1, x2, y2))
+    return pieces
+
+
+def notch_obstructions(pins, dims):
+    width, long_height, leg_width, leg_height = dims
+    notch = (leg_width, long_height, width, long_height + leg_height)
+    landings = {}
+    for _, layer, x, y, (pin_width, pin_height) in pins:
+        left, bottom = round(x - pin_width / 2, 4), round(y - pin_height / 2, 4)
+        right, top = round(x + pin_width / 2, 4), round(y + pin_height / 2, 4)
+        if right == notch[0] and bottom >= notch[1]:
+            landing = (notch[0], bottom - LANDING, notch[0] + LANDING, top + LANDING)
+        elif top == notch[1] and left >= notch[0]:
+            landing = (left - LANDING, notch[1], right + LANDING, notch[1] + LANDING)
+        else:
+            continue
+        landing = (max(landing[0], notch[0]), max(landing[1], notch[1]),
+                   min(landing[2], notch[2]), min(landing[3], notch[3]))
+        landings.setdefault(layer, []).append(tuple(round(v, 4) for v in landing))
+    return notch, {layer: subtract(notch, holes) for layer, holes in sorted(landings.items())}
+
+
 CORNER_ORDER = ["core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
                 "test_mode", "cfg_clk_phase", "scan_en", "scan_in", "scan_out"]
 
@@ -353,6 +405,29 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dim
     for name, layer, x, y, size in pins:
         lines.append(f"place_pin -pin_name {tcl_name(name)} -layer {layer} "
                      f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]} {size[1]}}}")
+    lines.append("")
+
+    lines.append("# NOTCH OBSTRUCTIONS")
+    notch, pieces = notch_obstructions(pins, dims)
+    layers = " ".join(pieces)
+    lines.append("set notch [list " + " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in notch) + "]")
+    lines.append("set replaced 0")
+    lines.append("foreach obstruction [$block getObstructions] {")
+    lines.append("  set box [$obstruction getBBox]")
+    lines.append("  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]")
+    lines.append(f"  if {{ [[$box getTechLayer] getName] in {{{layers}}} && $corners eq $notch }} {{")
+    lines.append("    odb::dbObstruction_destroy $obstruction")
+    lines.append("    incr replaced")
+    lines.append("  }")
+    lines.append("}")
+    lines.append(f"if {{ $replaced != {len(pieces)} }} {{")
+    lines.append(f"  error \"found $replaced of {len(pieces)} notch obstructions on {layers}\"")
+    lines.append("}")
+    lines.append("set tech [$block getTech]")
+    for layer, boxes in pieces.items():
+        for box in boxes:
+            lines.append(f"odb::dbObstruction_create $block [$tech findLayer {layer}] " +
+                         " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in box))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
