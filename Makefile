@@ -273,6 +273,29 @@ check-cases:
 		test $$? -eq 1
 	grep -qx '6 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt
 
+# NOTCH EDGES
+# The router's markers are read from the route and from the ECO, and a
+# report that is missing fails the check.
+ROUTE_MARKERS = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
+	$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/eco/6_0_eco_drc.rpt
+
+check-notch: $(FINAL_DEF)
+	python3 scripts/check_notch.py --def $(FINAL_DEF) --lef $(LEFS) --markers $(ROUTE_MARKERS)
+
+# The bad case holds one fault for each check but the outline's, and every
+# good pin and wire of it must pass.
+NOTCH_BAD = tests/cases/notch_bad
+
+check-notch-cases:
+	mkdir -p $(LAYOUT_DIR)
+	python3 scripts/check_notch.py --def $(NOTCH_BAD)/layout.def --lef $(LEFS) \
+		--markers $(NOTCH_BAD)/markers.rpt > $(LAYOUT_DIR)/check_notch_cases.txt; test $$? -eq 1
+	test "$$(grep '^    ' $(LAYOUT_DIR)/check_notch_cases.txt | cut -d' ' -f5 | tr '\n' ,)" = \
+		'reset_across_edge,data_short_of_edge,along_edge,into_notch,VDD,Short,'
+	grep -qx '1 passed, 5 failed' $(LAYOUT_DIR)/check_notch_cases.txt
+
+.PHONY: check-notch check-notch-cases
+
 # SCAN SHIFT AND RESET SIMULATIONS
 # SCAN_STAGE names the layout whose netlist is simulated (3_place, 5_route or 6_final).
 .PHONY: scan-check scan-check-cases reset-x-check reset-x-check-cases reset-x-check-netlist
