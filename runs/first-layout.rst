@@ -41,6 +41,39 @@ on those edges. Sign-off's routing check reruns the checker and reports 0
 violations, 0 shorts and 0 opens, so the layout is not held back by these
 markers, and the pins stay where the floorplan puts them.
 
+Notch markers against the outline
+---------------------------------
+
+The notch markers are a misreading of the polygon die, not an overlap. The
+first marker of the route of commit ``312d827`` is set below against the
+outline, the pin and the obstruction that the floorplan puts over the notch
+(all in um, on Metal3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - x
+     - y
+   * - marker (net ``core_clk``)
+     - 1271.999 to 1272.001
+     - 1055.780 to 1055.980
+   * - ``core_clk`` pin
+     - 1271.000 to 1272.000
+     - 1055.780 to 1055.980
+   * - left inner edge of the outline
+     - 1272.000
+     - 1043.280 to 1821.960
+   * - notch obstruction
+     - 1272.000 to 2060.640
+     - 1043.280 to 1821.960
+
+The pin ends on the edge and the obstruction begins there,
+so the two share the line x = 1272.000 and no area. The checker counts that
+contact as a short and draws it 1 nm either side. The floorplan now leaves
+a landing in the obstruction in front of every notch pin, and the route and
+the ECO report no marker (run record "Pins on the notch edges").
+
 Sign-off
 --------
 
