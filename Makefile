@@ -291,7 +291,7 @@ check-notch-cases:
 	python3 scripts/check_notch.py --def $(NOTCH_BAD)/layout.def --lef $(LEFS) \
 		--markers $(NOTCH_BAD)/markers.rpt > $(LAYOUT_DIR)/check_notch_cases.txt; test $$? -eq 1
 	test "$$(grep '^    ' $(LAYOUT_DIR)/check_notch_cases.txt | cut -d' ' -f5 | tr '\n' ,)" = \
-		'reset_across_edge,data_short_of_edge,along_edge,into_notch,VDD,Short,'
+		'reset_across_edge,ready_along_edge,data_short_of_edge,along_edge,into_notch,VDD,Short,'
 	grep -qx '1 passed, 5 failed' $(LAYOUT_DIR)/check_notch_cases.txt
 
 .PHONY: check-notch check-notch-cases

@@ -98,6 +98,21 @@ def relation(box, cells):
     return worst, gap
 
 
+def lies_along(box, cells):
+    # A pin meets its edge end on: the stretch that it shares with the notch
+    # must be no longer than the pin reaches in from the edge.
+    for cell in cells:
+        if box[2] == cell[0] or box[0] == cell[2]:
+            shared = min(box[3], cell[3]) - max(box[1], cell[1])
+            if shared > box[2] - box[0]:
+                return True
+        if box[3] == cell[1] or box[1] == cell[3]:
+            shared = min(box[2], cell[2]) - max(box[0], cell[0])
+            if shared > box[3] - box[1]:
+                return True
+    return False
+
+
 def outside_box(box, bbox):
     return box[0] < bbox[0] or box[1] < bbox[1] or box[2] > bbox[2] or box[3] > bbox[3]
 
@@ -464,13 +479,15 @@ def main():
     for name, layer, box in pins:
         contact, gap = relation(box, notch)
         if outside_box(box, bbox) or contact == "overlap":
-            crossing.append(f"{name} {layer} {where(box)}")
+            crossing.append(f"{name} {layer} {where(box)} crosses a notch edge or leaves the die")
+        elif contact == "edge" and lies_along(box, notch):
+            crossing.append(f"{name} {layer} {where(box)} runs along a notch edge")
         elif contact:
             reaching.add(name)
         elif gap < PIN_REACH * units:
             short.append(f"{name} {layer} {where(box)} stops {gap / units:.3f} um short")
     report.check("pins inside the outline", not crossing,
-                 f"{len(crossing)} of {len(pins)} pin shapes cross a notch edge or leave the die", crossing)
+                 f"{len(crossing)} of {len(pins)} pin shapes cross a notch edge, run along one or leave the die", crossing)
     report.check("pins reach the notch edges", not short,
                  f"{len(reaching)} ending on a notch edge, {len(short)} stopping short of one", short)
 

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN notch_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 100000 ) ( 60000 100000 ) ( 60000 50000 ) ( 100000 50000 ) ( 100000 0 ) ;
-PINS 4 ;
+PINS 5 ;
     - clock_on_edge + NET clock_on_edge + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
@@ -13,6 +13,10 @@ PINS 4 ;
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
         + FIXED ( 59505 75000 ) N ;
+    - ready_along_edge + NET ready_along_edge + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -500 -100 ) ( 500 100 )
+        + FIXED ( 70000 49900 ) N ;
     - data_short_of_edge + NET data_short_of_edge + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
