@@ -647,10 +647,17 @@ applied before them, never a mixture, and a later apply completes.
        after the power-up sequence, and the rest of the window stays valid.
        After release the mem domain reloads the applied configuration and
        runs the power-up sequence. The client ports close within four
-       core_clk cycles of mem_rst_n falling. A request accepted in those
-       cycles is answered as above (error beats, or dropped and counted
-       writes). A write burst cut short on the pins leaves that burst's
-       SDRAM contents undefined until it is written again.
+       core_clk cycles of mem_rst_n falling (no transfer at the fifth
+       core_clk rising edge after the fall or later, until the release). A
+       request accepted in those cycles is answered by the same rules as
+       one accepted before the fall. An MC request ends in error beats. A
+       write request whose data had started on the data channel when the
+       ports closed is dropped and counted from its first burst whose
+       completion had not returned, and one with no data accepted by then
+       keeps its place and is written after the release, like any write
+       request that had not yet started taking data. A write burst cut
+       short on the pins leaves that burst's SDRAM contents undefined until
+       it is written again.
    * - cfg_rst_n
      - The AXI registers return to their reset values and the AXI channels
        go idle. Every applied copy, the holding set and any apply in
