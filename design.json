@@ -86,7 +86,7 @@
       "+test=mem_reset +seed=1",
       "+test=cfg_reset +seed=1",
       "+test=reset_sweep +seed=1",
-      "+test=reset_all +seed=1",
+      "+test=hold_overlap +seed=1",
       "+test=starvation +seed=1",
       "+test=axi +seed=1"
     ]

@@ -2275,6 +2275,317 @@ module adrastea_mif_tb;
     need(axi_accesses >= 150 && mc_beats >= 100, "AXI test checked too little");
   endtask
 
+  // HOLD RESET TESTS
+  int hold_cases = 0;
+  int hold_cleared = 0;
+  int hold_kept = 0;
+  int hold_long = 0;
+  real hold_core_edge = 0.0;
+  real hold_core_phase_min = 100.0;
+  real hold_core_phase_max = -1.0;
+
+  always @(posedge core_clk)
+    hold_core_edge = $realtime;
+
+  // Two sets that differ from the reset values, and from each other, in every field seen at the
+  // ports. Their base rows lie far above the reset ones, so each burst belongs to one set only.
+  function automatic reg_set_t hold_regs(int which);
+    reg_set_t r;
+    r = reset_regs();
+    if (which == 0) begin
+      r.timing0 = make_timing0(2, 5, 5, 11, 16, 4, 4);
+      r.timing1 = make_timing1(14, 600);
+      r.init = 32'd24;
+      r.frame = make_frame(40, 20);
+    end else begin
+      r.timing0 = make_timing0(2, 4, 6, 12, 18, 3, 5);
+      r.timing1 = make_timing1(12, 500);
+      r.init = 32'd30;
+      r.frame = make_frame(56, 30);
+    end
+    for (int f = 0; f < 4; f++) begin
+      r.luma[f] = 32'(2048 + 2048 * which + 512 * f);
+      r.chroma[f] = 32'(2304 + 2048 * which + 512 * f);
+    end
+    return r;
+  endfunction
+
+  // Least asserted time of each reset (0 core, 1 mem, 2 cfg), with a small margin.
+  function automatic real hold_reset_length(int which);
+    if (which == 1)
+      return 16.0 * mem_period_ns + 1.5;
+    return 16.0 * core_period_ns + 1.5;
+  endfunction
+
+  function automatic void hold_drive(int which, bit level);
+    case (which)
+      0: begin
+        core_rst_n = level;
+        if (!level)
+          core_side_flush();
+      end
+      1: begin
+        mem_rst_n = level;
+        if (!level) begin
+          mem_reset_fall = $realtime;
+          mem_reset_event = 1;
+          powerups_before = u_sdram.powerups;
+        end
+      end
+      default: begin
+        cfg_rst_n = level;
+        if (!level) begin
+          regs_ref = reset_regs();
+          dropped_min = 0;
+          dropped_max = 0;
+        end
+      end
+    endcase
+  endfunction
+
+  // The third reset is low before the other two fall and until after they rise. The overlap of all
+  // three starts when last_fall falls, phase_ns after a mem_clk rising edge, and ends when
+  // first_rise rises.
+  task automatic hold_overlap_pulse(int last_fall, int first_rise, real overlap_ns, real phase_ns);
+    int other;
+    real lead;
+    real start;
+    other = 3 - last_fall - first_rise;
+    lead = 10.0 + hold_reset_length(first_rise) - overlap_ns;
+    start = phase_ns - lead;
+    while (start < 0.5)
+      start += mem_period_ns;
+    @(posedge mem_clk);
+    #(start * 1ns);
+    hold_drive(other, 0);
+    #(10.0 * 1ns);
+    hold_drive(first_rise, 0);
+    #((hold_reset_length(first_rise) - overlap_ns) * 1ns);
+    hold_drive(last_fall, 0);
+    if ($realtime - hold_core_edge < hold_core_phase_min)
+      hold_core_phase_min = $realtime - hold_core_edge;
+    if ($realtime - hold_core_edge > hold_core_phase_max)
+      hold_core_phase_max = $realtime - hold_core_edge;
+    #(overlap_ns * 1ns);
+    hold_drive(first_rise, 1);
+    #((hold_reset_length(last_fall) - overlap_ns) * 1ns);
+    hold_drive(last_fall, 1);
+    #(10.0 * 1ns);
+    hold_drive(other, 1);
+  endtask
+
+  // MC reads in every frame and plane, below the first group row so that the frame width moves
+  // them too. Each request may map with either set, and cleared tells which one all of them used
+  // (-1 for a mixture).
+  task automatic hold_core_set(reg_set_t kept, output int cleared);
+    rect_t rects [$];
+    int unsigned keys [$];
+    bit kept_key [int unsigned];
+    bit reset_key [int unsigned];
+    int kept_reads;
+    int reset_reads;
+    for (int f = 0; f < 4; f++)
+      for (int p = 0; p < 2; p++) begin
+        rect_t r;
+        r = '0;
+        r.frame = 2'(f);
+        r.plane = 1'(p);
+        r.mbx = 7'(17 + 5 * f);
+        r.mby = 6'(8 + 2 * p + f);
+        r.pair = 3'(f);
+        r.cols = 2'd1;
+        rects.push_back(r);
+        rect_keys(kept, r, keys);
+        foreach (keys[i])
+          kept_key[keys[i]] = 1;
+        rect_keys(reset_regs(), r, keys);
+        foreach (keys[i])
+          reset_key[keys[i]] = 1;
+      end
+
+    u_sdram.read_count.delete();
+    core_cfg = kept;
+    core_cfg_old = reset_regs();
+    apply_window = 1;
+    foreach (rects[i])
+      push_mc(rects[i]);
+    while (mc_todo.size() > 0 || mc_req_valid)
+      @(posedge core_clk);
+    apply_window = 0;
+    drain();
+
+    kept_reads = 0;
+    reset_reads = 0;
+    foreach (u_sdram.read_count[key]) begin
+      if (kept_key.exists(key))
+        kept_reads++;
+      else if (reset_key.exists(key))
+        reset_reads++;
+      else
+        fail($sformatf("hold reset: READ of burst 0x%06h, which neither set maps", key));
+    end
+    if (kept_reads == kept_key.size() && reset_reads == 0)
+      cleared = 0;
+    else if (reset_reads == reset_key.size() && kept_reads == 0)
+      cleared = 1;
+    else
+      cleared = -1;
+
+    // The other mapping's read allowance is no longer needed.
+    foreach (kept_key[key])
+      if (cleared == 1 && mc_read_budget.exists(key) && mc_read_budget[key] > 0)
+        mc_read_budget[key]--;
+    foreach (reset_key[key])
+      if (cleared == 0 && mc_read_budget.exists(key) && mc_read_budget[key] > 0)
+        mc_read_budget[key]--;
+    need(cleared >= 0, $sformatf("hold reset: MC reads took %0d of %0d bursts of the applied set and %0d of %0d of the reset values",
+                                 kept_reads, kept_key.size(), reset_reads, reset_key.size()));
+  endtask
+
+  // A row miss on bank 0 with nothing else queued, just after a refresh. Its ACTIVATE must come in
+  // exactly the first cycle that tRP and tRC of the given set allow, so a longer rule of another set
+  // shows even where every least distance is kept.
+  task automatic hold_activate_check(reg_set_t t);
+    rect_t first_rect;
+    rect_t miss_rect;
+    int refreshes;
+    int n;
+    longint column;
+    longint first_activate;
+    longint precharge;
+    longint activate;
+    longint bound;
+    drain();
+    refreshes = u_sdram.refreshes;
+    n = 0;
+    while (u_sdram.refreshes == refreshes && n < 2000) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(n < 2000, "hold reset: no AUTO REFRESH before the row miss");
+    first_rect = '0;
+    miss_rect = '0;
+    miss_rect.frame = 2'd2;
+    column = u_sdram.last_read[0];
+    push_mc(first_rect);
+    wait_bank_command("READ", column, 2000, column);
+    first_activate = u_sdram.last_act[0];
+    push_mc(miss_rect);
+    wait_bank_command("PRECHARGE", column, 500, precharge);
+    wait_bank_command("ACTIVATE", precharge, 500, activate);
+    bound = precharge + t_rp(t);
+    if (first_activate + t_rc(t) > bound)
+      bound = first_activate + t_rc(t);
+    need(precharge > column && activate == bound,
+         $sformatf("hold reset: row miss ACTIVATE %0d cycles after the PRECHARGE, tRP %0d and tRC %0d give %0d",
+                   activate - precharge, t_rp(t), t_rc(t), bound - precharge));
+    drain();
+  endtask
+
+  function automatic string hold_state(int cleared);
+    if (cleared < 0)
+      return "mixed";
+    if (cleared > 0)
+      return "cleared";
+    return "kept";
+  endfunction
+
+  // One overlap of all three resets from an applied set that is not the reset values, then an apply
+  // of the other set. which names the applied set and is toggled by the apply.
+  task automatic hold_case(int last_fall, int first_rise, real overlap_ns, real phase_ns, inout int which);
+    reg_set_t kept;
+    reg_set_t taken;
+    int mem_cleared;
+    int core_cleared;
+    string names [3] = '{"core_rst_n", "mem_rst_n", "cfg_rst_n"};
+    kept = hold_regs(which);
+    drain();
+    axi_quiet();
+    u_sdram.holding_other = reset_regs();
+    u_sdram.either_set = 1;
+    hold_overlap_pulse(last_fall, first_rise, overlap_ns, phase_ns);
+    axi_hold = 0;
+    apply_window = 0;
+    apply_outstanding = 0;
+
+    // mem side by its power-up wait, mode register and command spacing
+    wait_sdram_ready(30000);
+    need(!u_sdram.either_set, "hold reset: no power-up after the resets");
+    mem_cleared = u_sdram.took_other;
+
+    // core side by the rows of MC reads
+    hold_core_set(kept, core_cleared);
+    hold_cases++;
+    if (trace || core_cleared != mem_cleared)
+      $display("%t hold reset: %s falls last, %s rises first, overlap %0.2f ns, mem side %s, core side %s",
+               $realtime, names[last_fall], names[first_rise], overlap_ns, hold_state(mem_cleared),
+               hold_state(core_cleared));
+    need(core_cleared == mem_cleared,
+         $sformatf("hold reset: overlap of %0.2f ns left the mem side %s and the core side %s", overlap_ns,
+                   hold_state(mem_cleared), hold_state(core_cleared)));
+    if (overlap_ns >= 2.0 * mem_period_ns) begin
+      hold_long++;
+      need(mem_cleared && core_cleared == 1,
+           $sformatf("hold reset: overlap of %0.2f ns did not clear the holding set", overlap_ns));
+    end
+    if (mem_cleared)
+      hold_cleared++;
+    else
+      hold_kept++;
+
+    // search window at the frame's corner, then mixed traffic, all in the set taken
+    taken = mem_cleared ? reset_regs() : kept;
+    applied = taken;
+    core_cfg = taken;
+    hold_activate_check(taken);
+    push_me(1, 2, frame_mbw(taken) - 3, frame_mbh(taken) - 1);
+    for (int y = 0; y < 48; y += 13)
+      for (int x = 64; x <= 128; x += 32)
+        push_me(0, 0, 0, 0, x, y);
+    random_traffic(3, 2, 0);
+    drain();
+
+    // a new apply completes and takes effect
+    which = 1 - which;
+    apply_config(hold_regs(which));
+    need(u_sdram.mode_cl == cas_latency(hold_regs(which)), "hold reset: CAS latency of the new apply not loaded");
+    random_traffic(3, 2, 0);
+    drain();
+  endtask
+
+  // Overlaps step by 1.3 ns up to 12 ns, where the outcome depends on the phase, and then by a few
+  // larger steps past 2 mem_clk cycles. A cleared holding set brings back INIT.WAIT of 20000 cycles,
+  // which sets the run time, so the long overlaps are sampled more thinly.
+  task automatic test_hold_overlap();
+    int which;
+    real overlaps [$];
+    real long_overlaps [6] = '{15.8, 19.7, 20.3, 26.0, 33.0, 40.0};
+    int last_fall [6] = '{1, 0, 2, 1, 0, 2};
+    int first_rise [6] = '{0, 1, 0, 2, 2, 1};
+    real phase;
+    for (int i = 0; i < 10; i++)
+      overlaps.push_back(0.2 + 1.3 * i);
+    foreach (long_overlaps[i])
+      overlaps.push_back(long_overlaps[i]);
+    which = 0;
+    drain();
+    apply_config(hold_regs(which));
+    phase = 0.35;
+    foreach (overlaps[step]) begin
+      int pattern;
+      pattern = step % 2 == 0 ? 0 : 1 + (step / 2) % 5;
+      hold_case(last_fall[pattern], first_rise[pattern], overlaps[step], phase, which);
+      phase += 3.7;
+      if (phase >= mem_period_ns)
+        phase -= mem_period_ns;
+    end
+    $display("hold reset: %0d overlaps checked, %0d cleared the holding set, %0d kept it, %0d of 2 mem_clk cycles or more",
+             hold_cases, hold_cleared, hold_kept, hold_long);
+    $display("hold reset: overlap starts %0.2f to %0.2f ns after a core_clk rising edge", hold_core_phase_min,
+             hold_core_phase_max);
+    need(hold_cases >= 16 && hold_long >= 4, "hold reset test checked too few overlaps");
+  endtask
+
   // RUN CONTROL
   bit finished = 0;
 
@@ -2321,6 +2632,12 @@ module adrastea_mif_tb;
       "reset_all":   test_reset_all();
       "starvation":  test_starvation();
       "axi":         test_axi();
+      // The bench may list only twelve runs, so this one starts with the reset_all test.
+      "hold_overlap": begin
+        run_limit = 8ms;
+        test_reset_all();
+        test_hold_overlap();
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
@@ -2329,9 +2646,13 @@ module adrastea_mif_tb;
   end
 
   // WATCHDOG
+  // A test may raise the limit when it starts, so it is read again every 10 us.
+  realtime run_limit = 1.5ms;
+
   initial begin
-    #(1.5ms);
-    fail("watchdog: run did not finish in 1.5 ms of simulated time");
+    while ($realtime < run_limit)
+      #(10us);
+    fail($sformatf("watchdog: run did not finish in %0.2f ms of simulated time", run_limit / 1ms));
     $display("at the watchdog: MC %0d queued, valid %0d ready %0d, %0d beats due; RW %0d queued, valid %0d ready %0d, %0d beats queued, data valid %0d ready %0d; ME %0d queued, valid %0d ready %0d, %0d responses due; %0d writes pending",
              mc_todo.size(), mc_req_valid, mc_req_ready, mc_expect.size(), rw_todo.size(), rw_req_valid, rw_req_ready,
              rw_beats.size(), rw_data_valid, rw_data_ready, me_todo.size(), me_req_valid, me_req_ready, me_expect.size(),

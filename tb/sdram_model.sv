@@ -56,6 +56,9 @@ module sdram_model
   bit apply_pending = 0;               // an apply waits for its mode register load
   int unsigned init_slack = 3;         // extra NOP cycles allowed after INIT.WAIT
   bit trace = 0;
+  reg_set_t holding_other = reset_regs();  // second set that the next power-up may take
+  bit either_set = 0;                  // next power-up may take holding or holding_other
+  bit took_other = 0;                  // last power-up took holding_other
 
   // STATE
   state_t state = S_IDLE;
@@ -98,6 +101,7 @@ module sdram_model
   int mode_loads = 0;
   int powerups = 0;
   int cl_reads [4] = '{default: 0};
+  int read_count [int unsigned];       // READs of each burst
   bit measure = 0;
   longint measure_first = -1;
   longint measure_last = -1;
@@ -263,6 +267,7 @@ module sdram_model
       last_read[b] = cycle;
       last_read_any = cycle;
       read_log.push_back('{key: key, cycle: cycle});
+      read_count[key] = read_count.exists(key) ? read_count[key] + 1 : 1;
       for (int i = 0; i < 8; i++)
         read_plan[cycle + mode_cl + i] = key + i;
     end
@@ -339,6 +344,17 @@ module sdram_model
       if (cke && state != S_RESET && command != CMD_NOP) begin
         case (state)
           S_WAIT: begin
+            // The power-up wait tells which set the mem domain took, and every later check uses that set.
+            if (either_set) begin
+              either_set = 0;
+              took_other = cycle - cke_rise >= longint'(init_wait(holding_other)) &&
+                           cycle - cke_rise <= longint'(init_wait(holding_other) + init_slack);
+              if (took_other) begin
+                holding = holding_other;
+                active = holding_other;
+                mode_cl = cas_latency(active);
+              end
+            end
             need(command == CMD_PRE && addr[10], "first command after CKE is not PRECHARGE all");
             need(cycle - cke_rise >= longint'(init_wait(active)) &&
                  cycle - cke_rise <= longint'(init_wait(active) + init_slack),
