@@ -223,10 +223,20 @@ module adrastea_mif_tb;
   // RESET STATE
   bit started = 0;
   real mem_reset_fall = -1.0e9;
+  longint mem_reset_cycle = -1000;         // core_cyc when mem_rst_n last fell
   bit mem_reset_event = 0;
   int powerups_before = 0;
   int dropped_min = 0;
   int dropped_max = 0;
+
+  always @(negedge mem_rst_n)
+    mem_reset_cycle = core_cyc;
+
+  // The client ports may still transfer at the first four core_clk rising edges after mem_rst_n
+  // falls, counting the first edge after the fall as 1, and never again until mem_rst_n rises.
+  function automatic bit mem_reset_ports_closed();
+    return !mem_rst_n && core_cyc - mem_reset_cycle > 4;
+  endfunction
 
   // CONFIGURATION STATE
   reg_set_t regs_ref = reset_regs();       // what the AXI registers hold
@@ -864,6 +874,7 @@ module adrastea_mif_tb;
   int mc_gap_pct = 0;
   int mc_rsp_ready_pct = 100;
   bit mc_may_error [int];
+  bit mc_must_error [int];               // accepted after mem_rst_n fell
   bit mc_map_new [int];
   bit mc_map_old [int];
   longint unsigned burst_mask_new = 0;
@@ -882,7 +893,8 @@ module adrastea_mif_tb;
       $display("%t mc request %0d frame %0d plane %0d mb %0d,%0d pair %0d cols %0d pairs %0d first burst 0x%06h",
                $realtime, request, rect.frame, rect.plane, rect.mbx, rect.mby, rect.pair, rect.cols, rect.pairs, keys[0]);
     rect_keys(apply_window ? core_cfg_old : core_cfg, rect, keys_old);
-    mc_may_error[request] = (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns);
+    mc_may_error[request] = !mem_rst_n;
+    mc_must_error[request] = !mem_rst_n;
     mc_map_new[request] = 1;
     mc_map_old[request] = apply_window;
     n = keys.size();
@@ -912,6 +924,8 @@ module adrastea_mif_tb;
       longint unsigned mask_old;
       if (e.beat != 0)
         need(!burst_error, "mc_rsp_error fell inside a burst");
+      need(!mc_must_error[e.request],
+           $sformatf("MC request %0d, accepted after mem_rst_n fell, returned data without mc_rsp_error", e.request));
       burst_error = 0;
       mask_new = match_mask(e.key, e.accepted, int'(e.beat), mc_rsp_data);
       mask_old = e.two_maps ? match_mask(e.key_old, e.accepted, int'(e.beat), mc_rsp_data) : 0;
@@ -933,6 +947,7 @@ module adrastea_mif_tb;
     if (e.last) begin
       mc_last_done[e.request] = core_cyc;
       mc_may_error.delete(e.request);
+      mc_must_error.delete(e.request);
       mc_map_new.delete(e.request);
       mc_map_old.delete(e.request);
     end
@@ -1003,7 +1018,7 @@ module adrastea_mif_tb;
   int rw_request_beats [int];
   real rw_request_time [int];
   bit rw_dropping [int];
-  bit rw_reset_window [int];             // accepted while the ports close for a mem reset
+  bit rw_reset_window [int];             // accepted after mem_rst_n fell, so dropped
   int rw_beats_owed = 0;
   longint rw_last_beat = 0;
 
@@ -1020,7 +1035,7 @@ module adrastea_mif_tb;
     rw_request_time[request] = $realtime;
     rw_request_beats[request] = 0;
     rw_dropping[request] = 0;
-    rw_reset_window[request] = (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns);
+    rw_reset_window[request] = !mem_rst_n;
     rw_beats_owed += 4 * keys.size();
     foreach (keys[b]) begin
       for (int w = 0; w < 8; w++)
@@ -1042,11 +1057,10 @@ module adrastea_mif_tb;
                rw_dropping[beat.request] ? " dropped" : "");
     if (rw_dropping[beat.request]) begin
       // counted at the mem reset
-    end else if (!mem_rst_n || $realtime < mem_reset_fall + 8.0 * core_period_ns || rw_reset_window[beat.request]) begin
-      maybe[beat.key].push_back(beat.burst);
-      maybe_count++;
+    end else if (!mem_rst_n || rw_reset_window[beat.request]) begin
+      // Taken after mem_rst_n fell, so its completion cannot return: dropped, counted, never written.
+      dropped_min++;
       dropped_max++;
-      settle_after(2000.0);
     end else begin
       rw_bursts++;
       add_version(beat.key, beat.burst);
@@ -1142,10 +1156,13 @@ module adrastea_mif_tb;
         need(core_cyc - core_release_cycle < 12, "cfg_clk_phase not running after core reset");
       phase_last = cfg_clk_phase;
     end
-    if (started && !mem_rst_n && $realtime > mem_reset_fall + 6.0 * core_period_ns) begin
+    if (started && mem_reset_ports_closed()) begin
       reset_checks++;
+      need(!(me_req_valid && me_req_ready) && !(mc_req_valid && mc_req_ready) && !(rw_req_valid && rw_req_ready) &&
+           !(rw_data_valid && rw_data_ready),
+           $sformatf("client transfer %0d core_clk edges after mem_rst_n fell", core_cyc - mem_reset_cycle));
       need({me_req_ready, mc_req_ready, rw_req_ready, rw_data_ready} == 4'b0,
-           "client port ready while the crossing is in reset");
+           $sformatf("client port ready %0d core_clk edges after mem_rst_n fell", core_cyc - mem_reset_cycle));
     end
     core_rst_low_q = !core_rst_n;
     core_rst_low_edges = core_rst_n ? 0 : core_rst_low_edges + 1;
@@ -1172,6 +1189,7 @@ module adrastea_mif_tb;
     rw_reset_window.delete();
     rw_beats_owed = 0;
     mc_may_error.delete();
+    mc_must_error.delete();
     mc_map_new.delete();
     mc_map_old.delete();
     window_valid = 0;
@@ -2275,7 +2293,9 @@ module adrastea_mif_tb;
     need(axi_accesses >= 150 && mc_beats >= 100, "AXI test checked too little");
   endtask
 
-  // HOLD RESET TESTS
+  // RESET WINDOW AND HOLD RESET TESTS
+  int window_mc = 0;
+  int window_rw = 0;
   int hold_cases = 0;
   int hold_cleared = 0;
   int hold_kept = 0;
@@ -2286,6 +2306,65 @@ module adrastea_mif_tb;
 
   always @(posedge core_clk)
     hold_core_edge = $realtime;
+
+  // An MC read and a reconstruction write presented so that they reach their ports at the given
+  // core_clk rising edge after mem_rst_n falls (1 is the first edge after the fall). Where a port
+  // takes one, the read must end in error beats and the write must be dropped and counted.
+  task automatic mem_window_case(int clock_edge);
+    rect_t read_rect;
+    rect_t write_rect;
+    int mc_before;
+    int rw_before;
+    drain();
+    read_rect = random_rect(0, 1);
+    write_rect = random_rect(1, 1);
+    mc_before = mc_requests;
+    rw_before = rw_requests;
+    @(posedge core_clk);
+    #0.5ns;
+    if (clock_edge == 1) begin
+      mc_todo.push_back('{rect: read_rect, not_before: 0});
+      rw_todo.push_back(write_rect);
+    end
+    #1.13ns;
+    fork
+      mem_reset_pulse(16);
+      begin
+        #0.37ns;
+        repeat (clock_edge - 1) @(posedge core_clk);
+        if (clock_edge > 1) begin
+          #0.5ns;
+          mc_todo.push_back('{rect: read_rect, not_before: 0});
+          rw_todo.push_back(write_rect);
+        end
+        @(posedge core_clk);
+        #0.1ns;
+        if (trace)
+          $display("%t mem reset window: edge %0d, MC request %s, write request %s", $realtime, clock_edge,
+                   mc_requests > mc_before ? "taken" : "waits", rw_requests > rw_before ? "taken" : "waits");
+        if (clock_edge <= 4 && mc_requests > mc_before)
+          window_mc++;
+        if (clock_edge <= 4 && rw_requests > rw_before)
+          window_rw++;
+      end
+    join
+    wait_sdram_ready(5000);
+    drain();
+    check_dropped();
+
+    // later traffic is served as usual
+    random_traffic(2, 2, 0);
+    drain();
+    check_dropped();
+  endtask
+
+  task automatic test_mem_reset_window();
+    for (int round = 0; round < 2; round++)
+      for (int clock_edge = 1; clock_edge <= 5; clock_edge++)
+        mem_window_case(clock_edge);
+    $display("mem reset window: %0d MC and %0d write requests taken after mem_rst_n fell", window_mc, window_rw);
+    need(window_mc >= 2 && window_rw >= 2, "mem reset window test saw too few requests taken after mem_rst_n fell");
+  endtask
 
   // Two sets that differ from the reset values, and from each other, in every field seen at the
   // ports. Their base rows lie far above the reset ones, so each burst belongs to one set only.
@@ -2626,7 +2705,10 @@ module adrastea_mif_tb;
       "me_edges":    test_me_edges();
       "apply":       test_apply();
       "core_reset":  test_core_reset();
-      "mem_reset":   test_mem_reset();
+      "mem_reset": begin
+        test_mem_reset();
+        test_mem_reset_window();
+      end
       "cfg_reset":   test_cfg_reset();
       "reset_sweep": test_reset_sweep();
       "reset_all":   test_reset_all();
