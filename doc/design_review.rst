@@ -147,7 +147,7 @@ Second review
      - a holding set of the last applied values, cleared only by all three
        resets together, from which each domain reloads at release
      - test=axi (a mem reset after registers were written but not
-       applied), test=mem_reset, test=core_reset, test=reset_all
+       applied), test=mem_reset, test=core_reset, test=hold_overlap (whose first part is the reset_all sequence)
    * - S4
      - the scheduler could precharge a row that an older command waited
        for, and repeat it, starving that command
