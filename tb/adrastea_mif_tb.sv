@@ -262,6 +262,7 @@ module adrastea_mif_tb;
   real settle_time = 0.0;
   real confirm_times [$];
   int writes_confirmed = 0;
+  int client_writes_now = 0;             // client writes confirmed in the last log pass
   int mc_read_budget [int unsigned];
   bit window_allowed [int unsigned];
   int sdram_reads_checked = 0;
@@ -342,6 +343,7 @@ module adrastea_mif_tb;
   end
 
   function automatic void process_sdram_logs();
+    client_writes_now = 0;
     while (u_sdram.write_log.size() > 0) begin
       int unsigned key;
       logic [255:0] data;
@@ -354,6 +356,7 @@ module adrastea_mif_tb;
       if (pending.exists(key) && pending[key].size() > 0 && pending[key][0] == data) begin
         void'(pending[key].pop_front());
         pending_count--;
+        client_writes_now++;
         matched = 1;
       end else if (maybe.exists(key)) begin
         for (int i = 0; i < maybe[key].size() && !matched; i++)
@@ -1016,11 +1019,10 @@ module adrastea_mif_tb;
   int rw_data_gap_pct = 0;
   int rw_request_bursts [int];
   int rw_request_beats [int];
-  real rw_request_time [int];
   bit rw_dropping [int];
-  bit rw_reset_window [int];             // accepted after mem_rst_n fell, so dropped
   int rw_beats_owed = 0;
   longint rw_last_beat = 0;
+  bit rw_data_hold = 0;                  // no new beat is presented while set
 
   function automatic void rw_accept(rect_t rect);
     int unsigned keys [$];
@@ -1032,10 +1034,8 @@ module adrastea_mif_tb;
       $display("%t rw request %0d frame %0d plane %0d mb %0d,%0d pair %0d cols %0d pairs %0d first burst 0x%06h",
                $realtime, request, rect.frame, rect.plane, rect.mbx, rect.mby, rect.pair, rect.cols, rect.pairs, keys[0]);
     rw_request_bursts[request] = keys.size();
-    rw_request_time[request] = $realtime;
     rw_request_beats[request] = 0;
     rw_dropping[request] = 0;
-    rw_reset_window[request] = !mem_rst_n;
     rw_beats_owed += 4 * keys.size();
     foreach (keys[b]) begin
       for (int w = 0; w < 8; w++)
@@ -1056,9 +1056,9 @@ module adrastea_mif_tb;
       $display("%t rw burst 0x%06h of request %0d%s", $realtime, beat.key, beat.request,
                rw_dropping[beat.request] ? " dropped" : "");
     if (rw_dropping[beat.request]) begin
-      // counted at the mem reset
-    end else if (!mem_rst_n || rw_reset_window[beat.request]) begin
-      // Taken after mem_rst_n fell, so its completion cannot return: dropped, counted, never written.
+      // counted when the ports closed
+    end else if (!mem_rst_n) begin
+      // A burst completed between the fall and the close cannot be written, so it is counted here.
       dropped_min++;
       dropped_max++;
     end else begin
@@ -1072,10 +1072,40 @@ module adrastea_mif_tb;
     if (rw_request_beats[beat.request] == 4 * rw_request_bursts[beat.request]) begin
       rw_request_bursts.delete(beat.request);
       rw_request_beats.delete(beat.request);
-      rw_request_time.delete(beat.request);
       rw_dropping.delete(beat.request);
-      rw_reset_window.delete(beat.request);
     end
+  endfunction
+
+  // WRITES AT THE MEM RESET CLOSE
+  // Once the ports have closed, the request that has taken some but not all of its beats drops
+  // every burst not yet complete on the data channel. A request with no beat yet keeps its place.
+  bit rw_close_due = 0;
+
+  always @(negedge mem_rst_n)
+    rw_close_due = 1;
+
+  always @(posedge core_clk) begin
+    if (rw_close_due && (core_cyc - mem_reset_cycle >= 5 || mem_rst_n)) begin
+      rw_close_due = 0;
+      rw_ports_closed();
+    end
+  end
+
+  function automatic void rw_ports_closed();
+    int lost;
+    lost = 0;
+    foreach (rw_request_bursts[request]) begin
+      if (!rw_dropping[request] && rw_request_beats[request] > 0 &&
+          rw_request_beats[request] < 4 * rw_request_bursts[request]) begin
+        rw_dropping[request] = 1;
+        lost += rw_request_bursts[request] - rw_request_beats[request] / 4;
+      end
+    end
+    dropped_min += lost;
+    dropped_max += lost;
+    if (trace)
+      $display("%t client ports closed for the mem reset, %0d write bursts dropped from the request taking data",
+               $realtime, lost);
   endfunction
 
   initial begin
@@ -1106,7 +1136,7 @@ module adrastea_mif_tb;
       #1ns;
       if (accepted)
         rw_data_valid = 1'b0;
-      if (!rw_data_valid && rw_beats.size() > 0 && $urandom_range(99) >= rw_data_gap_pct) begin
+      if (!rw_data_valid && !rw_data_hold && rw_beats.size() > 0 && $urandom_range(99) >= rw_data_gap_pct) begin
         rw_beat_current = rw_beats.pop_front();
         rw_data = rw_beat_current.burst[64*rw_beat_current.beat +: 64];
         rw_data_valid = 1'b1;
@@ -1184,9 +1214,7 @@ module adrastea_mif_tb;
     rw_beats.delete();
     rw_request_bursts.delete();
     rw_request_beats.delete();
-    rw_request_time.delete();
     rw_dropping.delete();
-    rw_reset_window.delete();
     rw_beats_owed = 0;
     mc_may_error.delete();
     mc_must_error.delete();
@@ -1205,28 +1233,22 @@ module adrastea_mif_tb;
     settle_after(400.0);
   endfunction
 
+  // Runs at the first mem_clk falling edge after the device has seen a reset edge, just after the
+  // log pass that took any client write finished at that reset edge. Such a write cannot have
+  // returned its completion, so it is counted for certain. A write finished before the fall may
+  // or may not have crossed back, because the completion delay is not specified, so DROPPED may
+  // count it or not for 1000 ns, which is far above any crossing delay.
   function automatic void mem_reset_accounting();
     int lost;
     int recent;
-    bit taken;
-    taken = 0;
-    lost = pending_count;
+    lost = pending_count + client_writes_now;
     foreach (pending[key]) begin
       if (pending[key].size() > 0)
         add_version(key, model_burst(key));
     end
     pending.delete();
     pending_count = 0;
-    // The request taking data is the oldest one that lacks beats, even before its first beat.
-    foreach (rw_request_bursts[request]) begin
-      if (!taken && rw_request_time[request] < mem_reset_fall &&
-          rw_request_beats[request] < 4 * rw_request_bursts[request]) begin
-        taken = 1;
-        rw_dropping[request] = 1;
-        lost += rw_request_bursts[request] - rw_request_beats[request] / 4;
-      end
-    end
-    recent = 0;
+    recent = -client_writes_now;
     foreach (confirm_times[i])
       if (confirm_times[i] > mem_reset_fall - 1000.0)
         recent++;
@@ -2295,7 +2317,10 @@ module adrastea_mif_tb;
 
   // RESET WINDOW AND HOLD RESET TESTS
   int window_mc = 0;
-  int window_rw = 0;
+  int window_started = 0;                // first beat taken in the window
+  int window_held = 0;                   // request taken in the window, data held back
+  int window_started_at [5] = '{default: 0};
+  int window_held_at [5] = '{default: 0};
   int hold_cases = 0;
   int hold_cleared = 0;
   int hold_kept = 0;
@@ -2307,50 +2332,109 @@ module adrastea_mif_tb;
   always @(posedge core_clk)
     hold_core_edge = $realtime;
 
-  // An MC read and a reconstruction write presented so that they reach their ports at the given
-  // core_clk rising edge after mem_rst_n falls (1 is the first edge after the fall). Where a port
-  // takes one, the read must end in error beats and the write must be dropped and counted.
-  task automatic mem_window_case(int clock_edge);
+  // The MC read is presented to reach its port at the given core_clk rising edge after mem_rst_n
+  // falls, 1 being the first edge after the fall and 0 the last one before it. The write request
+  // and its data are placed by kind:
+  // * WINDOW_TOGETHER, the request one edge earlier with its data straight behind it
+  // * WINDOW_EARLY, the request at edge -2 and its first beat at the given edge
+  // * WINDOW_HELD, the request at the given edge and its data only after mem_rst_n has risen
+  localparam int WINDOW_TOGETHER = 0;
+  localparam int WINDOW_EARLY = 1;
+  localparam int WINDOW_HELD = 2;
+
+  task automatic mem_window_case(int clock_edge, int kind);
     rect_t read_rect;
     rect_t write_rect;
+    int write_edge;
     int mc_before;
     int rw_before;
+    int first_beat_edge;
+    bit taken;
+    int n;
+
     drain();
     read_rect = random_rect(0, 1);
-    write_rect = random_rect(1, 1);
+    do
+      write_rect = random_rect(1, 1);
+    while (write_rect.cols == 0 && write_rect.pairs == 0);
+    case (kind)
+      WINDOW_TOGETHER: write_edge = clock_edge - 1;
+      WINDOW_EARLY:    write_edge = -2;
+      default:         write_edge = clock_edge;
+    endcase
     mc_before = mc_requests;
     rw_before = rw_requests;
-    @(posedge core_clk);
-    #0.5ns;
-    if (clock_edge == 1) begin
-      mc_todo.push_back('{rect: read_rect, not_before: 0});
-      rw_todo.push_back(write_rect);
+    first_beat_edge = 0;
+    rw_data_hold = kind != WINDOW_TOGETHER;
+
+    // edges -3 to 0
+    for (int step = -3; step <= 0; step++) begin
+      @(posedge core_clk);
+      #0.5ns;
+      if (clock_edge == step + 1)
+        mc_todo.push_back('{rect: read_rect, not_before: 0});
+      if (write_edge == step + 1)
+        rw_todo.push_back(write_rect);
+      if (kind == WINDOW_EARLY && clock_edge == step + 1)
+        rw_data_hold = 0;
     end
     #1.13ns;
+
+    // edges 1 to 5 after the fall
     fork
       mem_reset_pulse(16);
       begin
         #0.37ns;
-        repeat (clock_edge - 1) @(posedge core_clk);
-        if (clock_edge > 1) begin
+        for (int step = 1; step <= 5; step++) begin
+          @(posedge core_clk);
           #0.5ns;
-          mc_todo.push_back('{rect: read_rect, not_before: 0});
-          rw_todo.push_back(write_rect);
+          if (first_beat_edge == 0 && rw_request_beats.exists(rw_before) && rw_request_beats[rw_before] > 0)
+            first_beat_edge = step;
+          if (clock_edge == step + 1)
+            mc_todo.push_back('{rect: read_rect, not_before: 0});
+          if (write_edge == step + 1)
+            rw_todo.push_back(write_rect);
+          if (kind == WINDOW_EARLY && clock_edge == step + 1)
+            rw_data_hold = 0;
         end
-        @(posedge core_clk);
-        #0.1ns;
+        taken = rw_requests > rw_before;
         if (trace)
-          $display("%t mem reset window: edge %0d, MC request %s, write request %s", $realtime, clock_edge,
-                   mc_requests > mc_before ? "taken" : "waits", rw_requests > rw_before ? "taken" : "waits");
+          $display("%t mem reset window: edge %0d kind %0d, MC request %s, write request %s, first beat at edge %0d",
+                   $realtime, clock_edge, kind, mc_requests > mc_before ? "taken" : "waits",
+                   taken ? "taken" : "waits", first_beat_edge);
         if (clock_edge <= 4 && mc_requests > mc_before)
           window_mc++;
-        if (clock_edge <= 4 && rw_requests > rw_before)
-          window_rw++;
+        if (kind != WINDOW_HELD && first_beat_edge > 0) begin
+          window_started++;
+          window_started_at[first_beat_edge]++;
+        end
+        if (kind == WINDOW_HELD && taken && clock_edge <= 4) begin
+          window_held++;
+          window_held_at[clock_edge]++;
+        end
       end
     join
+    rw_data_hold = 0;
     wait_sdram_ready(5000);
+
+    // held request written in full
+    if (kind == WINDOW_HELD) begin
+      n = 0;
+      while ((rw_requests == rw_before || rw_request_bursts.exists(rw_before)) && n < 4000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      need(n < 4000, $sformatf("write request %0d with no data at the close not taken in full after the release",
+                               rw_before));
+      if (n >= 4000)
+        finish_run();
+    end
     drain();
     check_dropped();
+
+    // what the SDRAM holds for the write
+    push_mc(write_rect);
+    drain();
 
     // later traffic is served as usual
     random_traffic(2, 2, 0);
@@ -2359,11 +2443,26 @@ module adrastea_mif_tb;
   endtask
 
   task automatic test_mem_reset_window();
+    string started_edges;
+    string held_edges;
     for (int round = 0; round < 2; round++)
       for (int clock_edge = 1; clock_edge <= 5; clock_edge++)
-        mem_window_case(clock_edge);
-    $display("mem reset window: %0d MC and %0d write requests taken after mem_rst_n fell", window_mc, window_rw);
-    need(window_mc >= 2 && window_rw >= 2, "mem reset window test saw too few requests taken after mem_rst_n fell");
+        for (int kind = WINDOW_TOGETHER; kind <= WINDOW_HELD; kind++)
+          mem_window_case(clock_edge, kind);
+    started_edges = "";
+    held_edges = "";
+    for (int step = 1; step <= 4; step++) begin
+      started_edges = {started_edges, $sformatf(" %0d", window_started_at[step])};
+      held_edges = {held_edges, $sformatf(" %0d", window_held_at[step])};
+    end
+    $display("mem reset window: %0d MC requests taken after mem_rst_n fell", window_mc);
+    $display("mem reset window: %0d write requests with a first beat in the window (edges 1 to 4:%s)",
+             window_started, started_edges);
+    $display("mem reset window: %0d write requests taken in the window with their data held (edges 1 to 4:%s)",
+             window_held, held_edges);
+    need(window_mc >= 2, "mem reset window test saw fewer than 2 MC requests taken after mem_rst_n fell");
+    need(window_started >= 2, "mem reset window test saw fewer than 2 write requests with a first beat in the window");
+    need(window_held >= 2, "mem reset window test saw fewer than 2 write requests taken in the window with data held");
   endtask
 
   // Two sets that differ from the reset values, and from each other, in every field seen at the
