@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=1",
-      "+test=order +seed=1",
+      "+test=order,same_burst,write_wrap +seed=1",
       "+test=me_edges +seed=1",
       "+test=apply +seed=1",
       "+test=core_reset +seed=1",
@@ -87,8 +87,8 @@
       "+test=cfg_reset +seed=1",
       "+test=reset_sweep +seed=1",
       "+test=hold_overlap +seed=1",
-      "+test=starvation +seed=1",
-      "+test=axi +seed=1"
+      "+test=starvation,miss_behind_hits +seed=1",
+      "+test=axi,scan_clock +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -178,8 +178,13 @@ module adrastea_mif_tb;
     .axi_rresp     (axi_rresp)
   );
 
+  // The device takes the clock of the block's mem tree, which is scan_clk in test mode.
+  logic device_clk;
+
+  assign device_clk = test_mode ? scan_clk : mem_clk;
+
   sdram_model u_sdram (
-    .clk   (mem_clk),
+    .clk   (device_clk),
     .rst_n (mem_rst_n),
     .cke   (sdram_cke),
     .cs_n  (sdram_cs_n),
@@ -2764,6 +2769,384 @@ module adrastea_mif_tb;
     need(hold_cases >= 16 && hold_long >= 4, "hold reset test checked too few overlaps");
   endtask
 
+
+  // MUTANT-DIRECTED TESTS
+  // A run may name several tests, such as "order,same_burst". The first one goes through the
+  // dispatch below and the others follow it in order. Each of these tests starts from a full reset.
+  string later_tests [$];
+
+  function automatic void split_test_names();
+    string names;
+    int start;
+    names = test_name;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (start == 0)
+          test_name = names.substr(0, i - 1);
+        else
+          later_tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_later_tests();
+    foreach (later_tests[i]) begin
+      if (trace)
+        $display("%t test %s", $realtime, later_tests[i]);
+      case (later_tests[i])
+        "same_burst":       test_same_burst();
+        "write_wrap":       test_write_wrap();
+        "miss_behind_hits": test_miss_behind_hits();
+        "scan_clock":       test_scan_clock();
+        default:            fail($sformatf("unknown test %s", later_tests[i]));
+      endcase
+    end
+  endtask
+
+  // Commands pushed while the power-up sequence waits stay in the queue until it ends, so their
+  // queue order and entry indices are known exactly.
+  task automatic wait_ports_open();
+    #(2ns);
+    wait (mem_rst_n === 1'b1);
+    do @(posedge core_clk); while (mc_req_ready !== 1'b1);
+  endtask
+
+  task automatic wait_mc_accepted(int count);
+    while (mc_requests < count) @(posedge core_clk);
+  endtask
+
+  function automatic void plain_traffic();
+    mc_gap_pct = 0;
+    rw_gap_pct = 0;
+    rw_data_gap_pct = 0;
+    me_gap_pct = 0;
+    mc_rsp_ready_pct = 100;
+    me_rsp_ready_pct = 100;
+    mc_queue_limit = 2;
+    rw_queue_limit = 2;
+  endfunction
+
+  // Queue at the end of the power-up: a READ of bank 0, then a WRITE and a READ of one burst in
+  // bank 1. With tRCD 1 and tRRD 9, bank 1 opens 8 cycles after the READ of bank 0, inside its READ
+  // to WRITE turnaround. The queued READ then hits an open row while the WRITE may not go yet, and
+  // only the same-burst dependency keeps it behind the WRITE.
+  task automatic test_same_burst();
+    reg_set_t r;
+    rect_t other;
+    rect_t shared;
+    int powerups;
+    int requests;
+    r = fast_regs();
+    r.init = 32'd800;
+    r.timing0 = make_timing0(3, 1, 3, 7, 10, 9, 2);
+    other = '0;
+    shared = '0;
+    shared.frame = 2'd1;
+    shared.mbx = 7'd4;
+    plain_traffic();
+    powerups = u_sdram.powerups;
+    fork
+      bring_up(1, r);
+      begin
+        wait_ports_open();
+        requests = mc_requests;
+        push_mc(other);
+        wait_mc_accepted(requests + 1);
+        write_then_read(shared, 8);
+        wait_mc_accepted(requests + 2);
+        wait_cycles(20);
+        need(u_sdram.powerups == powerups, "same-burst test: power-up ended before the commands were queued");
+      end
+    join
+    drain();
+    need(u_sdram.last_read[0] < u_sdram.last_write[1], "same-burst test: the READ of bank 0 did not go first");
+    need(u_sdram.last_write[1] < u_sdram.last_read[1], "same-burst test: the READ of bank 1 passed the WRITE");
+  endtask
+
+  // Three passes of 128 write bursts go through the write buffer. The first pass fills every slot in
+  // the power-up wait, and the buffer stays full after it, so each slot is refilled as soon as its
+  // completion returns. tREFI is only 8 cycles above tRFC, so the SDRAM takes one burst between two
+  // refreshes, about 70 cycles apart. The data of the next pass then reaches each slot long before
+  // the burst that the slot still holds has gone to the SDRAM, and must wait for it.
+  task automatic test_write_wrap();
+    reg_set_t r;
+    rect_t rects [3];
+    int powerups;
+    int beats;
+    int writes;
+    r = fast_regs();
+    r.init = 32'd3000;
+    r.timing1 = make_timing1(50, 58);
+    rects = '{default: '0};
+    for (int i = 0; i < 3; i++) begin
+      rects[i].frame = 2'd1;
+      rects[i].mbx = 7'(8 * i);
+      rects[i].mby = 6'(10 * i);
+      rects[i].cols = 2'd3;
+      rects[i].pairs = 5'd31;
+    end
+    plain_traffic();
+    powerups = u_sdram.powerups;
+    writes = u_sdram.writes;
+    fork
+      bring_up(1, r);
+      begin
+        wait_ports_open();
+        beats = rw_beats_sent;
+        push_rw(rects[0]);
+        push_rw(rects[1]);
+        while (rw_beats_sent < beats + 512 && u_sdram.powerups == powerups) @(posedge core_clk);
+        wait_cycles(40);
+        need(u_sdram.powerups == powerups && rw_beats_sent == beats + 512,
+             $sformatf("write wrap test: %0d beats taken in the power-up wait, 512 expected", rw_beats_sent - beats));
+        push_rw(rects[2]);
+      end
+    join
+    drain();
+    need(u_sdram.writes == writes + 384, $sformatf("write wrap test: %0d bursts written, 384 expected",
+                                                   u_sdram.writes - writes));
+  endtask
+
+  // k row hits of bank 0 and then one miss of bank 0 are queued in the power-up wait, so the miss
+  // takes queue entry k. Once the last hit has gone, nothing else is queued and the PRECHARGE must
+  // follow within 2 cycles of its rule. Entry 0 is covered by the row-miss checks of the
+  // starvation test.
+  task automatic test_miss_behind_hits();
+    reg_set_t r;
+    rect_t hits;
+    rect_t miss;
+    int requests;
+    longint after;
+    longint precharge;
+    longint bound;
+    r = fast_regs();
+    r.init = 32'd200;
+    plain_traffic();
+    bring_up(1, r);
+    hits = '0;
+    miss = '0;
+    miss.mbx = 7'd16;
+    for (int k = 1; k < 14; k++) begin
+      hits.pairs = 5'(k - 1);
+      fork
+        mem_reset_pulse(16);
+        begin
+          wait_ports_open();
+          requests = mc_requests;
+          push_mc(hits);
+          push_mc(miss);
+          wait_mc_accepted(requests + 2);
+          wait_cycles(k + 20);
+          need(u_sdram.powerups == powerups_before,
+               $sformatf("miss test: power-up ended before %0d commands were queued", k + 1));
+        end
+      join
+      wait_sdram_ready(4000);
+      after = u_sdram.last_lmr;
+      wait_bank_command("PRECHARGE", after, 3000, precharge);
+      bound = u_sdram.last_read[0] + 8;
+      if (u_sdram.last_act[0] + t_ras(r) > bound)
+        bound = u_sdram.last_act[0] + t_ras(r);
+      bound += 2;
+      need(precharge > after && precharge <= bound,
+           $sformatf("miss in queue entry %0d: PRECHARGE %0d cycles after the last hit, at most %0d allowed", k,
+                     precharge - u_sdram.last_read[0], bound - u_sdram.last_read[0]));
+      drain();
+    end
+  endtask
+
+  // SCAN CLOCK IN TEST MODE
+  // In test mode core_clk is slowed to the scan period and scan_clk follows it, so the bench's
+  // port drivers stay in step with the trees. The SDRAM model then runs on scan_clk as well.
+  bit scan_follows_core = 0;
+  bit scan_edge_check = 0;
+  real scan_rise_time = 0.0;
+  int scan_output_changes = 0;
+  int scan_pin_changes = 0;
+
+  wire [3:0] scan_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  wire [306:0] dut_outputs = {me_req_ready, me_rsp_valid, me_rsp_data, mc_req_ready, mc_rsp_valid, mc_rsp_data,
+                              mc_rsp_last, mc_rsp_error, rw_req_ready, rw_data_ready, sdram_cke, scan_command,
+                              sdram_ba, sdram_addr, sdram_dqm, sdram_dq_o, sdram_dq_oe, axi_awready, axi_wready,
+                              axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, scan_out,
+                              cfg_clk_phase};
+
+  always @(core_clk)
+    if (scan_follows_core)
+      scan_clk = core_clk;
+
+  always @(posedge scan_clk)
+    scan_rise_time = $realtime;
+
+  // Outputs may change only at a rising edge of scan_clk, and none changes at a falling one.
+  always @(dut_outputs) begin
+    if (scan_edge_check) begin
+      scan_output_changes++;
+      need($realtime - scan_rise_time < 5.0,
+           $sformatf("output changed %0.1f ns after the rising edge of scan_clk", $realtime - scan_rise_time));
+    end
+  end
+
+  always @({scan_command, sdram_addr, sdram_ba})
+    if (scan_edge_check)
+      scan_pin_changes++;
+
+  // AXI accesses at every scan_clk edge, since cfg_clk runs on every one in test mode.
+  task automatic scan_axi_write(logic [11:0] address, logic [31:0] data);
+    bit aw_done;
+    bit w_done;
+    bit done;
+    int n;
+    aw_done = 0;
+    w_done = 0;
+    done = 0;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    for (n = 0; n < 20 && !done; n++) begin
+      @(posedge scan_clk);
+      if (axi_bvalid && aw_done && w_done) begin
+        done = 1;
+        need(axi_bresp == RESP_OKAY, $sformatf("test mode write of 0x%03h answered %b", address, axi_bresp));
+      end
+      if (axi_awvalid && axi_awready) aw_done = 1;
+      if (axi_wvalid && axi_wready) w_done = 1;
+      #1ns;
+      axi_awvalid = !aw_done;
+      axi_wvalid = !w_done;
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    need(done, $sformatf("test mode write of 0x%03h got no response", address));
+    register_written(address, data, 4'hF);
+  endtask
+
+  task automatic scan_axi_read(logic [11:0] address, output logic [31:0] data);
+    bit ar_done;
+    bit done;
+    int n;
+    ar_done = 0;
+    done = 0;
+    data = 'x;
+    axi_araddr = address;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    for (n = 0; n < 20 && !done; n++) begin
+      @(posedge scan_clk);
+      if (axi_rvalid && ar_done) begin
+        done = 1;
+        data = axi_rdata;
+        need(axi_rresp == RESP_OKAY, $sformatf("test mode read of 0x%03h answered %b", address, axi_rresp));
+      end
+      if (axi_arvalid && axi_arready) ar_done = 1;
+      #1ns;
+      axi_arvalid = !ar_done;
+    end
+    axi_arvalid = 0;
+    axi_rready = 0;
+    need(done, $sformatf("test mode read of 0x%03h got no response", address));
+  endtask
+
+  // The SRAMs are disabled in test mode, so MC data is not judged, only the beats and the commands.
+  task automatic test_scan_clock();
+    reg_set_t r;
+    rect_t rect;
+    logic [31:0] value;
+    real functional_period;
+    int reads;
+    int refreshes;
+    int mode_loads;
+    int beats;
+    int n;
+    bit last_seen;
+    r = fast_regs();
+    plain_traffic();
+    bring_up(1, r);
+    random_mc(4);
+    drain();
+
+    // enter test mode
+    axi_quiet();
+    started = 0;
+    functional_period = core_period_ns;
+    core_period_ns = 40.0;
+    wait_cycles(3);
+    @(negedge core_clk);
+    #1ns;
+    scan_follows_core = 1;
+    test_mode = 1;
+    wait_cycles(4);
+    scan_edge_check = 1;
+
+    // registers and an apply with a short refresh interval
+    reads = u_sdram.reads;
+    refreshes = u_sdram.refreshes;
+    mode_loads = u_sdram.mode_loads;
+    r.frame = make_frame(40, 30);
+    r.timing1 = make_timing1(6, 40);
+    scan_axi_write(ADDR_FRAME, r.frame);
+    scan_axi_write(ADDR_TIMING1, r.timing1);
+    scan_axi_read(ADDR_FRAME, value);
+    need(value == r.frame, $sformatf("FRAME reads 0x%08h in test mode", value));
+    scan_axi_write(ADDR_CTRL, 32'h1);
+    n = 0;
+    do begin
+      scan_axi_read(ADDR_STATUS, value);
+      n++;
+    end while (value[0] && n < 50);
+    need(value[2:0] == 3'b010, $sformatf("STATUS 0x%08h after an apply in test mode", value));
+
+    // one MC burst through the crossings and the SDRAM pins
+    rect = '0;
+    rect.frame = 2'd1;
+    rect.mbx = 7'd9;
+    rect.mby = 6'd3;
+    push_mc(rect);
+    beats = 0;
+    last_seen = 0;
+    for (n = 0; n < 400 && beats < 4; n++) begin
+      @(posedge scan_clk);
+      if (mc_rsp_valid && mc_rsp_ready) begin
+        beats++;
+        need(mc_rsp_last == (beats == 4) && !mc_rsp_error, "test mode MC beat with wrong last or error");
+      end
+    end
+    need(beats == 4, $sformatf("%0d MC beats in test mode, expected 4", beats));
+    n = 0;
+    while (u_sdram.refreshes < refreshes + 4 && n < 1000) begin
+      @(posedge scan_clk);
+      n++;
+    end
+    need(u_sdram.reads == reads + 1 && u_sdram.mode_loads == mode_loads + 1 && u_sdram.refreshes >= refreshes + 4,
+         $sformatf("test mode: %0d READs, %0d mode loads and %0d refreshes at the pins", u_sdram.reads - reads,
+                   u_sdram.mode_loads - mode_loads, u_sdram.refreshes - refreshes));
+    need(scan_pin_changes >= 10 && scan_output_changes >= 20, "test mode: too few output changes seen");
+    $display("scan clock: %0d output changes, %0d of them on the SDRAM command pins", scan_output_changes,
+             scan_pin_changes);
+
+    // back to functional clocks and a full reset
+    scan_edge_check = 0;
+    @(negedge core_clk);
+    #1ns;
+    test_mode = 0;
+    scan_follows_core = 0;
+    scan_clk = 0;
+    core_period_ns = functional_period;
+    wait_cycles(3);
+    core_side_flush();
+    axi_hold = 0;
+    phase_running = 0;
+    bring_up(1, fast_regs());
+    random_traffic(6, 4, 1);
+    drain();
+  endtask
+
   // RUN CONTROL
   bit finished = 0;
 
@@ -2792,6 +3175,7 @@ module adrastea_mif_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    split_test_names();
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     u_sdram.trace = trace;
@@ -2821,6 +3205,7 @@ module adrastea_mif_tb;
       end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    run_later_tests();
     wait_cycles(20);
     need(u_sdram.write_log.size() == 0 && pending_count == 0, "writes left over at the end");
     finish_run();
