@@ -2828,41 +2828,51 @@ module adrastea_mif_tb;
     rw_queue_limit = 2;
   endfunction
 
-  // Queue at the end of the power-up: a READ of bank 0, then a WRITE and a READ of one burst in
-  // bank 1. With tRCD 1 and tRRD 9, bank 1 opens 8 cycles after the READ of bank 0, inside its READ
-  // to WRITE turnaround. The queued READ then hits an open row while the WRITE may not go yet, and
-  // only the same-burst dependency keeps it behind the WRITE.
+  // In each power-up wait, k READs of one row of bank 1 are queued, then a WRITE and a READ of one
+  // burst in another row of bank 1, so the WRITE takes queue entry k. With tRCD and tRP at 1, the
+  // PRECHARGE and ACTIVATE for the WRITE's row follow the last of the k READs by 8 and 9 cycles,
+  // inside its READ to WRITE turnaround. The queued READ then hits the new row while the WRITE may
+  // not go yet, and only the same-burst dependency on entry k keeps it behind the WRITE.
   task automatic test_same_burst();
     reg_set_t r;
     rect_t other;
     rect_t shared;
-    int powerups;
     int requests;
     r = fast_regs();
-    r.init = 32'd800;
-    r.timing0 = make_timing0(3, 1, 3, 7, 10, 9, 2);
+    r.init = 32'd300;
+    r.timing0 = make_timing0(3, 1, 1, 7, 10, 2, 2);
+    plain_traffic();
+    bring_up(1, r);
     other = '0;
+    other.mbx = 7'd4;
     shared = '0;
     shared.frame = 2'd1;
     shared.mbx = 7'd4;
-    plain_traffic();
-    powerups = u_sdram.powerups;
-    fork
-      bring_up(1, r);
-      begin
-        wait_ports_open();
-        requests = mc_requests;
-        push_mc(other);
-        wait_mc_accepted(requests + 1);
-        write_then_read(shared, 8);
-        wait_mc_accepted(requests + 2);
-        wait_cycles(20);
-        need(u_sdram.powerups == powerups, "same-burst test: power-up ended before the commands were queued");
-      end
-    join
-    drain();
-    need(u_sdram.last_read[0] < u_sdram.last_write[1], "same-burst test: the READ of bank 0 did not go first");
-    need(u_sdram.last_write[1] < u_sdram.last_read[1], "same-burst test: the READ of bank 1 passed the WRITE");
+    for (int k = 1; k < 14; k++) begin
+      other.pairs = 5'(k - 1);
+      shared.mby = 6'(k / 8);
+      shared.pair = 3'(k % 8);
+      fork
+        mem_reset_pulse(16);
+        begin
+          wait_ports_open();
+          requests = mc_requests;
+          push_mc(other);
+          wait_mc_accepted(requests + 1);
+          // A complete write burst goes ahead of reads still in the arbiter.
+          wait_cycles(k + 20);
+          write_then_read(shared, 8);
+          wait_mc_accepted(requests + 2);
+          wait_cycles(k + 20);
+          need(u_sdram.powerups == powerups_before,
+               $sformatf("same-burst test: power-up ended before %0d commands were queued", k + 2));
+        end
+      join
+      wait_sdram_ready(4000);
+      drain();
+      need(u_sdram.last_write[1] < u_sdram.last_read[1],
+           $sformatf("same-burst test: the READ passed the WRITE in queue entry %0d", k));
+    end
   endtask
 
   // Three passes of 128 write bursts go through the write buffer. The first pass fills every slot in
