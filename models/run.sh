@@ -44,4 +44,7 @@ for model in crossing pick; do
   fi
 done
 
+# MUTANT PROOFS
+python3 "$here/mutants/prove.py" --work "$work/mutants" || failed=1
+
 exit $failed

@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import signal
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+# Each proof compares a module with a copy that carries the mutation, made from the RTL text, so a
+# proof fails when its mutation site no longer matches. Its check run adds a change that does reach
+# the compared ports, and must end in a counterexample.
+PROOFS = [
+    {
+        "name": "mapper",
+        "module": "addr_mapper",
+        "source": "rtl/addr_mapper.sv",
+        "files": ["rtl/mif_pkg.sv", "rtl/addr_mapper.sv"],
+        "miter": "mapper_miter.sv",
+        "top": "mapper_miter",
+        "edits": [("        plane          <= 1'b0;\n", "        if (walker != 1) plane          <= 1'b0;\n")],
+        "check_edits": [("        mby            <= 7'd0;\n", "        if (walker != 1) mby            <= 7'd0;\n")],
+        "check_parameters": {},
+        "parameters": {},
+        "engine": "abc pdr",
+    },
+    {
+        "name": "controller",
+        "module": "sdram_ctrl",
+        "source": "rtl/sdram_ctrl.sv",
+        "files": ["rtl/mif_pkg.sv", "rtl/scheduler.sv", "rtl/sdram_ctrl.sv"],
+        "miter": "controller_miter.sv",
+        "top": "controller_miter",
+        "edits": [("          state <= COLD;\n        end\n      endcase\n",
+                   "          state <= COLD;\n        end\n      endcase\n"
+                   "      timing_trcd <= waited && banks_closed && config_stale ? mem_cfg.trcd : timing_trcd;\n")],
+        "check_edits": [],
+        "check_parameters": {"COMPARE_TIMING": 1},
+        # The scheduler reads the tRCD copy in one place whatever the queue depth. At the design's
+        # depth neither induction nor PDR finished within 15 minutes, so the proof runs at depth 4.
+        "parameters": {"QUEUE_DEPTH": 4},
+        "engine": "smtbmc yices",
+        "depth": 1,
+    },
+]
+
+
+def mutant_source(proof, edits):
+    text = (ROOT / proof["source"]).read_text()
+    for site, change in edits:
+        if text.count(site) != 1:
+            return None
+        text = text.replace(site, change)
+    return text.replace(f"module {proof['module']}\n", f"module {proof['module']}_mutant\n", 1)
+
+
+def run_job(proof, work, mode, edits, parameters, limit):
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    text = mutant_source(proof, edits)
+    if text is None:
+        return "NO SITE"
+    mutant = f"{proof['module']}_mutant.sv"
+    (work / mutant).write_text(text)
+    for name in proof["files"]:
+        shutil.copy(ROOT / name, work)
+    shutil.copy(HERE / proof["miter"], work)
+
+    sources = [Path(name).name for name in proof["files"]] + [mutant, proof["miter"]]
+    settings = "".join(f" -G {key}={value}" for key, value in parameters.items())
+    # The assertions of the RTL itself are left out, so that the proof is of the miter's alone.
+    rtl_checks = " ".join(f"*/a:src={Path(name).stem}.sv*" for name in proof["files"] + [mutant])
+    engine = proof["engine"] if mode == "prove" else "abc bmc3"
+    if mode == "prove":
+        depth = f"depth {proof['depth']}\n" if "depth" in proof else ""
+    else:
+        depth = "depth 12\n"
+    job = work / f"{proof['name']}.sby"
+    job.write_text(
+        f"[options]\nmode {mode}\n{depth}\n"
+        f"[engines]\n{engine}\n\n"
+        f"[script]\nread_slang {' '.join(sources)} --top {proof['top']}{settings}\n"
+        f"chformal -remove {rtl_checks}\n"
+        f"prep -top {proof['top']}\n\n"
+        "[files]\n" + "".join(f"{work / name}\n" for name in sources)
+    )
+    # On a time-out the prover is asked to stop first, because it then stops its solvers, which run in
+    # process groups of their own.
+    process = subprocess.Popen(["sby", "-f", job.name], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=limit)
+    except subprocess.TimeoutExpired:
+        process.terminate()
+        try:
+            process.communicate(timeout=30)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.communicate()
+        return "TIMEOUT"
+    status = "UNKNOWN"
+    for line in output.splitlines():
+        if "DONE (" in line:
+            status = line.split("DONE (", 1)[1].split(",", 1)[0]
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--limit", type=int, default=600, help="seconds for each run")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    failed = 0
+    for proof in PROOFS:
+        if args.names and proof["name"] not in args.names:
+            continue
+
+        check = run_job(proof, args.work / proof["name"] / "check", "bmc", proof["edits"] + proof["check_edits"],
+                        {**proof["parameters"], **proof["check_parameters"]}, args.limit)
+        if check != "FAIL":
+            print(f"FAIL {proof['name']}: check run gave {check}, a counterexample was expected")
+            failed += 1
+            continue
+
+        status = run_job(proof, args.work / proof["name"] / "prove", "prove", proof["edits"], proof["parameters"],
+                         args.limit)
+        if status == "PASS":
+            print(f"PASS {proof['name']}: the mutant of {proof['source']} is equal at the ports, "
+                  "and the check run found its difference")
+        else:
+            print(f"FAIL {proof['name']}: proof gave {status}, see {args.work / proof['name'] / 'prove'}")
+            failed += 1
+
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
