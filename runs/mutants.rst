@@ -196,11 +196,17 @@ One mutant of the draw over all modules, ``axi_regs.sv:258`` with
 ``axi_rvalid`` stuck at 1, counts as caught because the miss run hung on it
 until the bench watchdog.
 
+On netlists that ``make final`` built from this branch, the gate-level
+check passed 24 of 24 items, every run on the synthesized and on the final
+netlist from three random starts and from all ones. Coverage stayed at
+99.3% of lines and 98.3% of branches.
+
 What was not checked
 --------------------
 
-* The new runs have not been simulated on the synthesized or routed
-  netlist. They passed in the four-state simulator on the RTL.
+* The whole sign-off has not been run on this branch, only the lock,
+  design, bench, coverage, mutants and gate-level checks. The three
+  extended runs also passed in the four-state simulator on the RTL.
 * ``same_burst`` does not cover queue entry 0.
 * The controller proof runs at a queue depth of 4, not 14.
 * The 12 runs together take about 7 seconds in Verilator on this machine,
