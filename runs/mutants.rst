@@ -187,14 +187,16 @@ the survivors of the last run are not all drawn again.
 In the last run the check reported::
 
     PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        17 of 17 items passed, 34 s
-    PASS  mutants      2 of 2 items passed, 178 s
+    PASS  bench        17 of 17 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 162 s
     all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 2 set aside)
     control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
-One mutant of the draw over all modules, ``axi_regs.sv:258`` with
-``axi_rvalid`` stuck at 1, counts as caught because the miss run hung on it
-until the bench watchdog.
+A few mutants count as caught because a run hung on them until the bench
+watchdog instead of failing earlier, and which ones varies with the load on
+the machine: ``axi_regs.sv:258`` in one run, ``clock_gate.sv:9`` and
+``scheduler.sv:160`` in the next, each in the part of its run that existed
+before.
 
 On netlists that ``make final`` built from this branch, the gate-level
 check passed 24 of 24 items, every run on the synthesized and on the final
