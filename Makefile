@@ -386,7 +386,7 @@ signoff: final signoff/$(DESIGN).power.toml
 	status=0; \
 	$(SIGNOFF_RUN) -j 10 || status=1; \
 	for target in check check-cases clock-report hold-buffers report-cases scan-check-final \
-		scan-check-cases reset-x-check reset-x-check-cases; do \
+		scan-check-cases reset-x-check reset-x-check-cases check-notch check-notch-cases; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
