@@ -104,4 +104,28 @@ path class that each buffer serves.
      - 21.8 / 9,021.2 / 177.8 / 3,846.5
      - hold-reset.rst
 
-The testbench's first integration is recorded in testbench-first.rst.
+   * - notch landings (``8d6fd3b``)
+     - GDS, slack, electrical, routing, crossings and antenna checks
+     - +0.993 / 0
+     - +0.053
+     - 0
+     - 0 (router and sign-off)
+     - 700,221
+     - 1.97% (the release layout)
+     - 145.2 / 9,589.1 / 219.5 / 3,855.6
+     - notch-pins.rst
+
+   * - release 1.0, whole sign-off (``51956df``)
+     - sign-off, SIGNOFF PASS; extra DRC rules clean
+     - +0.993 / 0
+     - +0.053
+     - 0
+     - 0 (router and sign-off)
+     - 700,221
+     - 1.97%
+     - 145.2 / 9,589.1 / 219.5 / 3,855.6
+     - release-1.0.rst, drc-extra.rst
+
+The testbench's first integration is recorded in testbench-first.rst, the
+surviving mutants of 274ba3b in mutants.rst, and the hand-off views in
+handoff-views.rst.

@@ -77,6 +77,10 @@ logic (bar 14). The survivors, each still waiting for a better test:
   loaded before every use) and ``sdram_ctrl.sv:218`` (tRCD copied early
   while picks are blocked).
 
+A later round gave each survivor a test or a proof (``mutants.rst``). It
+also found that the turnaround hold does not keep same-burst order at a
+tRCD of one cycle, so the first survivor was observable after all.
+
 Before and after the fixes of the first whole run:
 
 .. list-table::

@@ -1,0 +1,78 @@
+DRC with the kit's extra rules
+==============================
+
+The whole sign-off run leaves the kit's extra DRC rules out, as a release
+does over 10,000 cells (``[decks] extra_rules = false``). They ran in runs
+of their own, ``make drc-extra`` (``signoff/adrastea_mif_extra_drc.toml``,
+``--only drc``, patience 4), each with its own output folder. Every deck
+runs on one core, and the main, front-end and well decks run beside them.
+
+Two runs finished. The first was on the layout of ``274ba3b``, the last
+signed-off layout before this round, and took 4,364 s. The second was on
+the layout of ``8d6fd3b``, which is the release layout: the DEF of the
+release checkout is byte for byte the same, and its GDS differs only in
+the dates of 350 library and cell records. It took 5,224 s, longer because
+a whole sign-off and the release run shared the machine with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - rules
+     - ``274ba3b`` (s)
+     - ``8d6fd3b`` (s)
+     - markers
+   * - extra 0 (wells, implants, devices, seal ring, pads)
+     - 194
+     - 3,061
+     - 3,442
+     - 0, 0
+   * - extra 1 (LU.a)
+     - 1
+     - 502
+     - 533
+     - 0, 0
+   * - extra 2 (LU.d)
+     - 1
+     - 479
+     - 509
+     - 0, 0
+   * - extra 3 (LU.d1)
+     - 1
+     - 525
+     - 654
+     - 0, 0
+   * - extra 4 (LU.c, LU.c1)
+     - 2
+     - 4,131
+     - 5,055
+     - 0, 0
+   * - extra 5 (metal and slot rules, fill)
+     - 93
+     - 297
+     - 316
+     - 0, 0
+   * - main (back end)
+     - 
+     - 220
+     - 272
+     - 0, 0
+   * - front end
+     - 
+     - 235
+     - 266
+     - 0, 0
+   * - wells
+     - 
+     - 327
+     - 338
+     - 0, 0
+
+Both runs ended with::
+
+    PASS  drc          3 of 3 items passed, 5224 s
+
+and every report (``drc/*.lyrdb``) held no marker, so nothing needed a fix.
+The latch-up deck LU.c is the long one, at 69 to 84 minutes. Density was
+not checked, since the block carries no fill of its own; the chip's fill
+and density check cover it.
