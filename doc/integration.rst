@@ -3,16 +3,25 @@ Integration notes
 
 Adrastea-MIF is delivered as one hard block, ``adrastea_mif``, for the
 encoder chip's top level. These notes cover what the chip team needs to
-place it, connect it and time it. Port behaviour is in the Adrastea-MIF
-interface note.
+place it, connect it, feed it and time it. Port behaviour is in the
+Adrastea-MIF interface note. Figures below come from the release layout and
+its sign-off run (``runs/release-1.0.rst``).
 
 Outline and pins
 ----------------
 
-The block is an L: the long leg lies along the bottom, the short leg rises
-on the left, and the notch at the top right is left for the chip's clock and
-reset unit. The exact outline follows the cell area and is given by the
-block's LEF (the die is written as a polygon).
+The block is an L. The long leg lies along the bottom, the short leg rises on
+the left, and the notch at the top right is left for the chip's clock and
+reset unit. The die's bounding box is 2,060.64 by 1,821.96 um with its origin
+at the lower left corner. The notch is the rectangle from (1,272.00, 1,043.28)
+to (2,060.64, 1,821.96), 788.64 by 778.68 um.
+
+Anything of the chip may be placed in the notch: the clock and reset unit,
+its own supply and the chip's routing on every layer. The block puts no
+shape, pin or obstruction there. Its pins on the two inner edges of the notch
+reach the edge from inside and end on it, as at the outer edges, so the
+chip's wires meet them at the edge. Keep the unit's own shapes at least the
+kit's spacing for each layer away from the notch edges.
 
 .. list-table::
    :header-rows: 1
@@ -26,72 +35,238 @@ block's LEF (the die is written as a polygon).
    * - ``mc_*``, ``rw_*``
      - left edge of the long leg
    * - ``axi_*``
-     - lower inner edge of the notch
+     - lower inner edge of the notch (y = 1,043.28 um)
    * - clocks, resets, ``test_mode``, ``cfg_clk_phase``, ``scan_*``
-     - left inner edge of the notch, near its corner
+     - left inner edge of the notch (x = 1,272.00 um), near its corner
 
-Signal pins are on Metal2 to Metal5. Nothing of the block lies on TopMetal2,
-which is the chip's. The supply pins are the block's TopMetal1 straps
-(``VDD`` and ``VSS``), which the chip's TopMetal2 grid should cross and
-feed. Static IR drop inside the block is budgeted for feed points every
-150 um; the chip's own drop adds to it, so the chip's share and the block's
-share must together stay within the specification's limit.
+Signal pins are on Metal2 and Metal3, and signals route on Metal2 to Metal5
+inside the block. The abstract obstructs Metal1 to Metal5 and TopMetal1 over
+the L apart from the pins. Nothing of the block lies on TopMetal2, which is
+the chip's.
 
-Clocks and resets
------------------
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, ``VDD`` and ``VSS``,
+3.2 um wide and upright, one pair every 75.6 um across the whole L, SRAMs
+included. Below them Metal1 follow-pin rails feed the rows, and Metal5
+straps over each SRAM join its Metal4 supply pins to TopMetal1. The chip's
+TopMetal2 straps should cross the TopMetal1 straps and be joined to them by
+TopVia2 at every crossing.
+
+Static IR drop was judged by sign-off at the slow corner, fed at the
+crossings of TopMetal2 straps every 150 um in y with our TopMetal1 straps.
+The block then drops 0.066% of VDD on VDD and 0.062% on VSS at 33.6 mW. The
+specification allows 3% a rail for the chip and the block together, so the
+block uses about 2.2% of that budget, and the chip may use the rest. The figure holds only for a TopMetal2
+pitch of 150 um or less, and the chip's own drop to the crossings adds to it.
+The power figure comes from a zero-delay simulation of the workload run, so
+it leaves out glitch power and is an estimate.
+
+Clocks
+------
 
 * ``core_clk`` (115 MHz) and ``mem_clk`` (100 MHz) come from the clock unit
   in the notch and are asynchronous to each other. Each drives a clock mux at
   the notch corner, so the trees start beside the pins.
-* cfg_clk is made inside the block from core_clk by a clock gate.
-  ``cfg_clk_phase`` tells a core_clk AXI master which core cycles end on a
-  cfg_clk edge; the master must transfer only in those cycles.
-* ``scan_clk`` drives all three trees when ``test_mode`` is 1.
-* The three resets are asynchronous and may be asserted in any order. Each
-  must stay asserted for its minimum length (16 core_clk cycles, 16 mem_clk
-  cycles, 16 core_clk cycles for cfg_rst_n). Asserting all three together
-  also clears the held configuration, which is what the chip does at power
-  on.
+* cfg_clk (57.5 MHz) is made inside the block from core_clk by a clock gate
+  that drops every other pulse. Its rising edges coincide with core_clk
+  rising edges.
+* ``cfg_clk_phase`` is 1 in each core_clk cycle that ends on a cfg_clk
+  rising edge. An AXI master on core_clk must change its AXI outputs and
+  sample the block's AXI outputs only at the core_clk edge that ends a cycle
+  in which ``cfg_clk_phase`` was 1. The AXI ports are budgeted against
+  cfg_clk at the mean arrival of the tree, as the hand-off SDC states.
+* ``scan_clk`` (25 MHz) drives all three trees when ``test_mode`` is 1.
+
+Insertion delay from each clock port to the registers, mean over the
+registers of each tree, from the release layout (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk`` and cfg_clk
+     - func
+     - 1.722
+     - 1.145
+     - 0.824
+   * - ``mem_clk``
+     - func
+     - 1.415
+     - 0.928
+     - 0.653
+   * - ``scan_clk``, core tree
+     - shift
+     - 1.862
+     - 1.228
+     - 0.882
+   * - ``scan_clk``, mem tree
+     - shift
+     - 1.553
+     - 1.010
+     - 0.711
+
+The skew inside each tree is at most 0.126 ns. The chip should balance its
+clock to the block's ports against these figures, or use the timing views,
+which carry the same latencies.
+
+Resets
+------
+
+The three resets are asynchronous and may be asserted in any order. Each is
+released inside the block through a synchronizer in its own domain. The
+chip's reset unit must hold each one for at least its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least asserted time
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+   * - ``mem_rst_n``
+     - 16 mem_clk cycles
+   * - ``cfg_rst_n``
+     - 16 core_clk cycles (8 cfg_clk cycles)
+
+Asserting all three together also clears the held configuration, which is
+what the chip does at power on. The three must then overlap for at least
+2 mem_clk cycles, and mem_clk must run while any reset is asserted. A shorter
+overlap clears either all of the held configuration or none of it.
 
 Test
 ----
 
 Every flop is on one of 8 scan chains (``scan_in[i]`` to ``scan_out[i]``),
 balanced within one flop. Shift is entered with ``test_mode`` = 1 and
-``scan_en`` = 1, and runs at 25 MHz on ``scan_clk``. Chains cross between the
-core and mem trees through lockup latches. The SRAMs are disabled while
-``test_mode`` is 1 and have no BIST connection.
+``scan_en`` = 1, and capture with ``test_mode`` = 1 and ``scan_en`` = 0, both
+clocked by ``scan_clk`` at 25 MHz. In functional use both are 0. Chains cross
+between the core and mem trees through lockup latches. The SRAMs are
+disabled while ``test_mode`` is 1 and have no BIST connection. The scan
+description in the hand-off gives each chain's order, lockup latches and
+clock domains.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the signed-off layout into
-``build/handoff``:
+``make handoff`` writes the views of the release layout into
+``build/handoff``, and ``make handoff-check`` reads them back (below).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - mode
+     - corner
    * - layout
      - ``adrastea_mif.gds``
+     - both
+     - all
    * - abstract
      - ``adrastea_mif.lef``
-   * - timing, one file a corner
-     - ``adrastea_mif_slow.lib``, ``adrastea_mif_typ.lib``,
-       ``adrastea_mif_fast.lib``
-   * - routed netlist
+     - both
+     - all
+   * - timing
+     - ``adrastea_mif_func_slow.lib``, ``adrastea_mif_func_typ.lib``,
+       ``adrastea_mif_func_fast.lib``
+     - func
+     - slow, typical, fast
+   * - timing
+     - ``adrastea_mif_shift_slow.lib``, ``adrastea_mif_shift_typ.lib``,
+       ``adrastea_mif_shift_fast.lib``
+     - shift
+     - slow, typical, fast
+   * - constraints
+     - ``adrastea_mif_func.sdc``
+     - func
+     - all
+   * - constraints
+     - ``adrastea_mif_shift.sdc``
+     - shift
+     - all
+   * - routed netlist for timing and simulation
      - ``adrastea_mif.v``
-   * - parasitics, one file a corner
+     - both
+     - all
+   * - routed netlist with ``VDD`` and ``VSS``, for LVS
+     - ``adrastea_mif_pg.v``
+     - both
+     - all
+   * - parasitics
      - ``adrastea_mif_slow.spef``, ``adrastea_mif_typ.spef``,
        ``adrastea_mif_fast.spef``
-   * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - both
+     - slow, typical, fast
+   * - scan chains
+     - ``adrastea_mif_scan.txt``
+     - shift and capture
+     - all
 
-The parasitics come from the flow's single set of extraction rules, so the
-three SPEF files differ only in the corner they were timed at; the sign-off
-run extracts its own minimum and maximum RC. The timing views leave out
-path exceptions with -through or -to, so they may be tighter than the block.
-Each timing view is written in a session with one corner loaded, because a
-session with several corners gives every view the slow corner's clock to
-output delay, which would hide hold failures at the chip level.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, SRAMs at -55 C).
+
+Constraints. The two SDC files are generated from the block's own
+constraints and stand alone. They hold the clocks, the generated cfg_clk,
+uncertainties, derates, case analysis and exceptions with their reasons.
+Each port budget is a number counted from the clock's arrival at a named
+register (``-reference_pin``), the register nearest the mean arrival of its
+tree at every corner. A single number could not stand for that arrival at
+all corners (1.62 ns slow against 0.69 ns fast for core_clk), and the header
+of each file lists the mean and the register's arrival per clock and
+corner. Read with the routed netlist and SPEF, they give sign-off's worst
+setup and hold slack at the slow and fast corners within 2 ps.
+
+Timing views. Each view was written with one corner loaded, from the SDC of
+its mode without the driving cells. In a one-instance context with the
+SDC's drivers, loads and budgets, every port's worst setup and hold slack
+and each clock's latency were compared with the flat routed block
+(``runs/release-1.0.rst``). The views are pessimistic on outputs by up to
+180 ps at the slow corner, because a view cannot carry the clock
+reconvergence credit between the reference register and the launching
+one. They leave out exceptions written with ``-to`` (the crossing bounds).
+The three reset inputs and, in func, ``scan_in[0]`` and ``scan_in[1]`` are
+bounded by a maximum delay that ignores clock latency, so the views show
+them up to 1.5 ns optimistic; time those ports from the SDC. cfg_clk has no
+port of its own, so the 2:1 relation of the AXI ports to core_clk must be
+modelled at the chip from ``cfg_clk_phase``, as above.
+
+Parasitics. The kit gives one set of extraction rules, so the three SPEF
+files come from one extraction with the capacitance scaled by 1.12 for the
+slow corner and 0.88 for the fast one, as sign-off scales it. At the slow
+corner the file equals sign-off's own extraction. No worst or best RC corner
+of the process is modelled, so the chip team should add its own RC margin
+at the block's boundary if its sign-off needs RC corners.
+
+Abstract. The LEF carries the L as an ``OVERLAP`` polygon of six corners.
+Metal1 to Metal5 and TopMetal1 are obstructed over the L outside a spacing
+clearance around each pin, the notch carries no pin and no obstruction, and
+nothing lies on TopMetal2. Every pin has the same name, layer and shape as
+in the GDS. The via layers are not obstructed.
+
+Scan description. For each chain the file gives its ports, length, flops in
+shift order with their clock tree and domain, and lockup latches, with the
+values of ``test_mode``, ``scan_en`` and the resets for shift and capture.
+It is checked against the chains traced in the routed DEF.
+
+Not checked at the chip level
+-----------------------------
+
+* The views were read back into a one-instance context built here, not into
+  the chip's top or its tools. Flat timing of the chip with the block's
+  netlist and SPEF was not run.
+* IR drop was judged for the block alone, fed at ideal points every
+  150 um. The chip's TopMetal2 grid, its pads and its own drop were not
+  modelled, and current density was not judged.
+* The notch edges were checked against the block's own pins and wires
+  only. Spacing between the block and the clock and reset unit is the
+  chip's check.
+* LVS of the chip against ``adrastea_mif_pg.v`` and the block's GDS was not
+  run. The block's own LVS passed in sign-off.
+* The SRAMs have no BIST connection, and no test patterns were generated.
+  The scan chains were shifted in simulation of the routed netlist.
