@@ -255,6 +255,13 @@ $(LAYOUT_DIR)/$(DESIGN)_route.png: $(FINAL_DEF)
 
 route-image: $(LAYOUT_DIR)/$(DESIGN)_route.png
 
+# The README's picture, committed, is this target's output.
+doc-image: $(FINAL_DEF)
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_RESOLUTION=4 \
+		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
+
+.PHONY: doc-image
+
 # CHECKS
 check: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \

@@ -124,3 +124,13 @@ Not covered
   context checks a cross-clock path through the block.
 - The abstract LEF, the netlist and the GDS were copied as before and not
   checked here.
+
+Release layout
+--------------
+
+On the release checkout of commit ``51956df`` the same checks ran against
+that commit's whole sign-off run. The SDCs gave sign-off's worst slack
+within 1.5 ps, but 4.9 ps on shift fast hold, all six views passed, and the
+largest port differences (up to 182 ps pessimistic, at the slow corner) are
+in ``runs/release-1.0.rst``. The shift-mode hold miss above no longer
+exists there, since the ECO repairs shift hold.
