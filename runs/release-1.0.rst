@@ -143,6 +143,10 @@ figure means that the view is pessimistic):
      - -77.6 (``mem_rst_n``)
      - -74.3 (``scan_out[3]``)
 
+CI (``bash .ci/run``) on a clean clone of the same commit, with an empty
+HOME, printed ``ci: 7 passed, 0 failed`` in 6.5 minutes, 4.5 of them in the
+sign-off function checks (lock, design, bench, coverage and mutants).
+
 What did not pass or was not run: nothing failed. The hold-buffer script
 found one buffer that no timed path reaches (``untimed buffers 1``), which
 it counts under other paths. Density and metal fill were not checked.
