@@ -327,6 +327,9 @@ the channels on which the block sends (``me_rsp_ready``, ``mc_rsp_ready``,
 ``axi_rready``, ``axi_bready``), which also drive the load enable of that
 channel's output register, because a registered ready would lose or repeat
 a beat. Pins on the notch's inner edges must pass the router's checker.
+Each reaches its edge from inside and ends on it, and the floorplan leaves
+a landing in the notch obstruction in front of each one, so that the
+obstruction does not touch the pin.
 
 Clocking
 --------
