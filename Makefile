@@ -369,6 +369,8 @@ equiv-place: $(SIM_DIR)/3_place.v
 
 check-floorplan: check check-cases
 
+# The reference model lives in model/, so this target must be phony.
+.PHONY: model
 model:
 	models/run.sh
 
