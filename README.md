@@ -20,8 +20,10 @@ modes at the slow, typical and fast corners and the locked outline goal
 included, and the project's own checks passed. `make handoff` and
 `make handoff-check` in the same checkout built every view and passed every
 check, and the kit's extra DRC rules ran clean on the same layout. CI passed
-on that commit. Later commits change only documents, run records and a
-make target that draws the README's picture.
+on that commit. Later commits change only documents and run records, add
+a make target that draws the README's picture, and make the `model` target
+phony (on the release commit the `model/` folder shadowed it, so
+`make model` ran nothing; the models and mutant proofs pass since).
 Records: `runs/release-1.0.rst`, `runs/drc-extra.rst`.
 
 ## Targets and results
