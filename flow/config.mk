@@ -48,6 +48,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
+# SPARE CELLS
+# The pool is counted in the starting utilization, and its area is bounded
+# by what the 52 +/- 1% band leaves above the design's own cells. The notch
+# keep-out holds groups away from the clock roots and the pins on the notch
+# edges, and the halo keep-out from the channels beside the macros.
+export SPARE_REACH = 200
+export SPARE_AREA_LIMIT = 10500
+export SPARE_NOTCH_KEEPOUT = 60
+export SPARE_HALO_KEEPOUT = 10
+export SPARE_CONTROL_UNITS = u_sdram_ctrl u_scheduler u_cmd_queue u_me_port u_mc_port u_rw_port \
+	u_axi_regs u_cmd_cdc u_cpl_cdc u_cfg_cdc u_client_arb u_wb_ctrl u_rrb_ctrl u_resets
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
