@@ -132,8 +132,11 @@ proc place_at_port { inst port } {
   $inst setPlacementStatus PLACED
 }
 set lockup_total 0
+# The shorter chains come first, so that they hold the mem tree's flops and
+# a spare flop on that tree can later join each of them in metal, with no
+# lockup latch, to even the chains out.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set length [expr {$base + ($chain >= $chain_count - $extra ? 1 : 0)}]
   set elements [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
