@@ -78,7 +78,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call content_stamp,$(PLACE_INPUTS),)
@@ -153,6 +153,41 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.odb
+
+# METAL CHANGE
+# The change of function is made on the base's final database, in metal
+# only, as a flow variant of its own. Its layout is signed off by
+# signoff/adrastea_mif_eco.toml against the base's.
+CHANGE_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/change
+CHANGE_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/change
+CHANGE_DIR = $(BUILD)/eco/layout
+CHANGE_DEF = $(CHANGE_DIR)/final.def
+CHANGE_GDS = $(CHANGE_DIR)/final.gds
+
+CHANGE_INPUTS = $(STAMPS)/eco.sha eco/metal_eco.tcl
+
+$(STAMPS)/change.sha: $(STAMPS)/eco.sha FORCE
+	$(call content_stamp,$(CHANGE_INPUTS),)
+
+$(CHANGE_RESULTS)/6_1_fill.odb: $(STAMPS)/change.sha | $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=change ECO_SOURCE=$(abspath $(ECO_RESULTS))/6_final.odb \
+		RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_change run
+	sed -n '/^ECO edits/,/nets touched/p' $(CHANGE_LOGS)/6_0_change.log
+
+$(CHANGE_RESULTS)/6_final.odb: $(CHANGE_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=change do-6_report do-gds
+
+$(CHANGE_DEF): $(CHANGE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(CHANGE_RESULTS)/6_final.def $@
+
+$(CHANGE_GDS): $(CHANGE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(CHANGE_RESULTS)/6_final.gds $@
+
+change: $(CHANGE_DEF) $(CHANGE_GDS)
+
+.PHONY: change
 
 # HAND-OFF LAYOUT
 # Sign-off and the reports below read the layout after the ECO.
