@@ -452,10 +452,17 @@ the block moves one burst per at most 10 mem_clk cycles.
 Power-up sequence: after a mem reset the block holds ``sdram_cke`` at 0 and
 the command at NOP until the mem domain has an applied configuration. It
 then raises ``sdram_cke``, waits ``INIT.WAIT`` cycles with NOP, issues
-PRECHARGE all banks, two AUTO REFRESH commands ``tRFC`` apart, and LOAD MODE
-REGISTER, then lowers ``sdram_dqm`` and accepts traffic. An apply after the
-power-up sequence closes every open bank once the burst in progress ends,
-loads the mode register again and resumes.
+PRECHARGE all banks, eight AUTO REFRESH commands ``tRFC`` apart, and LOAD
+MODE REGISTER, then lowers ``sdram_dqm`` and accepts traffic. No other
+command comes between them, and the refresh interval starts at the last of
+the eight refreshes. An apply after the power-up sequence closes every open
+bank once the burst in progress ends, loads the mode register again and
+resumes.
+
+Release 1.2 raised the power-up refreshes from two to eight, because the
+board's SDRAM part asks for eight. The change is made in metal on the base
+layers, so the RTL in ``rtl/`` still issues two AUTO REFRESH commands until
+the ECO patch in ``eco/`` is applied to it.
 
 Address map
 -----------
