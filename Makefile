@@ -202,6 +202,78 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.odb
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
+# ECO SOURCE
+# The change of release 1.2 lives in eco/ as patches against rtl/ and tb/,
+# which stay the base's, so that make still builds the base from the
+# checkout. The patches are applied to a copy that also holds what synthesis
+# reads beside the RTL, and the copy is made again from scratch whenever the
+# content of a patch or of a copied file changes.
+ECO = $(BUILD)/eco
+ECO_SOURCE = $(ECO)/source
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/write_design.py design.json tools/synth.tcl \
+	$(sort $(wildcard rtl/* tb/* constraints/*))
+
+$(STAMPS)/eco_source.sha: FORCE
+	$(call content_stamp,$(ECO_SOURCE_INPUTS),)
+
+# Sign-off takes twelve bench runs at most, and the base already has twelve,
+# so the power-up test joins the AXI run.
+$(ECO)/design.json: $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tools
+	cp -r rtl tb constraints $(ECO_SOURCE)/
+	cp tools/synth.tcl $(ECO_SOURCE)/tools/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 eco/write_design.py --design design.json --source $(ECO_SOURCE) \
+		--join-run axi,scan_clock --test power_up --output $@
+
+eco-source: $(ECO)/design.json
+
+# The patched bench on the patched RTL, as sign-off runs it.
+ECO_SIGNOFF = signoff run signoff/$(DESIGN)_eco.toml
+
+eco-bench: $(ECO)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench -j 4 --out $(ECO)/bench
+
+# The patched bench on the base RTL must fail on the power-up check, which
+# shows that the test catches the two-refresh sequence. Any other end of the
+# run fails the target.
+ECO_BASE_RUN = $(ECO)/bench_base
+ECO_SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach m,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+		$(SRAM_DIR)/verilog/$(m).v)
+ECO_BASE_MESSAGE = SDRAM ERROR power-up sequence: LOAD MODE REGISTER after 2 AUTO REFRESH commands, 8 required
+
+eco-bench-base: $(ECO)/design.json
+	rm -rf $(ECO_BASE_RUN) && mkdir -p $(ECO_BASE_RUN)
+	printf '%s\n' $(abspath $(ECO_SIM_MODELS) $(RTL_FILES)) \
+		$(addprefix $(abspath $(ECO_SOURCE))/,$(shell cat tb/files.f)) > $(ECO_BASE_RUN)/files.f
+	cd $(ECO_BASE_RUN) && $(CURDIR)/tools/sim.sh adrastea_mif_tb files.f +test=power_up +seed=1 > run.log 2>&1; \
+		test $$? -ne 0
+	grep -q '^BENCH FAIL power_up: ' $(ECO_BASE_RUN)/run.log
+	grep -q '$(ECO_BASE_MESSAGE)' $(ECO_BASE_RUN)/run.log
+	@echo "eco-bench-base: the patched bench failed on the base RTL's power-up sequence"
+
+# Synthesis of the patched copy, which holds its own copy of the synthesis
+# script, so that the script reads the copy's RTL and constraints.
+ECO_SYNTH_INPUTS = $(STAMPS)/eco_source.sha tools/flow.mk
+
+$(STAMPS)/eco_synth.sha: $(STAMPS)/eco_source.sha FORCE
+	$(call content_stamp,$(ECO_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH))
+
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha | $(ECO)/design.json
+	cd $(ECO_SOURCE) && $(call synthesize,$(abspath $(ECO_SYNTH_DIR)))
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-source eco-bench eco-bench-base eco-synth
+
 # RELEASE 1.0 REFERENCE
 # The chip's floorplan is built on release 1.0's outline and pins, so later
 # layouts are compared with release 1.0's own final layout. It is rebuilt
