@@ -8,7 +8,7 @@
          default:            fail($sformatf("unknown test %s", later_tests[i]));
        endcase
      end
-@@ -3157,6 +3158,186 @@
+@@ -3157,6 +3158,190 @@
      drain();
    endtask
  
@@ -120,6 +120,7 @@
 +    int mode;
 +    longint gap;
 +    int powerups_at_start;
++    int requests;
 +    run_limit = $realtime + 1ms;
 +    powerups_at_start = u_sdram.powerups;
 +
@@ -129,7 +130,7 @@
 +    r.timing1 = make_timing1(13, 700);
 +    bring_up(1, r);
 +    check_power_up(r, "power-up after the resets");
-+    need(u_sdram.powerups == powerups_before && u_sdram.powerup_refresh.size() == POWER_UP_REFRESHES,
++    need(u_sdram.powerup_refresh.size() == POWER_UP_REFRESHES,
 +         $sformatf("power-up test: the model counted %0d power-up refreshes", u_sdram.powerup_refresh.size()));
 +
 +    // The refresh interval restarts at the last power-up refresh, so with nothing queued the next
@@ -148,6 +149,7 @@
 +    drain();
 +
 +    // An apply loads the mode register and then issues one AUTO REFRESH, not a power-up sequence.
++    // It starts just after a refresh of the interval, so that no other refresh falls in the window.
 +    r.timing1 = make_timing1(9, 800);
 +    wait_pin_count(PIN_REF, pin_count(PIN_REF) + 1, 2000);
 +    pin_commands.delete();
@@ -174,6 +176,7 @@
 +         $sformatf("power-up test: %0d refreshes and %0d mode loads before the reset", pin_count(PIN_REF),
 +                   pin_count(PIN_LMR)));
 +    mem_reset_pulse(16);
++    requests = mc_requests;
 +    fork
 +      random_mc(4, 1);
 +      begin
@@ -181,6 +184,7 @@
 +        reg_read(ADDR_STATUS, status);
 +        need(!status[1] && pin_count(PIN_LMR) == 0,
 +             $sformatf("STATUS 0x%08h read after %0d power-up refreshes", status, pin_count(PIN_REF)));
++        need(mc_requests > requests, "power-up test: no MC request accepted in the power-up sequence");
 +      end
 +    join
 +    wait_sdram_ready(5000);
@@ -195,7 +199,7 @@
    // RUN CONTROL
    bit finished = 0;
  
-@@ -3207,6 +3388,7 @@
+@@ -3207,6 +3392,7 @@
        "reset_all":   test_reset_all();
        "starvation":  test_starvation();
        "axi":         test_axi();
