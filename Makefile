@@ -209,7 +209,7 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 # reads beside the RTL, and the copy is made again from scratch whenever the
 # content of a patch or of a copied file changes.
 ECO = $(BUILD)/eco
-ECO_SOURCE = $(ECO)/source
+ECO_COPY = $(ECO)/source
 ECO_SYNTH_DIR = $(ECO)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/write_design.py design.json tools/synth.tcl \
@@ -221,15 +221,15 @@ $(STAMPS)/eco_source.sha: FORCE
 # Sign-off takes twelve bench runs at most, and the base already has twelve,
 # so the power-up test joins the AXI run.
 $(ECO)/design.json: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tools
-	cp -r rtl tb constraints $(ECO_SOURCE)/
-	cp tools/synth.tcl $(ECO_SOURCE)/tools/
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/tools
+	cp -r rtl tb constraints $(ECO_COPY)/
+	cp tools/synth.tcl $(ECO_COPY)/tools/
 	for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \
-		patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+		patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; \
 	done
-	python3 eco/write_design.py --design design.json --source $(ECO_SOURCE) \
+	python3 eco/write_design.py --design design.json --source $(ECO_COPY) \
 		--join-run axi,scan_clock --test power_up --output $@
 
 eco-source: $(ECO)/design.json
@@ -253,7 +253,7 @@ ECO_BASE_MESSAGE = SDRAM ERROR power-up sequence: LOAD MODE REGISTER after 2 AUT
 eco-bench-base: $(ECO)/design.json
 	rm -rf $(ECO_BASE_RUN) && mkdir -p $(ECO_BASE_RUN)
 	printf '%s\n' $(abspath $(ECO_SIM_MODELS) $(RTL_FILES)) \
-		$(addprefix $(abspath $(ECO_SOURCE))/,$(shell cat tb/files.f)) > $(ECO_BASE_RUN)/files.f
+		$(addprefix $(abspath $(ECO_COPY))/,$(shell cat tb/files.f)) > $(ECO_BASE_RUN)/files.f
 	cd $(ECO_BASE_RUN) && $(CURDIR)/tools/sim.sh adrastea_mif_tb files.f +test=power_up +seed=1 > run.log 2>&1; \
 		test $$? -ne 0
 	grep -q '^BENCH FAIL power_up: ' $(ECO_BASE_RUN)/run.log
@@ -268,7 +268,7 @@ $(STAMPS)/eco_synth.sha: $(STAMPS)/eco_source.sha FORCE
 	$(call content_stamp,$(ECO_SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH))
 
 $(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha | $(ECO)/design.json
-	cd $(ECO_SOURCE) && $(call synthesize,$(abspath $(ECO_SYNTH_DIR)))
+	cd $(ECO_COPY) && $(call synthesize,$(abspath $(ECO_SYNTH_DIR)))
 
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 

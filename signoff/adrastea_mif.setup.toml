@@ -1,10 +1,3 @@
-design = "design.json"
-
-[files]
-synth = "build/synth/adrastea_mif.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
