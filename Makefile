@@ -477,12 +477,28 @@ clean-layout:
 
 # The bad case must fail every check that it was written to break, and
 # nothing else: a crash or a missing section gives another summary.
+# The spare-pool case is one macro short of a floorplan, so it also fails the
+# macro and chain-count checks. Its pool takes the utilization out of the band
+# that the floorplan alone meets, two unused spare flops sit off their ties,
+# and the chains must still add up with the unused spares counted apart.
+SPARE_BAD = tests/cases/spare_pool_bad
+
 check-cases:
+	mkdir -p $(LAYOUT_DIR)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 		--floorplan-def tests/cases/floorplan_bad/floorplan.def --config tests/cases/floorplan_bad/config.mk \
 		--floorplan-mk tests/cases/floorplan_bad/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_cases.txt; \
 		test $$? -eq 1
-	grep -qx '6 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt
+	grep -qx '7 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt
+	python3 scripts/check_floorplan.py --def $(SPARE_BAD)/placed.def \
+		--floorplan-def $(SPARE_BAD)/floorplan.def --config $(SPARE_BAD)/config.mk \
+		--floorplan-mk $(SPARE_BAD)/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_spare_case.txt; \
+		test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(LAYOUT_DIR)/check_spare_case.txt | tr '\n' ,)" = \
+		'FAIL starting utilization,FAIL macro positions,FAIL macro pins face a channel,FAIL channel mouth blockages,FAIL chain count,FAIL spare flop ties,'
+	grep -q '^FAIL starting utilization: 53.12% .* 52.92% without it' $(LAYOUT_DIR)/check_spare_case.txt
+	grep -q '^PASS chain lengths: .* 4 of 4 flops in chains, 3 unused spare flops apart' $(LAYOUT_DIR)/check_spare_case.txt
+	grep -q '^FAIL spare flop ties: 3 unused and 1 used spare flops, 2 pins off their tie' $(LAYOUT_DIR)/check_spare_case.txt
 
 # NOTCH EDGES
 # The router's markers are read from the route and from the ECO, and a

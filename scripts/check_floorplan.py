@@ -25,6 +25,9 @@ CORNER_PORTS = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "c
                 "test_mode", "cfg_clk_phase"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)$")
+TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"): "low", ("sg13g2_tiehi", "L_HI"): "high"}
+SPARE_FLOP_TIES = {"CLK": "low", "SCE": "low", "SCD": "low", "D": "low", "RESET_B": "high"}
 
 
 class Report:
@@ -298,6 +301,49 @@ def trace_chains(components, pins, nets, lockup_cell):
     return chains, problems
 
 
+# SPARE-CELL POOL
+# A spare flop is unused while its clock pin sits on a tie net, or on none.
+# An unused one must hold every input on a tie-low net and its reset on a
+# tie-high net, so that it never toggles and never resets.
+def spare_flops(components, nets):
+    tie_of_net = {}
+    net_of_pin = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            net_of_pin[(inst, pin)] = net
+            kind = TIE_OUTPUTS.get((components.get(inst, ("", None))[0], pin))
+            if kind:
+                tie_of_net[net] = kind
+    unused, used, faults = [], [], []
+    for name, (master, _) in components.items():
+        if not SPARE.match(name) or not SCAN_FLOP.match(master):
+            continue
+        clock = net_of_pin.get((name, "CLK"))
+        if clock is not None and clock not in tie_of_net:
+            used.append(name)
+            continue
+        unused.append(name)
+        for pin, wanted in SPARE_FLOP_TIES.items():
+            net = net_of_pin.get((name, pin))
+            got = tie_of_net.get(net, "open" if net is None else f"net {net}")
+            if got != wanted:
+                faults.append(f"{name}/{pin} on {got}, not tie-{wanted}")
+    return unused, used, faults
+
+
+def pool_by_kind(components, sizes):
+    kinds = defaultdict(lambda: [0, 0.0])
+    for name, (master, _) in components.items():
+        match = SPARE.match(name)
+        if match and master in sizes:
+            kind = re.sub(r"_[a-h]$", "", match.group(2))
+            kinds[kind][0] += 1
+            kinds[kind][1] += sizes[master][0] * sizes[master][1]
+    return kinds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -317,17 +363,29 @@ def main():
     core = list(zip(core_points[0::2], core_points[1::2]))
 
     # Starting utilization at the floorplan, after the scan swap
-    die, components, _, _, _, _, _ = read_def(args.floorplan_def)
-    unknown = sorted({master for master, _ in components.values() if master not in sizes})
+    die, floorplan_components, _, _, _, _, _ = read_def(args.floorplan_def)
+    unknown = sorted({master for master, _ in floorplan_components.values() if master not in sizes})
     report.check("floorplan masters", not unknown, f"{len(unknown)} masters without a LEF size {unknown[:3]}")
-    area = sum(sizes[m][0] * sizes[m][1] for m, _ in components.values() if m in sizes)
-    utilization = 100 * area / polygon_area(core)
-    report.check("starting utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the L-shaped core, target {TARGET_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+    area = sum(sizes[m][0] * sizes[m][1] for m, _ in floorplan_components.values() if m in sizes)
     same_die = sorted(die) == sorted(die_outline)
-    report.check("die outline", same_die and len(die) == 6, f"{len(die)} vertices, {'matches' if same_die else 'differs from'} the flow's DIE_AREA")
 
-    die, components, pins, nets, wire_layers, special_layers, blockages = read_def(args.placed)
+    # The pool is created after global placement, so its area is taken from
+    # the placed layout and added to the floorplan's.
+    placed_die, components, pins, nets, wire_layers, special_layers, blockages = read_def(args.placed)
+    pool = {name: master for name, (master, _) in components.items()
+            if SPARE.match(name) and name not in floorplan_components}
+    pool_area = sum(sizes[m][0] * sizes[m][1] for m in pool.values() if m in sizes)
+    base = 100 * area / polygon_area(core)
+    utilization = 100 * (area + pool_area) / polygon_area(core)
+    report.check("starting utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.2f}% of the L-shaped core with the spare pool, {base:.2f}% without it "
+                 f"({pool_area:.0f} um2 in {len(pool)} pool cells), target {TARGET_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+    report.check("die outline", same_die and len(die) == 6, f"{len(die)} vertices, {'matches' if same_die else 'differs from'} the flow's DIE_AREA")
+    pool_kinds = pool_by_kind(components, sizes)
+    print("INFO spare pool: " + (", ".join(f"{kind} {count}" for kind, (count, _) in sorted(pool_kinds.items())) or "none")
+          + f", {sum(count for count, _ in pool_kinds.values())} cells, {sum(a for _, a in pool_kinds.values()):.0f} um2")
+
+    die = placed_die
     edges = l_edges(die)
     report.check("L shape", edges is not None, "die polygon has one inner corner" if edges else f"die polygon {die}")
     if edges is None:
@@ -437,16 +495,24 @@ def main():
     first_stage = config.get("SCAN_FIRST_STAGE_PATTERN")
     chains, problems = trace_chains(components, pins, nets, lockup_cell)
     lengths = [len(flops) for flops, _, _ in chains.values()]
+    unused_spares, used_spares, spare_faults = spare_flops(components, nets)
     scan_flops = sum(1 for master, _ in components.values() if SCAN_FLOP.match(master))
+    chained = {flop for flops, _, _ in chains.values() for flop in flops}
+    stray_spares = sorted(set(unused_spares) & chained)
     plain = [n for n, (m, _) in components.items() if re.match(r"^sg13g2_df\w+$", m)]
     report.check("every flop scanned", not plain, f"{scan_flops} scan flops, {len(plain)} plain flops {plain[:2]}")
     report.check("chain count", len(chains) == CHAIN_COUNT and not problems,
                  f"{len(chains)} chains traced from scan_in to scan_out {problems[:2]}")
     ends = [(i, end) for i, (_, _, end) in chains.items() if end != f"scan_out[{i}]"]
     report.check("chain ends", not ends, f"{len(ends)} chains end elsewhere than their own scan_out {ends[:2]}")
-    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1 and sum(lengths) == scan_flops
+    expected = scan_flops - len(unused_spares)
+    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1 and sum(lengths) == expected and not stray_spares
     report.check("chain lengths", balanced,
-                 f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {sum(lengths)} of {scan_flops} flops in chains")
+                 f"lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {sum(lengths)} of {expected} flops "
+                 f"in chains, {len(unused_spares)} unused spare flops apart, {len(stray_spares)} of them chained {stray_spares[:2]}")
+    report.check("spare flop ties", not spare_faults,
+                 f"{len(unused_spares)} unused and {len(used_spares)} used spare flops, {len(spare_faults)} pins "
+                 f"off their tie {spare_faults[:3]}")
     if first_stage:
         pattern = re.compile(first_stage.replace("\\\\", "\\"))
         on_sync = [(i, flops[-1]) for i, (flops, _, _) in chains.items() if flops and pattern.search(flops[-1])]
