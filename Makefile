@@ -434,6 +434,41 @@ report-cases:
 	grep -q 'no instance matches the hold-buffer pattern' $(REPORTS)/cases/hold_no_registers.txt
 	@echo "report-cases: 6 passed, 0 failed"
 
+# SPARE-CELL POOL
+# The distance map reads the final layout unless SPARE_MAP_DEF names another,
+# such as the placed one. Every logic cell must have a free spare flop within
+# the reach.
+SPARE_MAP_DEF ?= $(FINAL_DEF)
+SPARE_REACH = 200
+
+spare-map: $(SPARE_MAP_DEF)
+	mkdir -p $(REPORTS)
+	python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --lef $(LEFS) --limit $(SPARE_REACH) \
+		--png $(REPORTS)/spare_map.png > $(REPORTS)/spare_map.txt; \
+		status=$$?; cat $(REPORTS)/spare_map.txt; exit $$status
+
+# The bad case has one logic cell beyond the reach, next to a spare flop that
+# is in use, with fill and a tie cell farther out that must not count. It
+# passes with a longer reach. A DEF without nets must fail.
+SPARE_MAP_BAD = tests/cases/spare_map_bad
+
+spare-map-cases:
+	mkdir -p $(REPORTS)/cases
+	python3 scripts/spare_map.py --def $(SPARE_MAP_BAD)/layout.def --lef $(LEFS) \
+		> $(REPORTS)/cases/spare_map.txt; test $$? -eq 1
+	grep -q '^spare flops: 1 free with the clock pin tied low, 1 in use' $(REPORTS)/cases/spare_map.txt
+	grep -q '^logic cells: 3 placed' $(REPORTS)/cases/spare_map.txt
+	grep -q '^nearest free spare flop: largest 471.0 um at u_c.q .* 66.67% of cells within 200 um' $(REPORTS)/cases/spare_map.txt
+	grep -q '^FAIL spare reach: 1 logic cells farther than 200 um' $(REPORTS)/cases/spare_map.txt
+	python3 scripts/spare_map.py --def $(SPARE_MAP_BAD)/layout.def --lef $(LEFS) --limit 500 \
+		> $(REPORTS)/cases/spare_map_long.txt
+	python3 scripts/spare_map.py --def $(ROUTED_BAD)/unparsable.def --lef $(LEFS) \
+		> $(REPORTS)/cases/spare_map_unparsable.txt; test $$? -eq 1
+	grep -q '^FAIL spare map: .*no units, die area, COMPONENTS or NETS' $(REPORTS)/cases/spare_map_unparsable.txt
+	@echo "spare-map-cases: 3 passed, 0 failed"
+
+.PHONY: spare-map spare-map-cases
+
 # PLACED TIMING AND CONGESTION
 SLOW_LIBS = $(SLOW_LIBERTY) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
