@@ -579,19 +579,27 @@ scan-check: $(SIM_DIR)/$(SCAN_STAGE).v
 
 # The first bad case drops chain 7 from the list, leaves one flop of chain 2
 # out of it and cuts chain 5, and must fail those checks alone. The second
-# holds the first lockup latch open, which only a late tree shows.
+# holds the first lockup latch open, which only a late tree shows. The third
+# clocks one unused spare flop outside every chain and puts another's scan
+# enable on a live net, so it needs a layout with the spare pool.
 scan-check-cases: $(SIM_DIR)/$(SCAN_STAGE).v
 	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_cases \
 		--mutate tests/cases/scan_shift_bad/mutations.txt > $(SIM_DIR)/scan_cases.txt; test $$? -eq 1
 	test "$$(grep -o '^FAIL [^:]*' $(SIM_DIR)/scan_cases.txt | tr '\n' ,)" = \
-		'FAIL chain count,FAIL chain 2 order,FAIL chain 5 order,FAIL chain 2,FAIL chain 5,'
-	grep -qx '18 passed, 5 failed' $(SIM_DIR)/scan_cases.txt
+		'FAIL chain count,FAIL scan flops,FAIL chain 2 order,FAIL chain 5 order,FAIL chain 2,FAIL chain 5,'
+	grep -qx '19 passed, 6 failed' $(SIM_DIR)/scan_cases.txt
 	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_lockup_case \
 		$(SCAN_LATE_ROOTS) --mutate tests/cases/scan_shift_lockup/mutations.txt > $(SIM_DIR)/scan_lockup_case.txt; \
 		test $$? -eq 1
 	test "$$(grep -c '^FAIL' $(SIM_DIR)/scan_lockup_case.txt)" = 1
 	grep -q '^FAIL chain [0-7] with u_clocks.u_[a-z]*_mux.u_cell 5.0 ns late: .*length measured [0-9]' \
 		$(SIM_DIR)/scan_lockup_case.txt
+	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_spare_case \
+		--mutate tests/cases/scan_shift_spares/mutations.txt > $(SIM_DIR)/scan_spare_case.txt; test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(SIM_DIR)/scan_spare_case.txt | tr '\n' ,)" = 'FAIL scan flops,FAIL spare flop ties,'
+	grep -q "^FAIL scan flops: .* 1 outside every chain \['spare_g[0-9]*_flop'\]" $(SIM_DIR)/scan_spare_case.txt
+	grep -q "^FAIL spare flop ties: [0-9]* unused spare flops, 1 pins off their tie \['spare_g[0-9]*_flop/SCE on " \
+		$(SIM_DIR)/scan_spare_case.txt
 
 reset-x-check:
 	scripts/reset_x_check --files rtl/files.f --work $(SIM_DIR)/reset_x
