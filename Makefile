@@ -410,7 +410,12 @@ $(REPORTS)/hold_buffers.txt: $(FINAL_DEF) scripts/hold_buffers.py scripts/hold_b
 hold-buffers: $(REPORTS)/hold_buffers.txt
 
 # Each bad case must end the script with a failure that names its fault.
+# In the spare-pool case one spare flop is clocked and must be timed as a
+# sink, one is tied off and must be left out, and one has its clock pin on a
+# tie-high net, which must fail. Three pool delay cells in a row fix one
+# hold path and take more than the hold-buffer budget of so small a layout.
 ROUTED_BAD = tests/cases/routed_bad
+SPARE_CASE_ROOT = --root core=u_clocks.u_core_mux.u_cell
 
 report-cases:
 	mkdir -p $(REPORTS)/cases
@@ -432,7 +437,22 @@ report-cases:
 	grep -q 'DEF parser returns an error' $(REPORTS)/cases/hold_unparsable.txt
 	grep -q 'no register clock pin was found' $(REPORTS)/cases/clock_no_registers.txt
 	grep -q 'no instance matches the hold-buffer pattern' $(REPORTS)/cases/hold_no_registers.txt
-	@echo "report-cases: 6 passed, 0 failed"
+	python3 scripts/clock_report.py --def $(ROUTED_BAD)/spare_pool.def --lef $(LEFS) $(REPORT_CORNERS) \
+		--mode func=$(ROUTED_BAD)/clock_only.sdc $(SPARE_CASE_ROOT) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
+		--work $(REPORTS)/cases/clock_spare_pool --max-skew $(CLOCK_SKEW_LIMIT) --max-insertion $(CLOCK_INSERTION_LIMIT) \
+		> $(REPORTS)/cases/clock_spare_pool.txt; test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(REPORTS)/cases/clock_spare_pool.txt)" = 3
+	test "$$(grep -c '^FAIL func [a-z]*: CLOCK_UNTIMED .* spare_g02_flop/CLK ' $(REPORTS)/cases/clock_spare_pool.txt)" = 3
+	grep -q '^spare flops: 2 in use .*, 1 of them timed as sinks, 1 unused' $(REPORTS)/cases/clock_spare_pool.txt
+	grep -Eq '^ +func +slow +core +core_clk +3 +0 +1 ' $(REPORTS)/cases/clock_spare_pool.txt
+	python3 scripts/hold_buffers.py --def $(ROUTED_BAD)/spare_pool.def --lef $(LEFS) $(REPORT_CORNERS) \
+		--mode func=$(ROUTED_BAD)/clock_only.sdc $(SPARE_CASE_ROOT) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
+		--work $(REPORTS)/cases/hold_spare_pool --max-share $(HOLD_BUFFER_SHARE) > $(REPORTS)/cases/hold_spare_pool.txt; \
+		test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(REPORTS)/cases/hold_spare_pool.txt)" = 1
+	grep -q '^FAIL hold buffers take 11.79% of cell area' $(REPORTS)/cases/hold_spare_pool.txt
+	grep -q '^pool delay cells: 3 in use and counted as hold buffers (49.0 um2), 0 unused' $(REPORTS)/cases/hold_spare_pool.txt
+	@echo "report-cases: 8 passed, 0 failed"
 
 # SPARE-CELL POOL
 # The distance map reads the final layout unless SPARE_MAP_DEF names another,

@@ -29,6 +29,7 @@ def run_session(args, mode, sdc, corner, libs, roots, spef):
         "REPORT_RULES": args.rules,
         "REPORT_SPEF": str(spef),
         "REPORT_ROOTS": " ".join(f"{tree} {inst}" for tree, inst in roots.items()),
+        "REPORT_SPARE_PATTERN": args.spare_pattern,
     })
     env[f"REPORT_LIBS_{corner.upper()}"] = libs.replace(",", " ")
     log = Path(args.work) / f"clock_{mode}_{corner}.log"
@@ -44,6 +45,7 @@ def run_session(args, mode, sdc, corner, libs, roots, spef):
 def read_sinks(log, corners, roots):
     sinks = {}
     gated = set()
+    spares = {"used": set(), "unused": set()}
     problems = []
     done = None
     for line in log.read_text(errors="replace").splitlines():
@@ -56,6 +58,8 @@ def read_sinks(log, corners, roots):
             sinks.setdefault((corner, tree), []).append((early, late, clock, words[6]))
         elif words[0] == "CLOCK_GATED" and len(words) == 2:
             gated.add(words[1])
+        elif words[0] in ("CLOCK_SPARE_USED", "CLOCK_SPARE_UNUSED") and len(words) == 2:
+            spares["used" if words[0] == "CLOCK_SPARE_USED" else "unused"].add(words[1])
         elif words[0] == "CLOCK_DONE" and len(words) == 2:
             done = int(words[1])
         elif words[0] in ("CLOCK_UNTIMED", "CLOCK_ERROR"):
@@ -72,7 +76,7 @@ def read_sinks(log, corners, roots):
         for tree in roots:
             if (corner, tree) not in sinks:
                 problems.append(f"no register of the {tree} tree is timed at {corner}")
-    return sinks, gated, problems
+    return sinks, gated, spares, problems
 
 
 def main():
@@ -86,6 +90,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
+    parser.add_argument("--spare-pattern", default=r"^spare_g[0-9]+_",
+                        help="regular expression of the spare-cell pool's instance names")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -109,6 +115,7 @@ def main():
     # derates widen neither. The derated extremes are printed beside them.
     rows = []
     failures = []
+    spare_counts = set()
     # One session for each mode and corner, because a generated clock's
     # latency mixes the corners of a session.
     sessions = [(mode, sdc, corner, libs) for mode, sdc in modes.items() for corner, libs in corners.items()]
@@ -117,7 +124,9 @@ def main():
     with ThreadPoolExecutor(max_workers=4) as pool:
         rest = list(pool.map(lambda session: run_session(args, *session, roots, spef), sessions[1:]))
     for (mode, sdc, corner, libs), (code, log) in zip(sessions, [first, *rest]):
-        sinks, gated, problems = read_sinks(log, [corner], roots)
+        sinks, gated, spares, problems = read_sinks(log, [corner], roots)
+        timed = {name for pins in sinks.values() for _, _, _, name in pins if name in spares["used"]}
+        spare_counts.add((len(spares["used"]), len(timed), len(spares["unused"])))
         if code != 0:
             problems.append(f"openroad ended with {code}")
         for problem in problems[:20]:
@@ -130,20 +139,26 @@ def main():
             insertion = means[-1][0]
             clocks = sorted({clock for _, _, clock, _ in pins})
             behind = sum(1 for _, _, _, name in pins if name in gated)
-            rows.append((mode, corner, tree, "+".join(clocks), len(pins), behind, means[0][0], insertion, skew,
-                         min(p[0] for p in pins), max(p[1] for p in pins), means[0][1], means[-1][1]))
+            spare_sinks = len({name for _, _, _, name in pins if name in spares["used"]})
+            rows.append((mode, corner, tree, "+".join(clocks), len(pins), behind, spare_sinks, means[0][0], insertion,
+                         skew, min(p[0] for p in pins), max(p[1] for p in pins), means[0][1], means[-1][1]))
             if skew > args.max_skew:
                 failures.append(f"{mode} {corner} {tree}: skew {skew:.3f} ns over {args.max_skew} ns")
             if insertion > args.max_insertion:
                 failures.append(f"{mode} {corner} {tree}: insertion {insertion:.3f} ns over {args.max_insertion} ns")
 
-    header = ("mode", "corner", "tree", "clocks", "sinks", "gated", "min_ns", "insertion_ns", "skew_ns",
+    if len(spare_counts) > 1:
+        failures.append(f"the sessions disagree on the spare flops (used, timed, unused): {sorted(spare_counts)}")
+    header = ("mode", "corner", "tree", "clocks", "sinks", "gated", "spares", "min_ns", "insertion_ns", "skew_ns",
               "early_min_ns", "late_max_ns")
     print(" ".join(f"{word:>12}" for word in header))
     for row in rows:
-        print(" ".join(f"{value:>12.3f}" if isinstance(value, float) else f"{value:>12}" for value in row[:11]))
+        print(" ".join(f"{value:>12.3f}" if isinstance(value, float) else f"{value:>12}" for value in row[:12]))
     for row in rows:
-        print(f"{row[0]} {row[1]} {row[2]}: earliest {row[11]}, latest {row[12]}")
+        print(f"{row[0]} {row[1]} {row[2]}: earliest {row[12]}, latest {row[13]}")
+    for used, timed, unused in sorted(spare_counts):
+        print(f"spare flops: {used} in use with the clock pin off the tie-low net, {timed} of them timed as sinks, "
+              f"{unused} unused with the clock pin tied low and left out")
     for failure in failures:
         print("FAIL " + failure)
     print(f"clock_report: {len(rows)} trees measured, {len(failures)} failures")

@@ -54,6 +54,21 @@ proc behind_gate { net } {
   return $gated
 }
 
+# SPARE FLOPS
+# An unused spare flop has its clock pin on a tie-low net and is no sink. A
+# spare whose clock pin reaches a clock net is counted like any register.
+proc tied_low { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set pin_name [get_full_name $pin]
@@ -64,6 +79,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   if { [[[$iterm getInst] getMaster] isBlock] } {
     continue
+  }
+  if { [regexp $::env(REPORT_SPARE_PATTERN) [[$iterm getInst] getName]] } {
+    if { [tied_low [$iterm getNet]] } {
+      puts "CLOCK_SPARE_UNUSED $pin_name"
+      continue
+    }
+    puts "CLOCK_SPARE_USED $pin_name"
   }
   set tree [register_tree [$iterm getInst]]
   if { [behind_gate [$iterm getNet]] } {

@@ -33,6 +33,7 @@ def run_session(args, mode, sdc, corner, libs, roots, spef):
         "REPORT_ROOTS": " ".join(f"{tree} {inst}" for tree, inst in roots.items()),
         "REPORT_MODE": mode,
         "HOLD_PATTERN": args.pattern,
+        "HOLD_SPARE_PATTERN": args.spare_pattern,
     })
     env[f"REPORT_LIBS_{corner.upper()}"] = libs.replace(",", " ")
     log = Path(args.work) / f"hold_{mode}_{corner}.log"
@@ -48,6 +49,7 @@ def run_session(args, mode, sdc, corner, libs, roots, spef):
 def read_log(log):
     paths, slacks, problems = {}, [], []
     cell_area, done = None, None
+    spares, unused_spares = set(), None
     for line in log.read_text(errors="replace").splitlines():
         words = line.split()
         if not words:
@@ -66,6 +68,10 @@ def read_log(log):
                 slacks.append((words[1], words[2], words[3], words[4], words[5]))
             elif words[0] == "HOLD_DONE" and len(words) == 2:
                 done = int(words[1])
+            elif words[0] == "HOLD_SPARE" and len(words) == 2:
+                spares.add(words[1])
+            elif words[0] == "HOLD_SPARE_UNUSED" and len(words) == 2:
+                unused_spares = int(words[1])
             elif words[0].startswith("HOLD_"):
                 problems.append(f"unparsed line: {line}")
             elif words[0].startswith("[ERROR") or words[0] == "Error:":
@@ -78,7 +84,9 @@ def read_log(log):
         problems.append("the run did not finish")
     elif done != len(paths):
         problems.append(f"{done} hold buffers found, {len(paths)} reported")
-    return cell_area, paths, slacks, problems
+    if unused_spares is None:
+        problems.append("no count of unused pool delay cells was reported")
+    return cell_area, paths, slacks, (spares, unused_spares), problems
 
 
 def classify(mode, path):
@@ -106,6 +114,8 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--pattern", default=r"^hold[0-9]+$", help="regular expression of the repair's hold-buffer names")
+    parser.add_argument("--spare-pattern", default=r"^spare_g[0-9]+_delay$",
+                        help="regular expression of the pool's delay cells, counted once their output drives a load")
     parser.add_argument("--max-share", type=float, required=True, help="percent of cell area")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -130,6 +140,7 @@ def main():
     cell_area = None
     buffers = {}
     slack_rows = []
+    pool_sessions = set()
     # One session for each mode and corner, because a generated clock's
     # latency mixes the corners of a session.
     sessions = [(mode, sdc, corner, libs) for mode, sdc in modes.items() for corner, libs in corners.items()]
@@ -138,7 +149,8 @@ def main():
     with ThreadPoolExecutor(max_workers=4) as pool:
         rest = list(pool.map(lambda session: run_session(args, *session, roots, spef), sessions[1:]))
     for (mode, sdc, corner, libs), (code, log) in zip(sessions, [first, *rest]):
-        area, paths, slacks, problems = read_log(log)
+        area, paths, slacks, spares, problems = read_log(log)
+        pool_sessions.add((frozenset(spares[0]), spares[1]))
         if code != 0:
             problems.append(f"openroad ended with {code}")
         failures += [f"{mode} {corner}: {problem} (see {log})" for problem in problems[:20]]
@@ -151,6 +163,11 @@ def main():
     # over all modes and corners.
     areas = {name: 0.0 for name in CLASSES}
     counts = {name: 0 for name in CLASSES}
+    pool_counts = {name: 0 for name in CLASSES}
+    if len(pool_sessions) > 1:
+        failures.append("the sessions disagree on the pool delay cells in use")
+    used_spares = set().union(*(used for used, _ in pool_sessions))
+    unused_spares = max((unused for _, unused in pool_sessions if unused is not None), default=0)
     untimed = 0
     for name, by_mode in sorted(buffers.items()):
         timed = [(path["slack"], mode, path) for (mode, _), path in by_mode.items() if path["slack"] is not None]
@@ -163,16 +180,20 @@ def main():
             kind = classify(mode, path)
         areas[kind] += any_path["area"]
         counts[kind] += 1
+        pool_counts[kind] += name in used_spares
 
     if not buffers:
-        failures.append(f"no instance matches the hold-buffer pattern {args.pattern}")
+        failures.append(f"no instance matches the hold-buffer pattern {args.pattern}, and no pool delay cell is in use")
     total = sum(areas.values())
     share = 100.0 * total / cell_area if cell_area else float("nan")
-    print(f"{'class':>12} {'buffers':>8} {'area_um2':>10} {'share_pct':>9}")
+    print(f"{'class':>12} {'buffers':>8} {'pool':>6} {'area_um2':>10} {'share_pct':>9}")
     for kind in CLASSES:
         part = 100.0 * areas[kind] / cell_area if cell_area else float("nan")
-        print(f"{kind:>12} {counts[kind]:>8} {areas[kind]:>10.1f} {part:>9.2f}")
-    print(f"{'total':>12} {len(buffers):>8} {total:>10.1f} {share:>9.2f}")
+        print(f"{kind:>12} {counts[kind]:>8} {pool_counts[kind]:>6} {areas[kind]:>10.1f} {part:>9.2f}")
+    print(f"{'total':>12} {len(buffers):>8} {len(used_spares):>6} {total:>10.1f} {share:>9.2f}")
+    pool_area = sum(next(iter(buffers[name].values()))["area"] for name in used_spares if name in buffers)
+    print(f"pool delay cells: {len(used_spares)} in use and counted as hold buffers ({pool_area:.1f} um2), "
+          f"{unused_spares} unused")
     print(f"cell area {cell_area} um2, limit {args.max_share}% = "
           f"{args.max_share * cell_area / 100 if cell_area else float('nan'):.1f} um2, untimed buffers {untimed}")
     print(f"{'mode':>8} {'corner':>8} {'check':>6} {'wns_ns':>10} {'tns_ns':>10}")

@@ -71,10 +71,30 @@ proc endpoints_of { inst } {
   return $found
 }
 
+# A pool delay cell is in use once its output drives a pin or a port.
+proc drives_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # CELL AREA
 # Standard cells count, without macros, fill, taps and antenna diodes.
 set cell_area 0.0
 set hold_cells {}
+set unused_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] ne "CORE" } {
@@ -84,9 +104,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if { [regexp $::env(HOLD_PATTERN) [$inst getName]] } {
     lappend hold_cells [list $inst [$master getName] $area]
+  } elseif { [regexp $::env(HOLD_SPARE_PATTERN) [$inst getName]] } {
+    if { [drives_load $inst] } {
+      lappend hold_cells [list $inst [$master getName] $area]
+      emit "HOLD_SPARE [$inst getName]"
+    } else {
+      incr unused_spares
+    }
   }
 }
 emit "HOLD_CELL_AREA $cell_area"
+emit "HOLD_SPARE_UNUSED $unused_spares"
 
 # ENDPOINT OF EACH HOLD BUFFER
 # A buffer is charged to the tightest hold path into the pins it feeds.
