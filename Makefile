@@ -551,7 +551,7 @@ check-cases:
 		test $$? -eq 1
 	test "$$(grep -o '^FAIL [^:]*' $(LAYOUT_DIR)/check_spare_case.txt | tr '\n' ,)" = \
 		'FAIL starting utilization,FAIL macro positions,FAIL macro pins face a channel,FAIL channel mouth blockages,FAIL chain count,FAIL spare flop ties,'
-	grep -q '^FAIL starting utilization: 53.12% .* 52.92% without it' $(LAYOUT_DIR)/check_spare_case.txt
+	grep -q '^FAIL starting utilization: 53.12% .* 52.92% without it (350 um2 in 15 pool cells)' $(LAYOUT_DIR)/check_spare_case.txt
 	grep -q '^PASS chain lengths: .* 4 of 4 flops in chains, 3 unused spare flops apart' $(LAYOUT_DIR)/check_spare_case.txt
 	grep -q '^FAIL spare flop ties: 3 unused and 1 used spare flops, 2 pins off their tie' $(LAYOUT_DIR)/check_spare_case.txt
 

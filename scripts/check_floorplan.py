@@ -25,7 +25,7 @@ CORNER_PORTS = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "c
                 "test_mode", "cfg_clk_phase"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
-SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)$")
+SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"): "low", ("sg13g2_tiehi", "L_HI"): "high"}
 SPARE_FLOP_TIES = {"CLK": "low", "SCE": "low", "SCD": "low", "D": "low", "RESET_B": "high"}
 
@@ -338,7 +338,7 @@ def pool_by_kind(components, sizes):
     for name, (master, _) in components.items():
         match = SPARE.match(name)
         if match and master in sizes:
-            kind = re.sub(r"_[a-h]$", "", match.group(2))
+            kind = re.sub(r"_[a-z]$", "", match.group(2))
             kinds[kind][0] += 1
             kinds[kind][1] += sizes[master][0] * sizes[master][1]
     return kinds

@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy
 
-SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+?)(_[a-h])?$")
+SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
 LOGIC_CLASS = "CORE"
 GRID_SYMBOLS = "0123456789"
@@ -208,7 +208,7 @@ def main():
         if not match:
             continue
         width, height, _ = masters[master]
-        kind = match.group(2)
+        kind = re.sub(r"_[a-z]$", "", match.group(2))
         kinds[kind][0] += 1
         kinds[kind][1] += width * height
         kinds[kind][2].add(master)
