@@ -478,6 +478,7 @@ spare-map-cases:
 		> $(REPORTS)/cases/spare_map.txt; test $$? -eq 1
 	grep -q '^spare flops: 1 free with the clock pin tied low, 1 in use' $(REPORTS)/cases/spare_map.txt
 	grep -q '^logic cells: 3 placed' $(REPORTS)/cases/spare_map.txt
+	grep -Eq '^ +flop +2 +1 +127.0 ' $(REPORTS)/cases/spare_map.txt
 	grep -q '^nearest free spare flop: largest 471.0 um at u_c.q .* 66.67% of cells within 200 um' $(REPORTS)/cases/spare_map.txt
 	grep -q '^FAIL spare reach: 1 logic cells farther than 200 um' $(REPORTS)/cases/spare_map.txt
 	python3 scripts/spare_map.py --def $(SPARE_MAP_BAD)/layout.def --lef $(LEFS) --limit 500 \
@@ -538,7 +539,7 @@ clean-layout:
 # and the chains must still add up with the unused spares counted apart.
 SPARE_BAD = tests/cases/spare_pool_bad
 
-check-cases:
+check-cases: spare-map-cases
 	mkdir -p $(LAYOUT_DIR)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 		--floorplan-def tests/cases/floorplan_bad/floorplan.def --config tests/cases/floorplan_bad/config.mk \

@@ -62,9 +62,9 @@ def read_def(path):
         if name not in placed:
             placed[name] = (master, None, None, None)
 
-    # Only the spare flops' clock pins and the tie cells' outputs are needed.
-    net_of_pin = {}
-    tie_low_nets = set()
+    # Only the pool's pins and the tie cells' outputs are needed.
+    spare_pins = defaultdict(dict)
+    tie_nets = {}
     for words in statements(nets):
         connections = []
         index = 1
@@ -72,11 +72,22 @@ def read_def(path):
             connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
             index += 4
         for inst, pin in connections:
-            if inst.startswith("spare_") and pin == "CLK":
-                net_of_pin[inst] = words[0]
-            if pin == "L_LO" and placed.get(inst, ("",))[0] == "sg13g2_tielo":
-                tie_low_nets.add(words[0])
-    return die_points, placed, net_of_pin, tie_low_nets
+            if SPARE.match(inst):
+                spare_pins[inst][pin] = words[0]
+            master = placed.get(inst, ("",))[0]
+            if (master, pin) in (("sg13g2_tielo", "L_LO"), ("sg13g2_tiehi", "L_HI")):
+                tie_nets[words[0]] = pin
+    return die_points, placed, spare_pins, tie_nets
+
+
+# A spare flop is in use once its clock pin leaves the tie-low net, and any
+# other spare once one of its pins sits on a net that no tie cell drives.
+def in_use(kind, pins, tie_nets):
+    if kind in ("tielo", "tiehi"):
+        return False
+    if kind == "flop":
+        return tie_nets.get(pins.get("CLK")) != "L_LO"
+    return any(net not in tie_nets for net in pins.values())
 
 
 def centre(master_size, x, y, orient):
@@ -193,14 +204,14 @@ def main():
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
-    die, placed, clock_net, tie_low_nets = read_def(args.def_file)
+    die, placed, spare_pins, tie_nets = read_def(args.def_file)
     unknown = sorted({master for master, *_ in placed.values() if master not in masters})
     if unknown:
         print(f"FAIL masters: {len(unknown)} without a LEF size, such as {unknown[:3]}")
         return 1
 
     # POOL BY KIND
-    kinds = defaultdict(lambda: [0, 0.0, set()])
+    kinds = defaultdict(lambda: [0, 0.0, set(), 0])
     groups = set()
     free_flops, used_flops = [], []
     for name, (master, x, y, orient) in placed.items():
@@ -213,19 +224,21 @@ def main():
         kinds[kind][1] += width * height
         kinds[kind][2].add(master)
         groups.add(match.group(1))
+        used = in_use(kind, spare_pins.get(name, {}), tie_nets)
+        kinds[kind][3] += used
         if kind == "flop" and x is not None:
             cx, cy, _ = centre((width, height), x, y, orient)
-            if clock_net.get(name) in tie_low_nets:
-                free_flops.append((cx, cy))
-            else:
+            if used:
                 used_flops.append(name)
-    total_cells = sum(count for count, _, _ in kinds.values())
-    total_area = sum(area for _, area, _ in kinds.values())
+            else:
+                free_flops.append((cx, cy))
+    total_cells = sum(entry[0] for entry in kinds.values())
+    total_area = sum(entry[1] for entry in kinds.values())
     print(f"spare pool: {len(groups)} groups, {total_cells} cells, {total_area:.1f} um2")
-    print(f"{'kind':>8} {'cells':>6} {'area_um2':>9}  master")
-    for kind, (count, area, names) in sorted(kinds.items()):
-        print(f"{kind:>8} {count:>6} {area:>9.1f}  {' '.join(sorted(names))}")
-    print(f"{'total':>8} {total_cells:>6} {total_area:>9.1f}")
+    print(f"{'kind':>8} {'cells':>6} {'in_use':>6} {'area_um2':>9}  master")
+    for kind, (count, area, names, used) in sorted(kinds.items()):
+        print(f"{kind:>8} {count:>6} {used:>6} {area:>9.1f}  {' '.join(sorted(names))}")
+    print(f"{'total':>8} {total_cells:>6} {sum(entry[3] for entry in kinds.values()):>6} {total_area:>9.1f}")
     print(f"spare flops: {len(free_flops)} free with the clock pin tied low, {len(used_flops)} in use {used_flops[:4]}")
 
     # LOGIC CELLS
