@@ -444,6 +444,7 @@ report-cases:
 	test "$$(grep -c '^FAIL' $(REPORTS)/cases/clock_spare_pool.txt)" = 3
 	test "$$(grep -c '^FAIL func [a-z]*: CLOCK_UNTIMED .* spare_g02_flop/CLK ' $(REPORTS)/cases/clock_spare_pool.txt)" = 3
 	grep -q '^spare flops: 2 in use .*, 1 of them timed as sinks, 1 unused' $(REPORTS)/cases/clock_spare_pool.txt
+	test "$$(grep '^spare sink' $(REPORTS)/cases/clock_spare_pool.txt)" = 'spare sink: spare_g01_flop/CLK on the core tree, ungated'
 	grep -Eq '^ +func +slow +core +core_clk +3 +0 +1 ' $(REPORTS)/cases/clock_spare_pool.txt
 	python3 scripts/hold_buffers.py --def $(ROUTED_BAD)/spare_pool.def --lef $(LEFS) $(REPORT_CORNERS) \
 		--mode func=$(ROUTED_BAD)/clock_only.sdc $(SPARE_CASE_ROOT) --rules $(PLATFORM_DIR)/rcx_patterns.rules \

@@ -116,6 +116,7 @@ def main():
     rows = []
     failures = []
     spare_counts = set()
+    spare_sink_names = set()
     # One session for each mode and corner, because a generated clock's
     # latency mixes the corners of a session.
     sessions = [(mode, sdc, corner, libs) for mode, sdc in modes.items() for corner, libs in corners.items()]
@@ -126,6 +127,8 @@ def main():
     for (mode, sdc, corner, libs), (code, log) in zip(sessions, [first, *rest]):
         sinks, gated, spares, problems = read_sinks(log, [corner], roots)
         timed = {name for pins in sinks.values() for _, _, _, name in pins if name in spares["used"]}
+        spare_sink_names |= {(name, tree, "gated" if name in gated else "ungated")
+                        for (_, tree), pins in sinks.items() for _, _, _, name in pins if name in spares["used"]}
         spare_counts.add((len(spares["used"]), len(timed), len(spares["unused"])))
         if code != 0:
             problems.append(f"openroad ended with {code}")
@@ -159,6 +162,8 @@ def main():
     for used, timed, unused in sorted(spare_counts):
         print(f"spare flops: {used} in use with the clock pin off the tie-low net, {timed} of them timed as sinks, "
               f"{unused} unused with the clock pin tied low and left out")
+    for name, tree, gated_state in sorted(spare_sink_names):
+        print(f"spare sink: {name} on the {tree} tree, {gated_state}")
     for failure in failures:
         print("FAIL " + failure)
     print(f"clock_report: {len(rows)} trees measured, {len(failures)} failures")
