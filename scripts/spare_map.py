@@ -288,6 +288,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, KeyError, IndexError) as error:
+    except (OSError, ImportError, RuntimeError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL spare map: {error}")
         sys.exit(1)
