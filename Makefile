@@ -170,7 +170,9 @@ $(STAMPS)/change.sha: $(STAMPS)/eco.sha FORCE
 	$(call content_stamp,$(CHANGE_INPUTS),)
 
 $(CHANGE_RESULTS)/6_1_fill.odb: $(STAMPS)/change.sha | $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(CHANGE_DIR)
 	$(ORFS) FLOW_VARIANT=change ECO_SOURCE=$(abspath $(ECO_RESULTS))/6_final.odb \
+		ECO_CHAIN_FILE=$(abspath $(CHANGE_DIR))/scan_chains.txt \
 		RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_change run
 	sed -n '/^ECO edits/,/nets touched/p' $(CHANGE_LOGS)/6_0_change.log
 
@@ -185,22 +187,52 @@ $(CHANGE_GDS): $(CHANGE_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(CHANGE_RESULTS)/6_final.gds $@
 
+$(CHANGE_DIR)/scan_chains.txt: $(CHANGE_RESULTS)/6_1_fill.odb
+	test -s $@
+
 change: $(CHANGE_DEF) $(CHANGE_GDS)
 
 .PHONY: change
 
 # HAND-OFF LAYOUT
-# Sign-off and the reports below read the layout after the ECO.
-FINAL_DEF = $(LAYOUT_DIR)/final.def
-FINAL_GDS = $(LAYOUT_DIR)/final.gds
+# Sign-off, the reports and the hand-off below read the base's final layout,
+# after its timing ECO. With TARGET_LAYOUT=change they read the layout after
+# the metal change instead, and keep their results under build/eco.
+BASE_DEF = $(LAYOUT_DIR)/final.def
+BASE_GDS = $(LAYOUT_DIR)/final.gds
 
-$(FINAL_DEF): $(ECO_RESULTS)/6_final.odb
+$(BASE_DEF): $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.odb
+$(BASE_GDS): $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-final: $(FINAL_DEF) $(FINAL_GDS)
+final: $(BASE_DEF) $(BASE_GDS)
+
+TARGET_LAYOUT ?= base
+ifeq ($(TARGET_LAYOUT),change)
+OUT = $(BUILD)/eco
+FINAL_DEF = $(CHANGE_DEF)
+FINAL_GDS = $(CHANGE_GDS)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+SIGNOFF_NAME = $(DESIGN)-eco
+GATE_SOURCE = --source $(BUILD)/eco/source --design $(BUILD)/eco/design.json
+SCAN_CHAINS = $(CHANGE_DIR)/scan_chains.txt
+RESET_X_SOURCE = --replace rtl/sdram_ctrl.sv=$(BUILD)/eco/source/rtl/sdram_ctrl.sv
+CHECK_DEF = $(CHANGE_DEF)
+else ifeq ($(TARGET_LAYOUT),base)
+OUT = $(BUILD)
+FINAL_DEF = $(BASE_DEF)
+FINAL_GDS = $(BASE_GDS)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_NAME = $(DESIGN)
+GATE_SOURCE =
+SCAN_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+RESET_X_SOURCE =
+CHECK_DEF = $(RESULTS)/3_place.def
+else
+$(error TARGET_LAYOUT is base or change)
+endif
 
 # ECO SOURCE
 # The change of release 1.2 lives in eco/ as patches against rtl/ and tb/,
@@ -307,7 +339,7 @@ release-1.0: $(RELEASE_1_0_DEF)
 # configuration in a copy of the project whose final DEF is edited. With one
 # fill cell removed it must pass. With one client pin moved by a track it
 # must fail on that pin alone.
-FROZEN_CASES = $(BUILD)/frozen_cases
+FROZEN_CASES = $(OUT)/frozen_cases
 FROZEN_EDIT = python3 tests/cases/frozen_bad/edit_def.py --def $(FINAL_DEF)
 
 define frozen_case
@@ -337,7 +369,7 @@ frozen-cases: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF) $(SYNTH_DIR)/$(DESIGN
 # passes it, as does a moved supply strap. This check compares the die
 # polygon, the core, the rows and every pin with release 1.0's, supply pins
 # included, and the order of the signal pins along each die edge.
-OUTLINE_CHECKS = $(BUILD)/outline_pins
+OUTLINE_CHECKS = $(OUT)/outline_pins
 OUTLINE_CHECK = $(PYTHON_EXE) scripts/check_outline_pins.py --reference $(OUTLINE_CHECKS)/release-1.0.txt
 outline_dump = OUTLINE_LEFS="$(LEFS)" OUTLINE_DEF=$(1) OUTLINE_TARGET=$(2) \
 	$(call layout_script,scripts/outline_pins.tcl) > $(basename $(2)).log
@@ -375,7 +407,7 @@ outline-pins-cases: $(FINAL_DEF) $(OUTLINE_CHECKS)/release-1.0.txt scripts/outli
 # The specification's limits: skew 0.6 ns per domain with core_clk and
 # cfg_clk flops taken together, insertion delay 2.7 ns, and hold buffers
 # under 8% of the cell area.
-REPORTS = $(BUILD)/reports
+REPORTS = $(OUT)/reports
 CLOCK_SKEW_LIMIT = 0.6
 CLOCK_INSERTION_LIMIT = 2.7
 HOLD_BUFFER_SHARE = 8
@@ -524,8 +556,8 @@ doc-image: $(FINAL_DEF)
 .PHONY: doc-image
 
 # CHECKS
-check: $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
+check: $(RESULTS)/3_place.odb $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) \
 		--floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
 		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS)
 
@@ -562,6 +594,9 @@ check-cases: spare-map-cases
 # report that is missing fails the check.
 ROUTE_MARKERS = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt \
 	$(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/eco/6_0_eco_drc.rpt
+ifeq ($(TARGET_LAYOUT),change)
+ROUTE_MARKERS += $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/change/6_0_eco_drc.rpt
+endif
 
 check-notch: $(FINAL_DEF)
 	python3 scripts/check_notch.py --def $(FINAL_DEF) --lef $(LEFS) --markers $(ROUTE_MARKERS)
@@ -584,7 +619,7 @@ check-notch-cases:
 # SCAN_STAGE names the layout whose netlist is simulated (3_place, 5_route or 6_final).
 .PHONY: scan-check scan-check-cases reset-x-check reset-x-check-cases reset-x-check-netlist
 SCAN_STAGE ?= 3_place
-SIM_DIR = $(BUILD)/sim
+SIM_DIR = $(OUT)/sim
 
 $(SIM_DIR)/$(SCAN_STAGE).v: $(RESULTS)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 	mkdir -p $(SIM_DIR)
@@ -624,7 +659,7 @@ scan-check-cases: $(SIM_DIR)/$(SCAN_STAGE).v
 		$(SIM_DIR)/scan_spare_case.txt
 
 reset-x-check:
-	scripts/reset_x_check --files rtl/files.f --work $(SIM_DIR)/reset_x
+	scripts/reset_x_check --files rtl/files.f $(RESET_X_SOURCE) --work $(SIM_DIR)/reset_x
 
 reset-x-check-netlist: $(SIM_DIR)/$(SCAN_STAGE).v
 	scripts/reset_x_check --netlist $< --work $(SIM_DIR)/reset_x_$(SCAN_STAGE)
@@ -670,23 +705,39 @@ $(SIM_DIR)/final.v: $(FINAL_DEF) scripts/write_netlist.tcl
 	NETLIST_LEFS="$(LEFS)" NETLIST_DEF=$(FINAL_DEF) NETLIST_TARGET=$@ \
 		$(call layout_script,scripts/write_netlist.tcl) > $(SIM_DIR)/final.netlist.log
 
+reset-x-check-final: $(SIM_DIR)/final.v
+	scripts/reset_x_check --netlist $< --work $(SIM_DIR)/reset_x_final
+
 scan-check-final: $(SIM_DIR)/final.v
-	scripts/scan_shift --netlist $< --chains $(LAYOUT_DIR)/scan_chains.txt --work $(SIM_DIR)/scan_final \
+	scripts/scan_shift --netlist $< --chains $(SCAN_CHAINS) --work $(SIM_DIR)/scan_final \
 		$(SCAN_LATE_ROOTS)
 
-# The sign-off command first, then the project's own checks of what it does
-# not measure. Every step runs, and the target fails if any of them failed.
-signoff: final $(RELEASE_1_0_DEF) signoff/$(DESIGN).power.toml
+# Each layout is signed off in turn: the base, whose layers stay, and the
+# metal change on it. For each, the sign-off command first, then the
+# project's own checks of what it does not measure, and the bad cases once.
+# Every step runs, and the target fails if any of them failed.
+LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
+	check-notch outline-pins gate-bench spare-map
+CASE_CHECKS = check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
+	frozen-cases outline-pins-cases gate-bench-cases
+
+signoff-layout: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF) signoff/$(DESIGN).power.toml
 	status=0; \
-	$(SIGNOFF_RUN) -j 10 || status=1; \
-	for target in check check-cases clock-report hold-buffers report-cases scan-check-final \
-		scan-check-cases reset-x-check reset-x-check-cases check-notch check-notch-cases frozen-cases \
-		outline-pins outline-pins-cases gate-bench gate-bench-cases; do \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j 10 || status=1; \
+	for target in $(LAYOUT_CHECKS) $(if $(filter base,$(TARGET_LAYOUT)),$(CASE_CHECKS)); do \
+		$(MAKE) --no-print-directory TARGET_LAYOUT=$(TARGET_LAYOUT) $$target \
+			|| { echo "signoff: $(TARGET_LAYOUT) $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: signoff scan-check-final
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory TARGET_LAYOUT=base signoff-layout || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-synth change || status=1; \
+	$(MAKE) --no-print-directory TARGET_LAYOUT=change signoff-layout || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-layout scan-check-final reset-x-check-final
 
 # The kit's extra DRC rules, left out of the whole run, in a run of their own.
 drc-extra: final
@@ -695,8 +746,8 @@ drc-extra: final
 .PHONY: drc-extra
 
 # HAND-OFF VIEWS
-HANDOFF = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF = $(OUT)/handoff
+HANDOFF_WORK = $(OUT)/handoff_work
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 VIEW_CORNERS = slow typ fast
@@ -808,15 +859,15 @@ SCAN_DOMAINS = --root core=u_clocks.u_core_mux.u_cell --root mem=u_clocks.u_mem_
 	--domain core_clk=u_clocks.u_core_mux.u_cell --domain mem_clk=u_clocks.u_mem_mux.u_cell \
 	--domain cfg_clk=u_clocks.u_cfg_gate.u_cell
 
-$(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(LAYOUT_DIR)/scan_chains.txt scripts/scan_description.py constraints/shift.sdc
+$(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(SCAN_CHAINS) scripts/scan_description.py constraints/shift.sdc
 	mkdir -p $(HANDOFF)
-	python3 scripts/scan_description.py --chains $(LAYOUT_DIR)/scan_chains.txt --def $(FINAL_DEF) \
+	python3 scripts/scan_description.py --chains $(SCAN_CHAINS) --def $(FINAL_DEF) \
 		--liberty $(SLOW_LIBERTY) --sdc constraints/shift.sdc $(SCAN_DOMAINS) --output $@
 
 # HAND-OFF CHECKS
 # The generated constraints are compared with the sign-off run that make
 # signoff writes for the same layout. SIGNOFF_REPORT can name another run.
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 CHECK_CORNERS = slow fast
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
 check_session = CHECK_LEFS="$(LEFS)" CHECK_LIBS_SLOW="$(SLOW_LIBS)" CHECK_LIBS_TYP="$(TYP_LIBS)" \
@@ -954,10 +1005,10 @@ power-traffic: final signoff/$(DESIGN).power.toml
 # a gate only saves clock power. Held shut, the runs must fail. The cfg_clk
 # gate keeps its enable in both, since it divides core_clk.
 gate-bench:
-	python3 scripts/gate_bench.py --gate-model tests/cases/gates_open/clock_gate.sv --work $(SIM_DIR)/gates_open
+	python3 scripts/gate_bench.py $(GATE_SOURCE) --gate-model tests/cases/gates_open/clock_gate.sv --work $(SIM_DIR)/gates_open
 
 gate-bench-cases:
-	python3 scripts/gate_bench.py --gate-model tests/cases/gates_shut/clock_gate.sv --work $(SIM_DIR)/gates_shut \
+	python3 scripts/gate_bench.py $(GATE_SOURCE) --gate-model tests/cases/gates_shut/clock_gate.sv --work $(SIM_DIR)/gates_shut \
 		> $(SIM_DIR)/gates_shut.txt; test $$? -eq 1
 	grep -q '^gate_bench: 0 of 12 runs passed' $(SIM_DIR)/gates_shut.txt
 

@@ -490,6 +490,94 @@ the first stage of a synchronizer. In shift, ``test_mode`` and ``scan_en``
 are 1, every reset synchronizer output is held inactive, every clock gate is
 open and the SRAMs are disabled.
 
+The 6,310 flops give six chains of 789 and two of 788. From release 1.2 the
+two shorter chains come first in the stitch order, so they hold the mem tree's
+flops (chain 0 entirely, chain 1 up to its one lockup latch). A spare mem_clk
+flop that a metal change brings into use can then join each of them at a hop
+between two mem_clk flops, with no lockup latch, and leave all eight chains
+at 789.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers hold a pool of spare cells, so that a late
+change of function costs only the metal and via masks. The pool is placed by
+``flow/spares.tcl`` right after the first global placement and the scan
+stitch, so its cells sit among the logic they may serve and join no chain.
+
+Each group holds one cell of each kind below, with its own tie cells. Every
+input is tied low, a flop's reset is tied high, and outputs are left open.
+A tie cell drives at most eight pins, because the library's fanout limit
+holds for tie nets too, so a group has four tie-low cells and one tie-high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use in a change
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - a new state or counter bit, with the design's asynchronous reset
+   * - nand2, nor2, and2, or2, xor2
+     - ``sg13g2_nand2_1`` and so on
+     - next-state and decode logic
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - a load enable or a select
+   * - aoi21, oai21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - compound terms
+   * - inv, buf1, buf4
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - polarity and drive
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+     - a hold fix made in metal
+
+One group goes to the centre of the registers of each control unit
+(sdram_ctrl, scheduler, cmd_queue, the three port controllers, axi_regs, the
+three crossings, client_arb, wb_ctrl, rrb_ctrl and the reset block). Further
+groups are added, one at a time, at the centre of the uncovered cells around
+the logic cell farthest from every group, until every logic cell has a group
+within 200 um. Groups are never centred within 10 um of a macro halo or
+within 60 um of the notch's inner edges, where the clock roots and the notch
+pins sit. Gates and tie cells are dont_touch, and the flops are left free
+because the tree builder stops on a flop that it may not touch.
+
+Every pool instance is named ``spare_gNN_KIND``, and the project's own checks
+use that pattern. The floorplan and scan checks count unused spare flops
+apart from the chains and check that their clock, scan enable and data sit
+on a tie-low net and their reset on a tie-high net. The clock report leaves
+unused spares out and times used ones as sinks of their tree. The hold-buffer
+report counts pool delay cells in use as hold buffers, in its split.
+``make spare-map`` lists the pool by kind and maps every logic cell's
+distance to the nearest free spare flop.
+
+Metal-only changes
+------------------
+
+A change of function after the freeze is made on the signed-off base, in
+metal and vias only. The base's RTL, flow and testbench stay as they are, so
+``make`` rebuilds the base database from the checkout. The change's RTL,
+testbench and model edits are patches in ``eco/``, which make applies to a
+copy under ``build/eco/source``. The copy is simulated and synthesized on its
+own, and its netlist is the reference for the change's equivalence check.
+
+``eco/metal_eco.tcl`` is the change on the base's final database, written as
+a list of edits. It finds the logic that it changes by name and structure,
+takes for each new flop and gate the nearest free spare of its kind, moves
+the spare's pins from their ties to their new nets, and reroutes only the
+nets that it touched, on Metal2 to Metal5. Logic that no longer drives
+anything stays in place with its output open. No cell is added, moved or
+resized, and no fill or grid shape changes. New flops take a leaf of the
+ungated mem_clk tree, never a gated one, and a net of the mem reset tree with
+room for them. New hold or timing paths are closed with pool delay cells
+only, since sizing needs the base layers. The change has its own sign-off
+configuration, ``signoff/adrastea_mif_eco.toml``, whose frozen check holds
+the base layers, ports, pins, pin order and outline to the base's final
+layout.
+
 Budgets
 -------
 
@@ -507,6 +595,14 @@ mm2 of die. With core margins of 10.08 um (x) and 11.34 um (y) its core is
 2,079.8 x 1,827.3 - 810.1 x 791.3 = 3.160 mm2, which is 50.9%. The floorplan
 script therefore shrinks the strips. Scaled uniformly, 52% is reached at
 about 2,079 x 1,831 um with a 792 x 772 um notch.
+
+The spare pool counts in the starting utilization. Release 1.1's cells fill
+52.64% of the 3,057,297 um2 core, which leaves 0.36%, about 11,000 um2, below
+the band's 53.0%. The pool is capped at 10,500 um2 (``SPARE_AREA_LIMIT``).
+A full group of 13 spare cells and 5 tie cells is 226.8 um2, and the 45
+groups that a 200 um reach needs come to 10,206 um2, so the starting
+utilization is 52.97%. A reach of 150 um would need roughly 1.8 times the
+groups, more than the band allows, so the reach is 200 um.
 
 Port budgets
 ~~~~~~~~~~~~

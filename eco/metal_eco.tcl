@@ -469,6 +469,42 @@ foreach flop [list $count1 $count2] index $short {
                          $index [$inst_a getName] [$inst_b getName] $best_distance]
 }
 
+# The chains as they now stand, for the scan checks and the hand-off
+proc tree_name { inst } {
+  set root [[lindex [clock_path [$inst findITerm CLK]] end] getName]
+  return [expr {[string match "*u_mem_mux*" $root] ? "mem" : "core"}]
+}
+set chain_file [open $::env(ECO_CHAIN_FILE) w]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set elements [trace_chain $index]
+  set trees {}
+  foreach element $elements {
+    lassign $element kind inst
+    lappend trees [expr {$kind eq "flop" ? [tree_name $inst] : ""}]
+  }
+  set lines {}
+  set flops 0
+  set lockups 0
+  for {set k 0} {$k < [llength $elements]} {incr k} {
+    lassign [lindex $elements $k] kind inst
+    set name [string map {\\ {}} [$inst getName]]
+    if { $kind eq "flop" } {
+      if { $k > 0 && [lindex $trees [expr {$k - 1}]] ne "" && [lindex $trees [expr {$k - 1}]] ne [lindex $trees $k] } {
+        error "ECO: chain $index changes tree at $name with no lockup latch"
+      }
+      lappend lines "  flop $name [lindex $trees $k]"
+      incr flops
+    } else {
+      lappend lines "  lockup $name [lindex $trees [expr {$k - 1}]] [lindex $trees [expr {$k + 1}]]"
+      incr lockups
+    }
+  }
+  puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] flops $flops lockups $lockups"
+  puts $chain_file [join $lines "\n"]
+  puts "ECO: chain $index holds $flops flops and $lockups lockup latches"
+}
+close $chain_file
+
 # HOLD
 # The new paths are timed on global-route parasitics at the fast corner, in
 # the functional mode and then in shift. An end that misses gets the nearest
