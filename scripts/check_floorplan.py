@@ -25,6 +25,7 @@ CORNER_PORTS = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "c
                 "test_mode", "cfg_clk_phase"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"): "low", ("sg13g2_tiehi", "L_HI"): "high"}
 SPARE_FLOP_TIES = {"CLK": "low", "SCE": "low", "SCD": "low", "D": "low", "RESET_B": "high"}
@@ -246,29 +247,35 @@ def trace_chains(components, pins, nets, lockup_cell):
     def master(inst):
         return components.get(inst, ("", None))[0]
 
+    # Buffers and inverter pairs that repair put on a hop are followed, and a
+    # stage is taken only behind an even number of inverters.
     def next_stage(net):
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         seen = set()
         while pending:
-            current = pending.pop()
-            if current in seen:
+            current, inverted = pending.pop()
+            if (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for inst, pin in nets.get(current, []):
                 if inst == "PIN":
-                    if pin.startswith("scan_out["):
+                    if pin.startswith("scan_out[") and not inverted:
                         found.append(("port", pin))
                     continue
                 cell = master(inst)
-                if SCAN_FLOP.match(cell) and pin == "SCD":
+                if SCAN_FLOP.match(cell) and pin == "SCD" and not inverted:
                     found.append(("flop", inst))
-                elif cell == lockup_cell and pin == "D":
+                elif cell == lockup_cell and pin == "D" and not inverted:
                     found.append(("lockup", inst))
                 elif BUFFER.match(cell) and pin == "A":
                     output = driver_net.get((inst, "X"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverted))
+                elif INVERTER.match(cell) and pin == "A" and not inst.startswith("spare_"):
+                    output = driver_net.get((inst, "Y"))
+                    if output:
+                        pending.append((output, 1 - inverted))
         return found
 
     chains = {}
