@@ -375,3 +375,70 @@ recorded in *Release 1.1* (``runs/release-1.1.rst``) and *Power of release
      - the reference is still picked from the arrivals at every corner,
        now among ungated flops only
      - ``make handoff-check``
+
+Release 1.2: spare cells and a metal-only change
+------------------------------------------------
+
+The plan's section on the spare pool and the first metal-only change was
+reviewed once more, working from the requirements, the plan and the released
+RTL, scripts and sign-off configuration. Five findings held (D1 to D5), and
+the plan was changed for each before the pool was placed. The runs named in
+the last column are recorded in *Release 1.2 base* (``runs/release-1.2-base.rst``)
+and *Release 1.2* (``runs/release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - 45 unchained spare flops failed the floorplan check's chain total,
+       a tied-low spare clock pin read as an untimed sink in the clock
+       report, and a pool delay cell used as a hold fix escaped the
+       hold-buffer report
+     - high
+     - one name pattern (``spare_*``) marks the pool; the scan checks count
+       unused spares apart and check their ties, the clock report leaves
+       them out and times used ones, the hold-buffer report counts used
+       pool delay cells; an early sign-off on the first placed pool
+     - ``make check``, ``scan-check-final``, ``clock-report``,
+       ``hold-buffers``, each with a bad case in ``report-cases``,
+       ``check-cases`` and ``scan-check-cases``; ``make signoff-early``
+   * - D2
+     - 13,000 um2 of pool on the release 1.1 netlist left no room in the
+       52 +/- 1% band, and a 150 um reach needed an estimated 15,500 to
+       20,000 um2
+     - medium
+     - the pool is capped at 10,500 um2 and the reach is 200 um, sized by
+       a distance map
+     - ``make check`` (52.97%), ``make spare-map`` (largest distance
+       196.6 um)
+   * - D3
+     - a count bit on a gated leaf, such as the timing registers' leaf,
+       never advances in the power-up sequence, so the refreshes repeat
+       and no port opens
+     - high
+     - the new flops take the sequence registers' leaf, found by query and
+       checked to pass no gate on its way to the mem clock mux
+     - ECO bench and gate-level runs, ``make clock-report`` on the ECO
+       layout (both flops ungated mem sinks)
+   * - D4
+     - the nearest chain was a 789-flop chain, giving 790 or 791 against
+       788, and a hop to a core_clk flop needed a lockup latch that the
+       pool lacks
+     - medium
+     - the two shorter chains hold the mem tree's flops in the base, and one
+       new flop joins each of them at a hop between two mem_clk flops
+     - ``make scan-check-final`` on the ECO layout (eight chains of 789)
+   * - D5
+     - changing rtl/ in place made make and CI place the eight-refresh RTL
+       from scratch, and the shipped metal-only database had no check
+     - medium
+     - rtl/, the flow and tb/ stay the base's; the change is patches in
+       eco/ applied to a copy, with its own sign-off configuration
+     - ``make signoff`` (both configurations), CI step ``make eco-bench
+       eco-bench-base``
