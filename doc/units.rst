@@ -223,3 +223,39 @@ Wrappers
 Each macro is ``u_macro`` inside its wrapper, with the BIST inputs tied
 off, A_DLY and B_DLY tied to 1, the bit masks all ones, and MEN held at 0
 while ``test_mode`` is 1.
+
+Spare cells and metal changes
+-----------------------------
+
+The spare pool belongs to no unit. Its 45 groups are placed by the layout
+flow after the first global placement, and every instance is named
+``spare_gNN_KIND`` (``KIND`` one of flop, nand2, nor2, and2, or2, xor2, mux2,
+aoi21, oai21, inv, buf1, buf4, delay, and the tie cells tielo, tielo_a to
+tielo_c and tiehi). The group's tie nets are ``spare_gNN_low`` (and
+``_low_a`` to ``_low_c``) and ``spare_gNN_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - unused
+     - in use
+   * - flop (``sg13g2_sdfrbpq_1``)
+     - D, SCD, SCE and CLK on a tie-low net, RESET_B on the tie-high net,
+       Q open
+     - CLK on a leaf of the tree that its logic uses, RESET_B on a net of
+       that domain's reset tree, SCE on the scan_en tree, SCD and Q in a
+       scan chain
+   * - gate
+     - every input on a tie-low net, output open
+     - inputs and output on functional nets, no pin left on a tie net
+
+A change of function never edits a unit's RTL in place. The unit's new RTL
+is a patch in ``eco/`` (``eco/sdram_ctrl.patch`` for release 1.2), applied
+to a copy, and the layout change copies the changed registers' next-state
+logic onto spares. In release 1.2 the second-refresh flag of sdram_ctrl
+becomes bit 0 of ``power_refreshes[2:0]``, and bits 1 and 2 are two spare
+flops on the sequence registers' ungated mem_clk leaf. The flops keep their
+instance names, so in the layout bit 0 is still
+``u_sdram_ctrl.second_refresh$_DFFE_PP0P_`` and bits 1 and 2 are spare
+flops. ``runs/release-1.2.rst`` lists each spare that the change used.
