@@ -716,15 +716,17 @@ scan-check-final: $(SIM_DIR)/final.v
 # metal change on it. For each, the sign-off command first, then the
 # project's own checks of what it does not measure, and the bad cases once.
 # Every step runs, and the target fails if any of them failed.
+# The pool's reach is a target of the base. A change uses spares, so its
+# layout is not held to it.
 LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
-	check-notch outline-pins gate-bench spare-map
-CASE_CHECKS = check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
+	check-notch outline-pins gate-bench
+BASE_CHECKS = spare-map check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
 	frozen-cases outline-pins-cases gate-bench-cases
 
 signoff-layout: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF) signoff/$(DESIGN).power.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 10 || status=1; \
-	for target in $(LAYOUT_CHECKS) $(if $(filter base,$(TARGET_LAYOUT)),$(CASE_CHECKS)); do \
+	for target in $(LAYOUT_CHECKS) $(if $(filter base,$(TARGET_LAYOUT)),$(BASE_CHECKS)); do \
 		$(MAKE) --no-print-directory TARGET_LAYOUT=$(TARGET_LAYOUT) $$target \
 			|| { echo "signoff: $(TARGET_LAYOUT) $$target failed"; status=1; }; \
 	done; \
