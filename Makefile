@@ -977,7 +977,7 @@ handoff-check:
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.lef \
 	$(HANDOFF)/adrastea_mif_pg.v $(HANDOFF)/adrastea_mif_scan.txt
 	cp $(SIM_DIR)/final.v $(HANDOFF)/adrastea_mif.v
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF)/adrastea_mif.gds
+	cp $(FINAL_GDS) $(HANDOFF)/adrastea_mif.gds
 	ls $(HANDOFF)
 
 .PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \

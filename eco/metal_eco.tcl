@@ -585,7 +585,7 @@ write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after.spef
 }
-puts "ECO after (func)"
+puts "ECO after (shift constraints)"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -through [get_pins -of_objects [get_cells {spare_*}]] -format end
