@@ -192,7 +192,25 @@ $(CHANGE_DIR)/scan_chains.txt: $(CHANGE_RESULTS)/6_1_fill.odb
 
 change: $(CHANGE_DEF) $(CHANGE_GDS)
 
-.PHONY: change
+# Only the metal and via masks of the signal routing may differ from the
+# base's. The bad case compares the base with release 1.0, whose cells
+# stand elsewhere, and must fail on the base layers.
+MASK_CHANGE_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py --map $(PLATFORM_DIR)/sg13g2.map --allowed $(MASK_CHANGE_LAYERS)
+
+mask-layers: $(CHANGE_GDS) $(BASE_GDS)
+	mkdir -p $(BUILD)/eco/reports
+	$(MASK_LAYERS) --base $(BASE_GDS) --change $(CHANGE_GDS) > $(BUILD)/eco/reports/mask_layers.txt; \
+		status=$$?; tail -n 3 $(BUILD)/eco/reports/mask_layers.txt; exit $$status
+
+mask-layers-cases: $(BASE_GDS) $(RELEASE_1_0_DEF)
+	mkdir -p $(BUILD)/reports
+	$(MASK_LAYERS) --base $(RELEASE_1_0_TREE)/build/layout/final.gds --change $(BASE_GDS) \
+		> $(BUILD)/reports/mask_layers_case.txt; test $$? -eq 1
+	grep -q '^FAIL layers outside .* differ: 1/0 ' $(BUILD)/reports/mask_layers_case.txt
+	@echo "mask-layers-cases: release 1.0 against the base failed on its base layers, as expected"
+
+.PHONY: change mask-layers mask-layers-cases
 
 # HAND-OFF LAYOUT
 # Sign-off, the reports and the hand-off below read the base's final layout,
@@ -719,8 +737,8 @@ scan-check-final: $(SIM_DIR)/final.v
 # The pool's reach is a target of the base. A change uses spares, so its
 # layout is not held to it.
 LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
-	check-notch outline-pins gate-bench
-BASE_CHECKS = spare-map check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
+	check-notch outline-pins gate-bench $(if $(filter change,$(TARGET_LAYOUT)),mask-layers)
+BASE_CHECKS = spare-map mask-layers-cases check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
 	frozen-cases outline-pins-cases gate-bench-cases
 
 signoff-layout: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF) signoff/$(DESIGN).power.toml

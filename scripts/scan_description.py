@@ -258,9 +258,14 @@ def describe(args):
     domains = dict(reversed(item.split("=")) for item in args.domain)
     clock, period, shift = read_shift_constraints(args.sdc)
 
-    # Every scan flop of the layout must be listed once.
+    # Every scan flop of the layout must be listed once, except the unused
+    # spare flops of the pool, whose clock pin sits on a tie-low net.
     listed = [name for chain in chains for kind, name, _ in chain["cells"] if kind == "flop"]
     scan_flops = {inst for inst, master in masters.items() if "test_scan_in" in cells.get(master, Cell()).scan}
+    tie_low = {net for net, pins in nets.items() if any(masters.get(inst) == "sg13g2_tielo" for inst, _ in pins)}
+    unused_spares = {inst for inst in scan_flops if re.match(r"^spare_g\d+_flop$", inst)
+                     and any(pins_of == (inst, "CLK") for net in tie_low for pins_of in nets[net])}
+    scan_flops -= unused_spares
     missing = sorted(scan_flops - set(listed))
     repeated = sorted(name for name, count in Counter(listed).items() if count > 1)
     if missing or repeated or set(listed) - scan_flops:
@@ -298,6 +303,7 @@ def describe(args):
              "shift " + " ".join(f"{port}={value}" for port, value in shift.items()),
              "capture " + " ".join(f"{port}={value}" for port, value in capture.items()),
              f"chains {len(chains)} flops {len(listed)} lockups {sum(len(c['cells']) for c in chains) - len(listed)}",
+             f"unused spare flops {len(unused_spares)}, in no chain, with clock, scan enable and data tied low",
              "cell lines give position, instance, cell, clock tree and clock domain",
              ""]
     for chain in chains:
