@@ -571,7 +571,11 @@ doc-image: $(FINAL_DEF)
 	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_RESOLUTION=4 \
 		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
 
-.PHONY: doc-image
+# The distance map of the base's pool, for the plan and the run record
+doc-spare-map: spare-map
+	cp $(REPORTS)/spare_map.png doc/spare_map.png
+
+.PHONY: doc-image doc-spare-map
 
 # CHECKS
 check: $(RESULTS)/3_place.odb $(CHECK_DEF)

@@ -4,21 +4,30 @@ Integration notes
 Adrastea-MIF is delivered as one hard block, ``adrastea_mif``, for the
 encoder chip's top level. These notes cover what the chip team needs to
 place it, connect it, feed it and time it. Port behaviour is in the
-Adrastea-MIF interface note. Figures below come from the release 1.1 layout
-and its sign-off run (``runs/release-1.1.rst``).
+Adrastea-MIF interface note. Figures below come from the release 1.2 layout
+and its sign-off run (``runs/release-1.2.rst``).
 
-Release 1.1 adds register clock gating inside the block. For the chip it
-changes these views and figures, and nothing else:
+Release 1.2 makes one change of function in metal only: the SDRAM power-up
+sequence issues eight AUTO REFRESH commands where release 1.1 issued two
+(*Adrastea-MIF interface*, power-up sequence). Its base layers are release
+1.2's base, which adds a pool of spare cells to release 1.1 and was signed
+off on its own. For the chip:
 
-- new timing views and new SDC files for both modes, with the budgets
-  counted from an ungated reference register;
-- the clock insertion per clock, mode and corner (table below), a little
-  later than in release 1.0;
-- the power on the workload, 13.7 mW against 33.6 mW, and the IR drop.
+- only the metal and via masks of the signal routing change from the base:
+  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1,
+  TopVia1, TopMetal1 and every base layer are the base's, as
+  ``make mask-layers`` shows on the two GDS files;
+- the outline, the pins and the abstract LEF are release 1.0's, and the
+  hand-off checks compare them with release 1.0's layout;
+- the GDS, the netlists, the SPEF, the timing views and the scan
+  description are issued again from the changed layout. Two chains gained
+  a flop, so all eight now hold 789 flops;
+- the SDC files are written again from the changed layout with the same
+  reference registers.
 
-The outline, the pins and the abstract LEF are those of release 1.0, and
-sign-off's frozen check and the hand-off checks compare them with release
-1.0's layout.
+Release 1.1 added register clock gating inside the block, with new timing
+views and SDC files for both modes, a later clock insertion, and the power
+on the workload down from 33.6 to 13.7 mW.
 
 Outline and pins
 ----------------

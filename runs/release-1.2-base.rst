@@ -1,0 +1,111 @@
+Release 1.2 base: release 1.1 with a spare-cell pool
+====================================================
+
+The base of release 1.2 is release 1.1's RTL, constraints and flow, with
+release 1.0's outline, pins and strip scale, plus a pool of spare cells in
+the base layers (*Adrastea-MIF plan*, spare cells). Its masks are the ones
+that stay for every later metal change, so it is signed off as a release in
+its own right. The metal change of release 1.2 is recorded in
+``runs/release-1.2.rst``.
+
+The pool
+--------
+
+``flow/spares.tcl`` places the pool right after the first global placement
+and the scan stitch. It puts one group at the centre of the registers of
+each of 14 control units, then adds groups at the centre of the uncovered
+cells around the logic cell farthest from every group, until every logic
+cell has a group within 200 um. That took 31 more groups, 45 in all.
+
+=========  ======  =====================  =========
+kind       cells   cell                   area um2
+=========  ======  =====================  =========
+flop       45      sg13g2_sdfrbpq_1       2,857.7
+nand2      45      sg13g2_nand2_1         326.6
+nor2       45      sg13g2_nor2_1          326.6
+and2       45      sg13g2_and2_1          408.2
+or2        45      sg13g2_or2_1           408.2
+xor2       45      sg13g2_xor2_1          653.2
+mux2       45      sg13g2_mux2_1          816.5
+aoi21      45      sg13g2_a21oi_1         408.2
+oai21      45      sg13g2_o21ai_1         408.2
+inv        45      sg13g2_inv_1           244.9
+buf1       45      sg13g2_buf_1           326.6
+buf4       45      sg13g2_buf_4           653.2
+delay      45      sg13g2_dlygate4sd3_1   734.8
+tielo      180     sg13g2_tielo           1,306.4
+tiehi      45      sg13g2_tiehi           326.6
+total      810                            10,206.0
+=========  ======  =====================  =========
+
+Every group got a delay cell, since the 45 groups fit the 10,500 um2 cap
+with them. The starting utilization is 52.97% with the pool and 52.64%
+without it (``make check``), inside 52 +/- 1%. The plan's estimate of
+13,000 um2 of room was high: 0.36% of the 3,057,297 um2 core is about
+11,000 um2, which is why the cap is 10,500.
+
+Distance map (``make spare-map``): the farthest logic cell from a free
+spare flop is 196.6 um away (``u_me_port.transport_data[118]`` at 297.8,
+1695.3), the median is 88.5 um, and every cell is within 200 um. Worst
+distance per 100 um square, top row first (digit d: up to (d+1)/10 of
+200 um, o: a spare flop, .: no logic cell)::
+
+    558..................
+    5o995o5o5o665........
+    576653525265o........
+    o76o........6........
+    7o79........5........
+    85787o575oo5o........
+    988o........6........
+    677675o75575o8764645.
+    5o8887576o7o67o5o6o3.
+    789o67o6778568467677.
+    687......o5......o67.
+    563......54......677o
+    7o78o56o77995o5o56o65
+    866......o4......8765
+    o56......55......986o
+    68975o357667678776677
+    o896o67o65o7o57o77o65
+
+The picture ``doc/spare_map.png`` shows the same map at 5 um.
+
+Scan chain order
+----------------
+
+The stitch now gives the two shorter chains (788 flops) to the mem tree's
+flops, so that a spare mem_clk flop can join each of them in metal with no
+lockup latch (finding D4). Chain 0 holds mem_clk flops only, chain 1 its
+first 662 flops on mem_clk and the rest on core_clk behind its one lockup
+latch, and chains 2 to 7 hold 789 flops each, as before.
+
+Early sign-off on the first placed pool
+---------------------------------------
+
+The first placed pool failed sign-off's early run::
+
+    FAIL  constrained  16 of 19 items passed
+            fail clock/func: 45 register clock pins have no clock: spare_g00_flop/CLK, ...
+            fail registers: 45 registers are clocked in no mode: spare_g00_flop/CLK, ...
+
+The cause was the pool script, not sign-off: it tied only pins of signal
+type, and a flop's CLK pin is of clock type, so every spare clock pin was
+left unconnected. With CLK on the tie-low net the early run passed
+(``constrained 19 of 19``), and so did the whole run, so a tied spare clock
+pin reads as constant and sign-off's configuration needs no entry for the
+pool.
+
+Sign-off
+--------
+
+To be filled from the release run.
+
+What was not done
+-----------------
+
+- The pool's reach is judged by straight-line distance between cell
+  centres, not by routed length.
+- The hold buffers grew from 1.87% to 2.26% of cell area against release
+  1.1, because the placement moved with the pool and the new chain order.
+  Seven hold buffers are untimed by the project's report, against one in
+  release 1.1; they were not traced.
