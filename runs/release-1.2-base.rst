@@ -107,5 +107,10 @@ What was not done
   centres, not by routed length.
 - The hold buffers grew from 1.87% to 2.26% of cell area against release
   1.1, because the placement moved with the pool and the new chain order.
-  Seven hold buffers are untimed by the project's report, against one in
-  release 1.1; they were not traced.
+- Seven hold buffers are untimed in every mode and corner of the
+  project's report, against one in release 1.1. Traced back, all seven sit
+  on the scan_en tree (scan_en, hold14831, hold14832, the input buffer,
+  inverter pairs, then hold14756 and hold15100 among others). Only the
+  flow's own constraints, which leave scan_en free, time them; the func and
+  shift constraints hold scan_en constant, as in *Untimed hold buffer*
+  (``runs/untimed-hold-buffer.rst``). They are counted under other paths.
