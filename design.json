@@ -87,7 +87,7 @@
       "+test=cfg_reset +seed=1",
       "+test=reset_sweep +seed=1",
       "+test=hold_overlap +seed=1",
-      "+test=starvation,miss_behind_hits +seed=1",
+      "+test=starvation,miss_behind_hits,refresh_timing +seed=1",
       "+test=axi,scan_clock +seed=1"
     ]
   },

@@ -2800,6 +2800,7 @@ module adrastea_mif_tb;
         "write_wrap":       test_write_wrap();
         "miss_behind_hits": test_miss_behind_hits();
         "scan_clock":       test_scan_clock();
+        "refresh_timing":   test_refresh_timing();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -2965,6 +2966,53 @@ module adrastea_mif_tb;
                      precharge - u_sdram.last_read[0], bound - u_sdram.last_read[0]));
       drain();
     end
+  endtask
+
+  // TIMING1 values whose tRFC bit 1 and tREFI bit 3 are 0, where the reset values have them at 1.
+  // bring_up applies the first set before the power-up sequence and apply_config loads the second
+  // through a closing sequence, so both loads of the timing copy are used.
+  task automatic test_refresh_timing();
+    reg_set_t r;
+    r = fast_regs();
+    r.timing1 = make_timing1(40, 400);
+    plain_traffic();
+    bring_up(1, r);
+    refresh_then_activate(r);
+    r.timing1 = make_timing1(36, 336);
+    apply_config(r);
+    refresh_then_activate(r);
+  endtask
+
+  // Two refresh intervals pass with nothing queued, which the SDRAM model holds to tREFI. A row
+  // miss queued just after the next AUTO REFRESH then waits for tRFC alone, so its ACTIVATE must
+  // follow within 2 cycles of tRFC.
+  task automatic refresh_then_activate(reg_set_t r);
+    rect_t miss;
+    int idle;
+    int refreshes;
+    int n;
+    longint refresh;
+    longint activate;
+    drain();
+    idle = u_sdram.idle_refreshes;
+    refreshes = u_sdram.refreshes;
+    n = 0;
+    while (u_sdram.refreshes < refreshes + 3 && n < 8 * t_refi(r)) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(u_sdram.idle_refreshes >= idle + 2,
+         $sformatf("refresh test: %0d idle refresh intervals seen, 2 expected", u_sdram.idle_refreshes - idle));
+    #1ns;
+    refresh = u_sdram.last_ref;
+    miss = '0;
+    miss.frame = 2'd2;
+    push_mc(miss);
+    wait_bank_command("ACTIVATE", refresh, 500, activate);
+    need(activate >= refresh + t_rfc(r) && activate <= refresh + t_rfc(r) + 2,
+         $sformatf("refresh test: ACTIVATE %0d cycles after the AUTO REFRESH, tRFC is %0d", activate - refresh,
+                   t_rfc(r)));
+    drain();
   endtask
 
   // SCAN CLOCK IN TEST MODE

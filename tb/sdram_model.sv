@@ -77,6 +77,8 @@ module sdram_model
   longint refresh_limit = 0;
   bit refresh_overdue = 0;
   int refresh_late_max = 0;            // cycles beyond tREFI, over the run
+  bit command_since_ref = 1;           // a command other than AUTO REFRESH since the last one
+  int idle_refreshes = 0;              // refresh intervals with nothing else in them
   int powerup_refreshes = 0;
   int mode_cl = 3;
   bit dqm_low = 0;
@@ -158,6 +160,7 @@ module sdram_model
     last_read_any = NEVER;
     last_ref = NEVER;
     last_lmr = NEVER;
+    command_since_ref = 1;
   endfunction
 
   function automatic bit all_closed();
@@ -199,6 +202,15 @@ module sdram_model
       need_gap(last_pre[b], t_rp(active), $sformatf("tRP bank %0d to AUTO REFRESH", b));
     if (state == S_READY && last_ref != NEVER && cycle - last_ref - t_refi(active) > refresh_late_max)
       refresh_late_max = int'(cycle - last_ref - t_refi(active));
+    // With no burst and no open bank to wait for, the interval may exceed tREFI only by the one
+    // cycle that the controller takes to see the count end, which still catches a tREFI off by more.
+    if (state == S_READY && last_ref != NEVER && !command_since_ref) begin
+      idle_refreshes++;
+      need(cycle - last_ref <= longint'(t_refi(active) + 1),
+           $sformatf("AUTO REFRESH %0d cycles after the last one with no command between, tREFI is %0d",
+                     cycle - last_ref, t_refi(active)));
+    end
+    command_since_ref = 0;
     last_ref = cycle;
     refresh_limit = refresh_allowed(active);
     refresh_overdue = 0;
@@ -342,6 +354,8 @@ module sdram_model
       if (trace && command != CMD_NOP)
         $display("%t sdram %b ba %0d addr 0x%04h", $realtime, command, ba, addr);
       if (cke && state != S_RESET && command != CMD_NOP) begin
+        if (command != CMD_REF)
+          command_since_ref = 1;
         case (state)
           S_WAIT: begin
             // The power-up wait tells which set the mem domain took, and every later check uses that set.
