@@ -80,7 +80,7 @@
       "+test=workload +seed=1",
       "+test=backpressure +seed=1",
       "+test=order,same_burst,write_wrap +seed=1",
-      "+test=me_edges +seed=1",
+      "+test=me_edges,response_queue +seed=1",
       "+test=apply +seed=1",
       "+test=core_reset +seed=1",
       "+test=mem_reset +seed=1",

@@ -2801,6 +2801,7 @@ module adrastea_mif_tb;
         "miss_behind_hits": test_miss_behind_hits();
         "scan_clock":       test_scan_clock();
         "refresh_timing":   test_refresh_timing();
+        "response_queue":   test_response_queue();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -3013,6 +3014,33 @@ module adrastea_mif_tb;
          $sformatf("refresh test: ACTIVATE %0d cycles after the AUTO REFRESH, tRFC is %0d", activate - refresh,
                    t_rfc(r)));
     drain();
+  endtask
+
+  // me_rsp_ready is held low until the response queue is full, then every word is taken in order.
+  // The queue's write position moves on by six words a round, so seven rounds start the fill at
+  // every entry.
+  task automatic test_response_queue();
+    int n;
+    plain_traffic();
+    bring_up(1, fast_regs());
+    push_me(1, 0, 20, 10);
+    for (int round = 0; round < 7; round++) begin
+      me_rsp_ready_pct = 0;
+      for (int i = 0; i < 8; i++)
+        push_me(0, 0, 0, 0, (37 * round + 13 * i) % 129, (11 * round + 5 * i) % 48);
+      n = 0;
+      while (me_expect.size() < 7 && n < 5000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      wait_cycles(40);
+      need(me_expect.size() >= 7,
+           $sformatf("response queue test: %0d READs waiting in round %0d, at least 7 expected", me_expect.size(),
+                     round));
+      me_rsp_ready_pct = 100;
+      drain();
+    end
+    need(me_checked >= 49, $sformatf("response queue test: %0d responses checked", me_checked));
   endtask
 
   // SCAN CLOCK IN TEST MODE
