@@ -1470,11 +1470,16 @@ module adrastea_mif_tb;
     repeat (n) @(posedge core_clk);
   endtask
 
+  // DROPPED saturates at 65535.
   task automatic check_dropped();
     logic [31:0] value;
+    int low;
+    int high;
+    low = dropped_min > 65535 ? 65535 : dropped_min;
+    high = dropped_max > 65535 ? 65535 : dropped_max;
     reg_read(ADDR_DROPPED, value);
-    need(int'(value[15:0]) >= dropped_min && int'(value[15:0]) <= dropped_max && value[31:16] == 16'h0,
-         $sformatf("DROPPED reads %0d, expected %0d to %0d", value, dropped_min, dropped_max));
+    need(int'(value[15:0]) >= low && int'(value[15:0]) <= high && value[31:16] == 16'h0,
+         $sformatf("DROPPED reads %0d, expected %0d to %0d", value, low, high));
   endtask
 
   function automatic reg_set_t fast_regs();
@@ -2802,6 +2807,7 @@ module adrastea_mif_tb;
         "scan_clock":       test_scan_clock();
         "refresh_timing":   test_refresh_timing();
         "response_queue":   test_response_queue();
+        "dropped":          test_dropped();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -3041,6 +3047,54 @@ module adrastea_mif_tb;
       drain();
     end
     need(me_checked >= 49, $sformatf("response queue test: %0d responses checked", me_checked));
+  endtask
+
+  // Every round drops a whole request of 128 bursts, which has given one beat when mem_rst_n
+  // falls. The SDRAM stays in its power-up wait throughout, so no write completes and every drop
+  // is certain. The count is checked after the first round and then driven past its saturation.
+  task automatic test_dropped();
+    reg_set_t r;
+    rect_t request;
+    logic [31:0] value;
+    int beats;
+    int rounds;
+    run_limit = run_limit + 4ms;
+    plain_traffic();
+    bring_up(1, fast_regs());
+    r = fast_regs();
+    r.init = 32'd60000;
+    apply_config(r);
+    reg_write(ADDR_DROPPED, 32'h0);
+    request = '0;
+    request.frame = 2'd1;
+    request.cols = 2'd3;
+    request.pairs = 5'd31;
+    rounds = 0;
+    while (dropped_min < 65536 + 256 && rounds < 700) begin
+      wait_ports_open();
+      beats = rw_beats_sent;
+      push_rw(request);
+      while (rw_beats_sent == beats) @(posedge core_clk);
+      mem_reset_pulse(16);
+      while (rw_beats.size() > 0 || rw_todo.size() > 0 || rw_data_valid) @(posedge core_clk);
+      rounds++;
+      if (rounds == 1) begin
+        wait_cycles(600);
+        need(dropped_min == 128 && dropped_max == 128,
+             $sformatf("dropped test: %0d to %0d bursts expected after one round, 128 intended", dropped_min,
+                       dropped_max));
+        check_dropped();
+      end
+    end
+    wait_cycles(1000);
+    need(dropped_min > 65535, $sformatf("dropped test: only %0d bursts dropped in %0d rounds", dropped_min, rounds));
+    reg_read(ADDR_DROPPED, value);
+    need(value == 32'h0000_FFFF, $sformatf("DROPPED reads 0x%08h after %0d drops, 0x0000ffff expected", value,
+                                           dropped_min));
+    check_dropped();
+    reg_write(ADDR_DROPPED, 32'h0);
+    reg_read(ADDR_DROPPED, value);
+    need(value == 32'h0, "DROPPED not cleared by a write after saturation");
   endtask
 
   // SCAN CLOCK IN TEST MODE
