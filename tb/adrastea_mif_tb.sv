@@ -2807,6 +2807,7 @@ module adrastea_mif_tb;
         "scan_clock":       test_scan_clock();
         "refresh_timing":   test_refresh_timing();
         "response_queue":   test_response_queue();
+        "buffer_full":      test_buffer_full();
         "dropped":          test_dropped();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
@@ -3047,6 +3048,45 @@ module adrastea_mif_tb;
       drain();
     end
     need(me_checked >= 49, $sformatf("response queue test: %0d responses checked", me_checked));
+  endtask
+
+  // A request of 128 bursts fills every write-buffer slot in the power-up wait, and the data of the
+  // request behind it can only go into slot 0 once that slot's burst has been written.
+  task automatic test_buffer_full();
+    reg_set_t r;
+    rect_t full;
+    rect_t next;
+    int beats;
+    int powerups;
+    int writes;
+    r = fast_regs();
+    r.init = 32'd2000;
+    full = '0;
+    full.frame = 2'd1;
+    full.cols = 2'd3;
+    full.pairs = 5'd31;
+    next = '0;
+    next.frame = 2'd1;
+    next.mbx = 7'd40;
+    next.pairs = 5'd7;
+    plain_traffic();
+    powerups = u_sdram.powerups;
+    writes = u_sdram.writes;
+    fork
+      bring_up(1, r);
+      begin
+        wait_ports_open();
+        beats = rw_beats_sent;
+        push_rw(full);
+        push_rw(next);
+        while (rw_beats_sent < beats + 512 && u_sdram.powerups == powerups) @(posedge core_clk);
+        need(u_sdram.powerups == powerups,
+             $sformatf("buffer test: %0d beats taken in the power-up wait, 512 expected", rw_beats_sent - beats));
+      end
+    join
+    drain();
+    need(u_sdram.writes == writes + 136, $sformatf("buffer test: %0d bursts written, 136 expected",
+                                                   u_sdram.writes - writes));
   endtask
 
   // Every round drops a whole request of 128 bursts, which has given one beat when mem_rst_n
