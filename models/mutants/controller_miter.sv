@@ -86,6 +86,7 @@ module controller_miter
   ) u_original_scheduler (
     .clk             (clk),
     .mem_reset_n     (mem_reset_n),
+    .scan_en         (1'b0),
     .cross_mem_block (cross_mem_block),
     .timing          (original.timing),
     .entry_valid     (entry_valid),
@@ -110,6 +111,7 @@ module controller_miter
     .clk               (clk),
     .mem_reset_n       (mem_reset_n),
     .cross_mem_reset_n (cross_mem_reset_n),
+    .scan_en           (1'b0),
     .mem_cfg           (mem_cfg),
     .mem_cfg_valid     (mem_cfg_valid),
     .mem_cfg_new       (mem_cfg_new),
@@ -166,6 +168,7 @@ module controller_miter
   ) u_mutant_scheduler (
     .clk             (clk),
     .mem_reset_n     (mem_reset_n),
+    .scan_en         (1'b0),
     .cross_mem_block (cross_mem_block),
     .timing          (mutant.timing),
     .entry_valid     (entry_valid),
@@ -190,6 +193,7 @@ module controller_miter
     .clk               (clk),
     .mem_reset_n       (mem_reset_n),
     .cross_mem_reset_n (cross_mem_reset_n),
+    .scan_en           (1'b0),
     .mem_cfg           (mem_cfg),
     .mem_cfg_valid     (mem_cfg_valid),
     .mem_cfg_new       (mem_cfg_new),

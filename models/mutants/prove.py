@@ -33,12 +33,20 @@ PROOFS = [
         "name": "controller",
         "module": "sdram_ctrl",
         "source": "rtl/sdram_ctrl.sv",
-        "files": ["rtl/mif_pkg.sv", "rtl/scheduler.sv", "rtl/sdram_ctrl.sv"],
+        # Several registers of both units sit behind gates with no load enable on the D side, so the
+        # gates keep their enables here, as latches on the proof's clock edges.
+        "files": ["rtl/mif_pkg.sv", "models/mutants/clock_gate_latch.sv", "rtl/scheduler.sv", "rtl/sdram_ctrl.sv"],
         "miter": "controller_miter.sv",
         "top": "controller_miter",
-        "edits": [("          state <= COLD;\n        end\n      endcase\n",
-                   "          state <= COLD;\n        end\n      endcase\n"
-                   "      timing_trcd <= waited && banks_closed && config_stale ? mem_cfg.trcd : timing_trcd;\n")],
+        "multiclock": True,
+        "check_depth": 24,
+        # The timing copy sits behind its own gate, so the mutant opens that gate for the CLOSING rule too.
+        "edits": [("    .enable      (timing_load | (state == COLD)),\n",
+                   "    .enable      (timing_load | (state == COLD) | (waited & banks_closed & config_stale)),\n"),
+                  ("    end else if (timing_load) begin\n      mode_cl3 <= mem_cfg.cl3;\n",
+                   "    end else if (!timing_load) begin\n"
+                   "      if (waited && banks_closed && config_stale) timing_trcd <= mem_cfg.trcd;\n"
+                   "    end else begin\n      mode_cl3 <= mem_cfg.cl3;\n")],
         "check_edits": [],
         "check_parameters": {"COMPARE_TIMING": 1},
         # The scheduler reads the tRCD copy in one place whatever the queue depth. At the design's
@@ -79,10 +87,11 @@ def run_job(proof, work, mode, edits, parameters, limit):
     if mode == "prove":
         depth = f"depth {proof['depth']}\n" if "depth" in proof else ""
     else:
-        depth = "depth 12\n"
+        depth = f"depth {proof.get('check_depth', 12)}\n"
+    clocks = "multiclock on\n" if proof.get("multiclock") else ""
     job = work / f"{proof['name']}.sby"
     job.write_text(
-        f"[options]\nmode {mode}\n{depth}\n"
+        f"[options]\nmode {mode}\n{depth}{clocks}\n"
         f"[engines]\n{engine}\n\n"
         f"[script]\nread_slang {' '.join(sources)} --top {proof['top']}{settings}\n"
         f"chformal -remove {rtl_checks}\n"
