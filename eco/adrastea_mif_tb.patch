@@ -1,14 +1,14 @@
 --- a/tb/adrastea_mif_tb.sv
 +++ b/tb/adrastea_mif_tb.sv
-@@ -2800,6 +2800,7 @@
-         "write_wrap":       test_write_wrap();
-         "miss_behind_hits": test_miss_behind_hits();
-         "scan_clock":       test_scan_clock();
+@@ -2809,6 +2809,7 @@
+         "response_queue":   test_response_queue();
+         "buffer_full":      test_buffer_full();
+         "dropped":          test_dropped();
 +        "power_up":         test_power_up();
          default:            fail($sformatf("unknown test %s", later_tests[i]));
        endcase
      end
-@@ -3157,6 +3158,190 @@
+@@ -3327,6 +3328,190 @@
      drain();
    endtask
  
@@ -199,7 +199,7 @@
    // RUN CONTROL
    bit finished = 0;
  
-@@ -3207,6 +3392,7 @@
+@@ -3377,6 +3562,7 @@
        "reset_all":   test_reset_all();
        "starvation":  test_starvation();
        "axi":         test_axi();

@@ -15,9 +15,9 @@
  
    typedef struct packed {
      int unsigned key;
-@@ -78,6 +79,9 @@
-   bit refresh_overdue = 0;
-   int refresh_late_max = 0;            // cycles beyond tREFI, over the run
+@@ -80,6 +81,9 @@
+   bit command_since_ref = 1;           // a command other than AUTO REFRESH since the last one
+   int idle_refreshes = 0;              // refresh intervals with nothing else in them
    int powerup_refreshes = 0;
 +  longint powerup_precharge = NEVER;   // PRECHARGE all of the last power-up sequence
 +  longint powerup_refresh [$];         // its AUTO REFRESH commands
@@ -25,7 +25,7 @@
    int mode_cl = 3;
    bit dqm_low = 0;
    int reset_edges = 0;
-@@ -281,6 +285,27 @@
+@@ -293,6 +297,27 @@
        write_log.push_back('{key: write_key, data: write_data, cycle: cycle});
    endfunction
  
@@ -53,7 +53,7 @@
    // COMMAND SAMPLING
    logic [31:0] drive_next = '0;
  
-@@ -289,6 +314,10 @@
+@@ -301,6 +326,10 @@
      cycle++;
      command = {cs_n, ras_n, cas_n, we_n};
  
@@ -64,7 +64,7 @@
      if (!rst_n) begin
        // Pins that are not reset asynchronously still show their last word at the first edge of a
        // reset, and the device takes it.
-@@ -363,25 +392,35 @@
+@@ -377,25 +406,35 @@
                do_precharge();
                state = S_REFRESH;
                powerup_refreshes = 0;
