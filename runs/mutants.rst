@@ -213,3 +213,148 @@ What was not checked
 * The controller proof runs at a queue depth of 4, not 14.
 * The 12 runs together take about 7 seconds in Verilator on this machine,
   of which the three extended runs take about 2.
+
+Release 1.2
+-----------
+
+The register clock gating of release 1.1 moved the draw, and the bench of
+that release was locked, so the mutation check passed there with five
+survivors. With the bench open again we wrote a test from the interface
+specification for each of them. The design was not changed. The first four
+tests below were run on the sign-off's own mutated netlist
+(``+signoff_mutant=N``) and failed there before the whole check was
+repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test, run
+     - failure seen on the mutant
+   * - ``sdram_ctrl.sv:138``, bit 3 of the loaded ``timing_trefi`` stuck at 1
+     - ``refresh_timing``, run ``test=starvation,miss_behind_hits,refresh_timing``
+     - ``AUTO REFRESH 409 cycles after the last one with no command between,
+       tREFI is 400``
+   * - ``sdram_ctrl.sv:127``, ``timing_trfc[1]`` stuck at 1
+     - ``refresh_timing``, same run
+     - ``refresh test: ACTIVATE 43 cycles after the AUTO REFRESH, tRFC is 40``
+   * - ``me_port.sv:195``, ``queue_write[2]`` stuck at 0 in the load of
+       response queue entry 0
+     - ``response_queue``, run ``test=me_edges,response_queue``
+     - ``ME data for x 13 y 5 (window at mb 20,10 frame 0)``
+   * - ``axi_regs.sv:297``, the saturation term of the DROPPED counter
+     - ``dropped``, run ``test=reset_sweep,dropped``
+     - ``DROPPED reads 0x00000100 after 65792 drops, 0x0000ffff expected``
+   * - ``wb_ctrl.sv:176``, ``completion`` stuck at 1 in the busy clear of
+       write-buffer slot 72
+     - none
+     - survives, see below
+
+Both timing mutants only lengthen a timing, and the reset values already
+have the stuck bits at 1. ``refresh_timing`` programs TIMING1 over AXI with
+those bits at 0 (tRFC 40 and tREFI 400 before the power-up sequence, then
+tRFC 36 and tREFI 336 by an apply). The SDRAM model now holds every refresh
+interval that contains no other command to the programmed tREFI, and the
+test queues one row miss just after a refresh, whose ACTIVATE must come
+within 2 cycles of tRFC. The controller measures 401 cycles for an idle
+interval of tREFI 400, one more than the interface note allows, because
+the count is reloaded with tREFI - 1 and the closing state takes one cycle
+before the refresh. The model allows that one cycle. The spacing or the
+count load should be settled in the interface note.
+
+``response_queue`` holds ``me_rsp_ready`` low while eight READs go in, so
+the output register and six queue entries fill, then takes every word. The
+queue's write position moves on by six words a round, and seven rounds
+start the fill at every entry.
+
+``dropped`` checks an exact count of 128 after one mem reset, then drops
+whole requests of 128 bursts (one beat given, the SDRAM held in its
+power-up wait) until more than 65,535 have been dropped. DROPPED must read
+65,535 and clear on a write. The mutant's run passed saturation about
+2.6 ms into the simulation, and the whole run takes 6.2 s in Verilator, so
+no proof was needed. The mutant
+of the draw wraps to 256.
+
+``buffer_full`` fills every write-buffer slot in the power-up wait and
+queues a second request behind it. It fails on the same busy-clear change
+placed on every slot (``SDRAM write of burst 0x020000 does not carry the
+oldest data written to it``), but not on the drawn one at slot 72.
+
+Write-buffer busy clear at slot 72
+----------------------------------
+
+The mutant clears ``busy[72]`` at any edge where the busy gate opens and
+the completion register holds tag 72. For that to overwrite data, the
+register must still hold 72 at a first beat into another slot while slot
+72 holds a burst, and the writer must then come round the ring to slot 72
+before the SDRAM has written it. Tag 72 is also the tag of search-window
+fill slot 8. So a read completion of fill slot 8 must land between a write
+completion and the refill of that slot while the buffer is full. The bench
+fills the buffer only in a power-up wait. There no completion occurs and
+the register holds tag 0 from the crossing reset, which ``buffer_full``
+covers. In running traffic the walker takes a new request only once most
+of the previous one has been commanded, so the buffer never refills to
+full.
+
+We tried three variants with a search-window fill and 128 MC reads against
+a full buffer: write data held back until a READ had completed on a
+slow-refresh setup, random holds of the write data, and first beats held
+while a READ was less than 16 to 20 cycles old. None caught the change at
+slot 72, and the first two also missed it at slots 5, 40, 100 and 127. A
+debug print in a scratch copy of the RTL showed that the last variant
+never refilled a slot after a read completion while the tagged slot was
+busy. The mutant stays listed.
+
+Controller proof
+----------------
+
+The controller's proof in ``models/mutants`` no longer elaborated on the
+gated RTL. Its harness had no clock gate, left ``scan_en`` open and wrote
+``timing_trcd`` from a second block. The proof now reads a latch clock gate
+model (``clock_gate_latch.sv``), runs with ``multiclock on`` and ties
+``scan_en`` to 0. The mutation is placed in the gated timing block, and its
+gate is opened by the CLOSING rule as well, so the tRCD copy is still
+loaded by that rule in every state. The gate must keep its enable, because
+several registers of the scheduler and controller have no load enable on
+the D side. k-induction of depth 1 proves the miter in about 20 seconds
+at a queue depth of 4.
+
+Planted differences in the mutant half, with the proof otherwise
+unchanged:
+
+=============================================  ================  ==================
+planted change                                 prove (depth 1)   bmc (depth 24)
+=============================================  ================  ==================
+completion tag gate held open                  UNKNOWN           FAIL at step 3
+burst length field of the mode word set to 7   UNKNOWN           FAIL at step 15
+=============================================  ================  ==================
+
+``prove.py`` reports anything but PASS as a failure. ``make model`` then
+printed::
+
+    PASS crossing: 7972423 states, 80 s
+    PASS pick: 3516910 states, 65 s
+    PASS mapper: the mutant of rtl/addr_mapper.sv is equal at the ports, and the check run found its difference
+    PASS controller: the mutant of rtl/sdram_ctrl.sv is equal at the ports, and the check run found its difference
+
+Results of release 1.2
+----------------------
+
+Both runs are ``signoff run --only lock,design,bench,coverage,mutants``.
+
+=====================================  ===========  ===========  ==========  ==============  ===================
+commit                                 all (26)     control (14) survivors   bench, 12 runs  lines, branches
+=====================================  ===========  ===========  ==========  ==============  ===================
+``22977bb``, release 1.1 bench         26 of 30     19 of 20     5           17.5 s          99.20%, 94.51%
+``9ad411f``, tests above               29 of 30     20 of 20     slot 72     24.0 s          99.20%, 94.51%
+=====================================  ===========  ===========  ==========  ==============  ===================
+
+The bench times are the sums of Verilator's wall time over the 12 runs.
+The longest run is ``hold_overlap`` at 9.2 s, then ``reset_sweep,dropped``
+at 6.2 s. The new tests reach no RTL line or branch that the bench missed
+before. The mutation check took 317 s after the change and 484 s before.
+
+Not checked in release 1.2: the gate-level bench, the rest of the sign-off
+and the bench with the clock gates held open or shut were not run on these
+commits. The refresh rule holds idle intervals to tREFI + 1, and the
+controller proof still runs at a queue depth of 4.
