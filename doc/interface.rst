@@ -435,11 +435,14 @@ samples the commands (values from the applied ``TIMING0`` and ``TIMING1``):
 
 READ and WRITE go only to an open bank and ACTIVATE only to a closed one.
 AUTO REFRESH and LOAD MODE REGISTER are issued only with every bank closed.
-Two AUTO REFRESH commands are never more than ``tREFI`` cycles apart once the
-power-up sequence has ended, except that a refresh may wait for the burst in
-progress and the precharges it needs, at most
+Two AUTO REFRESH commands are never more than ``tREFI + 1`` cycles apart
+once the power-up sequence has ended, except that a refresh may wait for the
+burst in progress and the precharges it needs, at most
 ``16 + max(tRAS, 8 + tWR) + tRP`` cycles more (29 cycles at the reset
-values). A configuration reload also issues one AUTO REFRESH after the mode
+values). The one cycle over ``tREFI`` is the cycle in which the sequencer
+leaves normal operation to close the banks, which it takes even when every
+bank is already closed, so a part's refresh interval should be programmed
+at least one cycle short of its own limit. A configuration reload also issues one AUTO REFRESH after the mode
 register is loaded, and the interval restarts there.
 
 The controller wastes no cycle on a command that waits for a single timing
