@@ -14,63 +14,78 @@ outline.
 
 ![Routed layout](doc/layout.png)
 
-**Release 1.1 is commit `57d414c`.** It adds register clock gating: 93
-clock gates stop 4,469 of the 6,310 flops while they hold, and the power on
-the workload falls from 33.6 to 13.7 mW, with release 1.0's outline, pins
-and LEF. On a clean checkout of it (empty build folder), `make signoff`
-ended in `SIGNOFF PASS adrastea_mif: 31 passed`, both modes at the slow,
-typical and fast corners, with the power goal, sign-off's frozen check
-against release 1.0's layout and the record check, and the project's own
-checks passed. `make handoff` and `make handoff-check` in the same checkout
-built every view and passed every check, and the kit's extra DRC rules ran
-clean on the same layout. CI passed on that commit. Later
-commits change only documents, run records and the mapper's mutant proof of
-`make model`, which is outside the layout, sign-off and CI. Records:
-`runs/release-1.1.rst`, `runs/clock-gating.rst`, `runs/power-1.0.rst`.
+**This commit is release 1.2.** It keeps release 1.1's function and adds a
+pool of spare cells to the base layers, then makes the first change of
+function in metal only: the SDRAM power-up sequence issues eight AUTO
+REFRESH commands where release 1.1 issued two, because the board's SDRAM
+part asks for eight. Release 1.2 has two layouts, both signed off:
 
-Release 1.0 is commit `51956df`. `make release-1.0` rebuilds its layout
-from that commit in `build/release-1.0` with its own flow, and the frozen
-and outline checks compare against it (`runs/release-1.0.rst`).
+- the **base**, release 1.1's RTL and flow with 45 groups of spare cells
+  (10,206 um2) placed after global placement, every logic cell within
+  200 um of a spare flop, and the two shorter scan chains on the mem tree.
+  Its masks stay for every later metal change;
+- the **change**, `eco/metal_eco.tcl` on the base's final database: the
+  refresh count on ten spares found by query, two spare flops joined to the
+  two shorter scan chains, and 29 nets rerouted. No cell is added, moved or
+  resized, and only Via1 to Via4 and Metal2 to Metal5 differ from the base.
+
+The base's RTL, flow and testbench are in `rtl/`, `flow/` and `tb/`, so
+`make` rebuilds the base from the checkout. The change's RTL, bench and
+model edits are patches in `eco/`, which make applies to a copy under
+`build/eco/source`. `make signoff` signs off the base with
+`signoff/adrastea_mif.toml` and then the change with
+`signoff/adrastea_mif_eco.toml`, each followed by the project's own checks.
+The release runs are recorded in `runs/release-1.2-base.rst` and
+`runs/release-1.2.rst`.
+
+Release 1.1 is commit `57d414c` (register clock gating, 13.72 mW on the
+workload) and release 1.0 is commit `51956df`. Either is built from its
+commit in a checkout of its own (`git worktree add ../rel-1.1 57d414c`,
+then `make signoff` or `make final` there, with a `build` folder of its
+own). `make release-1.0` does this for release 1.0 in `build/release-1.0`,
+because the frozen and outline checks compare against its layout.
 
 ## Targets and results
 
-Figures at the slow corner (1.08 V, 125 C) unless noted, from the release
-runs of commits `57d414c` (1.1) and `51956df` (1.0). "Sign-off" is
+Figures at the slow corner (1.08 V, 125 C) unless noted. Release 1.2 is the
+metal change, and its base is given where it differs. "Sign-off" is
 `signoff run`; the other sources are the project's own scripts, run by
 `make signoff` and `make handoff-check`; "bench" is the testbench's workload
 run.
 
-| target | limit | release 1.1 | release 1.0 | from |
+| target | limit | release 1.2 (base) | release 1.1 | from |
 | --- | --- | --- | --- | --- |
-| power on the workload (func, seed 1) | at most 23.5 mW (project goal) | 13.72 mW | 33.58 mW | sign-off (power, goals) |
-| power: sequential, clock tree, macros, combinational, leakage | split | 7.27, 4.52, 1.34, 0.60, 0.05 mW | 21.72, 9.25, 1.80, 0.80, 0.05 mW | sign-off (power) |
-| power over the traffic phase alone | record | 19.16 mW | 37.43 mW | `make power-traffic` |
-| setup, func (core_clk 8.695 ns, mem_clk 10 ns, cfg_clk 17.39 ns) | 3% uncertainty, 5% OCV | +1.105 ns | +0.993 ns | sign-off (slack) |
-| setup, shift (40 ns) | slack >= 0 | +6.14 ns | +6.33 ns | sign-off (slack) |
-| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.053 ns (func fast) | +0.053 ns (shift fast) | sign-off (slack) |
-| outline and pins | release 1.0's | unchanged | | sign-off (frozen), `make outline-pins` |
+| power on the workload (func, seed 1) | at most 23.5 mW (project goal) | 13.75 mW (13.74) | 13.72 mW | sign-off (power, goals) |
+| power: sequential, clock tree, macros, combinational, leakage | split | 7.27, 4.53, 1.34, 0.60, 0.05 mW | 7.27, 4.52, 1.34, 0.60, 0.05 mW | sign-off (power) |
+| setup, func (core_clk 8.695 ns, mem_clk 10 ns, cfg_clk 17.39 ns) | 3% uncertainty, 5% OCV | +1.125 ns (same) | +1.105 ns | sign-off (slack) |
+| setup, shift (40 ns) | slack >= 0 | +6.29 ns (same) | +6.14 ns | sign-off (slack) |
+| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.048 ns, func fast (same) | +0.053 ns | sign-off (slack) |
+| outline and pins | release 1.0's | unchanged | unchanged | sign-off (frozen), `make outline-pins` |
+| base layers, ports, pins, pin order, outline of the change | the base's | 0 cells added, removed, moved or resized; 29 nets rerouted | | sign-off (frozen) |
+| masks that differ from the base | metal and via only | Via1 to Via4, Metal2 to Metal5 | | `make mask-layers` |
 | die outline | die_area_um2 at most 3,754,500 um2 | 3,754,404 um2 | 3,754,404 um2 | sign-off (goals) |
-| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.166 ns core, 0.151 ns mem | 0.119, 0.093 ns | `make clock-report` |
-| insertion delay, every corner and mode | 2.7 ns | 2.04 ns worst (shift slow, core) | 1.86 ns | `make clock-report` |
-| clock-pin slew, typical | 150 ps | 68 ps | 90 ps | sign-off (clocks) |
-| hold buffers, all modes and corners | under 8% of cell area | 1.87% | 1.97% | `make hold-buffers` |
-| hold buffers: 2:1 paths, SRAM inputs, shift hops, gate enables, other | split | 2,049, 6,276, 381, 7, 4,482 um2 | 145, 9,589, 220, -, 3,856 um2 | `make hold-buffers` |
-| starting utilization over the L | 52 +/- 1% | 52.64% | 52.46% | `make check` |
-| static IR drop per rail, feed every 150 um | 3% | 0.052% VDD, 0.055% VSS | 0.066%, 0.062% | sign-off (ir, power) |
+| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.162 ns core, 0.133 ns mem | 0.166, 0.151 ns | `make clock-report` |
+| insertion delay, every corner and mode | 2.7 ns | 2.08 ns worst (shift slow, core) | 2.04 ns | `make clock-report` |
+| clock-pin slew, typical | 150 ps | 106 ps | 68 ps | sign-off (clocks) |
+| hold buffers, all modes and corners | under 8% of cell area | 2.26% (2.26%) | 1.87% | `make hold-buffers` |
+| hold buffers: 2:1 paths, SRAM inputs, shift hops, gate enables, other | split | 2,535, 7,381, 350, 7, 6,067 um2 (2,495, 7,381, 390, 7, 6,067) | 2,049, 6,276, 381, 7, 4,482 um2 | `make hold-buffers` |
+| starting utilization over the L, spare pool included | 52 +/- 1% | 52.97% (52.64% without the pool) | 52.64% | `make check` |
+| spare pool: area, reach of a free spare flop | at most 10,500 um2, 200 um | base: 10,206 um2, 196.6 um | | `make check`, `make spare-map` |
+| static IR drop per rail, feed every 150 um | 3% | 0.058% VDD, 0.058% VSS | 0.052%, 0.055% | sign-off (ir, power) |
 | port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | PASS | sign-off (electrical, sdc) |
-| routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers, 0 opens, 0 shorts | PASS | sign-off |
-| DRC, the kit's extra rules | clean | 0 markers in all nine decks (3,338 s) | 0 markers | `make drc-extra` |
-| throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.52 | 8.52 | bench, test=workload |
+| routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers | PASS | sign-off |
+| DRC, the kit's extra rules | clean | not run on release 1.2 | 0 markers in nine decks | `make drc-extra` |
+| throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.49 (8.52) | 8.52 | bench, test=workload |
 | search-window hit latency | 7 core_clk cycles | 6 | 6 | bench, test=workload |
-| cells | about 30,000 (ceiling 60,000) | 29,703 at QUEUE_DEPTH 14 | 29,976 | sign-off (size) |
-| coverage | 90% lines and branches | 99.20%, 94.51% | 99.27%, 98.35% | sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 30 of 30, 20 of 20 | sign-off (mutants) |
-| scan shift through all 8 chains, every gate open | every chain | 8 chains of 788 and 789 flops | same | `make scan-check-final` |
-| bench with every register gate held open | every run | 12 of 12 | | `make gate-bench` |
-| no control output unknown after reset | four-state | PASS | PASS | `make reset-x-check` |
-| hand-off SDCs against sign-off | same worst slack | within 2.5 ps | within 4.9 ps | `make handoff-check` |
+| cells | about 30,000 (ceiling 60,000) | 29,796 synthesized from the patched copy (29,703) | 29,703 | sign-off (size) |
+| coverage | 90% lines and branches | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off (mutants) |
+| scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops (788 and 789) | 788 and 789 | `make scan-check-final` |
+| bench with every register gate held open | every run | 12 of 12 | 12 of 12 | `make gate-bench` |
+| no control output unknown after reset | four-state | PASS, RTL and netlist | PASS | `make reset-x-check`, `reset-x-check-final` |
+| hand-off SDCs against sign-off | same worst slack | within 2.1 ps | within 2.5 ps | `make handoff-check` |
 | timing views against the flat block | per port, 20 ps plus 10% of latency | 6 of 6 | 6 of 6 | `make handoff-check` |
-| LEF against GDS and against release 1.0 | every pin alike | 575 pins, equal to release 1.0 | 575 pins | `make handoff-check` |
+| LEF against GDS and against release 1.0 | every pin alike | 575 pins, equal to release 1.0 | same | `make handoff-check` |
 
 The power and IR-drop figures are estimates. The activity comes from a
 zero-delay simulation of the workload run, so glitch power is left out, and
@@ -78,82 +93,91 @@ current density is not judged. The SDC sets no clock-path slew limit, so
 the project has no clock-pin slew script; sign-off's own clock-pin slew
 check is in the table.
 
-## Closed in release 1.1
+## Closed in release 1.2
 
-- Power: register clock gating brings the workload to 13.72 mW against the
-  goal of 23.5 mW. Groups were chosen from measured load shares
-  (`runs/power-1.0.rst`), gates are written by hand in each unit with
-  scan_en as test enable, and a register with a load enable keeps it on
-  the D side (`runs/clock-gating.rst`).
-- The change had its own review: the plan's four findings (C1 to C4) and
-  fourteen more from a review that worked only from the requirements and
-  the plan, each with its disposition (`doc/design_review.rst`).
-- Outline and pins are release 1.0's. The floorplan keeps release 1.0's
-  strip scale, and sign-off's frozen check and `make outline-pins` compare
-  the layout with release 1.0's, rebuilt by `make release-1.0`.
-- Each gate is placed at the centre of its flops, the tree is built through
-  the gates, and the SRAM pin hookup stops the flow on an SRAM whose
-  interface flops sit behind another gate.
-- Hand-off: new SDCs whose budgets count from an ungated register, six new
-  timing views, the same LEF, checked against release 1.0's.
-- The untimed hold buffer of release 1.0 was an SRAM-input buffer that the
-  report's walk missed; the report now finds its path
-  (`runs/untimed-hold-buffer.rst`).
+- Spare pool: flops, the two-input gates, a mux, AOI and OAI gates,
+  inverters, two buffers and a delay cell in each of 45 groups, one at each
+  control unit and the rest placed from a distance map, with their own tie
+  cells, outside the macro halos and the notch mouth (`doc/plan.rst`,
+  `runs/release-1.2-base.rst`, picture `doc/spare_map.png`).
+- The project's scan, clock and hold-buffer reports know the pool by its
+  name pattern, each with a bad case (finding D1); the early sign-off on
+  the first placed pool found spare clock pins left open, since fixed.
+- Eight power-up refreshes: the patched bench fails on the base RTL and
+  passes on the patched one; the metal change is proved equal to the
+  patched RTL by sign-off's equivalence check, both new flops are ungated
+  mem_clk sinks, and the eight chains hold 789 flops with no new lockup
+  latch (`runs/release-1.2.rst`).
+- Four of the five mutants that survived release 1.1 have tests, and the
+  controller's mutant proof runs again on the gated RTL, so `make model`
+  passes (`runs/mutants.rst`).
+- The change had its own review (D1 to D5 in `doc/design_review.rst`).
 
 ## Open items and weaknesses
 
 Nothing is listed in `signoff/pending` or `tb/pending`. These stay open:
 
-- Five mutants survive the locked testbench (two SDRAM timing bits, a
-  response-queue entry load, a write-buffer busy clear and the dropped-write
-  counter's saturation). The bench is locked in this release, so they have
-  no new test; the mutant check passes at 26 of 30.
-- Some gates take an enable wider than the register's own load condition
-  (the scheduler's pick, reset opening), and the ME and MC response data are
-  gated by their stage's valid while keeping their old D-side enable, so
-  the gate's enable is not everywhere the same signal as the D-side enable.
-  `make gate-bench` shows that every gate held open changes nothing.
-- The hold buffers on the 2:1 paths grew from 145 to 2,049 um2 with the
-  second gate level under cfg_clk.
-- One hold buffer drives a scan enable pin on a path that only the flow's
-  constraints time, so the hold-buffer report counts it as untimed.
+- One mutant survives (the write-buffer busy clear at slot 72, whose tag is
+  shared with a search-window fill slot); three bench variants did not
+  reach it (`runs/mutants.rst`).
+- The refresh test measured an idle refresh interval of tREFI + 1 cycles,
+  one more than the interface note allowed. The note now states
+  tREFI + 1, a clarification made in answer to a test, with no RTL change.
+- The change's next-state logic is written in pool gates by the script,
+  not copied gate for gate from the patched netlist, whose cells the pool
+  does not hold; equivalence proves it. The swept set term stays in place
+  with its inputs connected.
+- Chain 1's new flop sits 268.7 um from the sequencer and its hop is in
+  cmd_queue, about 1 mm of scan wire in all.
+- Hold buffers rose from 1.87% to 2.26% with the new placement, and seven
+  of them, all on the scan_en tree, are timed only by the flow's
+  constraints (`runs/release-1.2-base.rst`).
+- The kit's extra DRC rules were not run on either release 1.2 layout.
+- Some gates take an enable wider than the register's own load condition,
+  and the ME and MC response data are gated by their stage's valid while
+  keeping their old D-side enable (release 1.1; `make gate-bench` shows
+  that every gate held open changes nothing).
 - Sign-off's frozen check compares die and core by their bounding boxes
   and skips supply pins; `make outline-pins` stands in for the L and the
   supply pins.
-- The search-window store and aligner capture stay ungated with their SRAMs
-  (2.1 and 1.0 mW), and the command FIFO's words stay ungated because a
-  crossing names them.
-- `make model` fails: the controller's mutant proof, kept from release 1.0,
-  no longer elaborates on the gated RTL (`runs/release-1.1.rst`). The
-  protocol models and the mapper's proof pass.
+- The search-window store and aligner capture stay ungated with their
+  SRAMs, and the command FIFO's words stay ungated because a crossing
+  names them.
 - The testbench cannot show the runt that release 1.0's hold-reset change
-  removed, the timing views read up to 162 ps pessimistic (and one func
-  scan output 160 ps optimistic), the controller's mutant proof runs at a
-  queue depth of 4, the SPEF comes from one set of extraction rules, and
-  density and metal fill were not checked.
+  removed, the timing views read up to 162 ps pessimistic, the controller's
+  mutant proof runs at a queue depth of 4, the SPEF comes from one set of
+  extraction rules, and density and metal fill were not checked.
 
 ## RTL freeze
 
 The RTL was frozen at commit `50f865b` (QUEUE_DEPTH 14). Changes after the
-freeze: the hold reset (`7a6e647`, `runs/hold-reset.rst`) and the register
+freeze: the hold reset (`7a6e647`, `runs/hold-reset.rst`), the register
 clock gating of release 1.1 (`2d9343e` to `07a9432`,
-`runs/clock-gating.rst`). An RTL change needs a reason from a sign-off
+`runs/clock-gating.rst`), and the eight power-up refreshes of release 1.2,
+kept as the patch `eco/sdram_ctrl.patch` and made in metal
+(`runs/release-1.2.rst`). An RTL change needs a reason from a sign-off
 report, a review finding, a failing test or a release goal, and is recorded
 in `runs/`.
 
 ## Using the repository
 
-`make` targets, in flow order: `synth`, `floorplan`, `place`, `cts`,
-`route`, `final` (with the ECO), `signoff` (the whole sign-off run followed
-by the project's own checks), `drc-extra` (the kit's extra DRC rules, in a
-run of their own of over an hour), `handoff` (the views in `build/handoff`)
-and `handoff-check`, and `model` (the protocol models and the mutant
-proofs, outside CI). Each stage reruns only when the content of its inputs
+`make` targets, in flow order: `synth`, `floorplan`, `place` (with the
+spare pool), `cts`, `route`, `final` (the base, with its timing ECO),
+`eco-source`, `eco-bench`, `eco-bench-base` and `eco-synth` (the patched
+copy, its bench on the patched and on the base RTL, and its netlist),
+`change` (the metal change on the base's database, in `build/eco/layout`),
+`signoff` (both sign-off runs, each followed by the project's own checks),
+`drc-extra` (the kit's extra DRC rules, in a run of their own of over an
+hour), `handoff` and `handoff-check` (the views and their checks; add
+`TARGET_LAYOUT=change` for release 1.2's views in `build/eco/handoff`),
+`spare-map` and `mask-layers`, and `model` (the protocol models and the
+mutant proofs, outside CI). Each stage reruns only when the content of its inputs
 changes. The test command is `bash .ci/run`, which runs the model tests, the
 sign-off function checks (lock, design, bench, coverage, mutants), the flow
 through placement with its checks, equivalence of the placed netlist, the
-early sign-off, the floorplan and notch checks on their bad cases, and the
-bench with the clock gates held open and shut. `release-1.0` rebuilds
+early sign-off, the floorplan and notch checks on their bad cases, the
+bench with the clock gates held open and shut, and the ECO patches with the
+patched bench on the patched and on the base RTL. `release-1.0` rebuilds
 release 1.0's layout for the frozen and outline checks, and
 `register-activity`, `power-report` and `power-traffic` give the power
 tables of the run records.
