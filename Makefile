@@ -764,8 +764,11 @@ signoff: final
 .PHONY: signoff signoff-layout scan-check-final reset-x-check-final
 
 # The kit's extra DRC rules, left out of the whole run, in a run of their own.
-drc-extra: final
-	signoff run signoff/$(DESIGN)_extra_drc.toml --only drc -j 8 --out $(BUILD)/signoff/drc_extra
+DRC_EXTRA_CONFIG = $(if $(filter change,$(TARGET_LAYOUT)),signoff/$(DESIGN)_eco_extra_drc.toml,signoff/$(DESIGN)_extra_drc.toml)
+DRC_EXTRA_JOBS ?= 8
+
+drc-extra: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_JOBS) --out $(OUT)/signoff/drc_extra
 
 .PHONY: drc-extra
 

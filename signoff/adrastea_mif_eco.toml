@@ -1,15 +1,8 @@
 # The supply feed points are the base's, because the ECO changes no shape of
 # the power grid.
-include = ["signoff/adrastea_mif.limits.toml", "signoff/adrastea_mif.power.toml", "signoff/adrastea_mif.setup.toml"]
+include = ["signoff/adrastea_mif.limits.toml", "signoff/adrastea_mif.power.toml", "signoff/adrastea_mif.setup.toml",
+           "signoff/adrastea_mif_eco.files.toml"]
 name = "adrastea_mif-eco"
-
-# The ECO's design description, written by make from the patched copy.
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/adrastea_mif.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
 
 # DECKS
 # The kit's extra DRC rules are left out as in the base's run.
