@@ -193,8 +193,8 @@ $(CHANGE_DIR)/scan_chains.txt: $(CHANGE_RESULTS)/6_1_fill.odb
 change: $(CHANGE_DEF) $(CHANGE_GDS)
 
 # Only the metal and via masks of the signal routing may differ from the
-# base's. The bad case compares the base with release 1.0, whose cells
-# stand elsewhere, and must fail on the base layers.
+# base's. The bad case is the base with one shape added on Activ, which must
+# fail on that base layer alone.
 MASK_CHANGE_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py --map $(PLATFORM_DIR)/sg13g2.map --allowed $(MASK_CHANGE_LAYERS)
 
@@ -203,12 +203,14 @@ mask-layers: $(CHANGE_GDS) $(BASE_GDS)
 	$(MASK_LAYERS) --base $(BASE_GDS) --change $(CHANGE_GDS) > $(BUILD)/eco/reports/mask_layers.txt; \
 		status=$$?; tail -n 3 $(BUILD)/eco/reports/mask_layers.txt; exit $$status
 
-mask-layers-cases: $(BASE_GDS) $(RELEASE_1_0_DEF)
-	mkdir -p $(BUILD)/reports
-	$(MASK_LAYERS) --base $(RELEASE_1_0_TREE)/build/layout/final.gds --change $(BASE_GDS) \
-		> $(BUILD)/reports/mask_layers_case.txt; test $$? -eq 1
-	grep -q '^FAIL layers outside .* differ: 1/0 ' $(BUILD)/reports/mask_layers_case.txt
-	@echo "mask-layers-cases: release 1.0 against the base failed on its base layers, as expected"
+mask-layers-cases: $(BASE_GDS)
+	mkdir -p $(BUILD)/reports/mask_case
+	$(PYTHON_EXE) tests/cases/mask_layers_bad/plant_shape.py --input $(BASE_GDS) \
+		--output $(BUILD)/reports/mask_case/planted.gds
+	$(MASK_LAYERS) --base $(BASE_GDS) --change $(BUILD)/reports/mask_case/planted.gds \
+		> $(BUILD)/reports/mask_case/result.txt; test $$? -eq 1
+	grep -qx 'FAIL layers outside .* differ: 1/0' $(BUILD)/reports/mask_case/result.txt
+	@echo "mask-layers-cases: a shape added on Activ failed the check, as expected"
 
 .PHONY: change mask-layers mask-layers-cases
 

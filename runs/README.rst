@@ -147,9 +147,42 @@ path class that each buffer serves.
      - 1.87%
      - 2,048.5 / 6,276.0 / 381.0 / 4,488.9 (7.3 of it on a gate enable)
      - release-1.1.rst
+   * - release 1.2 base, first placed pool, early sign-off
+     - placement; FAIL constrained, 45 spare clock pins left open by the
+       pool script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1.2-base.rst
+   * - release 1.2 base, whole sign-off (``cc7cc6f``)
+     - sign-off, SIGNOFF PASS with the power goal and the frozen check
+       against release 1.0
+     - +1.125 / 0
+     - +0.048
+     - 1 track on 1 gcell edge
+     - 0 (router and sign-off)
+     - 722,222 (10,206 of it spare cells)
+     - 2.26%
+     - 2,494.8 / 7,381.0 / 390.1 / 6,067.4 (7.3 of it on a gate enable)
+     - release-1.2-base.rst
+   * - release 1.2, metal change on the base (``cc7cc6f``)
+     - sign-off, SIGNOFF PASS with the frozen check against the base
+     - +1.125 / 0
+     - +0.048
+     - (29 nets rerouted)
+     - 0 (router and sign-off)
+     - 722,222 (unchanged)
+     - 2.26%
+     - 2,534.7 / 7,381.0 / 350.2 / 6,067.4 (7.3 of it on a gate enable)
+     - release-1.2.rst
 
 The testbench's first integration is recorded in testbench-first.rst, the
 surviving mutants of 274ba3b in mutants.rst, the hand-off views in
 handoff-views.rst, release 1.0's power by split, unit, phase and register
-group in power-1.0.rst, and the untimed hold buffers in
-untimed-hold-buffer.rst.
+group in power-1.0.rst, the untimed hold buffers in
+untimed-hold-buffer.rst, and the mutant tests of release 1.2 in
+mutants.rst.

@@ -98,7 +98,52 @@ pool.
 Sign-off
 --------
 
-To be filled from the release run.
+A fresh clone of commit ``cc7cc6f``, with an empty build folder, ran
+``make signoff``: release 1.0's layout rebuilt from its commit, the base
+from synthesis to its final GDS, ``signoff run signoff/adrastea_mif.toml``,
+the project's own checks, and then the same for the metal change. The base's
+run ended::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  mutants      2 of 2 items passed, 510 s
+    PASS  lvs          11 of 11 items passed, 604 s
+    PASS  drc          3 of 3 items passed, 653 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_mem_cycles_per_burst=8.52 bench_me_hit_latency_cycles=6
+    synth_cells=29703 die_area_um2=3.7544e+06 core_area_um2=3.6714e+06
+    cell_area_um2=7.2222e+05 wire_length_um=2.9488e+06 power_mw=13.742
+    setup_slack_ns=1.1246 hold_slack_ns=0.048117
+    SIGNOFF PASS adrastea_mif: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check holds the ports, pins, pin order and outline to release
+1.0's final layout, and ``make outline-pins`` the L, the rows and every pin
+with the supplies. Against release 1.1 (``runs/release-1.1.rst``):
+
+=======================================  ==================  ==================
+figure                                   release 1.1         release 1.2 base
+=======================================  ==================  ==================
+power on the workload                    13.72 mW            13.74 mW
+sequential, clock, macros, comb., leak.  7.27, 4.52, 1.34,   7.26, 4.53, 1.34,
+                                         0.60, 0.05 mW       0.60, 0.05 mW
+setup, func / shift (slow)               +1.105 / +6.14 ns   +1.125 / +6.29 ns
+hold (func, fast)                        +0.053 ns           +0.048 ns
+cell area                                704,229 um2         722,222 um2
+starting utilization                     52.64%              52.97%
+skew, core+cfg / mem (slow)              0.166 / 0.151 ns    0.162 / 0.134 ns
+insertion, worst                         2.04 ns             2.08 ns
+clock-pin slew, typical                  68 ps               106 ps
+hold buffers                             1.87%               2.26%
+IR drop, VDD / VSS                       0.052 / 0.055%      0.058 / 0.058%
+mutants, all / control                   26 of 30, 19 of 20  29 of 30, 20 of 20
+=======================================  ==================  ==================
+
+The cell area holds the pool's 10,206 um2 and a larger hold-buffer share.
+The power rises by 0.02 mW, the pool's leakage and the longer wires of the
+moved placement. The mutants and the coverage come from the bench with the
+release 1.2 tests (``runs/mutants.rst``).
 
 What was not done
 -----------------
