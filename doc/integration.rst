@@ -102,8 +102,9 @@ Clocks
 * ``scan_clk`` (25 MHz) drives all three trees when ``test_mode`` is 1.
 
 Insertion delay from each clock port to the registers, mean over the
-registers of each tree, gated registers included, from the release 1.1
-layout (``make clock-report``):
+registers of each clock, gated registers included, from sign-off's run of
+the release 1.2 layout (``runs/release-1.2.rst``). In shift one figure
+covers the registers of all three trees:
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +114,28 @@ layout (``make clock-report``):
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk`` and cfg_clk
+   * - ``core_clk``
      - func
-     - 1.824
-     - 1.193
-     - 0.832
+     - 1.917
+     - 1.210
+     - 0.806
+   * - cfg_clk
+     - func
+     - 1.954
+     - 1.227
+     - 0.813
    * - ``mem_clk``
      - func
-     - 1.486
-     - 0.973
-     - 0.680
-   * - ``scan_clk``, core tree
-     - shift
-     - 1.947
-     - 1.268
-     - 0.885
-   * - ``scan_clk``, mem tree
-     - shift
-     - 1.609
+     - 1.672
      - 1.047
-     - 0.733
+     - 0.691
+   * - ``scan_clk``
+     - shift
+     - 2.006
+     - 1.259
+     - 0.837
 
-The skew inside each tree is at most 0.166 ns. The chip should balance its
+The skew inside each tree is at most 0.162 ns (``make clock-report``). The chip should balance its
 clock to the block's ports against these figures, or use the timing views,
 which carry the same latencies.
 
@@ -177,8 +178,10 @@ clock domains.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the release 1.1 layout into
-``build/handoff``, and ``make handoff-check`` reads them back (below).
+``make handoff TARGET_LAYOUT=change`` writes the views of the release 1.2
+layout into ``build/eco/handoff``, and ``make handoff-check
+TARGET_LAYOUT=change`` reads them back (below). Without ``TARGET_LAYOUT``
+the same targets give the base's views in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -248,17 +251,21 @@ for scan_clk). A single number could not stand for the arrival at all
 corners (1.87 ns slow against 0.80 ns fast for core_clk), and the header of
 each file lists the mean, the register's arrival and the offset per clock
 and corner. Read with the routed netlist and SPEF, they give sign-off's
-worst setup and hold slack at the slow and fast corners within 2.5 ps.
+worst setup and hold slack at the slow and fast corners within 2.1 ps.
+They are the base's files unchanged, since the metal change moved no
+reference register and no budget.
 
 Timing views. Each view was written with one corner loaded, from the SDC of
 its mode without the driving cells. In a one-instance context with the
 SDC's drivers, loads and budgets, every port's worst setup and hold slack
 and each clock's latency were compared with the flat routed block
-(``runs/release-1.1.rst``). The views are pessimistic by up to 162 ps at
-the slow corner, because a view cannot carry the clock reconvergence credit
-between the reference register and the launching one. The func view reads
-``scan_out[0]`` 160 ps optimistic at the slow corner, which matters only
-in shift, where the shift view holds. They leave out exceptions written with ``-to`` (the crossing bounds).
+(``runs/release-1.2.rst``). The largest difference at each mode and corner
+is on the pessimistic side, up to 150 ps in func and 184 ps in shift at the
+slow corner, because a view cannot carry the clock reconvergence credit
+between the reference register and the launching one. The check reports
+only the largest difference, so smaller optimistic ones are not excluded
+(release 1.1's func view read ``scan_out[0]`` 160 ps optimistic, which
+matters only in shift, where the shift view holds). They leave out exceptions written with ``-to`` (the crossing bounds).
 The three reset inputs and, in func, ``scan_in[0]`` and ``scan_in[1]`` are
 bounded by a maximum delay that ignores clock latency, so the views show
 them up to 1.5 ns optimistic; time those ports from the SDC. cfg_clk has no

@@ -90,7 +90,57 @@ violation and no antenna fault.
 Sign-off of the change
 ----------------------
 
-To be filled from the release run.
+The same clean run of commit ``cc7cc6f`` that signed off the base
+(``runs/release-1.2-base.rst``) then made the patched copy, synthesized it,
+ran the change on the base's final database and signed it off with
+``signoff/adrastea_mif_eco.toml``::
+
+    PASS  bench        17 of 17 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed, 664 s
+    PASS  drc          3 of 3 items passed, 792 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_mem_cycles_per_burst=8.49 bench_me_hit_latency_cycles=6
+    synth_cells=29796 die_area_um2=3.7544e+06 core_area_um2=3.6714e+06
+    cell_area_um2=7.2222e+05 wire_length_um=2.9537e+06 power_mw=13.745
+    setup_slack_ns=1.1246 hold_slack_ns=0.048117
+    SIGNOFF PASS adrastea_mif-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check against the base's final layout (base layers, ports, pins,
+pin order, outline) gave 0 cells added, 0 removed, 0 resized, 0 moved and
+29 nets rerouted. Equivalence proved 6,314 of 6,314 registers' next states
+against the patched netlist, the two new flops included under their spare
+names. The bench, coverage and mutants ran the patched bench on the patched
+RTL, and the gate-level runs the patched bench on the changed netlist.
+``make mask-layers`` compared the two GDS files layer by layer: Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ, Metal1 and every base
+layer, TopVia1 and TopMetal1 do not.
+
+The project's checks on the changed layout:
+
+======================================  ==============================================
+check                                   result
+======================================  ==============================================
+clock report                            1,452 mem_clk sinks, both new flops ungated
+                                        on the mem tree; skew 0.162 ns core, 0.133 ns
+                                        mem; insertion 2.08 ns worst
+hold buffers                            2.26%; 2,534.7, 7,381.0, 350.2, 7.3 and
+                                        6,067.4 um2 (2:1, SRAM inputs, shift hops,
+                                        gate enables, other); no pool delay cell used
+floorplan and scan check                8 chains of 789, 6,312 flops chained,
+                                        43 unused spare flops on their ties
+scan shift (gate level)                 46 passed, 0 failed
+reset check, RTL and netlist            PASS
+outline and pins against release 1.0    0 failed
+notch check                             8 passed
+bench with every gate held open         12 of 12 runs, power_up included
+======================================  ==============================================
+
+Against the base the change moves no figure by more than the rerouted
+wires: power 13.745 against 13.742 mW, setup and hold unchanged at
++1.125 and +0.048 ns, wire length 2,953,737 against 2,948,761 um.
 
 What was not done
 -----------------
