@@ -154,3 +154,31 @@ What was not done
 - The hold check inside the ECO script reads the same figures under the
   functional and the shift constraints, so it gives no separate view of
   shift. Sign-off times both modes.
+
+Hand-off
+--------
+
+In the same checkout, ``make handoff TARGET_LAYOUT=change`` wrote the views
+of the changed layout into ``build/eco/handoff`` in 79 s (GDS, the netlist
+with and without supplies, SPEF for three corners, six timing views, both
+SDC files, the LEF and the scan description), and ``make handoff-check
+TARGET_LAYOUT=change`` passed every check in 167 s:
+
+==============================  =================================================
+check                           result
+==============================  =================================================
+SDCs against sign-off           24 passed; worst slacks within 2.1 ps (shift slow
+                                hold, -2.1 ps)
+timing views in context         6 of 6 views; largest port difference 184 ps
+                                pessimistic (shift slow), latencies within 1.1 ps
+LEF against the GDS             13 passed, 575 pins alike
+LEF against release 1.0         equal outline and pins
+bad cases                       the mutated SDC, view and abstracts failed
+==============================  =================================================
+
+The SDC files are the base's: the metal change moved no reference register
+and no budget, and the files written from the two layouts differ only in
+their header comments. The scan description lists eight chains of 789
+flops and the 43 spare flops that stay unused. The LEF is release 1.0's,
+so the chip respins only the metal and via masks that ``make mask-layers``
+names.
