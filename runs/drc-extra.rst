@@ -90,3 +90,18 @@ again the longest, at about 46 minutes. It ended with::
 
 and all nine reports (main, front end, wells and extra 0 to 5) held no
 marker.
+
+Release 1.2
+-----------
+
+``make drc-extra TARGET_LAYOUT=change`` (``signoff/adrastea_mif_eco_extra_drc.toml``,
+five decks at a time) ran on the layout after the metal change, whose DEF
+is byte for byte that of the release run's checkout. It took 3,864 s, with
+the release run sharing the machine, and ended with::
+
+    PASS  drc          3 of 3 items passed, 3864 s
+            note: density was not checked
+
+All nine reports (main, front end, wells and extra 0 to 5) held no marker.
+The change differs from the base only on Via1 to Via4 and Metal2 to Metal5,
+so the base's own layers were not run apart.

@@ -74,7 +74,7 @@ run.
 | static IR drop per rail, feed every 150 um | 3% | 0.058% VDD, 0.058% VSS | 0.052%, 0.055% | sign-off (ir, power) |
 | port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | PASS | sign-off (electrical, sdc) |
 | routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers | PASS | sign-off |
-| DRC, the kit's extra rules | clean | not run on release 1.2 | 0 markers in nine decks | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers in all nine decks (3,864 s), on the change | 0 markers in nine decks | `make drc-extra` |
 | throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.49 (8.52) | 8.52 | bench, test=workload |
 | search-window hit latency | 7 core_clk cycles | 6 | 6 | bench, test=workload |
 | cells | about 30,000 (ceiling 60,000) | 29,796 synthesized from the patched copy (29,703) | 29,703 | sign-off (size) |
@@ -132,7 +132,8 @@ Nothing is listed in `signoff/pending` or `tb/pending`. These stay open:
 - Hold buffers rose from 1.87% to 2.26% with the new placement, and seven
   of them, all on the scan_en tree, are timed only by the flow's
   constraints (`runs/release-1.2-base.rst`).
-- The kit's extra DRC rules were not run on either release 1.2 layout.
+- The kit's extra DRC rules ran on the changed layout only, not on the
+  base apart.
 - Some gates take an enable wider than the register's own load condition,
   and the ME and MC response data are gated by their stage's valid while
   keeping their old D-side enable (release 1.1; `make gate-bench` shows
