@@ -101,8 +101,15 @@ Sign-off
 A fresh clone of commit ``cc7cc6f``, with an empty build folder, ran
 ``make signoff``: release 1.0's layout rebuilt from its commit, the base
 from synthesis to its final GDS, ``signoff run signoff/adrastea_mif.toml``,
-the project's own checks, and then the same for the metal change. The base's
-run ended::
+the project's own checks, and then the same for the metal change. In that
+run one project check did not finish: the bad case of ``make mask-layers``
+compared release 1.0's GDS with the base's, whose every layer differs, and
+was stopped after more than ten minutes, so the target ended with exit 2.
+The bad case is now the base with one shape planted on Activ, which fails
+as it must in about a minute. A second fresh clone, of the release commit
+``df65d59``, then ran ``make signoff`` to exit 0 in 2,282 s, with the same
+sign-off verdicts, byte-identical base and change DEF files and every
+project check passing. The base's run ended::
 
     PASS  frozen       4 of 4 items passed
     PASS  equiv        6 of 6 items passed

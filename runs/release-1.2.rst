@@ -90,10 +90,11 @@ violation and no antenna fault.
 Sign-off of the change
 ----------------------
 
-The same clean run of commit ``cc7cc6f`` that signed off the base
-(``runs/release-1.2-base.rst``) then made the patched copy, synthesized it,
-ran the change on the base's final database and signed it off with
-``signoff/adrastea_mif_eco.toml``::
+The same clean runs of commits ``cc7cc6f`` and ``df65d59`` (the release
+commit) that signed off the base (``runs/release-1.2-base.rst``) then made
+the patched copy, synthesized it, ran the change on the base's final
+database and signed it off with ``signoff/adrastea_mif_eco.toml``. Both
+runs gave the same layout byte for byte and the same verdict::
 
     PASS  bench        17 of 17 items passed
     PASS  frozen       5 of 5 items passed
@@ -158,11 +159,13 @@ What was not done
 Hand-off
 --------
 
-In the same checkout, ``make handoff TARGET_LAYOUT=change`` wrote the views
-of the changed layout into ``build/eco/handoff`` in 79 s (GDS, the netlist
+In the checkout of ``cc7cc6f``, ``make handoff TARGET_LAYOUT=change`` wrote
+the views of the changed layout into ``build/eco/handoff`` in 79 s (GDS, the netlist
 with and without supplies, SPEF for three corners, six timing views, both
 SDC files, the LEF and the scan description), and ``make handoff-check
-TARGET_LAYOUT=change`` passed every check in 167 s:
+TARGET_LAYOUT=change`` passed every check in 167 s. The checkout of the
+release commit ``df65d59`` repeated both, in 73 s and 148 s, with every
+check passing:
 
 ==============================  =================================================
 check                           result
@@ -182,3 +185,18 @@ their header comments. The scan description lists eight chains of 789
 flops and the 43 spare flops that stay unused. The LEF is release 1.0's,
 so the chip respins only the metal and via masks that ``make mask-layers``
 names.
+
+Release
+-------
+
+Release 1.2 is commit ``df65d59``. On its clean checkout ``make signoff``
+ended with exit 0 after 2,282 s, both configurations in SIGNOFF PASS (31
+passed each) and every project check passing, and ``make handoff`` and
+``make handoff-check`` with ``TARGET_LAYOUT=change`` passed. CI
+(``bash .ci/run``) on a clean clone of ``75ea941``, whose changes since the
+release commit are run records and the README only, printed
+``ci: 9 passed, 0 failed`` in about 6.5 minutes, the ECO step (patched
+bench on the patched and on the base RTL) taking 41 s. The kit's extra DRC
+rules ran clean on the changed layout (``runs/drc-extra.rst``), and
+``make model`` passed with the mended controller proof
+(``runs/mutants.rst``).

@@ -14,7 +14,7 @@ outline.
 
 ![Routed layout](doc/layout.png)
 
-**This commit is release 1.2.** It keeps release 1.1's function and adds a
+**Release 1.2 is commit `df65d59`.** It keeps release 1.1's function and adds a
 pool of spare cells to the base layers, then makes the first change of
 function in metal only: the SDRAM power-up sequence issues eight AUTO
 REFRESH commands where release 1.1 issued two, because the board's SDRAM
@@ -35,8 +35,14 @@ model edits are patches in `eco/`, which make applies to a copy under
 `build/eco/source`. `make signoff` signs off the base with
 `signoff/adrastea_mif.toml` and then the change with
 `signoff/adrastea_mif_eco.toml`, each followed by the project's own checks.
-The release runs are recorded in `runs/release-1.2-base.rst` and
-`runs/release-1.2.rst`.
+On a clean checkout of `df65d59` (empty build folder), `make signoff`
+ended with `SIGNOFF PASS adrastea_mif: 31 passed` for the base and
+`SIGNOFF PASS adrastea_mif-eco: 31 passed` for the change, and every
+project check passed (38 minutes in all). `make handoff` and
+`make handoff-check` with `TARGET_LAYOUT=change` then built and checked
+every view in the same checkout, and CI passed on a clean clone. Later
+commits change only the README and run records. The release runs are
+recorded in `runs/release-1.2-base.rst` and `runs/release-1.2.rst`.
 
 Release 1.1 is commit `57d414c` (register clock gating, 13.72 mW on the
 workload) and release 1.0 is commit `51956df`. Either is built from its
