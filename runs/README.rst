@@ -158,7 +158,7 @@ path class that each buffer serves.
      - 
      - 
      - release-1.2-base.rst
-   * - release 1.2 base, whole sign-off (``cc7cc6f``)
+   * - release 1.2 base, whole sign-off (``cc7cc6f``, again on ``df65d59``)
      - sign-off, SIGNOFF PASS with the power goal and the frozen check
        against release 1.0
      - +1.125 / 0
@@ -169,7 +169,7 @@ path class that each buffer serves.
      - 2.26%
      - 2,494.8 / 7,381.0 / 390.1 / 6,067.4 (7.3 of it on a gate enable)
      - release-1.2-base.rst
-   * - release 1.2, metal change on the base (``cc7cc6f``)
+   * - release 1.2, metal change on the base (``cc7cc6f``, again on ``df65d59``)
      - sign-off, SIGNOFF PASS with the frozen check against the base
      - +1.125 / 0
      - +0.048
