@@ -5,8 +5,31 @@ QUEUE_DEPTH ?= 14
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
-LAYOUT_DIR = $(BUILD)/layout
-STAMPS = $(BUILD)/stamps
+SYNTH_STAMPS = $(BUILD)/stamps
+
+# LAYOUTS
+# VARIANT names the layout: L, the first chip's, or R, the derivative on a
+# rectangle for the second chip. Both take the same netlist. The layout's
+# build folder, sign-off configuration (with its files table), IR-drop
+# power sources, hand-off folder and pictures all follow from the name.
+VARIANT ?= L
+ifeq ($(VARIANT),L)
+LAYOUT_ROOT = $(BUILD)
+SIGNOFF_NAME = $(DESIGN)
+LAYOUT_PLAN = flow/layout_l.toml
+DOC_IMAGE = doc/layout.png
+DOC_SPARE_MAP = doc/spare_map.png
+else ifeq ($(VARIANT),R)
+LAYOUT_ROOT = $(BUILD)/r
+SIGNOFF_NAME = $(DESIGN)_r
+LAYOUT_PLAN = flow/layout_r.toml
+DOC_IMAGE = doc/layout_r.png
+DOC_SPARE_MAP = doc/spare_map_r.png
+else
+$(error VARIANT must be L or R, not '$(VARIANT)')
+endif
+LAYOUT_DIR = $(LAYOUT_ROOT)/layout
+STAMPS = $(LAYOUT_ROOT)/stamps
 RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
@@ -46,16 +69,17 @@ endef
 RTL_FILES = $(wildcard $(shell grep -v '^[+-]' rtl/files.f 2>/dev/null))
 SYNTH_INPUTS = rtl/files.f $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk
 
-$(STAMPS)/synth.sha: FORCE
+$(SYNTH_STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),QUEUE_DEPTH=$(QUEUE_DEPTH))
 
-$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR))
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC) $(wildcard constraints/*.sdc)) flow/config.mk flow/floorplan.py flow/make_tracks.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC) $(wildcard constraints/*.sdc)) flow/config.mk flow/floorplan.py \
+	flow/pin_plan.py $(LAYOUT_PLAN) flow/capture_place.tcl flow/make_tracks.tcl \
 	flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl \
 	tools/flow.mk
 
@@ -65,7 +89,7 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIBERTY) \
-		--lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --config flow/config.mk \
+		--lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) --config flow/config.mk --plan $(LAYOUT_PLAN) \
 		--make-include $(LAYOUT_DIR)/floorplan.mk --tcl $(LAYOUT_DIR)/floorplan.tcl \
 		--report $(LAYOUT_DIR)/floorplan.rpt
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -89,7 +113,8 @@ $(SPARE_CAP_MK): $(RESULTS)/2_floorplan.odb scripts/spare_cap.py scripts/check_f
 		--lef $(LEFS) --cap $(SPARE_UTILIZATION_CAP) --output $@
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha $(SPARE_CAP_MK) flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(SPARE_CAP_MK) flow/post_global_place.tcl flow/capture_place.tcl \
+	flow/scan_stitch.tcl flow/spares.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha $(SPARE_CAP_MK) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),)
@@ -179,11 +204,11 @@ $(BASE_GDS): $(ECO_RESULTS)/6_final.odb
 
 final: $(BASE_DEF) $(BASE_GDS)
 
-OUT = $(BUILD)
+OUT = $(LAYOUT_ROOT)
 FINAL_DEF = $(BASE_DEF)
 FINAL_GDS = $(BASE_GDS)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_NAME = $(DESIGN)
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+POWER_SOURCES = signoff/$(SIGNOFF_NAME).power.toml
 SCAN_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
 CHECK_DEF = $(RESULTS)/3_place.def
 
@@ -452,12 +477,12 @@ route-image: $(LAYOUT_DIR)/$(DESIGN)_route.png
 
 # The README's picture, committed, is this target's output.
 doc-image: $(FINAL_DEF)
-	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=doc/layout.png IMAGE_RESOLUTION=4 \
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(DOC_IMAGE) IMAGE_RESOLUTION=4 \
 		IMAGE_POWER=false QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_image.tcl
 
 # The distance map of the base's pool, for the plan and the run record
 doc-spare-map: spare-map
-	cp $(REPORTS)/spare_map.png doc/spare_map.png
+	cp $(REPORTS)/spare_map.png $(DOC_SPARE_MAP)
 
 .PHONY: doc-image doc-spare-map
 
@@ -465,7 +490,7 @@ doc-spare-map: spare-map
 check: $(RESULTS)/3_place.odb $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) \
 		--floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
-		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS)
+		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS) --plan $(LAYOUT_PLAN)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(STAMPS)/route.sha
@@ -482,18 +507,69 @@ check-cases: spare-map-cases
 	mkdir -p $(LAYOUT_DIR)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 		--floorplan-def tests/cases/floorplan_bad/floorplan.def --config tests/cases/floorplan_bad/config.mk \
-		--floorplan-mk tests/cases/floorplan_bad/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_cases.txt; \
+		--floorplan-mk tests/cases/floorplan_bad/floorplan.mk --lef $(LEFS) --plan flow/layout_l.toml \
+		> $(LAYOUT_DIR)/check_cases.txt; \
 		test $$? -eq 1
 	grep -qx '7 passed, 15 failed' $(LAYOUT_DIR)/check_cases.txt
 	python3 scripts/check_floorplan.py --def $(SPARE_BAD)/placed.def \
 		--floorplan-def $(SPARE_BAD)/floorplan.def --config $(SPARE_BAD)/config.mk \
-		--floorplan-mk $(SPARE_BAD)/floorplan.mk --lef $(LEFS) > $(LAYOUT_DIR)/check_spare_case.txt; \
+		--floorplan-mk $(SPARE_BAD)/floorplan.mk --lef $(LEFS) --plan flow/layout_l.toml \
+		> $(LAYOUT_DIR)/check_spare_case.txt; \
 		test $$? -eq 1
 	test "$$(grep -o '^FAIL [^:]*' $(LAYOUT_DIR)/check_spare_case.txt | tr '\n' ,)" = \
 		'FAIL starting utilization,FAIL macro positions,FAIL macro pins face a channel,FAIL channel mouth blockages,FAIL chain count,FAIL spare flop ties,'
 	grep -q '^FAIL starting utilization: 53.12% .* 52.92% without it (350 um2 in 15 pool cells)' $(LAYOUT_DIR)/check_spare_case.txt
 	grep -q '^PASS chain lengths: .* 4 of 4 flops in chains, 3 unused spare flops apart' $(LAYOUT_DIR)/check_spare_case.txt
 	grep -q '^FAIL spare flop ties: 3 unused and 1 used spare flops, 2 pins off their tie' $(LAYOUT_DIR)/check_spare_case.txt
+
+# R'S PLAN CASES
+# Copies of R's placed layout, each edited once, must fail exactly the
+# checks named: a client pin mirrored onto the right edge, a die of whole
+# rows 1,296.54 um high, and two SDRAM pins swapped.
+PLAN_CASES = $(LAYOUT_DIR)/plan_cases
+EDIT_DEF = python3 tests/cases/frozen_bad/edit_def.py
+
+define plan_case
+	$(EDIT_DEF) --def $(CHECK_DEF) --output $(PLAN_CASES)/$(1).def $(2)
+	python3 scripts/check_floorplan.py --def $(PLAN_CASES)/$(1).def \
+		--floorplan-def $(RESULTS)/2_floorplan.def --config flow/config.mk \
+		--floorplan-mk $(LAYOUT_DIR)/floorplan.mk --lef $(LEFS) --plan $(LAYOUT_PLAN) > $(PLAN_CASES)/$(1).txt; \
+		test $$? -eq 1
+	rm -f $(PLAN_CASES)/$(1).def
+	test "$$(grep -o '^FAIL [^:]*' $(PLAN_CASES)/$(1).txt | tr '\n' ,)" = '$(3)'
+endef
+
+check-plan-cases: $(RESULTS)/3_place.odb $(CHECK_DEF)
+	mkdir -p $(PLAN_CASES)
+	$(call plan_case,pin_wrong_edge,--mirror-pin me_req_valid,FAIL pin sides$(comma))
+	$(call plan_case,die_1296,--die-y 1300000 1296540,FAIL die outline$(comma)FAIL die height$(comma)FAIL core rows$(comma)FAIL pin sides$(comma))
+	$(call plan_case,sdram_swapped,--swap-pins sdram_dq_i[0] sdram_dqm[0],FAIL SDRAM pin order$(comma))
+	@echo "check-plan-cases: 3 edited layouts failed as expected"
+
+# CAPTURE FLOPS (finding F1)
+# Every capture flop of a two-port macro's data-out pin lies within 40 um of
+# that pin. CAPTURE_DEF names the layout, the final one unless given.
+CAPTURE_LIMIT = 40
+CAPTURE_DEF ?= $(FINAL_DEF)
+
+capture-distance: $(CAPTURE_DEF)
+	python3 scripts/check_capture.py --def $(CAPTURE_DEF) --lef $(LEFS) --limit $(CAPTURE_LIMIT)
+
+# The bad case moves one RRB capture flop 60 um away from its pin, and the
+# check must fail on that flop alone.
+capture-distance-cases: $(CAPTURE_DEF)
+	mkdir -p $(REPORTS)/cases
+	$(EDIT_DEF) --def $(CAPTURE_DEF) --output $(REPORTS)/cases/capture.def \
+		--move-component 'u_rrb_ctrl.read_capture[0]$$_DFF_PP0_' 0 60000
+	python3 scripts/check_capture.py --def $(REPORTS)/cases/capture.def --lef $(LEFS) --limit $(CAPTURE_LIMIT) \
+		> $(REPORTS)/cases/capture.txt; test $$? -eq 1
+	rm -f $(REPORTS)/cases/capture.def
+	test "$$(grep -c '^FAIL' $(REPORTS)/cases/capture.txt)" = 1
+	grep -q '^FAIL capture distance: 1 of 128 capture flops farther than 40 um from their pin: u_rrb_ctrl.read_capture\[0\]' \
+		$(REPORTS)/cases/capture.txt
+	@echo "capture-distance-cases: the moved flop failed as expected"
+
+.PHONY: check-plan-cases capture-distance capture-distance-cases
 
 # NOTCH EDGES
 # The router's markers are read from the route and from the ECO, and a
@@ -575,22 +651,26 @@ reset-x-check-cases:
 	test "$$(grep -o 'unknown [a-z_]*$$' $(SIM_DIR)/reset_x_cases.txt | tr '\n' ,)" = 'unknown axi_bvalid,'
 
 # LANDING CHECKS
-SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
 
 signoff-function:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j 8 --out $(OUT)/signoff/function
 
 ci-place: $(RESULTS)/3_place.odb
 	CHECK_LEFS="$(LEFS)" CHECK_DEF=$(PLACED_DEF) $(call layout_script,scripts/check_placed.tcl)
 
 signoff-early: $(RESULTS)/3_place.odb
-	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(OUT)/signoff/early
 
 equiv-place: $(SIM_DIR)/3_place.v
 	tools/equiv.sh --scan $< $(BUILD)/equiv/place
 
+ifeq ($(VARIANT),R)
+check-floorplan: check check-cases check-plan-cases
+else
 check-floorplan: check check-cases
+endif
 
 # The reference model lives in model/, so this target must be phony.
 .PHONY: model
@@ -600,7 +680,7 @@ model:
 # SIGN-OFF
 # The feed points for the IR-drop check follow the routed straps, so they are
 # written again from each final layout before the run.
-signoff/$(DESIGN).power.toml: $(FINAL_DEF) scripts/power_sources.py
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --output $@
 
 $(SIM_DIR)/final.v: $(FINAL_DEF) scripts/write_netlist.tcl
@@ -619,12 +699,23 @@ scan-check-final: $(SIM_DIR)/final.v
 # not measure, and their bad cases. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv. Every step runs, and the target fails if
 # any of them failed.
-LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
-	check-notch outline-pins gate-bench spare-map
-CASE_CHECKS = check-cases report-cases scan-check-cases reset-x-check-cases check-notch-cases \
-	frozen-cases outline-pins-cases gate-bench-cases
+# The notch, release 1.0's outline and pins and sign-off's frozen check
+# belong to the L alone; R has the capture-flop distance to its two-port
+# macros' data pins.
+COMMON_LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
+	gate-bench spare-map
+COMMON_CASE_CHECKS = check-cases report-cases scan-check-cases reset-x-check-cases gate-bench-cases
+ifeq ($(VARIANT),L)
+LAYOUT_CHECKS = $(COMMON_LAYOUT_CHECKS) check-notch outline-pins
+CASE_CHECKS = $(COMMON_CASE_CHECKS) check-notch-cases frozen-cases outline-pins-cases
+SIGNOFF_START = $(RELEASE_1_0_DEF)
+else
+LAYOUT_CHECKS = $(COMMON_LAYOUT_CHECKS) capture-distance
+CASE_CHECKS = $(COMMON_CASE_CHECKS) check-plan-cases capture-distance-cases
+SIGNOFF_START =
+endif
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_1_0_DEF) signoff/$(DESIGN).power.toml
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_START) $(POWER_SOURCES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(LAYOUT_CHECKS) $(CASE_CHECKS); do \
@@ -645,13 +736,13 @@ $(BUILD)/design_115mhz.json: design.json
 		open(sys.argv[1], "w").write(json.dumps(d, indent=2) + "\n")' $@
 
 timing-115mhz: $(FINAL_DEF) $(FINAL_GDS) $(BUILD)/design_115mhz.json
-	signoff run signoff/$(DESIGN)_115mhz.toml --only lock,design,bench,slack,clocks,electrical -j 8 \
-		--out $(BUILD)/signoff/115mhz
+	signoff run signoff/$(SIGNOFF_NAME)_115mhz.toml --only lock,design,bench,slack,clocks,electrical -j 8 \
+		--out $(OUT)/signoff/115mhz
 
 .PHONY: timing-115mhz
 
 # The kit's extra DRC rules, left out of the whole run, in a run of their own.
-DRC_EXTRA_CONFIG = signoff/$(DESIGN)_extra_drc.toml
+DRC_EXTRA_CONFIG = signoff/$(SIGNOFF_NAME)_extra_drc.toml
 DRC_EXTRA_JOBS ?= 8
 
 drc-extra: $(FINAL_DEF) $(FINAL_GDS)
@@ -898,7 +989,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v $(HANDOFF)/adrastea
 # POWER MEASUREMENT
 # POWER_RUN names the sign-off folder whose per-instance power the tables use.
 # The register activity comes from the workload run on the RTL.
-POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 ACTIVITY = $(BUILD)/activity
 
 register-activity: $(SYNTH_DIR)/$(DESIGN).v
@@ -909,7 +1000,7 @@ power-report:
 	python3 scripts/power_by_unit.py --run $(POWER_RUN)
 
 # The traffic window starts where the SDRAM power-up wait of the workload ends.
-power-traffic: final signoff/$(DESIGN).power.toml
+power-traffic: final $(POWER_SOURCES)
 	signoff run signoff/$(DESIGN)_traffic.toml --only power --out $(BUILD)/signoff/traffic
 
 .PHONY: register-activity power-report power-traffic

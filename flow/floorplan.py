@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+import pin_plan
+
 # MACROS
 TWO_PORT = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SINGLE_PORT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -42,23 +44,10 @@ CHANNEL = 100.0
 MOUTH_DEPTH = 40.0
 TARGET_UTILIZATION = 0.52
 
-# The outline and pins were frozen with release 1.0, whose netlist solved to
-# this strip scale. Later netlists keep it, so the chip's floorplan holds, and
-# the floorplan check holds their starting utilization to the target band.
-FROZEN_SCALE = 0.9460657
-
-# Plan widths of the strips that hold logic, in um; the solver scales them
-# all by one factor until the starting utilization is met.
-PLAN_STRIPS = {
-    "left": 250.0,             # mc_port, rw_port
-    "gap": 114.51,             # between the RRB and WB pairs
-    "right": 364.51,           # mem crossing halves, axi_regs
-    "bottom": 280.0,           # SDRAM pin registers, sdram_ctrl, queue
-    "middle": 250.46,          # mapper, arbiter, sw_fill, core crossing halves
-    "leg_left": 420.0,         # sw_aligner, sw_store, me_port
-    "leg_right": 95.52,
-    "leg_top": 44.88,
-}
+# The L's strip scale and plan strip widths come from its plan
+# (flow/layout_l.toml); the solver scales the strips by one factor until the
+# starting utilization is met, and the L keeps release 1.0's scale.
+PLAN_STRIPS = {}
 LEG_BOTTOM = 20.0
 
 PIN_SIZE_VERTICAL = (0.2, 1.0)     # Metal2, on horizontal edges
@@ -242,26 +231,16 @@ def macro_locations(strips, dims, macro_sizes):
 
 
 # PINS
-def pin_sides(ports, dims):
+def pin_sides(ports, dims, plan):
     width, long_height, leg_width, leg_height = dims
     top = long_height + leg_height
+    segments = pin_plan.expand(plan, [name for _, name in ports])
     side_of = {}
-    clock_like = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
-                  "test_mode", "cfg_clk_phase"}
-    for _, name in ports:
-        base = name.split("[")[0]
-        if base.startswith("sdram_"):
-            side_of[name] = "bottom"
-        elif base.startswith("me_"):
-            side_of[name] = "leg_left"
-        elif base.startswith(("mc_", "rw_")):
-            side_of[name] = "long_left"
-        elif base.startswith("axi_"):
-            side_of[name] = "notch_bottom"
-        elif base.startswith("scan_") or base in clock_like:
-            side_of[name] = "notch_left"
-        else:
-            sys.exit(f"floorplan: port {name} has no edge")
+    order_on = {}
+    for segment, names in segments:
+        for index, name in enumerate(names):
+            side_of[name] = segment["name"]
+            order_on[name] = index
 
     edges = {
         "bottom": ("h", 0.0, 60.0, width - 60.0),
@@ -270,13 +249,11 @@ def pin_sides(ports, dims):
         "notch_bottom": ("h", long_height, leg_width + 30.0, width - 30.0),
         "notch_left": ("v", leg_width, long_height + 10.0, top - 30.0),
     }
-    # The clock and test pins are packed from the corner upward, so that the
-    # clock roots stay beside the clock muxes.
-    packed = {"notch_left": 5.04}
+    packed = {segment["name"]: segment["pitch"] for segment, _ in segments if "pitch" in segment}
 
     commands = []
     for side, (kind, fixed, start, end) in edges.items():
-        names = sorted((n for n in side_of if side_of[n] == side), key=lambda n: pin_key(n, side))
+        names = sorted((n for n in side_of if side_of[n] == side), key=lambda n: order_on[n])
         if not names:
             continue
         if side in packed:
@@ -342,28 +319,39 @@ def notch_obstructions(pins, dims):
     return notch, {layer: subtract(notch, holes) for layer, holes in sorted(landings.items())}
 
 
-CORNER_ORDER = ["core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
-                "test_mode", "cfg_clk_phase", "scan_en", "scan_in", "scan_out"]
-
-
-def pin_key(name, side):
-    base, _, rest = name.partition("[")
-    bit = int(rest.rstrip("]")) if rest else -1
-    rank = CORNER_ORDER.index(base) if side == "notch_left" and base in CORNER_ORDER else 0
-    return (rank, base, bit)
-
-
 # OUTPUT
 def tcl_name(name):
     return "{" + name + "}"
 
 
-def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dims, pins):
-    _, long_height, leg_width, _ = dims
+def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, corner_places, pins, dims=None,
+              rows=None, capture=False):
     lines = []
     lines.append("set block [ord::get_db_block]")
     lines.append("set dbu [$block getDbUnitsPerMicron]")
     lines.append("")
+    if rows:
+        # The floorplan tool snaps the core and its rows to a multiple of the
+        # row height from the die's origin, so a core whose margins above
+        # and below are equal and not such a multiple is set again, and its
+        # rows are made again from the bottom up, R0 first as the tool lays
+        # them.
+        x0, y0, count, sites = rows
+        lines.append("# ROWS")
+        lines.append(f"$block setCoreArea [odb::Rect [expr {{round({x0:.3f} * $dbu)}}] [expr {{round({y0:.3f} * $dbu)}}] "
+                     f"[expr {{round({x0 + sites * SITE_WIDTH:.3f} * $dbu)}}] "
+                     f"[expr {{round({y0 + count * ROW_HEIGHT:.3f} * $dbu)}}]]")
+        lines.append("set site [[lindex [$block getRows] 0] getSite]")
+        lines.append("foreach row [$block getRows] {")
+        lines.append("  odb::dbRow_destroy $row")
+        lines.append("}")
+        lines.append(f"for {{set i 0}} {{$i < {count}}} {{incr i}} {{")
+        lines.append("  set orient [expr {$i % 2 ? \"MX\" : \"R0\"}]")
+        lines.append(f"  odb::dbRow_create $block ROW_$i $site [expr {{round({x0:.3f} * $dbu)}}] "
+                     f"[expr {{round(({y0:.3f} + $i * {ROW_HEIGHT}) * $dbu)}}] $orient HORIZONTAL {sites} "
+                     f"[expr {{round({SITE_WIDTH} * $dbu)}}]")
+        lines.append("}")
+        lines.append("")
     lines.append("# MACROS")
     for role, name in macros.items():
         x, y = places[role]
@@ -385,7 +373,13 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dim
             lines.append("$mouth setSoft")
     lines.append("")
 
-    lines.append("# NOTCH CORNER CELLS")
+    if rows:
+        # The rows are cut around the macros before any cell is fixed in
+        # them, since a row that holds a placed cell is left whole.
+        lines.append("# ROWS AROUND THE MACROS")
+        lines.append("cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)")
+        lines.append("")
+    lines.append("# CLOCK CELLS")
     lines.append("proc place_in_row { inst x y } {")
     lines.append("  set block [ord::get_db_block]")
     lines.append("  foreach row [$block getRows] {")
@@ -397,11 +391,7 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dim
     lines.append("  $inst setLocation $x $y")
     lines.append("  $inst setPlacementStatus FIRM")
     lines.append("}")
-    corner_x = leg_width - CORE_MARGIN_X
-    corner_y = long_height - CORE_MARGIN_Y
-    for index, name in enumerate(corner_cells):
-        x = CORE_MARGIN_X + snap(corner_x - 40.0 - CORE_MARGIN_X, SITE_WIDTH)
-        y = CORE_MARGIN_Y + snap(corner_y - (index + 2) * ROW_HEIGHT - CORE_MARGIN_Y, ROW_HEIGHT, "down")
+    for name, (x, y) in zip(corner_cells, corner_places):
         lines.append(f"place_in_row [$block findInst {tcl_name(name)}] "
                      f"[expr {{round({x:.3f} * $dbu)}}] [expr {{round({y:.3f} * $dbu)}}]")
     lines.append("")
@@ -412,6 +402,14 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dim
                      f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]} {size[1]}}}")
     lines.append("")
 
+    if capture:
+        lines.append("# CAPTURE FLOPS")
+        lines.append("source $::env(FLOW_DIR)/capture_place.tcl")
+        lines.append("place_capture_flops")
+        lines.append("")
+    if dims is None:
+        Path(path).write_text("\n".join(lines) + "\n")
+        return
     lines.append("# NOTCH OBSTRUCTIONS")
     notch, pieces = notch_obstructions(pins, dims)
     layers = " ".join(pieces)
@@ -439,6 +437,90 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, dim
 masters_of = {role: master for role, master, _, _ in MACROS}
 
 
+def l_corner_places(dims):
+    """The clock cells at the notch corner, 40 um left of it, a row apart."""
+    _, long_height, leg_width, _ = dims
+    corner_x = leg_width - CORE_MARGIN_X
+    corner_y = long_height - CORE_MARGIN_Y
+    places = []
+    for index in range(len(CORNER_CELLS)):
+        x = CORE_MARGIN_X + snap(corner_x - 40.0 - CORE_MARGIN_X, SITE_WIDTH)
+        y = CORE_MARGIN_Y + snap(corner_y - (index + 2) * ROW_HEIGHT - CORE_MARGIN_Y, ROW_HEIGHT, "down")
+        places.append((x, y))
+    return places
+
+
+# RECTANGLE
+def rectangle_floorplan(plan, fill_area, macro_sizes):
+    """Width, core and macro places of a rectangular die (derivative R).
+
+    The core's height is the plan's whole rows; its width is the narrowest
+    whole number of sites that keeps the starting utilization at or under
+    the plan's target. From the left: the client ports' strip, the
+    search-window column with its two facing pairs at the top, near the ME
+    pins, the two-port column with its two facing pairs stacked from the
+    bottom, and the SDRAM strip in what is left."""
+    rrb_w, rrb_h = macro_sizes[TWO_PORT]
+    sw_w, sw_h = macro_sizes[SINGLE_PORT]
+    core_height = plan["rows"] * ROW_HEIGHT
+    target = plan["utilization_pct"] / 100
+    core_width = snap(fill_area / (target * core_height), SITE_WIDTH, "up")
+    width = round(core_width + 2 * plan["core_margin_x"], 4)
+    core = pin_plan.rectangle_core(plan, width)
+    x0, y0, x1, y1 = core
+
+    def grid_x(value, mode="nearest"):
+        return round(x0 + snap(value - x0, SITE_WIDTH, mode), 4)
+
+    def grid_y(value, mode="nearest"):
+        return round(y0 + snap(value - y0, ROW_HEIGHT, mode), 4)
+
+    places = {}
+    sw_x = grid_x(x0 + plan["left_strip"] + HALO, "up")
+    two_port_x = grid_x(sw_x + sw_w + 2 * HALO, "up")
+    places["sw3"] = (sw_x, grid_y(y1 - HALO - sw_h, "down"))
+    places["sw2"] = (sw_x, grid_y(places["sw3"][1] - CHANNEL - sw_h, "down"))
+    places["sw1"] = (sw_x, grid_y(places["sw2"][1] - 2 * HALO - sw_h, "down"))
+    places["sw0"] = (sw_x, grid_y(places["sw1"][1] - CHANNEL - sw_h, "down"))
+    places["wb0"] = (two_port_x, grid_y(y0 + HALO, "up"))
+    places["wb1"] = (two_port_x, grid_y(places["wb0"][1] + rrb_h + CHANNEL, "up"))
+    places["rrb0"] = (two_port_x, grid_y(places["wb1"][1] + rrb_h + 2 * HALO, "up"))
+    places["rrb1"] = (two_port_x, grid_y(places["rrb0"][1] + rrb_h + CHANNEL, "up"))
+    if places["rrb1"][1] + rrb_h + HALO > y1 or places["sw0"][1] - HALO < y0:
+        sys.exit("floorplan: the macro columns do not fit the core's height")
+    if two_port_x + rrb_w + HALO > x1:
+        sys.exit("floorplan: the two-port column does not fit the core's width")
+
+    # The clock muxes and the cfg_clk gate stand in the top rows under the
+    # clock pins, right of the search-window column's halo, above the
+    # two-port column.
+    clock_x = grid_x(max(width / 2, sw_x + sw_w + HALO + 10.0), "up")
+    corner_places = [(clock_x, grid_y(y1 - (index + 2) * ROW_HEIGHT, "down")) for index in range(len(CORNER_CELLS))]
+    strips = {
+        "left": sw_x - HALO - x0,
+        "search_window": sw_w + 2 * HALO,
+        "two_port": rrb_w + 2 * HALO,
+        "right": x1 - (two_port_x + rrb_w + HALO),
+    }
+    return width, core, places, corner_places, strips
+
+
+def rectangle_pin_commands(plan, ports, width):
+    placed, _ = pin_plan.rectangle_pins(plan, [name for _, name in ports], width)
+    commands = []
+    height = plan["die_height"]
+    for name, (edge, x, y) in placed.items():
+        if edge in ("top", "bottom"):
+            inward = 1 if edge == "bottom" else -1
+            commands.append((name, pin_plan.PIN_LAYER[edge], x, round(y + inward * PIN_SIZE_VERTICAL[1] / 2, 4),
+                             PIN_SIZE_VERTICAL))
+        else:
+            inward = 1 if edge == "left" else -1
+            commands.append((name, pin_plan.PIN_LAYER[edge], round(x + inward * PIN_SIZE_HORIZONTAL[0] / 2, 4), y,
+                             PIN_SIZE_HORIZONTAL))
+    return commands
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -446,11 +528,13 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--plan", required=True, help="outline and pin plan of the layout")
     parser.add_argument("--make-include", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    plan = pin_plan.load(args.plan)
     areas = read_liberty_areas(args.liberty)
     macro_sizes, pin_edge = read_macro_sizes(args.lef)
     ports, instances = read_netlist(args.netlist, args.top)
@@ -487,40 +571,74 @@ def main():
     scan_area = sum(areas[twins[cell]] - areas[cell] for cell in flops)
     fill_area = cell_area + scan_area + macro_area
 
-    scale = FROZEN_SCALE
-    target_scale = solve_scale(fill_area, macro_sizes)
-    strips, dims = core_dimensions(scale, macro_sizes)
-    width, long_height, leg_width, leg_height = dims
-    die = l_polygon(*dims)
-    core = l_polygon(*dims, CORE_MARGIN_X, CORE_MARGIN_Y)
-    utilization = fill_area / polygon_area(core)
-    places = macro_locations(strips, dims, macro_sizes)
-    side_of, pins = pin_sides(ports, dims)
-
     def flat(points):
         return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
 
-    Path(args.make_include).write_text(
-        f"export DIE_AREA = {flat(die)}\n"
-        f"export CORE_AREA = {flat(core)}\n")
-    write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, dims, pins)
-
     report = [
+        f"layout {plan['layout']}",
         f"cells_um2 {cell_area:.1f}",
         f"scan_estimate_um2 {scan_area:.1f}",
         f"flops {len(flops)}",
         f"macros_um2 {macro_area:.1f}",
-        f"strip_scale {scale:.4f}",
-        f"strip_scale_at_target {target_scale:.4f}",
-        f"die_bbox_um {width:.3f} {long_height + leg_height:.3f}",
-        f"notch_um {width - leg_width:.3f} {leg_height:.3f}",
-        f"core_area_um2 {polygon_area(core):.1f}",
-        f"utilization_pct {100 * utilization:.2f}",
     ]
+    if plan["shape"] == "L":
+        global LEG_BOTTOM
+        PLAN_STRIPS.update(plan["strips"])
+        LEG_BOTTOM = plan["leg_bottom"]
+        scale = plan["strip_scale"]
+        target_scale = solve_scale(fill_area, macro_sizes)
+        strips, dims = core_dimensions(scale, macro_sizes)
+        width, long_height, leg_width, leg_height = dims
+        die = l_polygon(*dims)
+        core = l_polygon(*dims, CORE_MARGIN_X, CORE_MARGIN_Y)
+        utilization = fill_area / polygon_area(core)
+        places = macro_locations(strips, dims, macro_sizes)
+        side_of, pins = pin_sides(ports, dims, plan)
+        Path(args.make_include).write_text(
+            f"export DIE_AREA = {flat(die)}\n"
+            f"export CORE_AREA = {flat(core)}\n")
+        write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, l_corner_places(dims),
+                  pins, dims)
+        report += [
+            f"strip_scale {scale:.4f}",
+            f"strip_scale_at_target {target_scale:.4f}",
+            f"die_bbox_um {width:.3f} {long_height + leg_height:.3f}",
+            f"notch_um {width - leg_width:.3f} {leg_height:.3f}",
+            f"core_area_um2 {polygon_area(core):.1f}",
+            f"utilization_pct {100 * utilization:.2f}",
+        ]
+    elif plan["shape"] == "rectangle":
+        width, core, places, corner_places, strips = rectangle_floorplan(plan, fill_area, macro_sizes)
+        height = plan["die_height"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        utilization = fill_area / core_area
+        try:
+            pins = rectangle_pin_commands(plan, ports, width)
+        except pin_plan.PlanError as error:
+            sys.exit(f"floorplan: {error}")
+        Path(args.make_include).write_text(
+            f"export DIE_AREA = 0.000 0.000 {width:.3f} {height:.3f}\n"
+            f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n"
+            f"export TRACK_Y_OFFSET = {pin_plan.track_offset_y(plan)}\n"
+            + (f"export CAPTURE_FLOP_DISTANCE = {plan['capture_flop_distance']}\n"
+               if "capture_flop_distance" in plan else ""))
+        rows = (core[0], core[1], plan["rows"], round((core[2] - core[0]) / SITE_WIDTH))
+        write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, corner_places, pins,
+                  rows=rows, capture="capture_flop_distance" in plan)
+        report += [
+            f"die_um {width:.3f} {height:.3f}",
+            f"die_area_um2 {width * height:.1f}",
+            f"core_um {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}",
+            f"core_area_um2 {core_area:.1f}",
+            f"utilization_pct {100 * utilization:.2f}",
+            "strips_um " + " ".join(f"{key} {value:.2f}" for key, value in strips.items()),
+        ]
+    else:
+        sys.exit(f"floorplan: {args.plan} has no shape '{plan['shape']}'")
     for role in places:
         report.append(f"macro {role} {macros[role]} {places[role][0]:.3f} {places[role][1]:.3f} {orientations[role]}")
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:10]))
+    print("\n".join(r for r in report if not r.startswith("macro ")))
 
 
 if __name__ == "__main__":

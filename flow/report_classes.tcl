@@ -63,6 +63,11 @@ class_report sw_aligner -to [get_cells u_sw_aligner.*]
 class_report sw_store -to [get_cells u_sw_store.*]
 class_report addr_mapper -to [get_cells u_addr_mapper.*]
 class_report rw_data_ready -to [get_ports rw_data_ready]
+class_report sw_capture -from [get_pins {u_sw0.u_macro/A_CLK u_sw1.u_macro/A_CLK u_sw2.u_macro/A_CLK u_sw3.u_macro/A_CLK}]
+class_report sdram_inputs -from [get_ports sdram_*]
+class_report sdram_outputs -to [get_ports sdram_*]
+class_report axi_inputs -from [get_ports axi_*]
+class_report axi_outputs -to [get_ports axi_*]
 foreach clock {core_clk cfg_clk mem_clk} {
   class_report "to $clock" -to [get_clocks $clock]
 }

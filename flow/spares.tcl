@@ -153,6 +153,7 @@ proc add_centre { cx cy } {
 
 proc place_centres { unit_points reach } {
   set ::spare_centres {}
+  set ::spare_unreached {}
   set ::spare_nearest {}
   for {set i 0} {$i < $::spare_cell_count} {incr i} {
     lappend ::spare_nearest 1e30
@@ -201,6 +202,12 @@ proc place_centres { unit_points reach } {
       lassign [nearest_allowed $fx $fy] cx cy
     }
     add_centre $cx $cy
+    if { [lindex $::spare_nearest $farthest] > $reach } {
+      # No group that may stand anywhere covers this point: it is counted
+      # and left for the distance map to judge.
+      lappend ::spare_unreached [list $fx $fy [lindex $::spare_nearest $farthest]]
+      lset ::spare_nearest $farthest 0.0
+    }
   }
   return $control_groups
 }
@@ -236,6 +243,10 @@ while { 1 } {
   set reach [expr {$reach + $::env(SPARE_REACH_STEP)}]
 }
 puts "Spare pool: $groups groups, $control_groups at control units, reach $reach um"
+foreach point $::spare_unreached {
+  lassign $point x y distance
+  puts "Spare pool: no group may stand within the reach of the cell or pin at [format {%.1f %.1f} $x $y], [format %.1f $distance] um from the nearest"
+}
 
 set delay_groups $groups
 while { $total_area > $area_limit && $delay_groups > 0 } {

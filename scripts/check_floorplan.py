@@ -5,13 +5,15 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import pin_plan  # noqa: E402
+
 # TARGETS
-TARGET_UTILIZATION = 52.0
-# The outline is solved from the synthesized netlist before the scan swap,
-# with the swap's area estimated from the flop count, and its strips are
-# snapped to whole sites and rows. Both move the measured figure by a few
-# tenths of a point, so one point either way is accepted.
-UTILIZATION_TOLERANCE = 1.0
+# The starting utilization and its band come from the layout's plan. The
+# outline is solved from the synthesized netlist before the scan swap, with
+# the swap's area estimated from the flop count, and snapped to whole sites
+# and rows. Both move the measured figure by a few tenths of a point, so the
+# plans accept one point either way.
 HALO = 20.0
 CHANNEL = 100.0
 CHAIN_COUNT = 8
@@ -21,8 +23,6 @@ PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 FORBIDDEN_LAYER = "TopMetal2"
 ROUTING_LAYERS = ("Metal2", "Metal5")
-CORNER_PORTS = {"core_clk", "mem_clk", "scan_clk", "core_rst_n", "mem_rst_n", "cfg_rst_n",
-                "test_mode", "cfg_clk_phase"}
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
@@ -146,6 +146,17 @@ def read_def(path):
 
 
 # GEOMETRY
+def outline_points(text):
+    """The points of a DIE_AREA or CORE_AREA setting: a polygon's vertices,
+    or a rectangle's two corners, which are turned into its four vertices."""
+    values = [float(v) for v in text.split()]
+    points = list(zip(values[0::2], values[1::2]))
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return points
+
+
 def polygon_area(points):
     total = 0.0
     for index, (x1, y1) in enumerate(points):
@@ -213,19 +224,59 @@ def pin_side(x, y, edges):
     return "none"
 
 
-def wanted_side(name):
-    base = name.split("[")[0]
-    if base.startswith("sdram_"):
+def wanted_side(plan, name):
+    segment = pin_plan.segment_of(plan, name)
+    return segment["name"] if segment else None
+
+
+def rectangle_edge(x, y, width, height):
+    near = 1.5
+    if abs(x) < near:
+        return "left"
+    if abs(x - width) < near:
+        return "right"
+    if abs(y) < near:
         return "bottom"
-    if base.startswith("me_"):
-        return "leg_left"
-    if base.startswith(("mc_", "rw_")):
-        return "long_left"
-    if base.startswith("axi_"):
-        return "notch_bottom"
-    if base.startswith("scan_") or base in CORNER_PORTS:
-        return "notch_left"
-    return None
+    if abs(y - height) < near:
+        return "top"
+    return "none"
+
+
+def rectangle_pin_checks(report, plan, pins, width, height):
+    """Pin sides and order against a rectangle's pin plan: each pin on its
+    segment's edge and within the stretch that the plan gives the segment,
+    and each segment's pins in the plan's order along the edge."""
+    signal = {name: place for name, (_, place, use) in pins.items() if use not in ("POWER", "GROUND")}
+    try:
+        expected, segments = pin_plan.rectangle_pins(plan, list(signal), width)
+        problem = ""
+    except pin_plan.PlanError as error:
+        expected, segments, problem = {}, [], str(error)
+    report.check("pin plan", not problem, f"{len(signal)} signal pins, each in one segment of the plan" if not problem else problem)
+    wrong_side = []
+    for segment, names in segments:
+        edge = segment["edge"]
+        along = [expected[n][2] if edge in ("left", "right") else expected[n][1] for n in names]
+        low, high = min(along) - 1.0, max(along) + 1.0
+        for name in names:
+            place = signal[name]
+            got = rectangle_edge(*place, width, height) if place else "unplaced"
+            position = (place[1] if edge in ("left", "right") else place[0]) if place else None
+            if got != edge or not low <= position <= high:
+                wrong_side.append((name, got, segment["name"]))
+    report.check("pin sides", not wrong_side and not problem,
+                 f"{len(signal) - len(wrong_side)} pins on their edge and stretch, {len(wrong_side)} not {wrong_side[:3]}")
+    for segment, names in segments:
+        edge = segment["edge"]
+        index = 1 if edge in ("left", "right") else 0
+        reverse = segment["order"] in ("down", "left")
+        placed = [n for n in names if signal[n]]
+        got = sorted(placed, key=lambda n: signal[n][index], reverse=reverse)
+        swapped = [(a, b) for a, b in zip(placed, got) if a != b]
+        label = "SDRAM pin order" if all(n.startswith("sdram_") for n in names) else f"pin order {segment['name']}"
+        report.check(label, not swapped,
+                     f"{len(placed)} pins on the {edge} edge in the plan's order {segment['order']}, "
+                     f"{len(swapped)} out of place {swapped[:2]}")
 
 
 # SCAN CHAINS
@@ -358,16 +409,19 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan-mk", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--plan", required=True, help="outline and pin plan of the layout")
     args = parser.parse_args()
     report = Report()
+    plan = pin_plan.load(args.plan)
+    rectangle = plan["shape"] == "rectangle"
+    core_name = "core" if rectangle else "L-shaped core"
 
     sizes, kinds, pin_edge = read_lef(args.lef)
     config = read_make_variables(args.config)
     outline = read_make_variables(args.floorplan_mk)
     die_points = [float(v) for v in outline["DIE_AREA"].split()]
-    core_points = [float(v) for v in outline["CORE_AREA"].split()]
     die_outline = list(zip(die_points[0::2], die_points[1::2]))
-    core = list(zip(core_points[0::2], core_points[1::2]))
+    core = outline_points(outline["CORE_AREA"])
 
     # Starting utilization at the floorplan, after the scan swap
     die, floorplan_components, _, _, _, _, _ = read_def(args.floorplan_def)
@@ -384,19 +438,37 @@ def main():
     pool_area = sum(sizes[m][0] * sizes[m][1] for m in pool.values() if m in sizes)
     base = 100 * area / polygon_area(core)
     utilization = 100 * (area + pool_area) / polygon_area(core)
-    report.check("starting utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the L-shaped core with the spare pool, {base:.2f}% without it "
-                 f"({pool_area:.0f} um2 in {len(pool)} pool cells), target {TARGET_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
-    report.check("die outline", same_die and len(die) == 6, f"{len(die)} vertices, {'matches' if same_die else 'differs from'} the flow's DIE_AREA")
+    target, tolerance = plan["utilization_pct"], plan["utilization_tolerance_pct"]
+    report.check("starting utilization", abs(utilization - target) <= tolerance,
+                 f"{utilization:.2f}% of the {core_name} with the spare pool, {base:.2f}% without it "
+                 f"({pool_area:.0f} um2 in {len(pool)} pool cells), target {target}% +/- {tolerance}")
+    report.check("die outline", same_die and len(die) == (2 if rectangle else 6),
+                 f"{len(die)} {'corners' if rectangle else 'vertices'}, {'matches' if same_die else 'differs from'} the flow's DIE_AREA")
     pool_kinds = pool_by_kind(components, sizes)
     print("INFO spare pool: " + (", ".join(f"{kind} {count}" for kind, (count, _) in sorted(pool_kinds.items())) or "none")
           + f", {sum(count for count, _ in pool_kinds.values())} cells, {sum(a for _, a in pool_kinds.values()):.0f} um2")
 
     die = placed_die
-    edges = l_edges(die)
-    report.check("L shape", edges is not None, "die polygon has one inner corner" if edges else f"die polygon {die}")
-    if edges is None:
-        return finish(report)
+    if rectangle:
+        # The slot's height, whole rows with equal margins, and the die area
+        edges = None
+        xs, ys = [x for x, _ in die], [y for _, y in die]
+        width, height = max(xs) - min(xs), max(ys) - min(ys)
+        report.check("die height", len(die) == 2 and abs(height - plan["die_height"]) < 0.0005,
+                     f"{height:.3f} um, the plan's {plan['die_height']:.3f} um")
+        core_ys = sorted({y for _, y in core})
+        below, above = core_ys[0] - min(ys), max(ys) - core_ys[-1]
+        rows = (core_ys[-1] - core_ys[0]) / pin_plan.ROW_HEIGHT
+        report.check("core rows", abs(rows - plan["rows"]) < 1e-6 and abs(below - above) < 0.0005,
+                     f"{rows:.2f} rows of {pin_plan.ROW_HEIGHT} um, the plan's {plan['rows']}, "
+                     f"margins {below:.3f} um below and {above:.3f} um above")
+        report.check("die area", width * height <= plan["max_die_area_um2"],
+                     f"{width:.3f} x {height:.3f} um = {width * height:.0f} um2, at most {plan['max_die_area_um2']:.0f}")
+    else:
+        edges = l_edges(die)
+        report.check("L shape", edges is not None, "die polygon has one inner corner" if edges else f"die polygon {die}")
+        if edges is None:
+            return finish(report)
 
     # Cells, macros and keep-outs
     macros = {}
@@ -423,7 +495,7 @@ def main():
     outside = [n for n, b in cells if not all(inside_polygon(x, y, core) for x, y in
                                               ((b[0] + 0.01, b[1] + 0.01), (b[2] - 0.01, b[1] + 0.01),
                                                (b[0] + 0.01, b[3] - 0.01), (b[2] - 0.01, b[3] - 0.01)))]
-    report.check("cells inside the L core", not outside, f"{len(outside)} cells outside, such as {outside[:2]}")
+    report.check("cells inside the L core" if not rectangle else "cells inside the core", not outside, f"{len(outside)} cells outside, such as {outside[:2]}")
 
     in_halo = []
     for name, (_, _, mbox) in macros.items():
@@ -481,11 +553,16 @@ def main():
             continue
         if any(layer not in PIN_LAYERS for layer in layers) or not layers:
             bad_layer.append((name, layers))
-        wanted = wanted_side(name)
+        if rectangle:
+            continue
+        wanted = wanted_side(plan, name)
         got = pin_side(*place, edges) if place else "unplaced"
         if wanted is None or got != wanted:
             wrong_side.append((name, got, wanted))
-    report.check("pin sides", not wrong_side, f"{len(pins) - supply_pins - len(wrong_side)} pins on their edge, {len(wrong_side)} not {wrong_side[:3]}")
+    if rectangle:
+        rectangle_pin_checks(report, plan, pins, width, height)
+    else:
+        report.check("pin sides", not wrong_side, f"{len(pins) - supply_pins - len(wrong_side)} pins on their edge, {len(wrong_side)} not {wrong_side[:3]}")
     report.check("pin layers", not bad_layer and supply_pins == 2,
                  f"signal pins on {PIN_LAYERS[0]} to {PIN_LAYERS[-1]}, {supply_pins} supply pins on {SUPPLY_PIN_LAYER}, {len(bad_layer)} wrong {bad_layer[:2]}")
 

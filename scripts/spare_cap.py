@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import polygon_area, read_def, read_lef, read_make_variables  # noqa: E402
+from check_floorplan import outline_points, polygon_area, read_def, read_lef, read_make_variables  # noqa: E402
 
 
 def main():
@@ -26,8 +26,7 @@ def main():
 
     sizes, _, _ = read_lef(args.lef)
     outline = read_make_variables(args.floorplan_mk)
-    points = [float(v) for v in outline["CORE_AREA"].split()]
-    core = polygon_area(list(zip(points[0::2], points[1::2])))
+    core = polygon_area(outline_points(outline["CORE_AREA"]))
     _, components, _, _, _, _, _ = read_def(args.floorplan_def)
     unknown = sorted({master for master, _ in components.values() if master not in sizes})
     if unknown or not components:
