@@ -799,8 +799,9 @@ $(foreach m,$(VIEW_MODES),$(eval $(call view_rule,$(m))))
 
 HANDOFF_VIEWS = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(m)_$(c).lib))
 
-# The abstract's obstructions are rebuilt on the L outline with the notch left
-# free, and the block's TopMetal1 straps stay its supply pins.
+# The abstract's obstructions are rebuilt on the layout's outline (on the L
+# with the notch left free), and the block's TopMetal1 straps stay its supply
+# pins.
 PYTHON_EXE ?= python3
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 OBSTRUCTED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
@@ -809,8 +810,11 @@ $(HANDOFF)/adrastea_mif.lef: $(HANDOFF)/adrastea_mif_func_slow.lib scripts/write
 	$(PYTHON_EXE) scripts/write_lef.py --abstract $(HANDOFF_WORK)/adrastea_mif_abstract.lef --def $(FINAL_DEF) \
 		--tech-lef $(TECH_LEF) --obstruct $(OBSTRUCTED_LAYERS) --output $@
 
+# R's LEF is also held to R's pin plan: each pin on its edge and stretch, and
+# in the plan's order.
 LEF_CHECK = $(PYTHON_EXE) scripts/check_lef.py --gds $(FINAL_GDS) --tech-lef $(TECH_LEF) \
-	--layer-map $(PLATFORM_DIR)/sg13g2.map --obstruct $(OBSTRUCTED_LAYERS) --supply-layer TopMetal1 --free-layer TopMetal2
+	--layer-map $(PLATFORM_DIR)/sg13g2.map --obstruct $(OBSTRUCTED_LAYERS) --supply-layer TopMetal1 --free-layer TopMetal2 \
+	$(if $(filter R,$(VARIANT)),--plan $(LAYOUT_PLAN))
 
 handoff-lef-check: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
 	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef
@@ -828,6 +832,18 @@ handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
 	grep -q '^FAIL notch' $(HANDOFF_WORK)/lef_abstract_case.txt
 	grep -q '^FAIL TopMetal2' $(HANDOFF_WORK)/lef_abstract_case.txt
 	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
+
+# R's mutated abstract swaps two SDRAM pins, moves an ME pin onto the right
+# edge and leaves out the outline, and must fail exactly the checks named.
+# The layout tool's own abstract must fail on the outline too.
+handoff-lef-cases-r: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
+	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef --mutate tests/cases/lef_r_bad/mutations.txt \
+		> $(HANDOFF_WORK)/lef_cases.txt; test $$? -eq 1
+	test "$$(grep -o '^FAIL [^:]*' $(HANDOFF_WORK)/lef_cases.txt | tr '\n' ,)" = \
+		'FAIL outline,FAIL pins,FAIL pin sides,FAIL SDRAM pin order,'
+	@echo "handoff-lef-cases-r: the mutated abstract failed as expected"
+
+.PHONY: handoff-lef-cases-r
 
 # The chip's floorplan holds only while the hand-off LEF keeps release 1.0's
 # outline and pins, so it is compared with the LEF written the same way from
@@ -966,8 +982,10 @@ abstract-bad: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	@echo "abstract-bad: the check failed as expected"
 
 # Every check runs, and the target fails if any of them failed.
+# The comparison with release 1.0's LEF belongs to the L; R's LEF has bad
+# cases of its own.
 HANDOFF_CHECK_TARGETS = handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \
-	handoff-lef-check handoff-lef-cases handoff-lef-release handoff-lef-release-bad
+	handoff-lef-check $(if $(filter R,$(VARIANT)),handoff-lef-cases-r,handoff-lef-cases handoff-lef-release handoff-lef-release-bad)
 
 handoff-check:
 	status=0; \

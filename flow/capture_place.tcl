@@ -5,11 +5,10 @@
 # and slew then cost the RRB read tenths of a nanosecond; on the way the
 # timing-driven placer strings inverters onto the long net. Each flop whose
 # D pin is the only sink of a data-out pin is therefore put in the channel in
-# front of that pin, CAPTURE_FLOP_DISTANCE um from the macro's edge, just
-# past the halo, by the floorplan, and held there (FIRM) through global
-# placement; after it, the flops are released (PLACED) for detailed
-# placement to legalize. A layout whose plan gives no distance (the L)
-# leaves its capture flops to the placer.
+# front of that pin, in the first row at least CAPTURE_FLOP_DISTANCE um from
+# the macro's edge, just past the halo, by the floorplan, and held there
+# (FIRM). A layout whose plan gives no distance (the L) leaves its capture
+# flops to the placer.
 
 # Each data-out pin that drives the D pin of one flop and nothing else:
 # a list of {iterm flop}. The count of pins that drive something else is
@@ -51,6 +50,41 @@ proc capture_pairs {} {
   return $pairs
 }
 
+# The row that a flop of this height takes at or beyond a distance from the
+# macro edge, on the pin side, with a site at the x wanted: {row x y}.
+proc capture_site { box pin_x pin_y distance width height } {
+  set block [ord::get_db_block]
+  set up [expr {$pin_y - [$box yMin] > [$box yMax] - $pin_y}]
+  set best ""
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if { [$rbox xMin] > $pin_x - $width / 2 || [$rbox xMax] < $pin_x + $width / 2 } {
+      continue
+    }
+    set y [$rbox yMin]
+    if { $up } {
+      if { $y < [$box yMax] + $distance } {
+        continue
+      }
+      set score [expr {$y - [$box yMax]}]
+    } else {
+      if { $y + $height > [$box yMin] - $distance } {
+        continue
+      }
+      set score [expr {[$box yMin] - $y}]
+    }
+    if { $best eq "" || $score < [lindex $best 0] } {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$rbox xMin] + round(($pin_x - $width / 2.0 - [$rbox xMin]) / double($site)) * $site}]
+      set best [list $score $row $x $y]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# Each capture flop goes to the nearest legal site in front of its pin and
+# stays there (FIRM) through the rest of the flow, so that legalization and
+# repair move the cells around it and not the flop.
 proc place_capture_flops {} {
   set block [ord::get_db_block]
   set distance [expr {round($::env(CAPTURE_FLOP_DISTANCE) * [$block getDefUnits])}]
@@ -64,33 +98,18 @@ proc place_capture_flops {} {
     }
     set width [[$flop getMaster] getWidth]
     set height [[$flop getMaster] getHeight]
-    # The pin edge is the one nearer the pin.
-    if { $pin_y - [$box yMin] > [$box yMax] - $pin_y } {
-      set y [expr {[$box yMax] + $distance}]
-    } else {
-      set y [expr {[$box yMin] - $distance - $height}]
+    set site [capture_site $box $pin_x $pin_y $distance $width $height]
+    if { $site eq "" } {
+      error "capture_place: no row in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $flop setLocation [expr {$pin_x - $width / 2}] $y
+    lassign $site row x y
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
     $flop setPlacementStatus FIRM
     incr placed
   }
-  puts "Capture flops: $placed held in front of their data-out pins, $::env(CAPTURE_FLOP_DISTANCE) um from the macro edge, $::capture_other data-out pins drive something else"
+  puts "Capture flops: $placed fixed in front of their data-out pins, at least $::env(CAPTURE_FLOP_DISTANCE) um from the macro edge, $::capture_other data-out pins drive something else"
   if { $placed == 0 || $::capture_other != 0 } {
     error "capture_place: $placed capture flops, $::capture_other data-out pins without a single flop"
-  }
-}
-
-proc release_capture_flops {} {
-  set released 0
-  foreach pair [capture_pairs] {
-    set flop [lindex $pair 1]
-    if { [$flop getPlacementStatus] eq "FIRM" } {
-      $flop setPlacementStatus PLACED
-      incr released
-    }
-  }
-  puts "Capture flops: $released released for detailed placement, $::capture_other data-out pins drive something else"
-  if { $released == 0 || $::capture_other != 0 } {
-    error "capture_place: $released capture flops released, $::capture_other data-out pins without a single flop"
   }
 }

@@ -325,7 +325,7 @@ def tcl_name(name):
 
 
 def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, corner_places, pins, dims=None,
-              rows=None, capture=False):
+              rows=None, capture=False, corridor=None):
     lines = []
     lines.append("set block [ord::get_db_block]")
     lines.append("set dbu [$block getDbUnitsPerMicron]")
@@ -373,6 +373,11 @@ def write_tcl(path, macros, places, orientations, macro_sizes, corner_cells, cor
             lines.append("$mouth setSoft")
     lines.append("")
 
+    if corridor:
+        lines.append("# CORRIDOR BETWEEN THE MACRO COLUMNS")
+        lines.append("odb::dbBlockage_create $block " +
+                     " ".join(f"[expr {{round({v:.3f} * $dbu)}}]" for v in corridor))
+        lines.append("")
     if rows:
         # The rows are cut around the macros before any cell is fixed in
         # them, since a row that holds a placed cell is left whole.
@@ -477,15 +482,21 @@ def rectangle_floorplan(plan, fill_area, macro_sizes):
 
     places = {}
     sw_x = grid_x(x0 + plan["left_strip"] + HALO, "up")
-    two_port_x = grid_x(sw_x + sw_w + 2 * HALO, "up")
+    two_port_x = grid_x(sw_x + sw_w + 2 * HALO + plan.get("column_gap", 0.0), "up")
     places["sw3"] = (sw_x, grid_y(y1 - HALO - sw_h, "down"))
     places["sw2"] = (sw_x, grid_y(places["sw3"][1] - CHANNEL - sw_h, "down"))
     places["sw1"] = (sw_x, grid_y(places["sw2"][1] - 2 * HALO - sw_h, "down"))
     places["sw0"] = (sw_x, grid_y(places["sw1"][1] - CHANNEL - sw_h, "down"))
-    places["wb0"] = (two_port_x, grid_y(y0 + HALO, "up"))
-    places["wb1"] = (two_port_x, grid_y(places["wb0"][1] + rrb_h + CHANNEL, "up"))
-    places["rrb0"] = (two_port_x, grid_y(places["wb1"][1] + rrb_h + 2 * HALO, "up"))
-    places["rrb1"] = (two_port_x, grid_y(places["rrb0"][1] + rrb_h + CHANNEL, "up"))
+    if plan.get("two_port_align", "bottom") == "top":
+        places["rrb1"] = (two_port_x, grid_y(y1 - HALO - rrb_h, "down"))
+        places["rrb0"] = (two_port_x, grid_y(places["rrb1"][1] - CHANNEL - rrb_h, "down"))
+        places["wb1"] = (two_port_x, grid_y(places["rrb0"][1] - 2 * HALO - rrb_h, "down"))
+        places["wb0"] = (two_port_x, grid_y(places["wb1"][1] - CHANNEL - rrb_h, "down"))
+    else:
+        places["wb0"] = (two_port_x, grid_y(y0 + HALO, "up"))
+        places["wb1"] = (two_port_x, grid_y(places["wb0"][1] + rrb_h + CHANNEL, "up"))
+        places["rrb0"] = (two_port_x, grid_y(places["wb1"][1] + rrb_h + 2 * HALO, "up"))
+        places["rrb1"] = (two_port_x, grid_y(places["rrb0"][1] + rrb_h + CHANNEL, "up"))
     if places["rrb1"][1] + rrb_h + HALO > y1 or places["sw0"][1] - HALO < y0:
         sys.exit("floorplan: the macro columns do not fit the core's height")
     if two_port_x + rrb_w + HALO > x1:
@@ -496,13 +507,21 @@ def rectangle_floorplan(plan, fill_area, macro_sizes):
     # two-port column.
     clock_x = grid_x(max(width / 2, sw_x + sw_w + HALO + 10.0), "up")
     corner_places = [(clock_x, grid_y(y1 - (index + 2) * ROW_HEIGHT, "down")) for index in range(len(CORNER_CELLS))]
+    # The gap between the columns is kept free of cells beside the two-port
+    # column, so that it stays a routing corridor and the placer does not
+    # fill it.
+    corridor = None
+    if plan.get("column_gap", 0.0) > 0:
+        top = min(places["rrb1"][1] + rrb_h + HALO, corner_places[-1][1] - 2 * ROW_HEIGHT)
+        corridor = (sw_x + sw_w + HALO, places["wb0"][1] - HALO, two_port_x - HALO, top)
     strips = {
         "left": sw_x - HALO - x0,
         "search_window": sw_w + 2 * HALO,
+        "column_gap": two_port_x - HALO - (sw_x + sw_w + HALO),
         "two_port": rrb_w + 2 * HALO,
         "right": x1 - (two_port_x + rrb_w + HALO),
     }
-    return width, core, places, corner_places, strips
+    return width, core, places, corner_places, strips, corridor
 
 
 def rectangle_pin_commands(plan, ports, width):
@@ -608,7 +627,7 @@ def main():
             f"utilization_pct {100 * utilization:.2f}",
         ]
     elif plan["shape"] == "rectangle":
-        width, core, places, corner_places, strips = rectangle_floorplan(plan, fill_area, macro_sizes)
+        width, core, places, corner_places, strips, corridor = rectangle_floorplan(plan, fill_area, macro_sizes)
         height = plan["die_height"]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = fill_area / core_area
@@ -621,10 +640,12 @@ def main():
             f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n"
             f"export TRACK_Y_OFFSET = {pin_plan.track_offset_y(plan)}\n"
             + (f"export CAPTURE_FLOP_DISTANCE = {plan['capture_flop_distance']}\n"
-               if "capture_flop_distance" in plan else ""))
+               if "capture_flop_distance" in plan else "")
+            + (f"export SPARE_REACH_MARGIN = {plan['spare_reach_margin']}\n"
+               if "spare_reach_margin" in plan else ""))
         rows = (core[0], core[1], plan["rows"], round((core[2] - core[0]) / SITE_WIDTH))
         write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, corner_places, pins,
-                  rows=rows, capture="capture_flop_distance" in plan)
+                  rows=rows, capture="capture_flop_distance" in plan, corridor=corridor)
         report += [
             f"die_um {width:.3f} {height:.3f}",
             f"die_area_um2 {width * height:.1f}",

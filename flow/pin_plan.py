@@ -111,6 +111,8 @@ def rectangle_pins(plan, ports, width):
             if "after" in segment:
                 low = last[segment["after"]] + segment["gap"]
                 high = length[edge] - segment["end_margin"]
+            elif "span_from_end" in segment:
+                low, high = (length[edge] - value for value in segment["span_from_end"])
             else:
                 low, high = segment["span"]
             step = (high - low) / len(names)

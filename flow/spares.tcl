@@ -7,6 +7,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reach $::env(SPARE_REACH)
+# A layout may place its groups for a shorter reach than the one that the
+# distance map then holds, so that cells added after placement (the tree,
+# repair and the ECO) still find a spare flop within SPARE_REACH.
+set reach_margin 0
+if { [info exists ::env(SPARE_REACH_MARGIN)] } {
+  set reach_margin $::env(SPARE_REACH_MARGIN)
+}
+set reach [expr {$reach - $reach_margin}]
 set area_limit $::env(SPARE_AREA_LIMIT)
 set ::spare_notch_keepout $::env(SPARE_NOTCH_KEEPOUT)
 set halo_keepout $::env(SPARE_HALO_KEEPOUT)
@@ -54,7 +62,12 @@ foreach row [$block getRows] {
 }
 puts "Spare pool: notch corner at $::spare_notch_x $::spare_notch_y"
 
+# A rectangle has no notch: no row ends short of the core's right edge, the
+# corner is read at x 0, and nothing is kept out.
 proc in_notch_mouth { x y } {
+  if { $::spare_notch_x == 0 } {
+    return 0
+  }
   return [expr {$x > $::spare_notch_x - $::spare_notch_keepout && $y > $::spare_notch_y - $::spare_notch_keepout}]
 }
 
@@ -340,9 +353,9 @@ if { $pool_area > $area_limit } {
 puts "Spare pool: $created cells, [format %.0f $pool_area] um2, delay cells in $delay_groups groups, reach $reach um"
 
 # The distance map of the final layout is held to the reach that the pool
-# was placed for.
+# was placed for, with the layout's margin added back.
 set report [open $::env(SPARE_REPORT) w]
-puts $report "SPARE_MAP_REACH = $reach"
+puts $report "SPARE_MAP_REACH = [expr {$reach + $reach_margin}]"
 puts $report "# $groups groups, $control_groups at control units, delay cells in $delay_groups,\
   [format %.0f $pool_area] um2 against a cap of [format %.0f $area_limit] um2"
 close $report

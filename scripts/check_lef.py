@@ -7,6 +7,11 @@ from pathlib import Path
 
 import klayout.db as db
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pin_plan  # noqa: E402
+from check_floorplan import rectangle_pin_checks  # noqa: E402
+
 MICRONS = 1000
 
 
@@ -115,6 +120,9 @@ def mutate(abstract, path):
             shapes = abstract.pins[words[1]].pop(words[2])
             abstract.pins[words[1]][words[3]] += shapes
             print(f"mutation: pin {words[1]} taken from {words[2]} to {words[3]}")
+        elif words[0] == "swap" and len(words) == 3 and words[1] in abstract.pins and words[2] in abstract.pins:
+            abstract.pins[words[1]], abstract.pins[words[2]] = abstract.pins[words[2]], abstract.pins[words[1]]
+            print(f"mutation: pins {words[1]} and {words[2]} swapped")
         elif words[0] == "drop" and len(words) == 2:
             abstract.obstructions.pop(words[1], None)
             print(f"mutation: {words[1]} shapes dropped")
@@ -270,14 +278,17 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--free-layer", required=True)
     parser.add_argument("--mutate")
+    parser.add_argument("--plan", help="outline and pin plan of a rectangular layout, whose pins are checked against it")
     args = parser.parse_args()
-    for path in (args.lef, args.gds, args.tech_lef, args.layer_map, args.mutate):
+    for path in (args.lef, args.gds, args.tech_lef, args.layer_map, args.mutate, args.plan):
         if path and not Path(path).is_file():
             print(f"FAIL inputs: missing input {path}")
             print("0 passed, 1 failed")
             return 1
 
     report = Report()
+    plan = pin_plan.load(args.plan) if args.plan else None
+    rectangle = plan is not None and plan["shape"] == "rectangle"
     abstract = read_lef(args.lef, args.macro)
     if args.mutate:
         mutate(abstract, args.mutate)
@@ -295,10 +306,11 @@ def main():
     overlap = abstract.obstructions.pop("OVERLAP", db.Region()).merged()
     same = (overlap ^ outline).is_empty()
     corners = outline[0].num_points_hull() if outline.count() else 0
-    report.check("outline", same and corners > 4 and not notch.is_empty(),
+    report.check("outline", same and (corners == 4 and notch.is_empty() if rectangle else corners > 4 and not notch.is_empty()),
                  f"OVERLAP {'equals' if same else 'differs from'} the GDS outline of {corners} corners "
                  f"(OVERLAP area {area(overlap):.0f} um2, outline {area(outline):.0f} um2)")
     box = outline.bbox()
+    box_width, box_height = box.width(), box.height()
     size_ok = abstract.size == (box.width(), box.height()) and abstract.origin == (0, 0) and box.p1 == db.Point(0, 0)
     report.check("size", size_ok, f"SIZE {abstract.size} against the outline's bounding box {box}")
 
@@ -311,8 +323,11 @@ def main():
     for layer, region in abstract.obstructions.items():
         if not (region - outline).is_empty():
             outside.append(f"{layer} obstruction of {area(region - outline):.0f} um2 at {where(region - outline)}")
-    report.check("notch", not outside,
-                 f"{len(outside)} shapes reach past the L into the notch at {where(notch)} or beyond: {outside[:3]}")
+    if rectangle:
+        report.check("inside the outline", not outside, f"{len(outside)} shapes reach past the outline: {outside[:3]}")
+    else:
+        report.check("notch", not outside,
+                     f"{len(outside)} shapes reach past the L into the notch at {where(notch)} or beyond: {outside[:3]}")
 
     # FREE LAYER
     on_free = [name for name, shapes in abstract.pins.items() if not shapes.get(args.free_layer, db.Region()).is_empty()]
@@ -332,7 +347,7 @@ def main():
                     blocked.append(f"{name} on {layer}")
         open_area = outline - abstract.obstructions.get(layer, db.Region()) - pin_shapes.sized(spacing[layer])
         report.check(f"cover {layer}", open_area.is_empty(),
-                     f"{area(open_area):.2f} um2 of the L left open beyond {spacing[layer] / MICRONS:g} um around pins"
+                     f"{area(open_area):.2f} um2 of the outline left open beyond {spacing[layer] / MICRONS:g} um around pins"
                      + (f", at {where(open_area)}" if not open_area.is_empty() else ""))
     report.check("pins clear", not blocked, f"{len(blocked)} pins under an obstruction of their own layer: {blocked[:3]}")
 
@@ -372,6 +387,21 @@ def main():
     report.check("pin sides", not inland and supplies["POWER"] and supplies["GROUND"],
                  f"signal pins on the outline's edges, supplies {dict(supplies)} on {args.supply_layer}; "
                  f"{len(inland)} misplaced: {inland[:3]}")
+
+    # PIN PLAN
+    # Each signal pin's centre on its plan segment's edge and stretch, and in
+    # the plan's order along it.
+    if rectangle:
+        centres = {}
+        for name, shapes in abstract.pins.items():
+            merged = db.Region()
+            for region in shapes.values():
+                merged += region
+            box = merged.bbox()
+            centres[name] = ([layer for layer, region in shapes.items() if not region.is_empty()],
+                             ((box.left + box.right) / 2 / MICRONS, (box.bottom + box.top) / 2 / MICRONS),
+                             abstract.uses[name])
+        rectangle_pin_checks(report, plan, centres, box_width / MICRONS, box_height / MICRONS)
 
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
