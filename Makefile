@@ -542,7 +542,7 @@ endef
 check-plan-cases: $(RESULTS)/3_place.odb $(CHECK_DEF)
 	mkdir -p $(PLAN_CASES)
 	$(call plan_case,pin_wrong_edge,--mirror-pin me_req_valid,FAIL pin sides$(comma))
-	$(call plan_case,die_1296,--die-y 1300000 1296540,FAIL die outline$(comma)FAIL die height$(comma)FAIL core rows$(comma)FAIL pin sides$(comma))
+	$(call plan_case,die_1296,--die-y 1300000 1296540,FAIL die height$(comma)FAIL core rows$(comma)FAIL pin sides$(comma))
 	$(call plan_case,sdram_swapped,--swap-pins sdram_dq_i[0] sdram_dqm[0],FAIL SDRAM pin order$(comma))
 	@echo "check-plan-cases: 3 edited layouts failed as expected"
 

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # sram_leaf_reach of the pin. A leaf takes one SRAM clock pin at most. Where
 # the interface flops' leaves are all farther away, the SRAM clock pin gets a
 # leaf driver of its own beside theirs, on the same parent net. Where no such
-# parent has room, the nearest leaf of the same tree with room is taken.
+# parent has room, the own driver hangs on the tree net with room nearest the
+# SRAM, and only where none has room is the nearest leaf with room taken.
 set leaf_fanout_limit 8
 set sram_leaf_weak {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set sram_leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -53,6 +54,34 @@ proc driver_distance { net x y } {
     }
   }
   return Inf
+}
+
+# Nets of a tree that keep the root's polarity: the root and every net
+# behind buffers alone
+proc tree_buffer_nets { root } {
+  set frontier [list $root]
+  set nets [list $root]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set cell [$iterm getInst]
+        if { [string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+          foreach out [$cell getITerms] {
+            if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+              lappend next [$out getNet]
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
 }
 
 # Leaf nets of a tree, found from its root through the tree's buffers
@@ -152,6 +181,27 @@ foreach entry $::sram_clock_pins {
       if { $input_net != "NULL" && [leaf_sinks $input_net] < $leaf_fanout_limit && $distance < $sibling_distance } {
         set sibling $driver
         set parent $input_net
+        set sibling_distance $distance
+      }
+    }
+  }
+
+  # Where no parent of a leaf buffer has room, the own driver hangs on the
+  # tree net with room whose driver is nearest the SRAM, behind buffers
+  # alone so that the clock keeps its polarity. Hung on the nearest leaf
+  # instead, an SRAM pin 676 um from that leaf's driver slowed the clock edge
+  # at the leaf's flops to 96 ps at the typical corner (derivative R).
+  if { $chosen == "" && $sibling == "NULL" } {
+    set sibling_distance Inf
+    foreach net [tree_buffer_nets [$block findNet $root_name]] {
+      set driver [leaf_driver $net]
+      if { $driver == "NULL" || [leaf_sinks $net] >= $leaf_fanout_limit } {
+        continue
+      }
+      set distance [driver_distance $net $sram_x $sram_y]
+      if { $distance < $sibling_distance } {
+        set sibling $driver
+        set parent $net
         set sibling_distance $distance
       }
     }
