@@ -834,13 +834,14 @@ handoff-lef-cases: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
 	@echo "handoff-lef-cases: 2 bad abstracts failed as expected"
 
 # R's mutated abstract swaps two SDRAM pins, moves an ME pin onto the right
-# edge and leaves out the outline, and must fail exactly the checks named.
-# The layout tool's own abstract must fail on the outline too.
+# edge and leaves out the outline, and must fail exactly the checks named:
+# the moved pin also leaves its old opening uncovered and lands under its
+# layer's obstruction.
 handoff-lef-cases-r: $(HANDOFF)/adrastea_mif.lef $(FINAL_GDS)
 	$(LEF_CHECK) --lef $(HANDOFF)/adrastea_mif.lef --mutate tests/cases/lef_r_bad/mutations.txt \
 		> $(HANDOFF_WORK)/lef_cases.txt; test $$? -eq 1
 	test "$$(grep -o '^FAIL [^:]*' $(HANDOFF_WORK)/lef_cases.txt | tr '\n' ,)" = \
-		'FAIL outline,FAIL pins,FAIL pin sides,FAIL SDRAM pin order,'
+		'FAIL outline,FAIL cover Metal3,FAIL pins clear,FAIL pins,FAIL pin sides,FAIL SDRAM pin order,'
 	@echo "handoff-lef-cases-r: the mutated abstract failed as expected"
 
 .PHONY: handoff-lef-cases-r
