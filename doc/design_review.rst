@@ -509,3 +509,75 @@ named in the last column are recorded in *Release 2.0*
        6, from ``signoff run --only lock,design,bench`` on commit
        ``174a224``) and at 8.695 ns (8.49, hit latency 6) in the run
        record
+
+Release 3.0: derivative R, the block on a rectangle
+---------------------------------------------------
+
+The plan's section on derivative R was reviewed once, working from the
+requirements, the whole plan, the locked limits of R and the two-port
+macro's LEF. Three findings held (F1 to F3), and the plan carries each fix.
+The runs named in the last column are recorded in *Release 3.0*
+(``runs/release-3.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - the two-port macros have no core half and mem half to face left
+       and right: the A and B data pins alternate bit by bit along the
+       whole 685.49 um pin edge (``B_DOUT`` bit 0 at 2.3 um, bit 31 at
+       683.2 um), so capture flops pulled toward a channel mouth load
+       ``B_DOUT`` with a long wire, whose load and slew cost tenths of a
+       nanosecond against the RRB read's +0.27 ns; a 2 x 2 arrangement
+       needs 1,451 um of width and overruns the locked die area
+     - high
+     - the two-port macros stand in one column of two facing pairs
+       (1,159 um); each capture flop is fixed at the nearest site in front
+       of its pin by the floorplan (``flow/capture_place.tcl``), and the
+       other interface flops stay in their pair's channel; only the routes
+       split left and right
+     - the RRB read class at R's first placement and at each later one;
+       ``make VARIANT=R capture-distance`` (every capture flop within
+       40 um of its pin, in CI on the placed layout and in sign-off on the
+       final one) with a bad case; sign-off's electrical check on the
+       ``B_DOUT`` nets and func slow setup, with the offset from the clock
+       report
+   * - F2
+     - one make variable with its own build folder does not keep the
+       layouts apart: the power sources that the L's IR-drop check reads
+       are rewritten from the final DEF before each sign-off, so an R
+       build would leave R's feed points in the L's committed file; the
+       configuration and files table name the L's layout, and the picture
+       target overwrites the README's picture
+     - medium
+     - ``VARIANT`` (L or R) names the layout, and the build folder
+       (``build``, ``build/r``), configuration, files table, power sources
+       (``signoff/adrastea_mif.power.toml``,
+       ``signoff/adrastea_mif_r.power.toml``), hand-off folder and pictures
+       (``doc/layout.png``, ``doc/layout_r.png``) follow from it; the module
+       name stays ``adrastea_mif``
+     - from a clean checkout, sign-off of R and then of the L: a clean git
+       status, the L's final DEF and power sources equal to release 2.0's,
+       and SIGNOFF PASS for both (run record)
+   * - F3
+     - the project's checks were written for the L, so R fails them while
+       nothing checks R's own outline: the notch check fails on a die
+       without a notch, the outline, frozen and LEF checks compare with
+       release 1.0, and the floorplan check sorts pins into the L's edges
+     - medium
+     - the notch, release 1.0 outline, frozen and release 1.0 LEF checks
+       stay with the L; R's floorplan check reads its outline and pin plan
+       (``flow/layout_r.toml``) and holds height, rows and margins, area,
+       utilization band, macro orientations, pin sides and every
+       segment's order, the SDRAM pins' above all; R's LEF is checked
+       against the GDS and the same plan
+     - ``make VARIANT=R check-floorplan`` in CI and in sign-off, with bad
+       cases: a pin mirrored onto the wrong edge, a die 1,296.54 um high
+       and two SDRAM pins swapped, each failing exactly the checks named;
+       ``make VARIANT=R handoff-lef-cases-r``

@@ -360,6 +360,13 @@ It is checked against the chains traced in the routed DEF.
 Not checked at the chip level
 -----------------------------
 
+* Metal fill and the density rules are left to the chip's top level. The
+  block's GDS holds no fill shapes, and no density check was run on the
+  block alone; the chip should fill over the block with its own fill and
+  run the kit's density rules on the whole die. The same holds for
+  derivative R on the second chip (*Integration notes for the second
+  chip*).
+
 * The views were read back into a one-instance context built here, not into
   the chip's top or its tools. Flat timing of the chip with the block's
   netlist and SPEF was not run.

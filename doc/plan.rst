@@ -336,6 +336,152 @@ Each reaches its edge from inside and ends on it, and the floorplan leaves
 a landing in the notch obstruction in front of each one, so that the
 obstruction does not touch the pin.
 
+Derivative R: the block on a rectangle
+--------------------------------------
+
+Derivative R is the same block, from the same netlist, for a second encoder
+chip whose floorplan gives it a rectangular slot 1,300.0 um high in the
+chip's lower right corner: the chip's SDRAM pads on the right die edge, the
+encoder to the left and the chip's clock and reset unit above the middle of
+the slot. The L stays the first chip's layout. ``make VARIANT=R`` builds R
+in ``build/r`` and signs it off with ``signoff/adrastea_mif_r.toml``; the
+top module, the layout's top cell and the LEF macro stay ``adrastea_mif``.
+R's outline and pin plan is ``flow/layout_r.toml``, which the floorplan
+script and the floorplan check both read (the L's is
+``flow/layout_l.toml``).
+
+Outline. The height is the slot's. The core holds 337 whole rows of
+3.78 um (1,273.86 um) with equal margins of 13.07 um above and below; the
+floorplan tool snaps a core to a multiple of the row height from the die's
+origin, so the floorplan sets R's core and makes its rows again, and the
+routing tracks take an offset of 0.05 um so that they keep the same phase
+to every row as on the L. The x margins are the L's 10.08 um. The core's
+width is the narrowest whole number of sites that keeps the starting
+utilization at or under 52%, from the synthesized cells with the scan
+swap's area (621,271 um2) and the macros (975,323 um2):
+
+- core width = 1,596,594 / (0.52 x 1,273.86) = 2,410.3 um, 2,410.56 um in
+  whole sites, so the die is 2,430.72 x 1,300.0 um, 3,159,936 um2, against
+  the goal of at most 3,245,000 um2 (the L's bounding box is
+  3,754,404 um2);
+- the estimate gives 51.99%; the floorplan measures 52.51%, because the
+  floorplan tool adds tie cells for every constant pin and buffers at the
+  ports (about 16,000 um2 that the estimate leaves out, as on the L);
+- the spare pool's cap is 52.95% of the core less the floorplan's cells,
+  13,379 um2. The groups are placed for a reach 15 um shorter than the
+  200 um that the plan names, because the tree, repair and the ECO add
+  cells after the pool is placed; at 185 um they need 66 groups, over the
+  cap, so the reach grows to 190 um: 63 groups, 13,374 um2, and 52.95% with
+  the pool. The distance map then holds the final layout to 205 um.
+
+The data flows from left to right. Widths in um from the left of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - left strip, x 0 to 400
+     - me_port, sw_aligner and sw_store beside the ``me_*`` pins (upper),
+       mc_port and rw_port beside theirs (lower)
+   * - search-window column, x 400 to 1,224.5
+     - u_sw0 (MX), u_sw1 (R0), u_sw2 (MX), u_sw3 (R0) as two facing pairs
+       at the top of the core, near the ME pins, with fill queues and
+       capture flops in their 100 um channels; addr_mapper, client_arb,
+       sw_fill and the core halves of the crossing and of the buffer
+       control below them
+   * - corridor, x 1,224.5 to 1,304.8
+     - no cells beside the two-port column: a routing corridor for the
+       vertical routes that the macros block elsewhere (Metal2 and Metal4)
+   * - two-port column, x 1,304.8 to 2,030.3
+     - u_rrb1 (R0) and u_rrb0 (MX) facing at the top, u_wb1 (R0) and
+       u_wb0 (MX) facing below them (4 x 219.77 + 2 x 100 + 4 x 20 =
+       1,159 um of stack), with a passage of rows under them
+   * - SDRAM strip, x 2,030.3 to 2,410.6
+     - SDRAM pin registers and sdram_ctrl along the pins, cmd_queue and
+       scheduler, mem halves of the crossing, axi_regs under the AXI pins
+   * - top of the corridor, under the clock pins
+     - clock muxes and cfg_clk gate in the top rows (the placer puts the
+       reset synchronizers by their pins and loads)
+
+The two-port macros' A and B data pins alternate bit by bit along their
+whole pin edge (finding F1), so there is no core half or mem half of a
+macro to face left or right. Each capture flop of a data-out pin is held in
+the channel in front of its pin, 20 um from the macro edge, through global
+placement, and every interface flop of both ports stays in its pair's
+channel; only the routes split, core nets leaving by the channel's left
+mouth and mem nets by its right. ``make VARIANT=R capture-distance`` checks
+that every capture flop lies within 40 um of its pin. A 2 x 2 arrangement
+of the two-port macros needs 1,451 um of width with halos and does not fit
+beside the left strip and the search-window column.
+
+The plan's first floorplan had the two-port column stacked from the bottom,
+40 um from the search-window column, and the AXI pins to the right of the
+clock pins. Its first placements and global routes corrected it:
+
+- stacked from the bottom, the two-port column left the lower middle only
+  its channels and the 41 um gap between the pairs as ways to the SDRAM
+  strip, and the nets that climbed to them overflowed the corridor beside
+  u_sw0 (6 tracks over). At the top, the column leaves a passage of rows
+  under it;
+- with the columns' halos alone between them, the corridor is 40 um; with
+  40 um more in which cells may stand, the placer packed it and global
+  routing ended 530 tracks over; kept free of cells it ended 4 tracks over
+  at 40 and 60 um more, and 1 track over at 80 um more;
+- over the two-port column, which now reaches the top of the core, the AXI
+  pins had no cell within 200 um, so the spare pool's reach grew to 265 um;
+  the AXI pins stand over the SDRAM strip and the two-port column's
+  last 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``me_*`` (163)
+     - left edge, upper part (y 660 to 1,270 um), from the top down
+   * - ``mc_*``, ``rw_*`` (190)
+     - left edge, lower part (y 30 to 640 um), from the top down
+   * - clocks, resets, ``test_mode``, ``cfg_clk_phase``, ``scan_*`` (25)
+     - top edge, packed at 5.04 um about its middle, the clocks at the
+       right end nearest the clock muxes
+   * - ``axi_*`` (106)
+     - top edge, from 430 to 30 um before its right end (3.77 um pitch)
+   * - ``sdram_*`` (89)
+     - right edge (y 30 to 1,270 um), from the bottom up in the order of
+       the chip's SDRAM pads: for each byte lane its eight data bits, each
+       pad's input and output side by side, then the lane's mask; then the
+       data output enable, the address, the bank and the command
+
+Pin layers and sizes are the L's: Metal3 on the left and right edges,
+Metal2 on the top edge. The left edge's 353 client pins stand at 3.2 to
+3.7 um.
+
+Clocks on R. The roots enter at the top middle. The farthest core_clk sinks
+are about 2.45 mm of wire from the root against about 2.19 mm on the L,
+which gave 2.014 ns of insertion, so about 2.3 ns is expected, under the
+specification's 2.7 ns. mem_clk serves the SDRAM strip and the two-port
+macros' mem-side flops in their channels. The RRB read stays closed by the
+clock offset that the post-CTS stage finds by query, and the clock report
+lists the macro clock pins apart.
+
+Grid on R. As on the L: the TopMetal1 straps over the whole block are its
+supply pins, Metal5 straps cross the SRAMs, and the chip's TopMetal2 is
+assumed every 150 um for the feeds of the IR-drop estimate
+(``signoff/adrastea_mif_r.power.toml``, written from R's final layout).
+
+Checks for each layout. The notch check, the comparison of outline and
+pins with release 1.0, sign-off's frozen check and the LEF comparison with
+release 1.0 belong to the L. R's floorplan check holds the die height, the
+core's whole rows and equal margins, the die area, the starting utilization
+band with the pool, the macro orientations, the pin sides and stretches and
+the order of every segment, the SDRAM pins' above all, with bad cases (a
+pin on the wrong edge, a die of whole rows 1,296.54 um high, two SDRAM pins
+swapped); R's LEF is checked against the GDS and against the same plan.
+The clock report, hold buffers, scan shift, the reset check on RTL and
+netlist, the bench with every gate held open and the distance map run on
+both layouts.
+
 Clocking
 --------
 

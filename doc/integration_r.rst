@@ -1,0 +1,133 @@
+Integration notes for the second chip: derivative R
+=====================================================
+
+Derivative R is Adrastea-MIF for the second encoder chip of the family: the
+same hard block, ``adrastea_mif``, with the same function, ports, clocks,
+modes and speed grades as release 2.0 on the first chip, on a rectangle that
+fits the second chip's slot in its lower right corner. The block's RTL and
+netlist are release 2.0's bit for bit; its outline, pin plan, floorplan,
+grid, clock trees and closure are its own. Port behaviour is in the
+Adrastea-MIF interface note, and what these notes do not say about the
+clocks, resets and test is as in the first chip's integration notes. The
+first chip keeps the L (release 2.0's layout, unchanged in release 3.0).
+
+The views of R are written by ``make VARIANT=R handoff`` into
+``build/r/handoff``. Their file names are those of the L's views
+(``adrastea_mif.lef``, ``adrastea_mif.gds`` and so on), because the macro is
+``adrastea_mif`` on both chips; keep the two chips' view sets in folders of
+their own. Figures below come from R's release 3.0 layout and its checks
+(*Release 3.0*, ``runs/release-3.0.rst``).
+
+Outline and pins
+----------------
+
+The die is a rectangle 2,430.72 um wide and 1,300.00 um high, 3,159,936 um2,
+with its origin at the lower left corner. Its right edge faces the chip's
+SDRAM pads, its left edge the encoder, and the chip's clock and reset unit
+stands above the middle of its top edge. The bottom edge has no pins. The
+core inside it is 10.08 um from the left and right edges and 13.07 um from
+the top and bottom edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and stretch (um along the edge)
+     - order
+   * - ``me_*`` (163)
+     - left edge, y 660 to 1,270
+     - from the top down, by name and bit
+   * - ``mc_*``, then ``rw_*`` (190)
+     - left edge, y 30 to 640
+     - from the top down, by name and bit
+   * - ``scan_out``, ``scan_in``, ``scan_en``, ``cfg_clk_phase``,
+       ``test_mode``, ``cfg_rst_n``, ``mem_rst_n``, ``core_rst_n``,
+       ``scan_clk``, ``mem_clk``, ``core_clk`` (25)
+     - top edge, packed 5.04 um apart about its middle (centres at x
+       1,154.88 to 1,275.84)
+     - from left to right as listed, so that ``core_clk`` is at the right
+       end, nearest the clock muxes
+   * - ``axi_*`` (106)
+     - top edge, x 2,000.72 to 2,400.72
+     - from left to right, by name and bit
+   * - ``sdram_*`` (89)
+     - right edge, y 30 to 1,270, one pin every 13.93 um
+     - from the bottom up, in the order of the chip's SDRAM pads below
+
+SDRAM pin order, from the bottom of the right edge up (the plan
+``flow/layout_r.toml`` holds the same list, and the floorplan check and the
+hand-off LEF check hold the layout to it):
+
+1. byte lane 0: ``sdram_dq_i[0]``, ``sdram_dq_o[0]``, ``sdram_dq_i[1]``,
+   ``sdram_dq_o[1]``, and so on to ``sdram_dq_i[7]``, ``sdram_dq_o[7]``,
+   then ``sdram_dqm[0]``: each data pad's input and output side by side,
+   then the lane's mask;
+2. byte lanes 1, 2 and 3 alike (bits 8 to 15 and ``sdram_dqm[1]``, bits 16
+   to 23 and ``sdram_dqm[2]``, bits 24 to 31 and ``sdram_dqm[3]``);
+3. ``sdram_dq_oe``, the output enable of every data pad;
+4. ``sdram_addr[0]`` to ``sdram_addr[12]``;
+5. ``sdram_ba[0]``, ``sdram_ba[1]``;
+6. ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+   ``sdram_we_n`` (the top pin).
+
+Signal pins are 0.2 um wide on Metal3 on the left and right edges and on
+Metal2 on the top edge, 1 um deep from the edge, as on the L; the hand-off
+LEF gives every pin's exact shape. Signals route on Metal2 to Metal5 inside
+the block. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+whole rectangle apart from the pins. Nothing of the block lies on TopMetal2,
+which is the chip's.
+
+Power grid and feeds
+--------------------
+
+As on the L: the supply pins are the block's TopMetal1 straps, ``VDD`` and
+``VSS``, 3.2 um wide and upright, one pair every 75.6 um across the whole
+rectangle, SRAMs included. Metal1 follow-pin rails feed the rows, and Metal5
+straps over each SRAM join its Metal4 supply pins to TopMetal1. The chip's
+TopMetal2 straps should cross the TopMetal1 straps and be joined to them by
+TopVia2 at every crossing. Sign-off judged the block's static IR drop at
+the slow corner fed at the crossings of TopMetal2 straps every 150 um in y
+with the TopMetal1 straps (``signoff/adrastea_mif_r.power.toml``, written
+from R's final layout); the figure is in the run record and holds only for
+a TopMetal2 pitch of 150 um or less.
+
+Clock entry and insertion
+-------------------------
+
+``core_clk``, ``mem_clk`` and ``scan_clk`` enter at the top middle, and the
+clock muxes and the cfg_clk gate stand in the top rows just below them, so
+the trees start beside the pins. The clocking (cfg_clk as half of core_clk,
+``cfg_clk_phase``, scan_clk on all trees in test mode) is the first chip's.
+The insertion delays of R are in the run record, from sign-off's clock
+latency and the project's clock report on R's layout; the timing views carry
+the same latencies. Balance the chip's clocks to the block's ports against
+them, or time with the views.
+
+Timing at both grades
+---------------------
+
+R is signed off at 133 MHz (core_clk 7.5 ns, cfg_clk 15 ns, mem_clk 10 ns,
+scan_clk 40 ns), and the timing views and the SDC files of both modes are
+written at 7.5 ns. The 115 MHz grade (core_clk 8.695 ns) is timed on the
+same layout by ``make VARIANT=R timing-115mhz``, in a run of its own; every
+setup check then has at least the slack that it has at 133 MHz, and hold is
+the same (*Adrastea-MIF plan*, Two speed grades). To time the chip at
+115 MHz, read the hand-off SDC files with the Tcl variable ``core_period``
+set to 8.695 before they are read, as on the first chip.
+
+Left to the chip's top level
+----------------------------
+
+Metal fill and the density rules are left to the chip's top level: the
+block's GDS holds no fill shapes, and no density check was run on the block
+alone, on R as on the L. The chip should fill over the block with its own
+fill and run the kit's density rules on the whole die.
+
+Not checked at the chip level
+-----------------------------
+
+As for the first chip: the views were read back into a one-instance context
+built here, not into the chip's top; flat timing of the chip was not run;
+IR drop was judged for the block alone at ideal feed points; LVS of the
+chip against ``adrastea_mif_pg.v`` and the block's GDS was not run (the
+block's own LVS passed in sign-off); the SRAMs have no BIST connection.

@@ -9,10 +9,26 @@ command queue with a one-cycle open-row scheduler reorders for row hits, four
 two-port SRAMs carry data between the clocks, and four single-port SRAMs hold
 the 144 by 48 luma search window. An AXI4-Lite block on the divided cfg_clk
 holds base rows and SDRAM timing. It is one flat hard block, `adrastea_mif`,
-in IHP SG13G2: about 30,000 cells and eight SRAM macros on an L-shaped
-outline.
+in IHP SG13G2: about 30,000 cells and eight SRAM macros. It has two layouts
+from one netlist: the L, the first chip's block on an L-shaped outline, and
+derivative R, the second chip's block on a rectangle 1,300.0 um high.
 
-![Routed layout](doc/layout.png)
+| the L (first chip) | derivative R (second chip) |
+| --- | --- |
+| ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
+
+**Release 3.0 adds derivative R** beside the L, which stays as released in
+2.0 (release 3.0's commit is named below once its release run has passed).
+R is release 2.0's RTL and netlist bit for bit, with the same function,
+clocks, modes and grades (core_clk 7.5 ns, 8.695 ns covered), on its own
+outline, pin plan, floorplan, grid, clock trees and closure: a rectangle of
+2,430.72 by 1,300.0 um for the second chip's slot, the SDRAM pins on its
+right edge in the order of the chip's SDRAM pads, the client ports on the
+left, clocks and AXI on the top. `make VARIANT=R` builds and signs off R in
+`build/r`; `make` with no variable builds and signs off the L as before, and
+the L's final DEF and power sources stay byte for byte release 2.0's. The
+record is `runs/release-3.0.rst`; the chip team's notes for R are
+`doc/integration_r.rst`.
 
 **Release 2.0 is commit `597e230`.** It is a full-mask tape-out of the
 133 MHz speed grade: core_clk at 7.5 ns and cfg_clk at 15 ns, mem_clk at
@@ -53,53 +69,81 @@ frozen and outline checks compare against its layout.
 
 ## Targets and results
 
-Figures at the slow corner (1.08 V, 125 C) unless noted. Release 1.2 is its
+Figures at the slow corner (1.08 V, 125 C) unless noted. R's figures are
+from `make VARIANT=R signoff` on its release 3.0 layout (SIGNOFF PASS
+adrastea_mif_r, 29 passed); the L's are release 2.0's, whose layout
+release 3.0 keeps byte for byte. Release 1.2 is its
 base layout at 8.695 ns (its metal change differs only where the record
 says). "Sign-off" is `signoff run`; the other sources are the project's own
 scripts, run by `make signoff` and `make handoff-check`; "bench" is the
 testbench's workload run.
 
-| target | limit | release 2.0 | release 1.2 | from |
-| --- | --- | --- | --- | --- |
-| core_clk period | at most 7.5 ns (goal) | 7.5 ns (8.695 ns grade from the same layout) | 8.695 ns | sign-off (goals) |
-| power on the workload (func, seed 1) | at most 23.5 mW (project goal) | 15.11 mW | 13.74 mW | sign-off (power, goals) |
-| power: sequential, clock tree, macros, combinational, leakage | split | 8.13, 5.00, 1.39, 0.58, 0.05 mW | 7.27, 4.53, 1.34, 0.60, 0.05 mW | sign-off (power) |
-| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty at least 0.261/0.300/0.522 ns, 5% OCV | +0.274 ns (RRB read) | +1.125 ns at 8.695 ns | sign-off (slack) |
-| setup, func at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +1.161 ns (shift +7.436 ns, hold as at 7.5 ns) | | `make timing-115mhz` |
-| setup, shift (40 ns) | slack >= 0 | +6.241 ns | +6.29 ns | sign-off (slack) |
-| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.061 ns, shift fast (+0.075 func fast) | +0.048 ns | sign-off (slack) |
-| outline, ports, pins, pin order | release 1.0's | unchanged | unchanged | sign-off (frozen), `make outline-pins` |
-| die outline | die_area_um2 at most 3,754,500 um2 | 3,754,404 um2 | 3,754,404 um2 | sign-off (goals) |
-| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.242 ns core, 0.128 ns mem | 0.134, 0.133 ns | `make clock-report` |
-| insertion delay, every corner and mode | 2.7 ns | 2.01 ns worst (shift slow, core) | 2.08 ns | `make clock-report` |
-| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.323 and 0.324 ns (slow), 0.138 and 0.139 ns (fast) | 0 | `make clock-report` |
-| clock-pin slew, typical | 150 ps | 63.6 ps | 106 ps | sign-off (clocks) |
-| hold buffers, all modes and corners | under 8% of cell area | 1.59%, none untimed | 2.26%, 7 untimed | `make hold-buffers` |
-| hold buffers: 2:1 paths, SRAM inputs, shift hops, gate enables, other | split | 58, 6,982, 162, 0, 4,130 um2 | 2,495, 7,381, 390, 7, 6,067 um2 | `make hold-buffers` |
-| starting utilization over the L, spare pool included | 52 +/- 1% | 52.95% (52.74% without the pool) | 52.97% (52.64%) | `make check` |
-| spare pool: area, reach of a free spare flop | 52.95% of the core less the cells; reach as placed | 28 groups, 6,269 um2; 276.4 um (placed for 280) | 45 groups, 10,206 um2; 196.6 um | `make check`, `make spare-map` |
-| static IR drop per rail, feed every 150 um | 3% | 0.063% VDD, 0.076% VSS | 0.058%, 0.058% | sign-off (ir, power) |
-| port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | PASS | sign-off (electrical, sdc) |
-| routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers | PASS | sign-off |
-| global route overflow | none | 1 track on 1 gcell edge (open, see below) | 1 track on 1 gcell edge | router log |
-| DRC, the kit's extra rules | clean | 0 markers in nine decks (4,789 s) | 0 markers in nine decks (change layout) | `make drc-extra` |
-| throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.41 at 7.5 ns, 8.49 at 8.695 ns | 8.52 | bench, test=workload |
-| search-window hit latency | 7 core_clk cycles | 6 at both periods | 6 | bench, test=workload |
-| cells | about 30,000 (ceiling 60,000) | 30,129 synthesized | 29,703 | sign-off (size) |
-| coverage | 90% lines and branches | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
-| scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops | 788 and 789 | `make scan-check-final` |
-| bench with every register gate held open | every run | 12 of 12 | 12 of 12 | `make gate-bench` |
-| no control output unknown after reset | four-state | PASS, RTL and netlist | PASS | `make reset-x-check`, `reset-x-check-final` |
-| hand-off SDCs against sign-off | same worst slack | within 2.3 ps | within 2.1 ps | `make handoff-check` |
-| timing views against the flat block | per port, 20 ps plus 10% of latency | 6 of 6 (up to 177 ps pessimistic, shift slow) | 6 of 6 | `make handoff-check` |
-| LEF against GDS and against release 1.0 | every pin alike | 575 pins, equal to release 1.0 | 575 pins, equal to release 1.0 | `make handoff-check` |
+| target | limit | release 3.0, R | release 2.0, the L (unchanged in 3.0) | release 1.2 | from |
+| --- | --- | --- | --- | --- | --- |
+| core_clk period | at most 7.5 ns (goal) | 7.5 ns (8.695 ns grade from the same layout) | 7.5 ns (8.695 ns grade from the same layout) | 8.695 ns | sign-off (goals) |
+| power on the workload (func, seed 1) | at most 23.5 mW (project goal) | 15.70 mW | 15.11 mW | 13.74 mW | sign-off (power, goals) |
+| power: sequential, clock tree, macros, combinational, leakage | split | 8.16, 5.49, 1.39, 0.67, 0.05 mW | 8.13, 5.00, 1.39, 0.58, 0.05 mW | 7.27, 4.53, 1.34, 0.60, 0.05 mW | sign-off (power) |
+| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty at least 0.261/0.300/0.522 ns, 5% OCV | +0.287 ns (RRB read) | +0.274 ns (RRB read) | +1.125 ns at 8.695 ns | sign-off (slack) |
+| setup, func at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +1.230 ns (shift +6.732 ns, hold as at 7.5 ns) | +1.161 ns (shift +7.436 ns, hold as at 7.5 ns) | | `make timing-115mhz` |
+| setup, shift (40 ns) | slack >= 0 | +5.537 ns | +6.241 ns | +6.29 ns | sign-off (slack) |
+| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.049 ns, shift fast (+0.058 func fast) | +0.061 ns, shift fast (+0.075 func fast) | +0.048 ns | sign-off (slack) |
+| outline, ports, pins, pin order | release 1.0's | R's plan: 1,300.00 um high, pin sides and every segment's order, SDRAM pad order (`make VARIANT=R check`) | unchanged | unchanged | sign-off (frozen), `make outline-pins` |
+| die outline | die_area_um2 at most 3,754,500 um2 | 3,159,936 um2 (2,430.72 x 1,300.00 um; R's goal at most 3,245,000 um2) | 3,754,404 um2 | 3,754,404 um2 | sign-off (goals) |
+| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.204 ns core, 0.121 ns mem | 0.242 ns core, 0.128 ns mem | 0.134, 0.133 ns | `make clock-report` |
+| insertion delay, every corner and mode | 2.7 ns | 2.06 ns worst (shift slow, core) | 2.01 ns worst (shift slow, core) | 2.08 ns | `make clock-report` |
+| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.382 and 0.382 ns (slow), 0.167 and 0.164 ns (fast) | 0.323 and 0.324 ns (slow), 0.138 and 0.139 ns (fast) | 0 | `make clock-report` |
+| clock-pin slew, typical | 150 ps | 53.9 ps | 63.6 ps | 106 ps | sign-off (clocks) |
+| hold buffers, all modes and corners | under 8% of cell area | 1.56%, none untimed | 1.59%, none untimed | 2.26%, 7 untimed | `make hold-buffers` |
+| hold buffers: 2:1 paths, SRAM inputs, shift hops, gate enables, other | split | 152, 6,837, 189, 7, 4,077 um2 | 58, 6,982, 162, 0, 4,130 um2 | 2,495, 7,381, 390, 7, 6,067 um2 | `make hold-buffers` |
+| starting utilization over the core (the L or the rectangle), spare pool included | 52 +/- 1% | 52.95% over the rectangle (52.51% without the pool) | 52.95% (52.74% without the pool) | 52.97% (52.64%) | `make check` |
+| spare pool: area, reach of a free spare flop | 52.95% of the core less the cells; reach as placed | 63 groups, 13,374 um2; 187.7 um (placed for 190, held to 205) | 28 groups, 6,269 um2; 276.4 um (placed for 280) | 45 groups, 10,206 um2; 196.6 um | `make check`, `make spare-map` |
+| static IR drop per rail, feed every 150 um | 3% | 0.062% VDD, 0.046% VSS | 0.063% VDD, 0.076% VSS | 0.058%, 0.058% | sign-off (ir, power) |
+| port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | PASS | PASS | sign-off (electrical, sdc) |
+| routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers | PASS, 0 markers | PASS | sign-off |
+| global route overflow | none | 3 tracks on 3 gcell edges (open, see below) | 1 track on 1 gcell edge (open, see below) | 1 track on 1 gcell edge | router log |
+| DRC, the kit's extra rules | clean | RDRC | 0 markers in nine decks (4,789 s) | 0 markers in nine decks (change layout) | `make drc-extra` |
+| throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.41 at 7.5 ns, 8.49 at 8.695 ns | 8.41 at 7.5 ns, 8.49 at 8.695 ns | 8.52 | bench, test=workload |
+| search-window hit latency | 7 core_clk cycles | 6 at both periods | 6 at both periods | 6 | bench, test=workload |
+| cells | about 30,000 (ceiling 60,000) | 30,129 synthesized (the same netlist) | 30,129 synthesized | 29,703 | sign-off (size) |
+| coverage | 90% lines and branches | 99.20%, 94.51% | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
+| scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops | 8 chains of 789 flops | 788 and 789 | `make scan-check-final` |
+| bench with every register gate held open | every run | 12 of 12 | 12 of 12 | 12 of 12 | `make gate-bench` |
+| no control output unknown after reset | four-state | PASS, RTL and netlist | PASS, RTL and netlist | PASS | `make reset-x-check`, `reset-x-check-final` |
+| hand-off SDCs against sign-off | same worst slack | 23 of 24 within 1.7 ps; func fast setup 63.5 ps pessimistic (open, see below) | within 2.3 ps | within 2.1 ps | `make handoff-check` |
+| timing views against the flat block | per port, 20 ps plus 10% of latency | 6 of 6 (up to 178 ps pessimistic, shift slow) | 6 of 6 (up to 177 ps pessimistic, shift slow) | 6 of 6 | `make handoff-check` |
+| LEF against GDS and against release 1.0 | every pin alike | 575 pins, equal to the GDS and to R's pin plan (release 1.0's comparison belongs to the L) | 575 pins, equal to release 1.0 | 575 pins, equal to release 1.0 | `make handoff-check` |
 
 The power and IR-drop figures are estimates. The activity comes from a
 zero-delay simulation of the workload run, so glitch power is left out, and
 current density is not judged. The SDC sets no clock-path slew limit, so
 the project has no clock-pin slew script; sign-off's own clock-pin slew
 check is in the table.
+
+## Closed in release 3.0
+
+- Derivative R, release 2.0's RTL and netlist on a rectangle 1,300.0 um
+  high for the second chip, signed off at 7.5 ns in both modes and at both
+  corners (`SIGNOFF PASS adrastea_mif_r`), with the 115 MHz grade timed on
+  the same layout, the project's checks on both layouts and R's own
+  floorplan, capture-distance and LEF checks with their bad cases.
+- One variable, `VARIANT`, keeps the layouts apart (finding F2): build
+  folder, sign-off configuration and files, power sources, hand-off folder
+  and pictures. The L's floorplan reads its own plan file and its final DEF
+  and power sources stay release 2.0's.
+- The two-port capture flops stand in front of their data-out pins (all 128
+  within 24.9 um, finding F1), and the RRB read closes at +0.287 ns with the
+  read clocks 0.38 ns ahead of their capture flops.
+- R's floorplan was corrected from its first placements and global routes:
+  the two-port column at the top of the core, an 80 um corridor free of
+  cells between the macro columns, and the AXI pins over the SDRAM strip.
+- A far SRAM clock pin now hangs on the nearest tree net with room before
+  it falls back on a far leaf, which took R's clock-pin slew at the typical
+  corner from 96 to 54 ps.
+- The review findings F1 to F3 are in `doc/design_review.rst`, R's
+  floorplan and its derivation in `doc/plan.rst`, and the second chip's
+  notes in `doc/integration_r.rst`; both chips' notes say that metal fill
+  and the density rules are left to the chip's top level.
 
 ## Closed in release 2.0
 
@@ -125,6 +169,39 @@ check is in the table.
 ## Open items and weaknesses
 
 Nothing is listed in `signoff/pending` or `tb/pending`. These stay open:
+
+- Release 3.0, R: global routing ends with 3 tracks over its derated
+  capacity on 3 gcell edges at the right mouth of u_sw0 and u_sw1's
+  channel; the detailed router and sign-off find 0 violations. The target
+  of no overflow is not met on R (nor on the L, below). The corridor
+  between the macro columns took it from 6 tracks (and from 71 with the
+  column stacked from the bottom) to between 1 and 4 as the gap grew.
+- Release 3.0, R: `make VARIANT=R handoff-sdc-check` fails on one of its 24
+  items: the hand-off SDC reads the func fast setup worst slack 63.5 ps
+  under sign-off's (2.584 against 2.647 ns, at the ``me_rsp_valid`` output
+  budget; every other mode and corner within 1.7 ps). Sign-off's reference
+  register at the fast corner is behind a clock gate, and the generator's
+  ungated stand-in is corrected by an offset that it measures in one
+  session with every corner loaded, where that register's arrival is not
+  the one that sign-off times. The hand-off SDC is pessimistic there, not
+  optimistic; the generator was not changed in this release. The check
+  stays in and fails, so the hand-off of R is not fully signed off.
+- Release 3.0, R: only the capture flops are fixed in the two-port channels.
+  The placer puts the other interface flops of the RRB's write port
+  (``u_sdram_ctrl.rrb_write_address``, on mem_clk) by their logic, some in
+  the WB pair's channel, about 600 um from the RRB pins; they have over
+  1 ns of setup on mem_clk, and the plan's rule that every interface flop
+  stays in its pair's channel is met only for the capture flops.
+- Release 3.0, R: the floorplan's width comes from an estimate that leaves
+  out the tie cells and port buffers that the floorplan adds, so the
+  starting utilization measures 52.51% without the pool and 52.95% with it,
+  inside the 52 +/- 1% band but not at 52%. The spare pool is placed for
+  190 um and the distance map holds R to 205 um (placed reach plus its
+  15 um margin; largest 187.7 um).
+- Release 3.0: fixes found on R that would help the L are recorded and not
+  applied to the L: fixed capture flops (the L's WB capture flops lie up to
+  128.3 um from their pins, its RRB capture flops up to 45.6 um) and a reach
+  margin for the spare pool. `make power-traffic` was not run on R.
 
 - Global routing ends with 1 track over its derated capacity on one gcell
   edge in cmd_queue's age matrix, as in release 1.2; the detailed router
@@ -182,6 +259,12 @@ failing test or a release goal, and is recorded in `runs/`.
 
 ## Using the repository
 
+`VARIANT` names the layout: `make ...` (or `VARIANT=L`) works on the L in
+`build`, and `make VARIANT=R ...` on derivative R in `build/r`. Both take the
+one netlist in `build/synth`. Each layout's outline and pin plan is one
+file, `flow/layout_l.toml` or `flow/layout_r.toml`, which the floorplan
+script and the floorplan check both read.
+
 `make` targets, in flow order: `synth`, `floorplan`, `place` (with the
 spare pool), `cts`, `route`, `final` (with the timing ECO), `signoff` (the
 sign-off run, then the project's own checks and their bad cases),
@@ -190,22 +273,29 @@ hour), `handoff` and `handoff-check` (the views and their checks),
 `timing-115mhz` (the same layout timed and the bench run at 8.695 ns, in a
 sign-off run of its own), `class-report` (setup by path class at
 `CLASS_STAGE=3_place`, `4_cts` or `final`), `spare-map`, and `model` (the
-protocol models and the mutant proofs, outside CI). Each stage reruns only when the content of its inputs
-changes. The test command is `bash .ci/run`, which runs the model tests, the
-sign-off function checks (lock, design, bench, coverage, mutants), the flow
-through placement with its checks, equivalence of the placed netlist, the
-early sign-off, the floorplan and notch checks on their bad cases, and the
-bench with the clock gates held open and shut. `release-1.0` rebuilds
-release 1.0's layout for the frozen and outline checks, and
-`register-activity`, `power-report` and `power-traffic` give the power
-tables of the run records.
+protocol models and the mutant proofs, outside CI). On R, `check-plan-cases`
+(R's floorplan check on its three bad cases) and `capture-distance` (every
+two-port capture flop within 40 um of its data-out pin, with
+`capture-distance-cases`) run in `signoff`; the notch check, the outline and
+pin comparison with release 1.0, sign-off's frozen check and the LEF
+comparison with release 1.0 belong to the L. Each stage reruns only when the
+content of its inputs changes. The test command is `bash .ci/run`, which
+runs the model tests, the sign-off function checks (lock, design, bench,
+coverage, mutants), and for each layout the flow through placement with its
+checks, equivalence of the placed netlist, the early sign-off and the
+floorplan checks on their bad cases, then the bench with the clock gates
+held open and shut. `release-1.0` rebuilds release 1.0's layout for the
+frozen and outline checks, and `register-activity`, `power-report` and
+`power-traffic` give the power tables of the run records.
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts platform ihp-sg13g2 and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and which tool runs each step.
 
-Documents: `doc/plan.rst` (the plan, with floorplan, clocking and budgets),
-`doc/interface.rst` (ports, registers, ordering and resets),
+Documents: `doc/plan.rst` (the plan, with both floorplans, clocking and
+budgets), `doc/interface.rst` (ports, registers, ordering and resets),
 `doc/units.rst` (signals between units), `doc/design_review.rst`,
-`doc/integration.rst` (for the chip team). Run records are in `runs/`.
+`doc/integration.rst` (for the first chip's team, the L) and
+`doc/integration_r.rst` (for the second chip's team, R). Run records are in
+`runs/`.
