@@ -201,7 +201,36 @@ path class that each buffer serves.
      - 1.59%
      - 58.1 / 6,981.8 / 161.5 / 4,129.6 (0 on a gate enable)
      - release-2.0.rst
-
+   * - R, plan floorplan (two-port column from the bottom), first placement
+     - placement
+     - -0.550 / (ideal clocks; RRB read -0.088)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.0.rst
+   * - R, capture flops held, global route
+     - route
+     - 
+     - 
+     - 6 tracks on 6 gcell edges
+     - 0 (router)
+     - 
+     - 
+     - 
+     - release-3.0.rst
+   * - R, release 3.0 layout (c95f4a3)
+     - sign-off
+     - +0.287 / 0
+     - +0.049
+     - 3 tracks on 3 gcell edges
+     - 0 (router and sign-off)
+     - 723,580 (13,374 of it spare cells)
+     - 1.56%
+     - 152.4 / 6,836.7 / 188.7 / 4,077.0 (7.3 on a gate enable)
+     - release-3.0.rst
 The testbench's first integration is recorded in testbench-first.rst, the
 surviving mutants of 274ba3b in mutants.rst, the hand-off views in
 handoff-views.rst, release 1.0's power by split, unit, phase and register
