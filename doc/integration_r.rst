@@ -88,8 +88,10 @@ TopMetal2 straps should cross the TopMetal1 straps and be joined to them by
 TopVia2 at every crossing. Sign-off judged the block's static IR drop at
 the slow corner fed at the crossings of TopMetal2 straps every 150 um in y
 with the TopMetal1 straps (``signoff/adrastea_mif_r.power.toml``, written
-from R's final layout); the figure is in the run record and holds only for
-a TopMetal2 pitch of 150 um or less.
+from R's final layout): 0.062% of VDD and 0.046% of VSS at 15.70 mW on the
+workload at 133 MHz, of the 3% a rail that the specification allows for the
+chip and the block together. The figure holds only for a TopMetal2 pitch of
+150 um or less, and the chip's own drop to the crossings adds to it.
 
 Clock entry and insertion
 -------------------------
@@ -98,10 +100,46 @@ Clock entry and insertion
 clock muxes and the cfg_clk gate stand in the top rows just below them, so
 the trees start beside the pins. The clocking (cfg_clk as half of core_clk,
 ``cfg_clk_phase``, scan_clk on all trees in test mode) is the first chip's.
-The insertion delays of R are in the run record, from sign-off's clock
-latency and the project's clock report on R's layout; the timing views carry
-the same latencies. Balance the chip's clocks to the block's ports against
-them, or time with the views.
+Insertion delay from each clock port to the registers, mean over the
+registers of each clock, gated registers included, from sign-off's run of
+R's release 3.0 layout (in shift one figure covers all three trees):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - func
+     - 1.877
+     - 1.191
+     - 0.802
+   * - cfg_clk
+     - func
+     - 1.869
+     - 1.208
+     - 0.825
+   * - ``mem_clk``
+     - func
+     - 1.573
+     - 1.016
+     - 0.696
+   * - ``scan_clk``
+     - shift
+     - 1.939
+     - 1.230
+     - 0.833
+
+The project's clock report on the same layout gives a skew of 0.204 ns in
+the core tree (core_clk and cfg_clk registers together) and 0.121 ns in the
+mem tree, and 2.06 ns of insertion at the latest register (shift, slow).
+The timing views carry the same latencies. Balance the chip's clocks to the
+block's ports against them, or time with the views. As on the L, the read
+clock pins of the two RRB macros are clocked about 0.38 ns (slow) ahead of
+their capture flops on purpose, inside the block.
 
 Timing at both grades
 ---------------------
