@@ -179,13 +179,15 @@ Nothing is listed in `signoff/pending` or `tb/pending`. These stay open:
 - Release 3.0, R: `make VARIANT=R handoff-sdc-check` fails on one of its 24
   items: the hand-off SDC reads the func fast setup worst slack 63.5 ps
   under sign-off's (2.584 against 2.647 ns, at the ``me_rsp_valid`` output
-  budget; every other mode and corner within 1.7 ps). Sign-off's reference
-  register at the fast corner is behind a clock gate, and the generator's
-  ungated stand-in is corrected by an offset that it measures in one
-  session with every corner loaded, where that register's arrival is not
-  the one that sign-off times. The hand-off SDC is pessimistic there, not
-  optimistic; the generator was not changed in this release. The check
-  stays in and fails, so the hand-off of R is not fully signed off.
+  budget; every other mode and corner within 1.7 ps). What differs is the
+  register that the constraints' ``at_mean_arrival`` picks at the fast
+  corner: in sign-off's run it is ``u_me_port.g_entry[4].entry_data[40]``,
+  behind a clock gate, while a session of the project's that reads
+  ``constraints/func.sdc`` the same way, with sign-off's own fast SPEF,
+  picks ``u_rrb_ctrl.fill_skid_data[45]`` (behind another gate) and reads
+  2.586 ns, within 2.7 ps of the hand-off SDC. Why sign-off's pick differs
+  was not found. The hand-off SDC is pessimistic there, not optimistic; the
+  check stays in and fails, so R's hand-off is not fully signed off.
 - Release 3.0, R: only the capture flops are fixed in the two-port channels.
   The placer puts the other interface flops of the RRB's write port
   (``u_sdram_ctrl.rrb_write_address``, on mem_clk) by their logic, some in
