@@ -462,3 +462,46 @@ before the post-CTS change, ``u_sw_fill.base[0]`` to ``u_sw1.u_macro``
 ``A_ADDR[6]`` had +0.053 ns, through an adder and three wires of about
 1 mm each (130 to 148 fF); the rebuilt tree and its repair moved it, and
 the worst func slow path of release 3.0's R is the RRB read again.
+
+Hand-off of R
+-------------
+
+``make VARIANT=R handoff`` wrote R's views into ``build/r/handoff``: the
+GDS, the LEF, the netlists with and without supplies, the SPEF of the three
+corners, the SDC files of both modes, the timing views of both modes at the
+three corners and the scan description. ``make VARIANT=R handoff-check`` on
+the same layout (commit ``c95f4a3``):
+
+- LEF against the GDS and against R's pin plan: 20 checks passed (outline
+  of four corners, every layer covered apart from the pins, nothing on
+  TopMetal2, 575 pins equal to the GDS, every signal pin on its plan
+  segment's edge and stretch and in its order, the SDRAM pins in the pads'
+  order); the mutated LEF (two SDRAM pins swapped, an ME pin moved onto the
+  right edge, the outline left out) failed exactly on the outline, the
+  moved pin's cover and clearance, the pins, the pin sides and the SDRAM
+  order.
+- Timing views in context: 6 of 6 passed (port slacks up to 178 ps
+  pessimistic at shift slow, clock latencies within 0.8 ps); the slow view
+  read at the fast corner failed as it should.
+- SDC files against sign-off: 23 of 24 items passed, within 1.7 ps, and the
+  bad and gated cases failed as they should. The func fast setup item
+  failed: the hand-off SDC reads 2.584 ns where sign-off reads 2.647 ns, at
+  the ``me_rsp_valid`` output budget. Sign-off's ``at_mean_arrival`` picked
+  ``u_me_port.g_entry[4].entry_data[40]`` at the fast corner (behind a clock
+  gate; its clock reaches it at 0.842 ns), while a session of the project's
+  that reads ``constraints/func.sdc`` the same way, with sign-off's own
+  fast SPEF, picks ``u_rrb_ctrl.fill_skid_data[45]`` and reads 2.586 ns,
+  within 2.7 ps of the hand-off SDC, whose reference is the ungated
+  ``u_sw_aligner.capture_data[52]``. The cause of the different pick was
+  not found; the item stays failing and is listed open.
+
+The 115 MHz grade
+-----------------
+
+``make VARIANT=R timing-115mhz`` timed the same layout at 8.695 ns in its
+own output folder (``build/r/signoff/115mhz``), with the specification's
+limits at 115 MHz (the L's locked limits, whose ports, budgets and
+uncertainties are R's): lock, design, bench, slack, clocks and electrical
+passed. Setup +1.230 ns in func at the slow corner, +6.732 ns in shift, hold
++0.049 ns as at 7.5 ns; the bench at 8.695 ns gave 8.49 mem_clk cycles a
+burst and a hit latency of 6.
