@@ -118,3 +118,11 @@ with::
             note: density was not checked
 
 All nine reports (main, front end, wells and extra 0 to 5) held no marker.
+
+Release 3.0, derivative R
+-------------------------
+
+``make VARIANT=R drc-extra DRC_EXTRA_JOBS=5`` on R's release 3.0 layout
+(commit ``c95f4a3``, ``signoff/adrastea_mif_r_extra_drc.toml``): the drc
+group passed, 3 of 3 items, 4,030 s; no marker in any of the nine decks.
+The L's layout is release 2.0's, whose run is above.

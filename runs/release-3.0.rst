@@ -505,3 +505,11 @@ uncertainties are R's): lock, design, bench, slack, clocks and electrical
 passed. Setup +1.230 ns in func at the slow corner, +6.732 ns in shift, hold
 +0.049 ns as at 7.5 ns; the bench at 8.695 ns gave 8.49 mem_clk cycles a
 burst and a hit latency of 6.
+
+The kit's extra DRC rules
+-------------------------
+
+``make VARIANT=R drc-extra DRC_EXTRA_JOBS=5`` on R's release layout (commit
+``c95f4a3``): the drc group passed, 3 of 3 items, with no marker in any of
+the nine decks (``back``, ``front``, ``wells``, ``extra0`` to ``extra5``),
+in 4,030 s. The SRAMs are black boxes there, and density was not checked.

@@ -101,7 +101,7 @@ testbench's workload run.
 | port budgets, slew, capacitance, fanout | SDC and Liberty | PASS | PASS | PASS | sign-off (electrical, sdc) |
 | routing, antennas, DRC (main rules), LVS | clean | PASS, 0 markers | PASS, 0 markers | PASS | sign-off |
 | global route overflow | none | 3 tracks on 3 gcell edges (open, see below) | 1 track on 1 gcell edge (open, see below) | 1 track on 1 gcell edge | router log |
-| DRC, the kit's extra rules | clean | RDRC | 0 markers in nine decks (4,789 s) | 0 markers in nine decks (change layout) | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers in nine decks (4,030 s) | 0 markers in nine decks (4,789 s) | 0 markers in nine decks (change layout) | `make drc-extra` |
 | throughput on the encoder's fetch pattern | 10 mem_clk cycles a burst | 8.41 at 7.5 ns, 8.49 at 8.695 ns | 8.41 at 7.5 ns, 8.49 at 8.695 ns | 8.52 | bench, test=workload |
 | search-window hit latency | 7 core_clk cycles | 6 at both periods | 6 at both periods | 6 | bench, test=workload |
 | cells | about 30,000 (ceiling 60,000) | 30,129 synthesized (the same netlist) | 30,129 synthesized | 29,703 | sign-off (size) |
