@@ -513,3 +513,26 @@ The kit's extra DRC rules
 ``c95f4a3``): the drc group passed, 3 of 3 items, with no marker in any of
 the nine decks (``back``, ``front``, ``wells``, ``extra0`` to ``extra5``),
 in 4,030 s. The SRAMs are black boxes there, and density was not checked.
+
+Release run
+-----------
+
+Release 3.0 is commit ``0eecc3d``. Its layout inputs are those of commit
+``8b4a404``; the commits between change the Makefile's expected strings of
+two bad cases and documents only.
+
+- A clean clone of ``8b4a404`` with an empty build folder ran
+  ``make VARIANT=R signoff`` (``SIGNOFF PASS adrastea_mif_r: 30 passed``,
+  the record item included, in 1,203 s, every project check and bad case
+  passed), then ``make signoff`` (``SIGNOFF PASS adrastea_mif: 31 passed``,
+  frozen and record included, in 2,976 s with release 1.0's rebuild, every
+  project check and bad case passed). The L's final DEF had md5
+  ``f59090128b13ac0dc5d344c1796e80a9`` and its power sources
+  ``007e71fca7e78f448eb851be6730e5d4``, both release 2.0's; R's final DEF
+  equalled the development build's (``9a09ef453321d1cef72380ca35ab53b0``)
+  and its power sources the committed file. git status showed no change.
+- In the same checkout at ``0eecc3d``, ``make VARIANT=R handoff-check``
+  passed every check but the func fast setup item of
+  ``handoff-sdc-check`` (above).
+- CI on a clean clone of ``0eecc3d`` with an empty HOME printed
+  "ci: 13 passed, 0 failed" in 560 s, both layouts through placement.

@@ -17,8 +17,8 @@ derivative R, the second chip's block on a rectangle 1,300.0 um high.
 | --- | --- |
 | ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
 
-**Release 3.0 adds derivative R** beside the L, which stays as released in
-2.0 (release 3.0's commit is named below once its release run has passed).
+**Release 3.0 is commit `0eecc3d`.** It adds derivative R beside the L,
+which stays as released in 2.0.
 R is release 2.0's RTL and netlist bit for bit, with the same function,
 clocks, modes and grades (core_clk 7.5 ns, 8.695 ns covered), on its own
 outline, pin plan, floorplan, grid, clock trees and closure: a rectangle of
@@ -28,7 +28,16 @@ left, clocks and AXI on the top. `make VARIANT=R` builds and signs off R in
 `build/r`; `make` with no variable builds and signs off the L as before, and
 the L's final DEF and power sources stay byte for byte release 2.0's. The
 record is `runs/release-3.0.rst`; the chip team's notes for R are
-`doc/integration_r.rst`.
+`doc/integration_r.rst`. On a clean checkout with an empty build folder,
+`make VARIANT=R signoff` ended in `SIGNOFF PASS adrastea_mif_r: 30 passed`
+(1,203 s) and then `make signoff` in `SIGNOFF PASS adrastea_mif: 31 passed`
+(2,976 s, release 1.0's rebuild included), every project check and bad case
+passing in both, git status clean, and the L's final DEF and power sources
+byte for byte release 2.0's. R's hand-off passed every check but one: the
+hand-off SDC reads func fast setup 63.5 ps under sign-off (open, below).
+The kit's extra DRC rules found no marker on R, and CI on a clean clone
+printed "ci: 13 passed, 0 failed" in 560 s. Later commits change only
+documents.
 
 **Release 2.0 is commit `597e230`.** It is a full-mask tape-out of the
 133 MHz speed grade: core_clk at 7.5 ns and cfg_clk at 15 ns, mem_clk at
