@@ -530,7 +530,9 @@ two bad cases and documents only.
   ``f59090128b13ac0dc5d344c1796e80a9`` and its power sources
   ``007e71fca7e78f448eb851be6730e5d4``, both release 2.0's; R's final DEF
   equalled the development build's (``9a09ef453321d1cef72380ca35ab53b0``)
-  and its power sources the committed file. git status showed no change.
+  and its power sources the committed file. git status showed no change to
+  a tracked file and no file written outside ``build``, apart from the run
+  script's own logs, which it wrote into the checkout.
 - In the same checkout at ``0eecc3d``, ``make VARIANT=R handoff-check``
   passed every check but the func fast setup item of
   ``handoff-sdc-check`` (above).

@@ -66,6 +66,7 @@ adrastea_mif: 31 passed` for the base and `SIGNOFF PASS adrastea_mif-eco:
 31 passed` for the change, and every project check passed; its records are
 `runs/release-1.2-base.rst` and `runs/release-1.2.rst`.
 
+Release 2.0's layout is the L that `make` builds from main, byte for byte.
 Release 1.1 is commit `57d414c` (register clock gating, 13.72 mW on the
 workload) and release 1.0 is commit `51956df`. Releases 1.2, 1.1 and 1.0
 are each built from its commit in a checkout of its own
