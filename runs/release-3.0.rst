@@ -80,6 +80,20 @@ to the L:
 Outline and floorplan
 ---------------------
 
+R's routed release layout (``make VARIANT=R doc-image``, from
+``build/r/layout/final.def`` of commit ``c95f4a3``): the search-window
+column at the upper left of the middle, the corridor, the two-port column
+at the top with the RRB pair above the WB pair, and the SDRAM strip on the
+right.
+
+.. image:: ../doc/layout_r.png
+   :alt: routed layout of derivative R
+
+The distance map of R's spare pool (``doc/spare_map_r.png``, from
+``make VARIANT=R spare-map`` on the same layout) has every logic cell
+within 187.7 um of a free spare flop.
+
+
 Derivation (``build/r/layout/floorplan.rpt``, from ``flow/floorplan.py``
 and the plan ``flow/layout_r.toml``):
 
