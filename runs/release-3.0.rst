@@ -550,5 +550,9 @@ two bad cases and documents only.
 - In the same checkout at ``0eecc3d``, ``make VARIANT=R handoff-check``
   passed every check but the func fast setup item of
   ``handoff-sdc-check`` (above).
+- In the same checkout at ``0eecc3d``, ``make handoff`` and
+  ``make handoff-check`` for the L passed every check (the L's SDCs, views,
+  LEF and its comparison with release 1.0), so the shared scripts that
+  changed for R leave the L's hand-off as it was.
 - CI on a clean clone of ``0eecc3d`` with an empty HOME printed
   "ci: 13 passed, 0 failed" in 560 s, both layouts through placement.
