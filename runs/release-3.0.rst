@@ -368,7 +368,10 @@ way, each judged at global route:
        y 655 to 662 um)
 
 Release 3.0 keeps the two-port column at the top, 80 um of corridor free of
-cells, and the AXI pins over the SDRAM strip. The detailed router finds no
+cells, and the AXI pins over the SDRAM strip. After these attempts the
+target stays in ``signoff/pending`` (row ``layouts:global_route_overflow``)
+with its best figure (1 track, on a run before the capture flops were
+fixed) and its cause. The detailed router finds no
 violation and sign-off's routing check passes, but global routing still
 ends 3 tracks over its derated capacity: the target of no overflow is not
 met on R (nor on the L, 1 track).
@@ -556,3 +559,12 @@ two bad cases and documents only.
   changed for R leave the L's hand-off as it was.
 - CI on a clean clone of ``0eecc3d`` with an empty HOME printed
   "ci: 13 passed, 0 failed" in 560 s, both layouts through placement.
+
+After the release run, ``signoff/pending`` took two rows of the project's
+own (the missed target of no global-route overflow, and R's failing
+hand-off SDC item); they name no check of the sign-off command. Whole
+sign-off runs of both layouts with the file in place, on the same layouts
+(``signoff run signoff/adrastea_mif_r.toml`` and
+``signoff run signoff/adrastea_mif.toml``), ended in
+``SIGNOFF PASS adrastea_mif_r: 30 passed`` and
+``SIGNOFF PASS adrastea_mif: 31 passed``.

@@ -178,7 +178,11 @@ check is in the table.
 
 ## Open items and weaknesses
 
-Nothing is listed in `signoff/pending` or `tb/pending`. These stay open:
+`signoff/pending` holds two rows of the project's own, which name no
+check of the sign-off command, so its verdicts stand: the target of no
+global-route overflow, missed on both layouts after more than three
+attempts on R, and R's failing hand-off SDC item. That target is not
+signed off. `tb/pending` is the locked bench's list. These stay open:
 
 - Release 3.0, R: global routing ends with 3 tracks over its derated
   capacity on 3 gcell edges at the right mouth of u_sw0 and u_sw1's
