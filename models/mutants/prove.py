@@ -123,6 +123,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--limit", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--queue-depth", type=int, help="queue depth of the proofs that take one")
+    parser.add_argument("--engine", help="engine of the proof run, in place of the proof's own")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
@@ -130,6 +132,10 @@ def main():
     for proof in PROOFS:
         if args.names and proof["name"] not in args.names:
             continue
+        if args.queue_depth is not None and "QUEUE_DEPTH" in proof["parameters"]:
+            proof = {**proof, "parameters": {**proof["parameters"], "QUEUE_DEPTH": args.queue_depth}}
+        if args.engine:
+            proof = {**proof, "engine": args.engine}
 
         check = run_job(proof, args.work / proof["name"] / "check", "bmc", proof["edits"] + proof["check_edits"],
                         {**proof["parameters"], **proof["check_parameters"]}, args.limit)
