@@ -892,8 +892,14 @@ $(HANDOFF)/adrastea_mif_scan.txt: $(FINAL_DEF) $(SCAN_CHAINS) scripts/scan_descr
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 CHECK_CORNERS = slow fast
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
+
+# The sessions run in sign-off's own timer. The router's timer takes the
+# reference register's early arrival, less the common path pessimism, as the
+# capture edge of an output's setup check, where sign-off's takes the late
+# arrival, so the same constraints read less slack there than sign-off.
+TIMER = openroad -no_splash -no_init -threads 1
 check_session = CHECK_LEFS="$(LEFS)" CHECK_LIBS_SLOW="$(SLOW_LIBS)" CHECK_LIBS_TYP="$(TYP_LIBS)" \
-	CHECK_LIBS_FAST="$(FAST_LIBS)" CHECK_DEF=$(FINAL_DEF) $(call layout_script,$(1))
+	CHECK_LIBS_FAST="$(FAST_LIBS)" CHECK_DEF=$(FINAL_DEF) $(TIMER) -exit $(1)
 
 # One session reads each constraints file as it stands, for the list of
 # what it leaves unconstrained, and one each generated SDC at each corner.
@@ -938,8 +944,8 @@ handoff-sdc-bad: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 
 # The gated case names the cfg_clk reference register as core_clk's too, so
 # that the core_clk budgets count from a register behind the cfg_clk gate.
-# It must fail on that at both corners, and on the func slacks that the
-# moved budgets change.
+# It must fail on that at both corners, and on the ports that the timer then
+# leaves unconstrained, with the func fast setup slack that they move.
 HANDOFF_SDC_GATED = tests/cases/handoff_sdc_gated
 
 handoff-sdc-gated: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)

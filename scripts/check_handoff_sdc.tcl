@@ -33,6 +33,7 @@ report_worst_slack -min -digits 6
 # but its own clock's.
 if { $::env(CHECK_ROLE) eq "handoff" } {
   source [file join [file dirname [info script]] clock_gates.tcl]
+  read_clock_gate_cells $::env(CHECK_LIBS_[string toupper $::env(CHECK_CORNER)])
   set handle [open $::env(CHECK_SDC)]
   set text [read $handle]
   close $handle

@@ -1,3 +1,27 @@
+# CLOCK GATE CELLS
+# The timers do not agree on what they tell of a library cell, so the
+# integrated clock gates are read from the Liberty text itself.
+proc read_clock_gate_cells { files } {
+  set cells {}
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set cell ""
+    foreach {match name attribute} [regexp -all -inline {\mcell\s*\(\s*"?([^\s")]+)"?\s*\)|(clock_gating_integrated_cell)} $text] {
+      if { $name ne "" } {
+        set cell $name
+      } elseif { $cell ne "" } {
+        dict set cells $cell 1
+      }
+    }
+  }
+  if { ![dict size $cells] } {
+    error "no integrated clock gate in [join $files {, }]"
+  }
+  set ::clock_gate_cells $cells
+}
+
 # GATES ON A CLOCK PATH
 # The walk goes back from a register's clock pin through buffers, inverters
 # and clock gates, and stops at the first other cell or at a port. That cell
@@ -23,7 +47,7 @@ proc gates_of_net { net } {
     set cell [get_cells -of_objects $drivers]
     set master [get_lib_cells -of_objects $cell]
     set next ""
-    if { [get_property $master is_clock_gate] } {
+    if { [dict exists $::clock_gate_cells [get_property $master name]] } {
       set next [get_pins -quiet [get_full_name $cell]/CLK]
       lappend gates [get_full_name $cell]
     } elseif { [get_property $master is_buffer] || [get_property $master is_inverter] } {

@@ -22,6 +22,7 @@ set plain_commands {get_ports get_pins get_clocks get_cells get_nets get_lib_cel
   all_inputs all_outputs all_clocks all_registers}
 
 source [file join [file dirname [info script]] clock_gates.tcl]
+read_clock_gate_cells [concat {*}[lmap corner $corners { set ::env(SDC_LIBS_[string toupper $corner]) }]]
 
 # WORDS AND OBJECTS
 proc split_words { command } {
