@@ -257,7 +257,7 @@ module controller_miter
     halves_equal = 1'b1;
     halves_equal &= u_original_controller.state == u_mutant_controller.state;
     halves_equal &= u_original_controller.wait_count == u_mutant_controller.wait_count;
-    halves_equal &= u_original_controller.second_refresh == u_mutant_controller.second_refresh;
+    halves_equal &= u_original_controller.power_refreshes == u_mutant_controller.power_refreshes;
     halves_equal &= u_original_controller.refresh_count == u_mutant_controller.refresh_count;
     halves_equal &= u_original_controller.config_stale == u_mutant_controller.config_stale;
     halves_equal &= u_original_controller.close_request == u_mutant_controller.close_request;
