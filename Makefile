@@ -1024,11 +1024,26 @@ register-activity: $(SYNTH_DIR)/$(DESIGN).v
 power-report:
 	python3 scripts/power_by_unit.py --run $(POWER_RUN)
 
-# The traffic window starts where the SDRAM power-up wait of the workload ends.
-power-traffic: final $(POWER_SOURCES)
-	signoff run signoff/$(DESIGN)_traffic.toml --only power --out $(BUILD)/signoff/traffic
+# The traffic window starts where the SDRAM power-up sequence of the workload
+# run ends. make traffic-window measures that in a run of the workload at
+# 7.5 ns and checks the start in both traffic configurations (WRITE=1 writes
+# them); the bad case holds the start of the workload before release 2.0.
+TRAFFIC_CONFIGS = signoff/$(DESIGN).toml=signoff/$(DESIGN)_traffic.toml signoff/$(DESIGN)_r.toml=signoff/$(DESIGN)_r_traffic.toml
+TRAFFIC_WINDOW = python3 scripts/traffic_window.py --work $(SIM_DIR)/traffic_window --period 7.5
 
-.PHONY: register-activity power-report power-traffic
+traffic-window:
+	$(TRAFFIC_WINDOW) $(if $(WRITE),--write) $(TRAFFIC_CONFIGS)
+
+traffic-window-cases:
+	$(TRAFFIC_WINDOW) signoff/$(DESIGN).toml=tests/cases/traffic_window_bad/$(DESIGN)_traffic.toml \
+		> $(SIM_DIR)/traffic_window_bad.txt; test $$? -eq 1
+	grep -q '^FAIL .*: the window starts at 200885.3 ns, the run gives' $(SIM_DIR)/traffic_window_bad.txt
+	@echo "traffic-window-cases: the old window start failed as expected"
+
+power-traffic: final $(POWER_SOURCES)
+	signoff run signoff/$(SIGNOFF_NAME)_traffic.toml --only power --out $(BUILD)/signoff/traffic$(if $(filter R,$(VARIANT)),_r)
+
+.PHONY: register-activity power-report power-traffic traffic-window traffic-window-cases
 
 # CLOCK GATES
 # Every bench run with each register clock gate held open must pass, because
