@@ -84,7 +84,7 @@
       "+test=apply +seed=1",
       "+test=core_reset +seed=1",
       "+test=mem_reset +seed=1",
-      "+test=cfg_reset,buffer_full +seed=1",
+      "+test=cfg_reset,buffer_full,busy_clear +seed=1",
       "+test=reset_sweep,dropped +seed=1",
       "+test=hold_overlap +seed=1",
       "+test=starvation,miss_behind_hits,refresh_timing +seed=1",

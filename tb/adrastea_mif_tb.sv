@@ -2808,6 +2808,7 @@ module adrastea_mif_tb;
         "refresh_timing":   test_refresh_timing();
         "response_queue":   test_response_queue();
         "buffer_full":      test_buffer_full();
+        "busy_clear":       test_busy_clear();
         "dropped":          test_dropped();
         "power_up":         test_power_up();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
@@ -3088,6 +3089,123 @@ module adrastea_mif_tb;
     drain();
     need(u_sdram.writes == writes + 136, $sformatf("buffer test: %0d bursts written, 136 expected",
                                                    u_sdram.writes - writes));
+  endtask
+
+  // Key of burst n of a window fill, taken column by column from the left, 24 bursts a column.
+  function automatic int unsigned fill_key(reg_set_t r, int frame, int mbx, int mby, int n);
+    int burst;
+    burst = n % 24;
+    return burst_address(r, frame, 0, window_mb_column(r, mbx, n / 24), window_mb_row(r, mby, burst / 8),
+                         burst % 8);
+  endfunction
+
+  // Search-window fill slot f carries tag 64 + f, the same tag as write-buffer slot 64 + f. For
+  // each target slot the write buffer is first emptied with its next slot at the target, and the
+  // data of two requests is held back while a window fill goes to the SDRAM. The data is released
+  // when the READ of the fill slot with the target's tag is on the pins, so the lap of 128 bursts
+  // from the target slot is taken while that read completion is the last one to have crossed.
+  // tREFI is only 8 cycles above tRFC and each refresh interval serves one burst, so the queued
+  // fill READs keep the first WRITE back until the lap is in the buffer. The first burst of the
+  // next request must then wait for the target slot's WRITE.
+  task automatic test_busy_clear();
+    reg_set_t r;
+    rect_t lap;
+    rect_t next;
+    rect_t filler;
+    int targets [2] = '{72, 100};
+    int writer_slot;
+    int fill_bursts;
+    int window_mbx;
+    int fill_index;
+    int unsigned key;
+    int reads_before;
+    int window_reads;
+    int beats;
+    int writes;
+    int n;
+    r = fast_regs();
+    r.timing1 = make_timing1(50, 58);
+    plain_traffic();
+    bring_up(1, r);
+    writer_slot = 0;
+    fill_bursts = 0;
+    window_mbx = 8;
+    foreach (targets[t]) begin
+
+      // bring the writer to the target slot with the buffer empty
+      filler = '0;
+      filler.frame = 2'd1;
+      filler.mbx = 7'd60;
+      while (writer_slot != targets[t]) begin
+        n = (targets[t] - writer_slot + 128) % 128;
+        if (n > 32)
+          n = 32;
+        filler.pairs = 5'(n - 1);
+        push_rw(filler);
+        writer_slot = (writer_slot + n) % 128;
+      end
+      drain();
+
+      // two requests accepted with their data held back
+      lap = '0;
+      lap.frame = 2'd1;
+      lap.mbx = 7'(8 * t);
+      lap.mby = 6'd20;
+      lap.cols = 2'd3;
+      lap.pairs = 5'd31;
+      next = '0;
+      next.frame = 2'd1;
+      next.mbx = 7'(8 * t + 4);
+      next.mby = 6'd20;
+      next.pairs = 5'd3;
+      rw_data_hold = 1;
+      n = rw_requests;
+      push_rw(lap);
+      push_rw(next);
+      while (rw_requests < n + 2) @(posedge core_clk);
+
+      // a window fill, with the data released at the READ of the fill slot that shares the tag
+      fill_index = (targets[t] - 64 - fill_bursts % 64 + 64) % 64;
+      key = fill_key(core_cfg, 0, window_mbx, 10, fill_index);
+      reads_before = u_sdram.read_count.exists(key) ? u_sdram.read_count[key] : 0;
+      window_reads = u_sdram.reads;
+      push_me(1, 0, window_mbx, 10);
+      n = 0;
+      while (!(u_sdram.read_count.exists(key) && u_sdram.read_count[key] > reads_before) && n < 40000) begin
+        @(posedge mem_clk);
+        n++;
+      end
+      need(n < 40000, $sformatf("busy clear test: no READ of fill burst %0d for slot %0d", fill_index, targets[t]));
+      writes = u_sdram.writes;
+      beats = rw_beats_sent;
+      rw_data_hold = 0;
+
+      // The first WRITE must come after the whole lap has been taken, or the test missed its case.
+      n = 0;
+      while (u_sdram.writes == writes && n < 40000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      need(rw_beats_sent - beats >= 512,
+           $sformatf("busy clear test: first WRITE after %0d beats of the lap from slot %0d, 512 expected",
+                     rw_beats_sent - beats, targets[t]));
+      drain();
+      need(u_sdram.writes == writes + 132,
+           $sformatf("busy clear test: %0d bursts written from slot %0d, 132 expected", u_sdram.writes - writes,
+                     targets[t]));
+      writer_slot = (writer_slot + 132) % 128;
+
+      // the window must be complete before the next START moves the fill slots on
+      n = 0;
+      while (u_sdram.reads < window_reads + 240 && n < 40000) begin
+        @(posedge mem_clk);
+        n++;
+      end
+      need(u_sdram.reads == window_reads + 240,
+           $sformatf("busy clear test: %0d READs for a window of 240 bursts", u_sdram.reads - window_reads));
+      fill_bursts += 240;
+      window_mbx += 10;
+    end
   endtask
 
   // Every round drops a whole request of 128 bursts, which has given one beat when mem_rst_n
