@@ -3104,11 +3104,14 @@ module adrastea_mif_tb;
   // data of two requests is held back while a window fill goes to the SDRAM. The data is released
   // when the READ of the fill slot with the target's tag is on the pins, so the lap of 128 bursts
   // from the target slot is taken while that read completion is the last one to have crossed.
-  // tREFI is only 8 cycles above tRFC and each refresh interval serves one burst, so the queued
-  // fill READs keep the first WRITE back until the lap is in the buffer. The first burst of the
-  // next request must then wait for the target slot's WRITE.
+  // For the lap tREFI is applied only 8 cycles above tRFC and each refresh interval serves one
+  // burst, so the queued fill READs keep the first WRITE back until the lap is in the buffer. The
+  // first burst of the next request must then wait for the target slot's WRITE. The other steps
+  // run at the reset tREFI to keep the run short. tRFC stays at 50 in both sets, because the SDRAM
+  // model judges a refresh just before an apply by the tRFC of the new set.
   task automatic test_busy_clear();
     reg_set_t r;
+    reg_set_t slow;
     rect_t lap;
     rect_t next;
     rect_t filler;
@@ -3124,7 +3127,9 @@ module adrastea_mif_tb;
     int writes;
     int n;
     r = fast_regs();
-    r.timing1 = make_timing1(50, 58);
+    r.timing1 = make_timing1(50, 750);
+    slow = r;
+    slow.timing1 = make_timing1(50, 58);
     plain_traffic();
     bring_up(1, r);
     writer_slot = 0;
@@ -3145,6 +3150,7 @@ module adrastea_mif_tb;
         writer_slot = (writer_slot + n) % 128;
       end
       drain();
+      apply_config(slow);
 
       // two requests accepted with their data held back
       lap = '0;
@@ -3196,6 +3202,7 @@ module adrastea_mif_tb;
       writer_slot = (writer_slot + 132) % 128;
 
       // the window must be complete before the next START moves the fill slots on
+      apply_config(r);
       n = 0;
       while (u_sdram.reads < window_reads + 240 && n < 40000) begin
         @(posedge mem_clk);
