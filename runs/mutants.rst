@@ -358,3 +358,119 @@ Not checked in release 1.2: the gate-level bench, the rest of the sign-off
 and the bench with the clock gates held open or shut were not run on these
 commits. The refresh rule holds idle intervals to tREFI + 1, and the
 controller proof still runs at a queue depth of 4.
+
+Write-buffer busy clear: bench test
+-----------------------------------
+
+The busy-clear mutant at slot 72 is now caught by a new test, ``busy_clear``,
+which runs after ``buffer_full`` in run ``test=cfg_reset,buffer_full,busy_clear``.
+The bench keeps its 12 runs and the design is unchanged.
+
+The three earlier variants sent write data into a full or nearly full buffer.
+There a slot is refilled only just after a write completion, and that
+completion has already replaced the tag in the completion register, so a read
+tag never met a first beat while slot 72 held a burst. The new test starts
+the lap from an empty buffer instead. For each target slot, 72 and then 100,
+it does this:
+
+* Write bursts until the buffer's next slot is the target and wait until all
+  of them have been written, so every slot is free.
+* Apply tREFI 58 with tRFC 50, so each refresh interval serves one burst.
+* Hold the write data back while two requests are accepted, 128 bursts for
+  the lap and 4 bursts behind it.
+* START a search window. With no complete write burst waiting, only fill
+  READs go to the queue, which fills with them.
+* Release the data when the READ of the fill slot with the target's tag is on
+  the pins (fill slot 8 for slot 72, 36 for slot 100). The bench computes that
+  burst's address from the window and the fill slots taken since reset.
+* The lap's 512 beats go in while that READ's completion crosses and stays
+  the last completion for a whole refresh interval. Each of their first beats
+  loads the busy flags, and the mutant clears the target's flag there.
+* The first burst of the 4-burst request must then wait for the target's
+  WRITE. On the mutant it overwrites the target slot first.
+* Apply tREFI 750 again and wait for the window's 240 READs, so the next
+  target's fill slot is known.
+
+tRFC is 50 in both sets. A first version went back to the reset tRFC of 10
+between laps, and at 8.695 ns an apply then followed a refresh by 14 cycles,
+which the SDRAM model judged by the new set's tRFC (``tRFC violated: 14
+cycles, 50 needed``). The design met the tRFC in force at that refresh.
+
+The test also needs the first WRITE to come only after all 512 beats of the
+lap, so a change that lets the WRITE go early fails instead of passing without
+the case. In the design's run the lap was in 3.85 us after the release at
+7.5 ns and 4.46 us at 8.695 ns, and the first WRITE came 15.7 us after it at
+both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - targets of the test
+     - result
+   * - mutant 13, sign-off's mutated netlist (``+signoff_mutant=13``)
+     - 72, 100
+     - ``SDRAM write of burst 0x026400 does not carry the oldest data written
+       to it``
+   * - the same change typed in at slot 72 (seeds 1 to 5, 7.5 and 8.695 ns)
+     - 72, 100
+     - the same failure
+   * - the change at slot 100
+     - 72, 100
+     - ``SDRAM write of burst 0x826400 does not carry the oldest data written
+       to it``
+   * - the change at slot 127 or at slot 65
+     - 72, 100
+     - passes, the slot is not a target
+   * - the change at slot 127
+     - 127, for the trial
+     - ``SDRAM write of burst 0x026400 ...``
+   * - the change at slot 65
+     - 127 and 65, for the trial
+     - ``SDRAM write of burst 0x826400 ...`` on the second lap, the design
+       passes
+   * - tREFI 750 for the lap, for the trial
+     - 72, 100
+     - ``busy clear test: first WRITE after 259 beats of the lap from slot
+       72, 512 expected``
+   * - the fill READ looked for in frame 2, for the trial
+     - 72, 100
+     - ``busy clear test: no READ of fill burst 8 for slot 72``
+
+The typed-in changes replace ``completion`` by 1 for one slot, with the RTL's
+assertions taken out, in a scratch copy run in the Verilator build of the
+testbench. The test catches the change only at its target slots.
+
+``signoff run --only lock,design,bench,coverage,mutants`` passed on the final
+commit:
+
+.. code-block:: text
+
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  bench        17 of 17 items passed, 163 s
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 433 s
+    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 2 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Coverage stayed at 99.20% of lines and 94.51% of branches. The run times
+depend on the load of the machine, which other jobs shared:
+
+==========================================  ==============  ==============  ===========
+run                                         simulated time  the run's time  all 12 runs
+==========================================  ==============  ==============  ===========
+``cfg_reset,buffer_full``, before           348 us          1.70 s          42.9 s
+``cfg_reset,buffer_full,busy_clear``        647 us          3.26 s          48.6 s
+the same with tRFC 10 between the laps      642 us          2.01 s          35.6 s
+==========================================  ==============  ==============  ===========
+
+The last row is the first version described above, in a sign-off run at a
+lower load. The 12 runs were already over 40 s before the change at the load
+of the first row, mostly in ``hold_overlap`` (17 to 19 s). In the four-state simulator on the
+RTL the new run passed at 7.5 and at 8.695 ns.
+
+Not checked: the gate-level bench, the bench with the clock gates held open
+or shut, and the rest of the sign-off. The test covers only slots 72 and 100.
+Its run now prints ``refresh at most 692 mem_clk cycles after tREFI``, because
+the interval across the apply from tREFI 750 to 58 is measured against 58.
+That figure is printed and not checked.
