@@ -49,9 +49,10 @@ PROOFS = [
                    "    end else begin\n      mode_cl3 <= mem_cfg.cl3;\n")],
         "check_edits": [],
         "check_parameters": {"COMPARE_TIMING": 1},
-        # The scheduler reads the tRCD copy in one place whatever the queue depth. At the design's
-        # depth neither induction nor PDR finished within 15 minutes, so the proof runs at depth 4.
-        "parameters": {"QUEUE_DEPTH": 4},
+        # The scheduler reads the tRCD copy in one place whatever the queue depth. Depth 6 is the
+        # largest that decides: at 7, 8 and the design's 14 induction had no answer in 90 minutes,
+        # nor had PDR at 14.
+        "parameters": {"QUEUE_DEPTH": 6},
         "engine": "smtbmc yices",
         "depth": 1,
     },
