@@ -46,5 +46,6 @@ done
 
 # MUTANT PROOFS
 python3 "$here/mutants/prove.py" --work "$work/mutants" || failed=1
+python3 "$here/mutants/wb_check.py" --work "$work/wb" || failed=1
 
 exit $failed

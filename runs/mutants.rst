@@ -342,12 +342,12 @@ Results of release 1.2
 
 Both runs are ``signoff run --only lock,design,bench,coverage,mutants``.
 
-=====================================  ===========  ===========  ==========  ==============  ===================
-commit                                 all (26)     control (14) survivors   bench, 12 runs  lines, branches
-=====================================  ===========  ===========  ==========  ==============  ===================
-``22977bb``, release 1.1 bench         26 of 30     19 of 20     5           17.5 s          99.20%, 94.51%
-``9ad411f``, tests above               29 of 30     20 of 20     slot 72     24.0 s          99.20%, 94.51%
-=====================================  ===========  ===========  ==========  ==============  ===================
+=====================================  ===========  ============  ==========  ==============  ===================
+commit                                 all (26)     control (14)  survivors   bench, 12 runs  lines, branches
+=====================================  ===========  ============  ==========  ==============  ===================
+``22977bb``, release 1.1 bench         26 of 30     19 of 20      5           17.5 s          99.20%, 94.51%
+``9ad411f``, tests above               29 of 30     20 of 20      slot 72     24.0 s          99.20%, 94.51%
+=====================================  ===========  ============  ==========  ==============  ===================
 
 The bench times are the sums of Verilator's wall time over the 12 runs.
 The longest run is ``hold_overlap`` at 9.2 s, then ``reset_sweep,dropped``
@@ -474,3 +474,220 @@ or shut, and the rest of the sign-off. The test covers only slots 72 and 100.
 Its run now prints ``refresh at most 692 mem_clk cycles after tREFI``, because
 the interval across the apply from tREFI 750 to 58 is measured against 58.
 That figure is printed and not checked.
+
+Write-buffer busy clear: bounded check
+--------------------------------------
+
+``models/mutants/wb_check.py`` checks the busy clear of the write buffer
+on a harness of the write path, ``models/mutants/wb_harness.sv``. The
+harness holds the RTL of ``rw_port``, ``wb_ctrl``, ``cpl_cdc`` and the
+reset module, with the latch model of the clock gate, and drives them only
+as the interface specification allows:
+
+* the client keeps valid and the request fields until the transfer, and
+  every beat reaches ``wb_ctrl`` through the port's own registered ready,
+  four beats a burst;
+* the mapper pops requests at any time, and the arbiter takes a token only
+  while one is offered, skip tokens included;
+* the SDRAM side pushes at most one completion a mem_clk cycle, only while
+  ``cpl_free`` is not 0. A write completion with tag T needs a taken token
+  of slot T whose completion has not been pushed. Read completions may
+  carry any tag at any time;
+* both clocks come from one global tick, core_clk every 3 ticks and
+  mem_clk every 4, so 133:100 within 0.3%. Their rising edges meet once in
+  12 ticks, where both sample the values from before the edge. The pins'
+  resets are asserted at the first tick and released once, and no later
+  crossing reset occurs.
+
+A fixed ratio, a single reset and the ordered environment below only
+restrict what the environment can do, so every trace found is one the
+design can show at its ports. A pass holds only for the environment as
+modelled. The slots stay at 128 and the tags at 7 bits. The mutant is made
+from the RTL text at the clear of ``busy[slot]`` (the run fails when that
+line is no longer found), and the RTL's own assertions are removed before
+the check.
+
+The two properties are checked at every core_clk edge:
+
+* ``busy_cleared_early``: ``busy[72]`` falls while slot 72 holds a burst
+  whose write completion has not been taken, at an edge with neither a
+  write completion of tag 72 nor a crossing reset;
+* ``beat_over_open_burst``: a first beat goes into slot 72 while its
+  previous burst still waits for its write completion.
+
+Both are latched once seen, so a run that is solved only at its last tick
+still covers every earlier tick.
+
+The ordered environment sends every beat as soon as the port takes it,
+uses requests of 128 bursts, takes every token at once and pushes every
+write completion in token order as soon as the FIFO has room, except the
+one of slot 72, which is withheld. While slot 72 holds a burst and has not
+been cleared early, the client may pause its data, and one read completion
+with tag 72 may be pushed ahead of a write.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - environment, engine
+     - result
+     - time
+   * - ``design_clear_proof``
+     - design
+     - free, PDR
+     - ``busy_cleared_early`` proved for every depth
+     - 2 s
+   * - ``design_clear``
+     - design
+     - free, BMC to 400 ticks (133 core cycles)
+     - no violation
+     - 692 s
+   * - ``planted_clear``
+     - the same change at slot 5
+     - free, BMC
+     - ``busy_cleared_early`` at tick 126 (core edge 38)
+     - 135 s
+   * - ``mutant_clear``
+     - mutant, slot 72
+     - ordered, random simulation
+     - ``busy_cleared_early`` at core edge 406
+     - 5 s
+   * - ``mutant_overwrite``
+     - mutant, slot 72
+     - ordered, random simulation
+     - ``beat_over_open_burst`` at core edge 823
+     - 21 s
+
+The design's early clear is proved outright, because the clear of
+``busy[72]`` depends on the completion register only together with a write
+completion, and PDR finds that in well under a second. Its bounded run
+only confirms the harness to 400 ticks. On the mutant the bounded search
+gave no answer. Per-tick BMC from tick 880 of 1,100 ran 30 minutes
+without a result on the free environment, and a single solve at the last
+tick of the ordered environment ran about 37 minutes at 1,000 ticks and
+at 2,550 without one, and 32 minutes at 1,000 ticks with CaDiCaL, so the mutant's runs use ABC's random simulation of the
+same model, and the trace is replayed by the Yosys simulator against the
+assertion. Such a run can only fail or find nothing, and finding nothing
+fails the check.
+
+Traces
+~~~~~~
+
+In the traces, core edge N is the Nth core_clk rising edge of the run, and
+an event listed at edge N is the value that ``wb_ctrl`` samples there. A
+beat at edge N was presented on ``rw_data`` with ``rw_data_ready`` at edge
+N-2, because the port registers the pins and the accepted beat. The
+printer lists first and last beats, token takes, mem-side pushes and the
+completions that ``wb_ctrl`` takes, with ``fill_slot``, ``command_slot``,
+``busy_count`` and the completion register before each edge.
+
+The early clear (``mutant_clear``) needs no full buffer. The buffer runs
+almost empty, with at most four busy slots, one burst every 4 core cycles
+and every write but slot 72's taken back 6 cycles after its token:
+
+=========  ===========================================================
+core edge  event
+=========  ===========================================================
+308        first beat into slot 72, ``busy[72]`` set
+311, 312   last beat into slot 72, then token of slot 72 taken (its
+           write completion is never pushed in this run)
+400        first beat into slot 95, token of slot 94 taken
+400-402    read completion with tag 72 pushed (mem edge 301, six
+           entries free)
+402        write completion tag 93 taken
+402-405    write completion tag 94 pushed (mem edge 302)
+405        last beat into slot 95, after two idle beat cycles
+406        read completion tag 72 taken and first beat into slot 96 in
+           the same cycle: ``busy[72]`` cleared. ``fill_slot`` 96,
+           ``command_slot`` 95, ``busy_count`` 3
+=========  ===========================================================
+
+So the clear needs only a read completion with tag 72 that ``wb_ctrl``
+takes in a cycle with a first beat into another slot, or that is still the
+last completion taken when such a beat comes, while slot 72's write is
+queued. The read was taken 4 cycles after the previous write completion,
+and 94 cycles after the token of slot 72.
+
+The overwrite (``mutant_overwrite``) clears slot 72 early in the same way
+(read pushed at mem edge 233, taken at core edge 315 together with the
+first beat into slot 73, one cycle after the write completion of tag 71),
+then goes round the ring:
+
+=========  ===========================================================
+core edge  event
+=========  ===========================================================
+309        first beat into slot 72, ``busy[72]`` set
+313        token of slot 72 taken
+315        read completion tag 72 and first beat into slot 73:
+           ``busy[72]`` cleared
+319-819    127 bursts, slots 73 to 127 and 0 to 71, one every 4 cycles,
+           each taken back 5 or 6 cycles after its token
+823        first beat into slot 72 again (``fill_slot`` 200 with its wrap
+           bit, ``command_slot`` 199, ``busy_count`` 3) while the burst
+           of edge 309 has still not been completed
+=========  ===========================================================
+
+The overwrite therefore needs the SDRAM to hold one write for 510 core
+cycles while it completes 127 later writes. The harness allows completions
+in any order. Whether the scheduler (oldest ready row hit first, queue
+depth 14) can pass over one write that long has not been checked. The
+early clear alone corrupts no data.
+
+The full traces are written to ``trace.txt`` in each run's folder. The
+five runs of ``python3 models/mutants/wb_check.py --work DIR`` took 14
+minutes, two at a time.
+
+Not checked
+~~~~~~~~~~~
+
+* A crossing reset after the start, and clock ratios other than 4:3.
+* The overwrite on the design with the free environment. PDR ran 15
+  minutes without a result, and BMC of the ordered harness reached 416
+  ticks in 34 minutes.
+* The mutant's bounded search, which did not end at the depths needed.
+* Whether the traces can be produced through the arbiter and the SDRAM
+  controller, which the harness replaces with their interface rules.
+
+The bench test ``busy_clear`` above shows the whole effect through the
+design's ports: there the queued search-window READs hold the WRITE of
+slot 72 back while the lap of 128 bursts is taken, which is the order of
+events of ``mutant_overwrite``. The test was written from the same reading
+of ``wb_ctrl``'s ports, not generated from the trace. With both, the
+slot-72 mutant is caught by the bench (sign-off's mutation check: 30 of 30,
+20 of 20 in control logic) and no longer stands as a survivor.
+
+Controller proof at larger depths
+---------------------------------
+
+The controller's miter had not elaborated since release 2.0, because it
+compared the power-up refresh flag under its old name (``second_refresh``)
+after the eight power-up refreshes had replaced it by a count
+(``power_refreshes``). ``make model`` is outside CI, so this went unseen.
+The miter now compares the count, and both proofs pass again.
+
+We ran the proof (k-induction of depth 1 with Yices, after its check run)
+at several queue depths, each with a limit of 5,400 s, with
+``prove.py --queue-depth N --engine ENGINE controller``:
+
+=====  ===============  ==================================
+depth  engine           result
+=====  ===============  ==================================
+4      smtbmc yices     PASS, 38 s for both proofs with their check runs
+6      smtbmc yices     PASS, 172 s with the check run
+7      smtbmc yices     no result in 5,400 s (induction step)
+8      smtbmc yices     no result in 5,400 s (induction step)
+14     smtbmc yices     no result in 5,400 s (induction step)
+14     abc pdr          no result in 5,400 s (frame 14 reached)
+=====  ===============  ==================================
+
+Depths 10 and 12 were started and stopped after about an hour without a
+result, to free the machine. Every check run (BMC to 24 steps with the
+planted tRCD compare) found its counterexample at every depth. The proof
+now runs at a depth of 6, the largest that decides. What stops a larger
+one is the induction step: its solve grows with the queue's age matrix and
+entry fields, which the miter holds twice, and it did not end within the
+limit at 7. The design's depth of 14 is therefore still not proved.
