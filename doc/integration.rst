@@ -297,6 +297,15 @@ the slow and fast corners within 2.1 ps, and ``make handoff-check`` makes
 the same comparison on every release. Release 2.0 writes them again from
 its own layout, and its files gave sign-off's worst slacks within 2.3 ps.
 
+Timers differ in the capture edge that they take at a reference register.
+Sign-off's timer takes the register's late arrival for the setup check of
+an output, and the router's timer takes its early arrival less the common
+path pessimism. The second reads every output budget tighter than sign-off,
+by the register's early to late spread less that credit (about 60 ps at the
+fast corner), so it errs on the safe side. The check therefore runs in
+sign-off's timer. From release 3.1 it gives the L's files within 1.6 ps of
+sign-off's worst slacks in both modes at both corners.
+
 The SDC files of both modes are written at 7.5 ns, with ``core_period`` as
 the documented variable for the 115 MHz grade. It must be set before a file
 is read, as a Tcl variable (``set core_period 8.695``) or as the environment

@@ -153,6 +153,21 @@ the same (*Adrastea-MIF plan*, Two speed grades). To time the chip at
 115 MHz, read the hand-off SDC files with the Tcl variable ``core_period``
 set to 8.695 before they are read, as on the first chip.
 
+Constraints
+-----------
+
+R's SDC files are written and checked as the L's (*Integration notes*,
+Hand-off views). Read in sign-off's own
+timer with R's routed netlist and SPEF, they give sign-off's worst setup
+and hold slacks within 2.4 ps in both modes at the slow and fast corners
+(release 3.1). The tightest output budget at the fast corner is that of the
+ME port's outputs (3.9 ns after the core_clk arrival at the reference
+register, worst at ``me_rsp_valid``). A timer that takes the reference
+register's early arrival as the capture edge, less the common path
+pessimism, reads that budget 61 ps tighter than sign-off (2.586 against
+2.647 ns of slack on R's release 3.0 layout). The release 3.0 check ran in
+such a timer, which is why it reported this item as 63.5 ps pessimistic.
+
 Left to the chip's top level
 ----------------------------
 

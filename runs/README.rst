@@ -236,4 +236,6 @@ surviving mutants of 274ba3b in mutants.rst, the hand-off views in
 handoff-views.rst, release 1.0's power by split, unit, phase and register
 group in power-1.0.rst, the untimed hold buffers in
 untimed-hold-buffer.rst, and the mutant tests of release 1.2 in
-mutants.rst.
+mutants.rst. Release 3.1 changed no layout; its runs (sign-off of both
+layouts, the hand-off SDC replay, the traffic window and the mutant checks)
+are in release-3.1.rst and mutants.rst.

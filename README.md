@@ -17,6 +17,21 @@ derivative R, the second chip's block on a rectangle 1,300.0 um high.
 | --- | --- |
 | ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
 
+**Release 3.1** changes no layout: the L and R stay as released in 2.0 and
+3.0. It catches the last surviving mutant with a bench test and decides it
+with a bounded check, finds why R's hand-off SDC check read 63.5 ps low (the
+check's timer, not the SDC) and runs that check in sign-off's timer, moves
+the traffic power window to the end of the present power-up sequence
+(201,485.3 ns) and runs it on both layouts, and runs the controller's
+mutant proof at a queue depth of 6, the largest that decides. On a clean
+clone of `0baae8f` with an empty build folder, `make VARIANT=R signoff`
+ended in `SIGNOFF PASS adrastea_mif_r: 30 passed` (1,136 s) and then
+`make signoff` in `SIGNOFF PASS adrastea_mif: 31 passed` (1,165 s), every
+project check and bad case passing in both; `make VARIANT=R handoff-check`
+and `make handoff-check` then passed every check, and both final DEFs and
+power sources equalled release 3.0's. The commits after `0baae8f` change
+only `models/`, CI and documents. The record is `runs/release-3.1.rst`.
+
 **Release 3.0 is commit `0eecc3d`.** It adds derivative R beside the L,
 which stays as released in 2.0.
 R is release 2.0's RTL and netlist bit for bit, with the same function,
@@ -82,7 +97,9 @@ frozen and outline checks compare against its layout.
 Figures at the slow corner (1.08 V, 125 C) unless noted. R's figures are
 from `make VARIANT=R signoff` on its release 3.0 layout (SIGNOFF PASS
 adrastea_mif_r, 29 passed); the L's are release 2.0's, whose layout
-release 3.0 keeps byte for byte. Release 1.2 is its
+release 3.0 keeps byte for byte. Release 3.1 keeps both layouts, and its
+run on `0baae8f` gave the same figures; the rows for mutants, hand-off
+SDCs and traffic power are that run's. Release 1.2 is its
 base layout at 8.695 ns (its metal change differs only where the record
 says). "Sign-off" is `signoff run`; the other sources are the project's own
 scripts, run by `make signoff` and `make handoff-check`; "bench" is the
@@ -93,6 +110,7 @@ testbench's workload run.
 | core_clk period | at most 7.5 ns (goal) | 7.5 ns (8.695 ns grade from the same layout) | 7.5 ns (8.695 ns grade from the same layout) | 8.695 ns | sign-off (goals) |
 | power on the workload (func, seed 1) | at most 23.5 mW (project goal) | 15.70 mW | 15.11 mW | 13.74 mW | sign-off (power, goals) |
 | power: sequential, clock tree, macros, combinational, leakage | split | 8.16, 5.49, 1.39, 0.67, 0.05 mW | 8.13, 5.00, 1.39, 0.58, 0.05 mW | 7.27, 4.53, 1.34, 0.60, 0.05 mW | sign-off (power) |
+| power in the traffic window (201,485 ns to the end), release 3.1 run | estimate | 21.32 mW (9.25, 6.14, 4.40, 1.54, 0.05) | 20.55 mW (9.22, 5.59, 4.40, 1.33, 0.05) | | `make power-traffic` |
 | setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty at least 0.261/0.300/0.522 ns, 5% OCV | +0.287 ns (RRB read) | +0.274 ns (RRB read) | +1.125 ns at 8.695 ns | sign-off (slack) |
 | setup, func at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +1.230 ns (shift +6.732 ns, hold as at 7.5 ns) | +1.161 ns (shift +7.436 ns, hold as at 7.5 ns) | | `make timing-115mhz` |
 | setup, shift (40 ns) | slack >= 0 | +5.537 ns | +6.241 ns | +6.29 ns | sign-off (slack) |
@@ -116,11 +134,11 @@ testbench's workload run.
 | search-window hit latency | 7 core_clk cycles | 6 at both periods | 6 at both periods | 6 | bench, test=workload |
 | cells | about 30,000 (ceiling 60,000) | 30,129 synthesized (the same netlist) | 30,129 synthesized | 29,703 | sign-off (size) |
 | coverage | 90% lines and branches | 99.20%, 94.51% | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (release 3.1 run) | 30 of 30, 20 of 20 (release 3.1 run) | 29 of 30, 20 of 20 | sign-off (mutants) |
 | scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops | 8 chains of 789 flops | 788 and 789 | `make scan-check-final` |
 | bench with every register gate held open | every run | 12 of 12 | 12 of 12 | 12 of 12 | `make gate-bench` |
 | no control output unknown after reset | four-state | PASS, RTL and netlist | PASS, RTL and netlist | PASS | `make reset-x-check`, `reset-x-check-final` |
-| hand-off SDCs against sign-off | same worst slack | 23 of 24 within 1.7 ps; func fast setup 63.5 ps pessimistic (open, see below) | within 2.3 ps | within 2.1 ps | `make handoff-check` |
+| hand-off SDCs against sign-off | same worst slack | 24 of 24 within 2.4 ps, in sign-off's timer (release 3.1 run) | 24 of 24 within 1.6 ps (release 3.1 run) | within 2.1 ps | `make handoff-check` |
 | timing views against the flat block | per port, 20 ps plus 10% of latency | 6 of 6 (up to 178 ps pessimistic, shift slow) | 6 of 6 (up to 177 ps pessimistic, shift slow) | 6 of 6 | `make handoff-check` |
 | LEF against GDS and against release 1.0 | every pin alike | 575 pins, equal to the GDS and to R's pin plan (release 1.0's comparison belongs to the L) | 575 pins, equal to release 1.0 | 575 pins, equal to release 1.0 | `make handoff-check` |
 
@@ -129,6 +147,26 @@ zero-delay simulation of the workload run, so glitch power is left out, and
 current density is not judged. The SDC sets no clock-path slew limit, so
 the project has no clock-pin slew script; sign-off's own clock-pin slew
 check is in the table.
+
+## Closed in release 3.1
+
+- The write-buffer busy clear at slot 72 is caught: the bench test
+  `busy_clear` fails on sign-off's mutated netlist, and the mutation check
+  reads 30 of 30 and 20 of 20. A bounded check on a harness of the write
+  path (`models/mutants/wb_check.py`) proves that the design never clears a
+  busy slot early and finds the mutant's early clear and data overwrite as
+  traces (`runs/mutants.rst`).
+- R's hand-off SDC item: sign-off's pick of the reference register follows
+  from its inputs, and the 63.5 ps came from the check's timer, which takes
+  the reference register's early arrival as an output's capture edge. The
+  check now runs in sign-off's timer, and R's files read within 2.4 ps.
+  Its pending row is gone.
+- `make traffic-window` measures the window's start in the workload run
+  (201,485.3 ns with the eight power-up refreshes) and checks both traffic
+  configurations; `make power-traffic` ran on both layouts.
+- The controller's mutant proof elaborates again (its miter named a
+  register that release 2.0 had renamed) and runs at a queue depth of 6,
+  the largest that decides.
 
 ## Closed in release 3.0
 
@@ -178,11 +216,12 @@ check is in the table.
 
 ## Open items and weaknesses
 
-`signoff/pending` holds two rows of the project's own, which name no
+`signoff/pending` holds one row of the project's own, which names no
 check of the sign-off command, so its verdicts stand: the target of no
 global-route overflow, missed on both layouts after more than three
-attempts on R, and R's failing hand-off SDC item. That target is not
-signed off. `tb/pending` is the locked bench's list. These stay open:
+attempts on R (best 1 track). That target is not signed off. The bench is
+no longer locked and has no `tb/pending`, since none of its items fails.
+These stay open:
 
 - Release 3.0, R: global routing ends with 3 tracks over its derated
   capacity on 3 gcell edges at the right mouth of u_sw0 and u_sw1's
@@ -190,18 +229,6 @@ signed off. `tb/pending` is the locked bench's list. These stay open:
   of no overflow is not met on R (nor on the L, below). The corridor
   between the macro columns took it from 6 tracks (and from 71 with the
   column stacked from the bottom) to between 1 and 4 as the gap grew.
-- Release 3.0, R: `make VARIANT=R handoff-sdc-check` fails on one of its 24
-  items: the hand-off SDC reads the func fast setup worst slack 63.5 ps
-  under sign-off's (2.584 against 2.647 ns, at the ``me_rsp_valid`` output
-  budget; every other mode and corner within 1.7 ps). What differs is the
-  register that the constraints' ``at_mean_arrival`` picks at the fast
-  corner: in sign-off's run it is ``u_me_port.g_entry[4].entry_data[40]``,
-  behind a clock gate, while a session of the project's that reads
-  ``constraints/func.sdc`` the same way, with sign-off's own fast SPEF,
-  picks ``u_rrb_ctrl.fill_skid_data[45]`` (behind another gate) and reads
-  2.586 ns, within 2.7 ps of the hand-off SDC. Why sign-off's pick differs
-  was not found. The hand-off SDC is pessimistic there, not optimistic; the
-  check stays in and fails, so R's hand-off is not fully signed off.
 - Release 3.0, R: only the capture flops are fixed in the two-port channels.
   The placer puts the other interface flops of the RRB's write port
   (``u_sdram_ctrl.rrb_write_address``, on mem_clk) by their logic, some in
@@ -217,7 +244,16 @@ signed off. `tb/pending` is the locked bench's list. These stay open:
 - Release 3.0: fixes found on R that would help the L are recorded and not
   applied to the L: fixed capture flops (the L's WB capture flops lie up to
   128.3 um from their pins, its RRB capture flops up to 45.6 um) and a reach
-  margin for the spare pool. `make power-traffic` was not run on R.
+  margin for the spare pool.
+- Release 3.1: the controller's mutant proof decides up to a queue depth
+  of 6, not at the design's 14 (at 7, 8 and 14 it had no result in 90
+  minutes). The bounded check found the mutant's traces by random
+  simulation, because its bounded search did not end, and it does not
+  decide the overwrite on the design. `busy_clear` covers slots 72 and 100
+  only.
+- Release 3.1: the bench's 12 runs took 57.3 s together in R's sign-off
+  run on a loaded machine, over the 40 s that sign-off asks for; most of it
+  is `hold_overlap` (19 s) and `reset_sweep,dropped` (12 s).
 
 - Global routing ends with 1 track over its derated capacity on one gcell
   edge in cmd_queue's age matrix, as in release 1.2; the detailed router
@@ -237,16 +273,10 @@ signed off. `tb/pending` is the locked bench's list. These stay open:
   1,194 um from the macro; sign-off's clock-pin slew check covers register
   pins only, and the electrical check holds the SRAM pins to Liberty's
   limit.
-- One mutant survives (the write-buffer busy clear at slot 72, whose tag is
-  shared with a search-window fill slot; `runs/mutants.rst`).
 - The refresh test measured an idle refresh interval of tREFI + 1 cycles;
   the interface note states it, a clarification with no RTL change.
 - The project's simulator gives 8.34 mem_clk cycles a burst at 8.695 ns
   where sign-off's bench gives 8.49; only sign-off's figure is quoted.
-- `make power-traffic` starts its window at 200,885.3 ns, the end of the
-  power-up wait in the workload before release 2.0; it was not checked
-  against the workload at 7.5 ns with eight refreshes, nor run for this
-  release.
 - Some gates take an enable wider than the register's own load condition
   (release 1.1; `make gate-bench` shows that every gate held open changes
   nothing).
@@ -257,8 +287,7 @@ signed off. `tb/pending` is the locked bench's list. These stay open:
   SRAMs, and the command FIFO's words stay ungated because a crossing
   names them.
 - The testbench cannot show the runt that release 1.0's hold-reset change
-  removed, the controller's mutant proof runs at a queue depth of 4, the
-  SPEF comes from one set of extraction rules, power comes from a
+  removed, the SPEF comes from one set of extraction rules, power comes from a
   zero-delay workload, and density and metal fill were not checked.
 
 ## RTL freeze
@@ -289,7 +318,9 @@ hour), `handoff` and `handoff-check` (the views and their checks),
 `timing-115mhz` (the same layout timed and the bench run at 8.695 ns, in a
 sign-off run of its own), `class-report` (setup by path class at
 `CLASS_STAGE=3_place`, `4_cts` or `final`), `spare-map`, and `model` (the
-protocol models and the mutant proofs, outside CI). On R, `check-plan-cases`
+protocol models, the mutant proofs and the bounded check of the
+write-buffer busy clear, outside CI, about 13 minutes), `traffic-window`
+(the power window's start, checked against both traffic configurations). On R, `check-plan-cases`
 (R's floorplan check on its three bad cases) and `capture-distance` (every
 two-port capture flop within 40 um of its data-out pin, with
 `capture-distance-cases`) run in `signoff`; the notch check, the outline and
@@ -300,7 +331,8 @@ runs the model tests, the sign-off function checks (lock, design, bench,
 coverage, mutants), and for each layout the flow through placement with its
 checks, equivalence of the placed netlist, the early sign-off and the
 floorplan checks on their bad cases, then the bench with the clock gates
-held open and shut. `release-1.0` rebuilds release 1.0's layout for the
+held open and shut, the traffic window's start with its bad case, and the
+short cases of the busy-clear check. `release-1.0` rebuilds release 1.0's layout for the
 frozen and outline checks, and `register-activity`, `power-report` and
 `power-traffic` give the power tables of the run records.
 
