@@ -6,20 +6,20 @@ release 3.0's. It closes four items that were open after release 3.0: the
 surviving mutant, R's failing hand-off SDC item, the traffic power window
 and the depth of the controller's mutant proof.
 
-On a clean clone of ``0baae8f`` with an empty build folder, these ran in
-turn:
+Release 3.1 is commit ``d3a64fa``. On a clean clone of it with an empty
+build folder, these ran in turn:
 
 =================================  ===========================================  =======
 command                            result                                       time
 =================================  ===========================================  =======
-``make VARIANT=R signoff``         ``SIGNOFF PASS adrastea_mif_r: 30 passed``   1,136 s
-``make signoff``                   ``SIGNOFF PASS adrastea_mif: 31 passed``     1,165 s
-``make VARIANT=R handoff``         views, SDCs, LEF, netlists, GDS              74 s
-``make VARIANT=R handoff-check``   ``handoff-check: all passed``                423 s
-``make handoff``                   views, SDCs, LEF, netlists, GDS              70 s
-``make handoff-check``             ``handoff-check: all passed``                447 s
-``make VARIANT=R power-traffic``   21.32 mW                                     112 s
-``make power-traffic``             20.55 mW                                     113 s
+``make VARIANT=R signoff``         ``SIGNOFF PASS adrastea_mif_r: 30 passed``   782 s
+``make signoff``                   ``SIGNOFF PASS adrastea_mif: 31 passed``     1,006 s
+``make VARIANT=R handoff``         views, SDCs, LEF, netlists, GDS              70 s
+``make VARIANT=R handoff-check``   ``handoff-check: all passed``                421 s
+``make handoff``                   views, SDCs, LEF, netlists, GDS              75 s
+``make handoff-check``             ``handoff-check: all passed``                445 s
+``make VARIANT=R power-traffic``   21.32 mW                                     108 s
+``make power-traffic``             20.55 mW                                     111 s
 =================================  ===========================================  =======
 
 Every project check and bad case of both ``signoff`` targets passed, and
@@ -34,9 +34,11 @@ file                                 md5                               as
 ===================================  ================================  =====================
 
 R's power sources were written again from its final DEF and equalled the
-committed file. The commits after ``0baae8f`` change the mutant proofs and
-the bounded check under ``models/``, CI and documents, none of which the
-flow, sign-off or the hand-off reads.
+committed file. The same sequence on an earlier clean clone of ``0baae8f``,
+whose flow, sign-off and hand-off inputs equal ``d3a64fa``'s, gave the same
+verdicts, figures and hashes (R's sign-off 1,136 s, the L's 1,165 s, on a
+machine with other jobs). CI on a clean clone of ``d3a64fa``, with an empty
+HOME, printed ``ci: 15 passed, 0 failed`` in 477 s.
 
 Surviving mutant
 ----------------
@@ -176,11 +178,11 @@ Open
 - The controller proof is not at the design's queue depth of 14.
 - The bounded check found the mutant's traces by random simulation; its
   bounded search and the overwrite on the design gave no answer.
-- The bench's 12 runs took 57.3 s of wall time together in R's sign-off
-  run, with ``hold_overlap`` at 19.0 s and ``busy_clear``'s run at 4.2 s,
-  on a machine with other jobs (load about 13). ``signoff help function``
-  asks for under 40 s. Sign-off printed no note of it in this run, and did
-  in a run of the test's own at 49 s.
+- The bench's 12 runs took 30.2 s of wall time together in R's sign-off
+  run of ``d3a64fa`` (``hold_overlap`` 11.4 s, ``busy_clear``'s run
+  1.8 s), but 57.3 s in the run of ``0baae8f`` on a machine with other jobs
+  (load about 13; ``hold_overlap`` 19.0 s, ``busy_clear``'s run 4.2 s).
+  ``signoff help function`` asks for under 40 s.
 - ``busy_clear`` catches the busy-clear change only at slots 72 and 100.
 - Not run on this release: the kit's extra DRC rules (no layout changed),
   ``make timing-115mhz`` and ``make drc-extra``.

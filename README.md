@@ -17,20 +17,23 @@ derivative R, the second chip's block on a rectangle 1,300.0 um high.
 | --- | --- |
 | ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
 
-**Release 3.1** changes no layout: the L and R stay as released in 2.0 and
-3.0. It catches the last surviving mutant with a bench test and decides it
-with a bounded check, finds why R's hand-off SDC check read 63.5 ps low (the
-check's timer, not the SDC) and runs that check in sign-off's timer, moves
-the traffic power window to the end of the present power-up sequence
-(201,485.3 ns) and runs it on both layouts, and runs the controller's
-mutant proof at a queue depth of 6, the largest that decides. On a clean
-clone of `0baae8f` with an empty build folder, `make VARIANT=R signoff`
-ended in `SIGNOFF PASS adrastea_mif_r: 30 passed` (1,136 s) and then
-`make signoff` in `SIGNOFF PASS adrastea_mif: 31 passed` (1,165 s), every
-project check and bad case passing in both; `make VARIANT=R handoff-check`
-and `make handoff-check` then passed every check, and both final DEFs and
-power sources equalled release 3.0's. The commits after `0baae8f` change
-only `models/`, CI and documents. The record is `runs/release-3.1.rst`.
+**Release 3.1 is commit `d3a64fa`.** It changes no layout: the L and R
+stay as released in 2.0 and 3.0. It catches the last surviving mutant with
+a bench test and decides it with a bounded check, finds why R's hand-off SDC
+check read 63.5 ps low (the check's timer, not the SDC) and runs that check
+in sign-off's timer, moves the traffic power window to the end of the
+present power-up sequence (201,485.3 ns) and runs it on both layouts, and
+runs the controller's mutant proof at a queue depth of 6, the largest that
+decides. On a clean clone of `d3a64fa` with an empty build folder,
+`make VARIANT=R signoff` ended in `SIGNOFF PASS adrastea_mif_r: 30 passed`
+(782 s) and then `make signoff` in `SIGNOFF PASS adrastea_mif: 31 passed`
+(1,006 s), every project check and bad case passing in both;
+`make VARIANT=R handoff-check` and `make handoff-check` then passed every
+check, `make power-traffic` ran on both layouts, git status stayed clean,
+and both final DEFs and power sources equalled release 3.0's. CI on a clean
+clone of `d3a64fa` printed "ci: 15 passed, 0 failed" in 477 s. An earlier
+run of the same sequence on `0baae8f` gave the same results. Later commits
+change only documents. The record is `runs/release-3.1.rst`.
 
 **Release 3.0 is commit `0eecc3d`.** It adds derivative R beside the L,
 which stays as released in 2.0.
@@ -98,7 +101,7 @@ Figures at the slow corner (1.08 V, 125 C) unless noted. R's figures are
 from `make VARIANT=R signoff` on its release 3.0 layout (SIGNOFF PASS
 adrastea_mif_r, 29 passed); the L's are release 2.0's, whose layout
 release 3.0 keeps byte for byte. Release 3.1 keeps both layouts, and its
-run on `0baae8f` gave the same figures; the rows for mutants, hand-off
+run on `d3a64fa` gave the same figures; the rows for mutants, hand-off
 SDCs and traffic power are that run's. Release 1.2 is its
 base layout at 8.695 ns (its metal change differs only where the record
 says). "Sign-off" is `signoff run`; the other sources are the project's own
@@ -251,9 +254,10 @@ These stay open:
   simulation, because its bounded search did not end, and it does not
   decide the overwrite on the design. `busy_clear` covers slots 72 and 100
   only.
-- Release 3.1: the bench's 12 runs took 57.3 s together in R's sign-off
-  run on a loaded machine, over the 40 s that sign-off asks for; most of it
-  is `hold_overlap` (19 s) and `reset_sweep,dropped` (12 s).
+- Release 3.1: the bench's 12 runs took 30.2 s together in R's sign-off
+  run of `d3a64fa`, but 57.3 s in the run of `0baae8f` on a loaded machine,
+  over the 40 s that sign-off asks for; most of it is `hold_overlap`
+  (11 to 19 s) and `reset_sweep,dropped`.
 
 - Global routing ends with 1 track over its derated capacity on one gcell
   edge in cmd_queue's age matrix, as in release 1.2; the detailed router
