@@ -24,6 +24,16 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]
 
+# TRANSITION LIMITS
+# The plan's limits (Budgets, Transition limits): 0.75 ns on every data pin, a tenth of the core_clk
+# period at 7.5 ns, and 0.2 ns on the clock trees at the slow corner. The design-wide limit and the
+# data-path limit of each clock hold the data pins; the timer reads the clock-path limit as a bound on
+# the clock network, and make signoff holds it pin by pin (make clock-slew). Pins whose own Liberty
+# limit is tighter, the SRAMs' inputs among them, keep it. Shift has the same wires, so it has the same limits.
+set_max_transition 0.75 [current_design]
+set_max_transition -data_path 0.75 [all_clocks]
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]

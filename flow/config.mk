@@ -88,6 +88,10 @@ export SHIFT_SDC = $(FLOW_DIR)/../constraints/shift.sdc
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.1
+# The SDC's transition limits are repaired at placement, after the tree and
+# after global routing with 15% in hand: sign-off extracts the slow corner
+# at its maximum RC, about 11% over the flow's estimate.
+export SLEW_MARGIN = 15
 
 # ROUTING STAGES
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -391,6 +391,10 @@ foreach entry $::sram_clock_pins {
   puts [format "SRAM read offset: %s/%s joins %s, setup slack %.3f ns%s" $inst_name $pin_name [$best_net getName] \
     $best_slack [expr {$best_slack < $read_margin ? ", under the margin" : ""}]]
 }
+# The tree's new wires and the moved SRAM clock pins change the loads, so the
+# SDC's transition and capacitance limits are repaired again, with the flow's
+# SLEW_MARGIN, ahead of the timing repair.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
