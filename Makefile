@@ -136,7 +136,7 @@ write_defs = for stage in $(1); do \
 	done
 
 # CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/post_cts.tcl flow/clock_slew.tcl
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call content_stamp,$(CTS_INPUTS),)
@@ -175,7 +175,7 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
 
-ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl constraints/shift.sdc constraints/func.sdc
+ECO_INPUTS = $(STAMPS)/route.sha flow/eco.tcl flow/clock_slew.tcl constraints/shift.sdc constraints/func.sdc
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	$(call content_stamp,$(ECO_INPUTS),)
@@ -346,6 +346,46 @@ $(REPORTS)/hold_buffers.txt: $(FINAL_DEF) scripts/hold_buffers.py scripts/hold_b
 		status=$$?; tail -n 1 $@.tmp; if [ $$status -eq 0 ]; then mv $@.tmp $@; rm -f $@.failed; else mv $@.tmp $@.failed; fi; exit $$status
 
 hold-buffers: $(REPORTS)/hold_buffers.txt
+
+# CLOCK-PATH SLEW
+# Sign-off holds the SDC's data-path transition limit, but not the clock-path
+# limit set on the clocks, so every clock-network pin is read here in each
+# mode and corner, against the limit that the mode's SDC sets. The timer reads
+# sign-off's own parasitics of this layout, from the run that make signoff has
+# just made (SIGNOFF_REPORT names another), and the check fails unless that
+# run's inputs hold this DEF. It always runs, since it reads that run.
+SLEW_RUN = $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+SLEW_SPEFS = --spef slow=$(SLEW_RUN)/parasitics/slow_1p08V_125C.spef \
+	--spef typ=$(SLEW_RUN)/parasitics/typ_1p20V_25C.spef --spef fast=$(SLEW_RUN)/parasitics/fast_1p32V_m40C.spef
+clock_slew = python3 scripts/clock_slew.py --def $(FINAL_DEF) --lef $(LEFS) $(REPORT_CORNERS) $(REPORT_MODES) \
+	--signoff-report $(SIGNOFF_REPORT)
+
+clock-slew: $(FINAL_DEF)
+	mkdir -p $(REPORTS)
+	$(clock_slew) $(SLEW_SPEFS) --work $(REPORTS)/slew > $(REPORTS)/clock_slew.txt; \
+		status=$$?; grep -v '^       ' $(REPORTS)/clock_slew.txt; exit $$status
+
+# The bad case scales the wire resistance of the clock leaf net with the most
+# sinks by 40 in a copy of the slow SPEF. The check must fail on that net's
+# sinks at the slow corner in both modes, and on no other pin.
+CLOCK_SLEW_BAD = $(REPORTS)/cases/clock_slew_bad
+
+clock-slew-bad: $(FINAL_DEF)
+	mkdir -p $(CLOCK_SLEW_BAD)
+	python3 tests/cases/clock_slew_bad/resistive_leaf.py --spef $(SLEW_RUN)/parasitics/slow_1p08V_125C.spef \
+		--output $(CLOCK_SLEW_BAD)/slow.spef --sinks $(CLOCK_SLEW_BAD)/sinks.txt
+	$(clock_slew) --spef slow=$(CLOCK_SLEW_BAD)/slow.spef \
+		--spef typ=$(SLEW_RUN)/parasitics/typ_1p20V_25C.spef --spef fast=$(SLEW_RUN)/parasitics/fast_1p32V_m40C.spef \
+		--work $(CLOCK_SLEW_BAD)/work --show 100 > $(CLOCK_SLEW_BAD)/report.txt; test $$? -eq 1
+	grep -q '^FAIL [0-9]* clock-network pin slews over the limit:$$' $(CLOCK_SLEW_BAD)/report.txt
+	test -z "$$(grep '^FAIL' $(CLOCK_SLEW_BAD)/report.txt | grep -v 'clock-network pin slews over the limit')"
+	sed -n 's/^  \(func\|shift\) slow [0-9.]* ps \([^ ]*\) .*/\1 \2/p' $(CLOCK_SLEW_BAD)/report.txt | tr -d '\\' | sort > $(CLOCK_SLEW_BAD)/over.txt
+	test "$$(grep -c '^  [a-z]* [a-z]* [0-9.]* ps ' $(CLOCK_SLEW_BAD)/report.txt)" = "$$(wc -l < $(CLOCK_SLEW_BAD)/over.txt)"
+	for mode in func shift; do tr -d '\\' < $(CLOCK_SLEW_BAD)/sinks.txt | sed "s/^/$$mode /"; done | sort | \
+		diff - $(CLOCK_SLEW_BAD)/over.txt
+	@echo "clock-slew-bad: the check failed on the resistive leaf's $$(wc -l < $(CLOCK_SLEW_BAD)/sinks.txt) sinks as expected"
+
+.PHONY: clock-slew clock-slew-bad
 
 # Each bad case must end the script with a failure that names its fault.
 # In the spare-pool case one spare flop is clocked and must be timed as a
@@ -736,9 +776,9 @@ scan-check-final: $(SIM_DIR)/final.v
 # The notch, release 1.0's outline and pins and sign-off's frozen check
 # belong to the L alone; R has the capture-flop distance to its two-port
 # macros' data pins.
-COMMON_LAYOUT_CHECKS = check clock-report hold-buffers scan-check-final reset-x-check reset-x-check-final \
+COMMON_LAYOUT_CHECKS = check clock-report clock-slew hold-buffers scan-check-final reset-x-check reset-x-check-final \
 	gate-bench spare-map
-COMMON_CASE_CHECKS = check-cases report-cases scan-check-cases reset-x-check-cases gate-bench-cases
+COMMON_CASE_CHECKS = check-cases report-cases clock-slew-bad scan-check-cases reset-x-check-cases gate-bench-cases
 ifeq ($(VARIANT),L)
 LAYOUT_CHECKS = $(COMMON_LAYOUT_CHECKS) check-notch outline-pins
 CASE_CHECKS = $(COMMON_CASE_CHECKS) check-notch-cases frozen-cases outline-pins-cases

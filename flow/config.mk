@@ -73,9 +73,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # CLOCK TREE
 # IHP's Liberty limits every cell to a fanout of 8, clock buffers included.
-# CTS_BUF_DISTANCE is left unset because the tree builder buffers long clock
-# wires on its own, and a fixed spacing of 200 um deepened the core tree from
-# 10 to 23 levels and its insertion delay from 1.69 to 2.29 ns.
+# The spacing of the tree's buffers, CTS_BUF_DISTANCE, is the layout's own
+# (flow/layout_l.toml), and R leaves it to the tree builder.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -83,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Setup slack that an SRAM read path must have at the tree, before routing
 # (post_cts.tcl).
 export SRAM_READ_MARGIN = 0.2
+# Slowest edge that a clock net may have at its sinks after the tree, on the
+# flow's estimate (post_cts.tcl); sign-off's slow extraction reads about a
+# tenth more, under the 0.2 ns clock-path limit.
+export CLOCK_SLEW_AIM = 0.17
 export FLOW_SDC = $(SDC)
 export SHIFT_SDC = $(FLOW_DIR)/../constraints/shift.sdc
 
@@ -111,3 +114,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # and slew in hand.
 export ECO_HOLD_MARGIN = 0.03
 export ECO_DESIGN_MARGIN = 15
+# The clock edges' aim on the extracted wires, with the same 15% in hand
+# under the 0.2 ns clock-path limit (eco.tcl).
+export ECO_CLOCK_SLEW_AIM = 0.17

@@ -39,6 +39,17 @@ foreach inst [$block getInsts] {
 set before [llength [$block getInsts]]
 
 global_route -start_incremental
+
+# CLOCK SLEW
+# The tree's upper nets are routed round the macros, which the estimate at
+# the tree does not see, so the clock edges are held once more on the
+# extracted wires. The buffers that this sizes or adds are left free to move.
+source [file join [file dirname [info script]] clock_slew.tcl]
+set clock_touched [repair_clock_slew $::env(ECO_CLOCK_SLEW_AIM) 1 {}]
+foreach name $clock_touched {
+  set placed [lsearch -all -inline -exact -not $placed $name]
+}
+
 repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -391,6 +391,14 @@ foreach entry $::sram_clock_pins {
   puts [format "SRAM read offset: %s/%s joins %s, setup slack %.3f ns%s" $inst_name $pin_name [$best_net getName] \
     $best_slack [expr {$best_slack < $read_margin ? ", under the margin" : ""}]]
 }
+# CLOCK SLEW
+# The tree builder holds the clock-path limit at the register pins only, so
+# nets higher in the tree, and those that the SRAM clock pins joined above,
+# can have slower edges. The aim leaves room for sign-off's slow extraction.
+source [file join [file dirname [info script]] clock_slew.tcl]
+repair_clock_slew $::env(CLOCK_SLEW_AIM) 4 {estimate_parasitics -placement}
+estimate_parasitics -placement
+
 # The tree's new wires and the moved SRAM clock pins change the loads, so the
 # SDC's transition and capacitance limits are repaired again, with the flow's
 # SLEW_MARGIN, ahead of the timing repair.
