@@ -18,8 +18,10 @@ foreach corner $corners {
 # that the reference register is the one nearest the mean at all of them.
 set ::clock_tree_built 1
 set source_file $::env(SDC_SOURCE)
+# current_design stays a query, so that the design-wide limits read as they
+# do in the constraints file and not as an object named after the block.
 set plain_commands {get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins
-  all_inputs all_outputs all_clocks all_registers}
+  all_inputs all_outputs all_clocks all_registers current_design}
 
 source [file join [file dirname [info script]] clock_gates.tcl]
 read_clock_gate_cells [concat {*}[lmap corner $corners { set ::env(SDC_LIBS_[string toupper $corner]) }]]
