@@ -1003,7 +1003,8 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	$(call sdc_judge,$(HANDOFF_CHECKS)/sdc) > $(HANDOFF_CHECKS)/sdc.txt; \
 		status=$$?; cat $(HANDOFF_CHECKS)/sdc.txt; exit $$status
 
-# The bad case raises the ME port's output budget and misnames one port in
+# The bad case raises the ME port's output budget, misnames one port,
+# loosens the design-wide transition limit and drops the clock-path one in
 # the func SDC. It must fail on those, at both corners, and on nothing else.
 HANDOFF_SDC_BAD = tests/cases/handoff_sdc_bad
 

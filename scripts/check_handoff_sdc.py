@@ -13,17 +13,52 @@ FINDING = re.compile(r"^Warning: There (?:is|are) \d+ (.*)\.$")
 WORST = re.compile(r"^worst slack (max|min) (\S+)$")
 REFERENCE_COUNT = re.compile(r"^reference_pins (\d+) (\d+)$")
 REFERENCE = re.compile(r"^reference_register (\S+) (\S+) (ungated|missing|gated_by \S+)$")
+LIMIT = re.compile(r"^set_max_transition((?: -\w+)*) (\S+) \[(current_design|get_clocks|get_ports|get_pins|get_cells)"
+                   r"(?: \{([^}]*)\}| (\S+))?\]$")
+
+
+def read_limits(lines):
+    """Each transition limit as the timer wrote it back, one entry per object."""
+    limits = {}
+    unread = []
+    for line in lines:
+        match = LIMIT.match(line)
+        if not match:
+            unread.append(line)
+            continue
+        flags, value, kind, listed, single = match.groups()
+        names = (listed or single or "").split() if kind != "current_design" else ["design"]
+        for name in names:
+            limits[(flags.strip(), kind, name)] = float(value)
+    return limits, unread
+
+
+def describe(key):
+    flags, kind, name = key
+    return " ".join(word for word in (flags, "current_design" if kind == "current_design" else f"{kind} {name}") if word)
 
 
 def read_session(path):
     result = {"messages": [], "findings": set(), "worst": {}, "complete": False,
-              "reference_count": None, "references": []}
+              "reference_count": None, "references": [], "limits": None}
     if not path.exists():
         result["messages"].append(f"missing log {path}")
         return result
     inside = False
     kind = None
+    limit_lines = None
     for line in path.read_text(errors="replace").splitlines():
+        if line == "transition_limits begin":
+            limit_lines = []
+            continue
+        if line == "transition_limits end" and limit_lines is not None:
+            result["limits"], unread = read_limits(limit_lines)
+            result["messages"].extend(f"unparsed transition limit: {item}" for item in unread)
+            limit_lines = None
+            continue
+        if limit_lines is not None:
+            limit_lines.append(line)
+            continue
         if line == "check_setup begin":
             inside = True
             continue
@@ -99,6 +134,8 @@ def main():
         sources[mode] = read_session(Path(log))
         if not sources[mode]["complete"]:
             verdict(False, f"{mode} constraints file: the session did not finish ({log})")
+        if sources[mode]["limits"] is None:
+            verdict(False, f"{mode} constraints file: the session listed no transition limits ({log})")
 
     if not options.session:
         verdict(False, "no session was given")
@@ -121,6 +158,26 @@ def main():
                     f"{len(source['findings'])}")
             for kind, item in extra:
                 print(f"  {kind}: {item}")
+
+            # Every transition limit of the constraints file must reach the
+            # timer unchanged from the generated file.
+            limits = session["limits"]
+            if limits is None or source["limits"] is None:
+                verdict(False, f"{label}: no transition limits listed to compare")
+            else:
+                expected = source["limits"]
+                lost = sorted(key for key in expected if key not in limits)
+                looser = sorted(key for key in expected if key in limits and limits[key] > expected[key] + 1e-6)
+                other = sorted(key for key in limits if key not in expected or limits[key] < expected[key] - 1e-6)
+                verdict(not lost and not looser and not other,
+                        f"{label}: {len(expected)} transition limits of the constraints file, {len(lost)} lost, "
+                        f"{len(looser)} looser, {len(other)} tighter or added")
+                for key in lost:
+                    print(f"  lost: {describe(key)} {expected[key]:.4f} ns")
+                for key in looser:
+                    print(f"  looser: {describe(key)} {limits[key]:.4f} ns, constraints file {expected[key]:.4f} ns")
+                for key in other:
+                    print(f"  tighter or added: {describe(key)} {limits[key]:.4f} ns")
 
         # A port budget must count from a register that no clock gate
         # but its own clock's can stop or move.

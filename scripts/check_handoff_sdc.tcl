@@ -28,6 +28,25 @@ puts "check_setup end"
 report_worst_slack -max -digits 6
 report_worst_slack -min -digits 6
 
+# TRANSITION LIMITS
+# The timer writes back the limits that it holds, so a limit that the file
+# sets on nothing, or a value that it reads differently, shows up here.
+set handle [file tempfile written .sdc]
+close $handle
+write_sdc -no_timestamp $written
+set handle [open $written]
+set text [read $handle]
+close $handle
+file delete $written
+regsub -all {\\\n} $text " " text
+puts "transition_limits begin"
+foreach line [split $text "\n"] {
+  if { [string match "set_max_transition *" $line] } {
+    puts $line
+  }
+}
+puts "transition_limits end"
+
 # REFERENCE REGISTERS
 # Every register that a port budget counts from must be behind no clock gate
 # but its own clock's.
