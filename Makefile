@@ -863,12 +863,22 @@ HANDOFF_SDCS = $(foreach m,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(m).sdc)
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/$(DESIGN)_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
+VIEW_SDCS = $(foreach m,$(VIEW_MODES),$(HANDOFF_WORK)/views_$(m).sdc)
+
+# With the transition limits in its constraints the router ends the tables'
+# transition index near the design-wide limit, but it gives each loaded input
+# a limit somewhat under that one, an unloaded input the old tables' edge and
+# a clock input no clock-path limit. Every input is given the tightest limit
+# that either mode's constraints put on it instead, because the chip drives
+# the same pin in both modes and scan_clk is a clock only in shift. The
+# tables stay the router's.
 define view_rule
-$(HANDOFF)/$(DESIGN)_$(1)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_$(1).sdc flow/write_views.tcl
+$(HANDOFF)/$(DESIGN)_$(1)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(VIEW_SDCS) flow/write_views.tcl scripts/view_limits.py
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$$(call view_libs,$$*)" VIEW_DEF=$(FINAL_DEF) \
 		VIEW_SDC=$(HANDOFF_WORK)/views_$(1).sdc VIEW_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef \
-		VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_OUT=$(HANDOFF) VIEW_WORK=$(HANDOFF_WORK) \
+		VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_OUT=$(HANDOFF_WORK) VIEW_WORK=$(HANDOFF_WORK) \
 		$$(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$(1)_$$*.log
+	python3 scripts/view_limits.py --sdc $(VIEW_SDCS) --liberty $(HANDOFF_WORK)/$(DESIGN)_$(1)_$$*.lib --output $$@
 endef
 $(foreach m,$(VIEW_MODES),$(eval $(call view_rule,$(m))))
 
@@ -1064,11 +1074,35 @@ abstract-bad: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	grep -q '^FAIL func fast: mem_clk latency' $(ABSTRACT_CHECKS)/bad.txt
 	@echo "abstract-bad: the check failed as expected"
 
+# Every input of each view must carry the transition limit that the
+# constraints put on it, or a tighter one, and apart from those limits the
+# view must be the router's own.
+VIEW_LIMITS = python3 scripts/view_limits.py --sdc $(VIEW_SDCS)
+
+view-limits-check: $(HANDOFF_VIEWS)
+	$(VIEW_LIMITS) --check $(HANDOFF_VIEWS) --router $(subst $(HANDOFF)/,$(HANDOFF_WORK)/,$(HANDOFF_VIEWS))
+
+# The bad case loosens the core_clk limit to the data pins', drops the limit
+# of one data input and changes one delay of an output in the func slow view.
+# It must fail on those three alone.
+VIEW_LIMITS_BAD = tests/cases/view_limits_bad
+
+view-limits-bad: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_CHECKS)
+	sed -f $(VIEW_LIMITS_BAD)/edits.sed $(HANDOFF)/$(DESIGN)_func_slow.lib > $(HANDOFF_CHECKS)/view_limits_bad.lib
+	! cmp -s $(HANDOFF)/$(DESIGN)_func_slow.lib $(HANDOFF_CHECKS)/view_limits_bad.lib
+	$(VIEW_LIMITS) --check $(HANDOFF_CHECKS)/view_limits_bad.lib --router $(HANDOFF_WORK)/$(DESIGN)_func_slow.lib \
+		> $(HANDOFF_CHECKS)/view_limits_bad.txt; test $$? -eq 1
+	cat $(HANDOFF_CHECKS)/view_limits_bad.txt
+	grep -v '^PASS' $(HANDOFF_CHECKS)/view_limits_bad.txt | sed -E 's/-?[0-9]+(\.[0-9]+)?/N/g' | \
+		diff - $(VIEW_LIMITS_BAD)/expected.txt
+	@echo "view-limits-bad: the check failed as expected"
+
 # Every check runs, and the target fails if any of them failed.
 # The comparison with release 1.0's LEF belongs to the L; R's LEF has bad
 # cases of its own.
 HANDOFF_CHECK_TARGETS = handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \
-	handoff-lef-check $(if $(filter R,$(VARIANT)),handoff-lef-cases-r,handoff-lef-cases handoff-lef-release handoff-lef-release-bad)
+	view-limits-check view-limits-bad handoff-lef-check $(if $(filter R,$(VARIANT)),handoff-lef-cases-r,handoff-lef-cases handoff-lef-release handoff-lef-release-bad)
 
 handoff-check:
 	status=0; \
@@ -1085,7 +1119,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v $(HANDOFF)/adrastea
 	ls $(HANDOFF)
 
 .PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \
-	handoff-lef-check handoff-lef-cases handoff-lef-release handoff-lef-release-bad
+	view-limits-check view-limits-bad handoff-lef-check handoff-lef-cases handoff-lef-release handoff-lef-release-bad
 
 # POWER MEASUREMENT
 # POWER_RUN names the sign-off folder whose per-instance power the tables use.
