@@ -280,7 +280,8 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 
 Constraints. The two SDC files are generated from the block's own
 constraints and stand alone. They hold the clocks, the generated cfg_clk,
-uncertainties, derates, case analysis and exceptions with their reasons.
+uncertainties, derates, transition limits, case analysis and exceptions with
+their reasons.
 Each port budget is a number counted from the clock's arrival at a named
 register (``-reference_pin``). That register is the one nearest the mean
 arrival of its tree at every corner, as sign-off picks it, unless it is
@@ -366,6 +367,67 @@ Scan description. For each chain the file gives its ports, length, flops in
 shift order with their clock tree and domain, and lockup latches, with the
 values of ``test_mode``, ``scan_en`` and the resets for shift and capture.
 It is checked against the chains traced in the routed DEF.
+
+Pin transitions and loads
+-------------------------
+
+From release 3.3 the block's constraints limit the transition to 0.75 ns on
+every data pin and to 0.2 ns on the clock paths, at every corner, and the
+chip must deliver the block's inputs within these limits. Both SDC files
+carry the three ``set_max_transition`` lines, and every timing view gives
+each input pin its limit as ``max_transition``. The chip drives the same
+clock pins in both modes, so ``scan_clk`` has the 0.2 ns limit in the func
+views too, and ``core_clk`` and ``mem_clk`` keep theirs in the shift views.
+
+The block was timed with an ``sg13g2_buf_4`` on each data input, an
+``sg13g2_buf_8`` on each clock input and 0.020 pF on each output. The last
+column gives the transitions that these produced at the block's pins in
+sign-off's timer at the slow corner, with the routed netlist and sign-off's
+SPEF. They were read on the L built from commit ``b16cf54``, before its
+layout for release 3.3 was final, and are the same in func and shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - limit at the pin
+     - timed with
+     - transition in sign-off, slow (ns)
+   * - data inputs (263)
+     - 0.75 ns
+     - ``sg13g2_buf_4``
+     - 0.028 to 0.265 (``rw_data[19]``), median 0.050
+   * - ``core_clk``
+     - 0.2 ns
+     - ``sg13g2_buf_8``
+     - 0.031
+   * - ``mem_clk``
+     - 0.2 ns
+     - ``sg13g2_buf_8``
+     - 0.031
+   * - ``scan_clk``
+     - 0.2 ns
+     - ``sg13g2_buf_8``
+     - 0.028
+   * - outputs (307)
+     - 0.75 ns, and 0.30 to 2.40 pF
+     - 0.020 pF
+     - 0.040 to 0.427 (``me_rsp_data[49]``)
+
+In the views each output keeps ``max_transition`` 0.75 ns and the
+``max_capacitance`` of the cell that drives it (0.30 pF on 195 outputs,
+0.60 pF on 77, 1.20 pF on 33 and 2.40 pF on 2). The transition limit is
+reached first on every output. In the slow views the weakest outputs reach
+0.75 ns at about 0.07 pF of load outside the block (``me_rsp_data[49]``
+first, then other ``me_rsp_data`` bits at 0.08 pF), far under their
+0.30 pF.
+
+The views' clock and delay tables reach 0.748 ns of input transition. The
+setup and hold tables of a data input end between 0.641 and 0.750 ns. The
+lowest, about 0.64 ns in the slow views, are those of 14 inputs (10
+``rw_data`` and 4 ``sdram_dq_i`` bits), so a transition between a table's
+end and the limit is extrapolated at those pins. ``make view-limits-check``
+holds every view to the constraints' limits.
 
 Metal fill
 ----------
