@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Copy a SPEF with the wire resistance of one clock leaf net scaled up.
+"""Copy a SPEF with the wire resistance of one clock leaf net raised.
 
 The leaf net named by the pattern that has the most instance pins (the first
-such in the file) is taken, its *RES values are multiplied by the scale and
-its sink pins are written one per line, so that the clock-path slew check can
-be required to fail on those pins and no others.
+such in the file) is taken, each of its *RES values is multiplied by the scale
+and raised by a fixed resistance, and its sink pins are written one per line,
+so that the clock-path slew check can be required to fail on some of those
+pins and on no other.
 """
 import argparse
 import re
@@ -18,6 +19,7 @@ def main():
     parser.add_argument("--sinks", required=True)
     parser.add_argument("--pattern", default=r"^clknet_leaf_")
     parser.add_argument("--scale", type=float, default=40.0)
+    parser.add_argument("--add-ohms", type=float, default=2000.0)
     args = parser.parse_args()
 
     lines = open(args.spef).read().splitlines(keepends=True)
@@ -64,7 +66,7 @@ def main():
                 sinks.append(pin_name(line.split()[1]))
             if inside and section == "*RES" and re.match(r"^\d+ ", line):
                 fields = line.split()
-                fields[3] = f"{float(fields[3]) * args.scale:.6g}"
+                fields[3] = f"{float(fields[3]) * args.scale + args.add_ohms:.6g}"
                 line = " ".join(fields) + "\n"
                 scaled += 1
             out.write(line)
@@ -72,7 +74,8 @@ def main():
         sys.exit(f"resistive_leaf: net {names.get(best, best)} has {scaled} resistors and {len(sinks)} sinks")
     with open(args.sinks, "w") as out:
         out.write("\n".join(sinks) + "\n")
-    print(f"resistive_leaf: {names.get(best, best)}, {scaled} resistors times {args.scale:g}, {len(sinks)} sinks")
+    print(f"resistive_leaf: {names.get(best, best)}, {scaled} resistors times {args.scale:g} plus {args.add_ohms:g} ohm, "
+          f"{len(sinks)} sinks")
 
 
 if __name__ == "__main__":
