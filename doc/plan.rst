@@ -872,6 +872,60 @@ moves to the enable of the response register's clock gate, with the gating
 check at the gate's clock pin and a written exception to the rule that a
 D-side enable equals the gate's enable.
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The specification's transition limits are 0.75 ns on every data pin and
+0.2 ns on the clock paths at the slow corner. Both stand in the constraints
+of each mode and in the flow's (``set_max_transition``, design-wide, and
+``-data_path`` and ``-clock_path`` on every clock). Shift has the same wires
+as func, so it has the same limits. Without them the only bar on a cell pin
+was the edge of Liberty's tables, 2.507 ns.
+
+The data limit is a tenth of the 7.5 ns core period. The slow library's
+slew axis has points at 0.641 and 1.263 ns. Up to about 0.75 ns a gate's
+internal energy stays within a few percent of its value at a sharp edge
+(sg13g2_inv_1 into 39 fF: 1.5 fJ at 0.641 ns, 1.8 at 1.263 and 2.8 at
+2.507), and its delay follows the input edge at about 0.3 ns per ns
+(0.50 ns at 0.641, 0.68 at 1.263). Slower edges also leave a net longer in
+its switching window, where coupling from a neighbour moves it most. Power
+has room (15.1 mW on the L and 15.7 mW on R of the 23.5 mW goal before
+the limits), and with the limit in force every slack stays positive, so
+neither timing nor power calls for a tighter data limit. The 115 MHz grade
+keeps 0.75 ns.
+
+The clock limit follows sign-off's own bar of 150 ps on clock pins at the
+typical corner. On this tree the slow corner reads about 1.3 times the
+typical one (178.7 against 138.8 ps at ``u_wb1``'s A_CLK in release 3.2),
+so 0.2 ns at the slow corner matches it. A scan flop's clock-to-output grows
+with its clock edge (sg13g2_sdfrbpq_1 into 39 fF: 0.46 ns at a sharp edge,
+about 0.55 ns at 0.2 ns), so the limit also bounds what the edge costs every
+register path.
+
+The SRAM inputs keep Liberty's own limit where it is tighter (0.5952 ns on
+most of them). The timer holds the tighter of the two.
+
+How the layouts are held to them:
+
+- The flow repairs the SDC's limits at placement, after the tree and after
+  global routing, with a slew margin of 15%, since sign-off extracts the
+  slow corner at about 11% more capacitance than the flow's estimate. The
+  ECO repairs what is left on the extracted wires with the same margin.
+- The tree builder would take the clock-path limit as its aim at the
+  register pins (154 ps), which nearly doubles the leaves' edges and the
+  skew. The limit is a ceiling, so the tree is given the aim that it took
+  from the libraries before, 84 ps, with buffers only.
+- Nets higher in the tree, and the SRAM clock pins that join them after the
+  tree, are not held by that aim, so every clock buffer whose slowest sink
+  is over 0.17 ns goes a size up, or hands its farther half of sinks to a
+  new buffer beside them. This runs after the tree on the estimate and in
+  the ECO on the extracted wires.
+- Sign-off's electrical check holds the data limit. It does not hold a
+  limit that is set on the clocks, so ``make clock-slew`` reads every pin of
+  the clock network on sign-off's own parasitics, in both modes at all three
+  corners, and fails where one is over the mode's limit. ``make signoff``
+  runs it.
+
 SRAM capture margins
 ~~~~~~~~~~~~~~~~~~~~
 

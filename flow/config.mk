@@ -73,9 +73,22 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # CLOCK TREE
 # IHP's Liberty limits every cell to a fanout of 8, clock buffers included.
-# The spacing of the tree's buffers, CTS_BUF_DISTANCE, is the layout's own
-# (flow/layout_l.toml), and R leaves it to the tree builder.
+# CTS_BUF_DISTANCE is left unset because the tree builder buffers long clock
+# wires on its own, and a fixed spacing of 200 um deepened the core tree from
+# 10 to 23 levels and its insertion delay from 1.69 to 2.29 ns.
+# The tree builder takes the SDC's clock-path limit as its aim at the
+# registers (154 ps of 0.2 ns), which nearly doubled the leaves' edges, took
+# R's core skew from 0.20 to 0.37 ns at the slow corner and left three leaf
+# buffers on the L behind one 850 um net at 240 ps. The limit is a ceiling,
+# so the tree keeps the aim that it took from the libraries before the limit
+# was set, 84 ps. The buffer sizes are named because with a named aim the
+# builder may take inverters, which the SRAM read offset can't climb.
+# CTS_ARGS replaces the flow's own arguments, so they are all given here.
 export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SLEW = 0.084
+export CTS_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-max_slew $(CTS_MAX_SLEW) -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

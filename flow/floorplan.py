@@ -615,9 +615,7 @@ def main():
         side_of, pins = pin_sides(ports, dims, plan)
         Path(args.make_include).write_text(
             f"export DIE_AREA = {flat(die)}\n"
-            f"export CORE_AREA = {flat(core)}\n"
-            + (f"export CTS_BUF_DISTANCE = {plan['cts_buffer_distance']}\n"
-               if "cts_buffer_distance" in plan else ""))
+            f"export CORE_AREA = {flat(core)}\n")
         write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, l_corner_places(dims),
                   pins, dims)
         report += [
@@ -644,9 +642,7 @@ def main():
             + (f"export CAPTURE_FLOP_DISTANCE = {plan['capture_flop_distance']}\n"
                if "capture_flop_distance" in plan else "")
             + (f"export SPARE_REACH_MARGIN = {plan['spare_reach_margin']}\n"
-               if "spare_reach_margin" in plan else "")
-            + (f"export CTS_BUF_DISTANCE = {plan['cts_buffer_distance']}\n"
-               if "cts_buffer_distance" in plan else ""))
+               if "spare_reach_margin" in plan else ""))
         rows = (core[0], core[1], plan["rows"], round((core[2] - core[0]) / SITE_WIDTH))
         write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, corner_places, pins,
                   rows=rows, capture="capture_flop_distance" in plan, corridor=corridor)
