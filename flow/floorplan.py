@@ -459,18 +459,21 @@ def l_corner_places(dims):
 def rectangle_floorplan(plan, fill_area, macro_sizes):
     """Width, core and macro places of a rectangular die (derivative R).
 
-    The core's height is the plan's whole rows; its width is the narrowest
-    whole number of sites that keeps the starting utilization at or under
-    the plan's target. From the left: the client ports' strip, the
+    The core's height is the plan's whole rows; its width is the plan's
+    die_width where the outline is held, else the narrowest whole number of
+    sites that keeps the starting utilization at or under the plan's target. From the left: the client ports' strip, the
     search-window column with its two facing pairs at the top, near the ME
     pins, the two-port column with its two facing pairs stacked from the
     bottom, and the SDRAM strip in what is left."""
     rrb_w, rrb_h = macro_sizes[TWO_PORT]
     sw_w, sw_h = macro_sizes[SINGLE_PORT]
     core_height = plan["rows"] * ROW_HEIGHT
-    target = plan["utilization_pct"] / 100
-    core_width = snap(fill_area / (target * core_height), SITE_WIDTH, "up")
-    width = round(core_width + 2 * plan["core_margin_x"], 4)
+    if "die_width" in plan:
+        width = plan["die_width"]
+    else:
+        target = plan["utilization_pct"] / 100
+        core_width = snap(fill_area / (target * core_height), SITE_WIDTH, "up")
+        width = round(core_width + 2 * plan["core_margin_x"], 4)
     core = pin_plan.rectangle_core(plan, width)
     x0, y0, x1, y1 = core
 
