@@ -1119,7 +1119,16 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(SIM_DIR)/final.v $(HANDOFF)/adrastea
 	cp $(FINAL_GDS) $(HANDOFF)/adrastea_mif.gds
 	ls $(HANDOFF)
 
-.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \
+# The transitions at the ports for the integration notes, on sign-off's own
+# slow SPEF, and what the router's slow view allows at them.
+port-report: $(HANDOFF)/$(DESIGN)_func_slow.lib
+	mkdir -p $(REPORTS)
+	python3 scripts/port_report.py --def $(FINAL_DEF) --lef $(LEFS) --lib $(SLOW_LIBS) \
+		--spef $(SLEW_RUN)/parasitics/slow_1p08V_125C.spef $(REPORT_MODES) \
+		--view $(HANDOFF_WORK)/$(DESIGN)_func_slow.lib --work $(REPORTS)/ports > $(REPORTS)/port_report.txt; \
+		status=$$?; cat $(REPORTS)/port_report.txt; exit $$status
+
+.PHONY: port-report handoff handoff-check handoff-sdc-check handoff-sdc-bad handoff-sdc-gated abstract-check abstract-bad \
 	view-limits-check view-limits-bad handoff-lef-check handoff-lef-cases handoff-lef-release handoff-lef-release-bad
 
 # POWER MEASUREMENT
