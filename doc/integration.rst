@@ -383,8 +383,8 @@ The block was timed with an ``sg13g2_buf_4`` on each data input, an
 ``sg13g2_buf_8`` on each clock input and 0.020 pF on each output. The last
 column gives the transitions that these produced at the block's pins in
 sign-off's timer at the slow corner, with the routed netlist and sign-off's
-SPEF. They were read on the L built from commit ``b16cf54``, before its
-layout for release 3.3 was final, and are the same in func and shift.
+SPEF (``make port-report`` on release 3.3's layout, ``416b4c1``). They are the
+same in func and shift.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +396,7 @@ layout for release 3.3 was final, and are the same in func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.265 (``rw_data[19]``), median 0.050
+     - 0.028 to 0.309 (``rw_data[24]``), median 0.050
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
@@ -404,7 +404,7 @@ layout for release 3.3 was final, and are the same in func and shift.
    * - ``mem_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.031
+     - 0.032
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
@@ -412,20 +412,20 @@ layout for release 3.3 was final, and are the same in func and shift.
    * - outputs (307)
      - 0.75 ns, and 0.30 to 2.40 pF
      - 0.020 pF
-     - 0.040 to 0.427 (``me_rsp_data[49]``)
+     - 0.040 to 0.620 (``sdram_addr[10]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 195 outputs,
-0.60 pF on 77, 1.20 pF on 33 and 2.40 pF on 2). The transition limit is
-reached first on every output. In the slow views the weakest outputs reach
-0.75 ns at about 0.07 pF of load outside the block (``me_rsp_data[49]``
-first, then other ``me_rsp_data`` bits at 0.08 pF), far under their
-0.30 pF.
+``max_capacitance`` of the cell that drives it (0.30 pF on 219 outputs,
+0.60 pF on 72, 1.20 pF on 12 and 2.40 pF on 4). The transition limit is
+reached first on every output. With the slowest input edge in the slow view,
+``sdram_addr[10]`` reaches 0.75 ns at about 0.041 pF of load outside the
+block, ``sdram_addr[11]`` at 0.054 pF and every other output at 0.06 pF or
+more, so the chip's wire and pad on these SDRAM pins must stay under that.
 
-The views' clock and delay tables reach 0.748 ns of input transition. The
-setup and hold tables of a data input end between 0.641 and 0.750 ns. The
-lowest, about 0.64 ns in the slow views, are those of 14 inputs (10
-``rw_data`` and 4 ``sdram_dq_i`` bits), so a transition between a table's
+The views' clock and delay tables reach 0.749 ns of input transition. The
+setup and hold tables of a data input end between 0.641 and 0.750 ns. In the
+slow view 15 inputs (10 ``rw_data``, 4 ``sdram_dq_i`` and one ``me_req_x``
+bit) end under 0.7 ns, most at 0.641 ns, so a transition between a table's
 end and the limit is extrapolated at those pins. ``make view-limits-check``
 holds every view to the constraints' limits.
 

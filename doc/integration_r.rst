@@ -176,9 +176,9 @@ notes*, Pin transitions and loads): 0.75 ns at every data input and 0.2 ns
 at ``core_clk``, ``mem_clk`` and ``scan_clk``, in both modes and at every
 corner. The chip must deliver R's inputs within them. R was timed with the
 same drivers and load as the L, and sign-off's timer read the transitions
-below at the slow corner, with the routed netlist and sign-off's SPEF, on R
-built from commit ``b16cf54`` before its layout for release 3.3 was final.
-They are the same in func and shift.
+below at the slow corner, with the routed netlist and sign-off's SPEF
+(``make VARIANT=R port-report``, release 3.3's layout, ``416b4c1``). They
+are the same in func and shift.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +190,11 @@ They are the same in func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.204 (``rw_data[0]``), median 0.079
+     - 0.028 to 0.247 (``sdram_dq_i[1]``), median 0.076
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.028
+     - 0.029
    * - ``mem_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
@@ -202,25 +202,25 @@ They are the same in func and shift.
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.027
+     - 0.026
    * - outputs (307)
      - 0.75 ns, and 0.30 to 1.20 pF
      - 0.020 pF
-     - 0.093 to 0.653 (``sdram_dq_o[15]``)
+     - 0.076 to 0.607 (``sdram_dq_o[14]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 222 outputs, 0.60 pF on 71 and 1.20 pF
-on 14), and the transition limit is reached first on every output. The SDRAM
-data outputs leave the least room. In the slow views ``sdram_dq_o[15]``
-reaches 0.75 ns at about 0.035 pF of load outside the block, and
-``sdram_dq_o[10]`` and ``sdram_dq_o[9]`` at about 0.04 pF, so the chip's
-pads must load these bits less than that. Every other output has about
-0.06 pF or more.
+``max_capacitance`` of the cell that drives it (0.30 pF on 224 outputs,
+0.60 pF on 70 and 1.20 pF on 13), and the transition limit is reached first
+on every output. The SDRAM data outputs leave the least room. With the
+slowest input edge in the slow view, ``sdram_dq_o[14]`` reaches 0.75 ns at
+about 0.043 pF of load outside the block and ``sdram_dq_o[3]`` at 0.047 pF,
+so the chip's wire and pad on these bits must stay under that. Every other
+output has about 0.05 pF or more.
 
 The views' clock and delay tables reach 0.749 ns of input transition. In the
-slow views the setup and hold tables of 3 inputs (``rw_data[1]``,
-``rw_data[18]`` and ``mc_req_cols[1]``) end at 0.641 ns, and every other
-one at 0.709 ns or more, so a transition between a table's end and the
+slow view the setup and hold tables of 4 inputs (one ``mc_req_mbx``, one
+``me_req_frame`` and two ``sdram_dq_i`` bits) end under 0.7 ns, and every
+other one nearer the limit, so a transition between a table's end and the
 limit is extrapolated at those pins.
 
 Metal fill

@@ -71,6 +71,41 @@ def view_pins(path):
     return pins
 
 
+def output_loads(path, limit):
+    """For each output, the load outside the block at which its transition reaches the limit."""
+    text = Path(path).read_text()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        variables = dict(re.findall(r"variable_(\d) : (\w+);", match.group(2)))
+        indexes = {key: [float(value) for value in values.split(",")]
+                   for key, values in re.findall(r'index_(\d)\("([^"]*)"\)', match.group(2))}
+        templates[match.group(1)] = (variables, indexes)
+    loads = []
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction : output;(.*?)\n    \}', text, re.S):
+        name, body = match.groups()
+        reach = None
+        for table in re.finditer(r"(?:rise|fall)_transition\((\w+)\)\s*\{\s*values\(([^;]*)\);", body, re.S):
+            variables, indexes = templates[table.group(1)]
+            rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.group(2))]
+            if variables.get("1") == "total_output_net_capacitance" and len(rows) == 1:
+                caps, values = indexes["1"], rows[0]
+            elif variables.get("2") == "total_output_net_capacitance":
+                caps, values = indexes["2"], rows[-1]
+            else:
+                continue
+            load = caps[-1]
+            for step in range(1, len(caps)):
+                if values[step] >= limit:
+                    load = caps[step - 1] + (limit - values[step - 1]) * (caps[step] - caps[step - 1]) \
+                        / (values[step] - values[step - 1])
+                    break
+            reach = load if reach is None else min(reach, load)
+        pin_cap = re.search(r"\bcapacitance : ([\d.]+)", body)
+        if reach is not None and pin_cap:
+            loads.append((reach - float(pin_cap.group(1)), name))
+    return sorted(loads)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -79,6 +114,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
     parser.add_argument("--view", required=True, help="the router's raw slow view")
+    parser.add_argument("--data-limit", type=float, default=0.75)
     parser.add_argument("--short-end", type=float, default=0.7,
                         help="a data input whose constraint tables end under this is listed")
     parser.add_argument("--work", required=True)
@@ -114,6 +150,12 @@ def main():
     print(f"view: constraint tables of data inputs end at {min(ends):.3f} to {max(ends):.3f} ns; "
           f"{len(short)} inputs end under {args.short_end} ns: "
           + (", ".join(f"{group} {count}" for group, count in sorted(groups.items())) or "none"))
+    loads = output_loads(args.view, args.data_limit)
+    if not loads:
+        raise SystemExit(f"port_report: no output transition table found in {args.view}")
+    print(f"view: outside load at which an output reaches {args.data_limit} ns, slowest input edge: "
+          + ", ".join(f"{name} {load:.3f} pF" for load, name in loads[:4])
+          + f"; {sum(1 for load, _ in loads if load < 0.05)} outputs under 0.05 pF")
     caps = Counter(pin["max_capacitance"] for pin in pins.values() if pin["direction"] == "output")
     print("view: output max_capacitance " + ", ".join(f"{value} pF on {count}" for value, count in sorted(caps.items())))
     return 0
