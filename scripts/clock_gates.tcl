@@ -75,7 +75,19 @@ proc own_gates { clock } {
   return $own
 }
 
+# A gate that the mode's case analysis holds open (shift holds every test
+# enable at 1) passes every edge whatever its enable does, so it gates
+# nothing in that mode.
+proc held_open { gate } {
+  foreach input [get_pins -of_objects [get_cells $gate] -filter "direction == input"] {
+    if { [get_property $input lib_pin_name] ne "CLK" && [sta::pin_sim_logic_value $input] eq "1" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc foreign_gates { clock pin } {
   set own [own_gates $clock]
-  return [lmap gate [clock_gates_before $pin] { expr {$gate in $own ? [continue] : $gate} }]
+  return [lmap gate [clock_gates_before $pin] { expr {$gate in $own || [held_open $gate] ? [continue] : $gate} }]
 }
