@@ -383,7 +383,7 @@ The block was timed with an ``sg13g2_buf_4`` on each data input, an
 ``sg13g2_buf_8`` on each clock input and 0.020 pF on each output. The last
 column gives the transitions that these produced at the block's pins in
 sign-off's timer at the slow corner, with the routed netlist and sign-off's
-SPEF (``make port-report`` on release 3.3's layout, ``416b4c1``). They are the
+SPEF (``make port-report`` on release 3.3's layout, ``6ce2890``). They are the
 same in func and shift.
 
 .. list-table::
@@ -457,46 +457,48 @@ its pins among them. The notch holds no fill of the block.
 
 The chip must still fill TopMetal2 over the block, the notch with the clock
 and reset unit, and the 5 um band inside the outline. It must also bring the
-die's global Activ density to the kit's 35% minimum. The block reaches 32.12%,
+die's global Activ density to the kit's 35% minimum. The block reaches 32.29%,
 because its rows hold plain filler cells without Activ, and the two 800 um
 windows at the notch corner, whose part in the block is only the pin channels
-along the notch, hold 19.83% and 9.34% Activ over the outline. At the chip
+along the notch, hold 20.14% and 9.78% Activ over the outline. At the chip
 these windows lie mostly over the clock and reset unit.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         28.90            32.12
-GatPoly       17.34            19.29
-Metal1        25.17            37.46
-Metal2        16.85            36.17
-Metal3        19.75            37.06
-Metal4        19.02            43.82
-Metal5         9.55            48.00
+Activ         29.03            32.29
+GatPoly       17.29            19.26
+Metal1        25.34            37.51
+Metal2        16.84            35.71
+Metal3        20.00            37.16
+Metal4        19.02            44.26
+Metal5         9.04            49.74
 TopMetal1      8.26            48.07
 TopMetal2      0.00             0.00
 ============  ===============  ===============
 
 The densities are taken over the L outline (3,140,305 um2), not its bounding
-box, from the kit's density deck. The lowest and highest window of each layer
-are in the release 3.2 record.
+box, by ``make fill-density`` on release 3.3's layout (the kit's density deck
+read within 0.02 points of it in release 3.2). The lowest and highest window
+of each layer are in the release 3.3 record.
 
 Timing with fill. The signed-off layout and its filled copy were extracted
 alike with the router's extraction, which sees the fill, and timed with the
-hand-off SDC files (``make fill-timing``). The worst slacks moved by at most
-30 ps in func, and every check keeps a positive slack:
+hand-off SDC files (``make fill-timing``, release 3.3's layout). The worst
+slacks moved by at most 31 ps in func and 38 ps in shift, and every check
+keeps a positive slack:
 
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.267     0.269        +2.0
-func    slow    hold   0.146     0.166       +20.1
-func    fast    setup  2.527     2.497       -29.9
-func    fast    hold   0.075     0.079        +4.1
-shift   slow    setup  6.383     6.277      -106.9
-shift   slow    hold   0.238     0.253       +15.1
-shift   fast    setup  7.044     7.002       -41.9
-shift   fast    hold   0.062     0.064        +2.6
+func    slow    setup  0.270     0.270         +0.4
+func    slow    hold   0.133     0.149        +16.7
+func    fast    setup  2.603     2.573        -30.1
+func    fast    hold   0.067     0.078        +10.4
+shift   slow    setup  6.690     6.651        -38.4
+shift   slow    hold   0.264     0.274        +10.4
+shift   fast    setup  7.168     7.153        -15.2
+shift   fast    hold   0.048     0.049         +0.8
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill, as signed

@@ -177,7 +177,7 @@ at ``core_clk``, ``mem_clk`` and ``scan_clk``, in both modes and at every
 corner. The chip must deliver R's inputs within them. R was timed with the
 same drivers and load as the L, and sign-off's timer read the transitions
 below at the slow corner, with the routed netlist and sign-off's SPEF
-(``make VARIANT=R port-report``, release 3.3's layout, ``416b4c1``). They
+(``make VARIANT=R port-report``, release 3.3's layout, ``6ce2890``). They
 are the same in func and shift.
 
 .. list-table::
@@ -237,38 +237,38 @@ LEF's obstructions cover the metal fill.
 
 The chip must still fill TopMetal2 over the block and the 5 um band inside
 the outline, and bring the die's global Activ density to the kit's 35%
-minimum, since R reaches 32.67%. Every 800 um window of R meets the kit's
+minimum, since R reaches 32.87%. Every 800 um window of R meets the kit's
 window rules.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         28.30            32.67
-GatPoly       16.66            19.30
-Metal1        25.17            37.51
-Metal2        16.78            36.13
-Metal3        20.07            36.97
-Metal4        19.36            43.50
-Metal5         9.69            47.40
+Activ         28.46            32.87
+GatPoly       16.62            19.29
+Metal1        25.37            37.56
+Metal2        16.88            35.87
+Metal3        19.96            36.90
+Metal4        19.37            43.90
+Metal5         9.30            49.59
 TopMetal1      8.26            48.04
 TopMetal2      0.00             0.00
 ============  ===============  ===============
 
 With the fill, extracted by the router's extraction and timed with the
-hand-off SDC files (``make VARIANT=R fill-timing``), every check keeps a
+hand-off SDC files (``make VARIANT=R fill-timing``, release 3.3's layout), every check keeps a
 positive slack:
 
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.275     0.279        +3.9
-func    slow    hold   0.228     0.244       +15.8
-func    fast    setup  2.645     2.622       -23.3
-func    fast    hold   0.062     0.065        +2.6
-shift   slow    setup  5.710     5.623       -86.4
-shift   slow    hold   0.192     0.207       +15.0
-shift   fast    setup  6.775     6.738       -36.8
-shift   fast    hold   0.048     0.054        +6.0
+func    slow    setup  0.239     0.242         +2.8
+func    slow    hold   0.175     0.206        +30.9
+func    fast    setup  2.631     2.613        -17.9
+func    fast    hold   0.067     0.079        +11.9
+shift   slow    setup  6.146     6.096        -49.7
+shift   slow    hold   0.270     0.266         -3.5
+shift   fast    setup  6.930     6.909        -20.8
+shift   fast    hold   0.065     0.066         +1.1
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill.

@@ -231,6 +231,36 @@ path class that each buffer serves.
      - 1.56%
      - 152.4 / 6,836.7 / 188.7 / 4,077.0 (7.3 on a gate enable)
      - release-3.0.rst
+   * - the L, first layout with the transition limits (tree aim 154 ps, ``b16cf54``)
+     - sign-off slack and electrical
+     - +0.311 / 0
+     - +0.059
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3.3.rst
+   * - the L, release 3.3 layout (6ce2890)
+     - sign-off
+     - +0.279 / 0
+     - +0.051
+     - 2 tracks on 2 gcell edges
+     - 0 (router and sign-off)
+     - 731,330
+     - 2.15%
+     - 117.9 / 9,400.4 / 290.3 / 5,922.2 (7.3 on a gate enable)
+     - release-3.3.rst
+   * - R, release 3.3 layout (6ce2890)
+     - sign-off
+     - +0.241 / 0
+     - +0.059
+     - 1 track on 1 gcell edge
+     - 0 (router and sign-off)
+     - 744,653
+     - 1.63%
+     - 119.8 / 8,074.1 / 212.3 / 3,715.9 (0 on a gate enable)
+     - release-3.3.rst
 The testbench's first integration is recorded in testbench-first.rst, the
 surviving mutants of 274ba3b in mutants.rst, the hand-off views in
 handoff-views.rst, release 1.0's power by split, unit, phase and register
