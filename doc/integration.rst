@@ -438,7 +438,7 @@ top cell and nothing else: the cells, wires and vias are those of the
 signed-off database, and a check (``make fill-check``) holds every other shape
 of the top cell to the signed-off GDS. The chip should take the filled GDS.
 The filled view passed the kit's main DRC rules, the fill rules among them,
-and LVS with no short (``make signoff-filled``, release 3.2).
+and LVS with no short (``make signoff-filled``, release 3.3).
 
 The block's fill covers Activ and GatPoly, Metal1 to Metal5, and TopMetal1
 between the grid's straps. Metal fill is at least 0.8 um from the block's

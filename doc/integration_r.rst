@@ -230,7 +230,7 @@ R's hand-off holds the signed-off GDS without fill and
 ``adrastea_mif_filled.gds`` with fill in the top cell, built as on the L
 (*Integration notes*, Metal fill). The chip should take the filled GDS. It
 passed the kit's main DRC rules, the fill rules among them, and LVS with no
-short (``make VARIANT=R signoff-filled``, release 3.2). The fill covers Activ
+short (``make VARIANT=R signoff-filled``, release 3.3). The fill covers Activ
 and GatPoly off the cells, Metal1 to Metal5, and TopMetal1 between the
 straps, kept back 5 um from the outline for the reasons given for the L. The
 LEF's obstructions cover the metal fill.

@@ -18,60 +18,63 @@ layout also serves the 115 MHz grade (core_clk 8.695 ns).
 | --- | --- |
 | ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
 
-Both layouts pass sign-off, but the project's own target of no global-route
-overflow is missed on both and is not signed off (see open items).
+Both layouts of release 3.3 pass sign-off, but the project's own target of
+no global-route overflow is missed on both and is not signed off (see open
+items).
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) unless noted. R's come from
-the sign-off of its release 3.0 layout (commit `c95f4a3`), the L's from that
-of release 2.0's layout (built at `218e2a8`), and rows marked 3.1 from the
-release 3.1 run on `d3a64fa`, and rows marked 3.2 from the release 3.2 run
-(see its record). "Sign-off" is `signoff run`, the make targets
-are the project's own scripts, and "bench" is the testbench's workload run.
+Figures are at the slow corner (1.08 V, 125 C) unless noted, and come from
+the release 3.3 run on `6ce2890` (see its record) unless marked with another
+release. "Sign-off" is `signoff run`, the make targets are the project's own
+scripts, and "bench" is the testbench's workload run.
 
-| target | limit | R, release 3.0 | the L, release 2.0 | source |
+| target | limit | R | the L | source |
 | --- | --- | --- | --- | --- |
 | core_clk period | at most 7.5 ns (goal) | 7.5 ns | 7.5 ns | sign-off (goals) |
-| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty (at least 0.261, 0.300 and 0.522 ns) and 5% OCV | +0.287 ns (RRB read) | +0.274 ns (RRB read) | sign-off (slack) |
-| setup, shift (40 ns) | slack >= 0 | +5.537 ns | +6.241 ns | sign-off (slack) |
-| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.049 ns shift fast, +0.058 ns func fast | +0.061 ns shift fast, +0.075 ns func fast | sign-off (slack) |
-| setup at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +1.230 ns func, +6.732 ns shift | +1.161 ns func, +7.436 ns shift | `make timing-115mhz` |
-| power on the workload (func, seed 1), with sequential, clock tree, macros, combinational and leakage | at most 23.5 mW (project goal) | 15.70 mW (8.16, 5.49, 1.39, 0.67, 0.05) | 15.105 mW (8.13, 5.00, 1.39, 0.58, 0.05) | sign-off (power, goals) |
-| power in the traffic window (201,485 ns to the end), same split | estimate | 21.32 mW (9.25, 6.14, 4.40, 1.54, 0.05) | 20.55 mW (9.22, 5.59, 4.40, 1.33, 0.05) | `make power-traffic`, 3.1 |
-| static IR drop per rail, feeds every 150 um | 3% | 0.062% VDD, 0.046% VSS | 0.063% VDD, 0.076% VSS | sign-off (ir) |
+| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty (at least 0.261, 0.300 and 0.522 ns) and 5% OCV | +0.241 ns (search-window read) | +0.279 ns (RRB read) | sign-off (slack) |
+| setup, shift (40 ns) | slack >= 0 | +6.038 ns | +6.630 ns | sign-off (slack) |
+| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.059 ns shift fast, +0.063 ns func fast | +0.051 ns shift fast, +0.066 ns func fast | sign-off (slack) |
+| setup at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +0.897 ns func (scheduler pick, mem_clk), +7.233 ns shift | +1.224 ns func, +7.825 ns shift | `make timing-115mhz` |
+| transition on data pins, both modes, every corner | 0.75 ns (plan) | 0.674 ns worst, 30 outputs over 0.5 ns | 0.662 ns worst, 52 outputs over 0.5 ns | sign-off (electrical), `make clock-slew` |
+| transition on the clock paths, both modes, every corner | 0.2 ns at the slow corner (plan) | 185.0 ps slow, 128.7 ps typical | 174.8 ps slow, 125.1 ps typical | `make clock-slew` |
+| power on the workload (func, seed 1), with sequential, clock tree, macros, combinational and leakage | at most 23.5 mW (project goal) | 15.77 mW (8.12, 5.53, 1.39, 0.74, 0.05) | 15.96 mW (8.10, 5.77, 1.39, 0.70, 0.05) | sign-off (power, goals) |
+| power in the traffic window (201,485 ns to the end), same split | estimate | 21.46 mW (9.13, 6.22, 4.40, 1.71, 0.06) | 21.49 mW (9.12, 6.40, 4.39, 1.58, 0.05) | `make power-traffic` |
+| static IR drop per rail, feeds every 150 um | 3% | 0.077% VDD, 0.049% VSS | 0.057% VDD, 0.069% VSS | sign-off (ir) |
 | die area | at most 3,754,500 um2 | 3,159,936 um2 (2,430.72 x 1,300.00 um, R's goal at most 3,245,000 um2) | 3,754,404 um2 | sign-off (goals) |
-| outline, ports, pins, pin order | R's plan, or release 1.0's for the L | 1,300.00 um high, pin sides, every segment's order, SDRAM pad order | equal to release 1.0 | `make check`, sign-off (frozen), `make outline-pins` |
-| starting utilization over the core, spare pool included | 52 +/- 1% | 52.95% (52.51% without the pool) | 52.95% (52.74% without the pool) | `make check` |
-| spare pool, reach of a free spare flop | 52.95% of the core less the cells | 63 groups, 13,374 um2, 187.7 um (placed for 190) | 28 groups, 6,269 um2, 276.4 um (placed for 280) | `make check`, `make spare-map` |
-| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.204 ns core, 0.121 ns mem | 0.242 ns core, 0.128 ns mem | `make clock-report` |
-| insertion delay, every corner and mode | 2.7 ns | 2.06 ns (shift slow, core) | 2.014 ns (shift slow, core) | `make clock-report` |
-| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.382 and 0.382 ns slow, 0.167 and 0.164 ns fast | 0.323 and 0.324 ns slow, 0.138 and 0.139 ns fast | `make clock-report` |
-| clock-pin slew, typical | 150 ps | 53.9 ps | 63.6 ps | sign-off (clocks) |
-| hold buffers, all modes and corners, with um2 on 2:1 paths, SRAM inputs, shift hops, gate enables and other paths | under 8% of cell area | 1.56%, none untimed (152.4, 6,836.7, 188.7, 7.3, 4,077.0) | 1.59%, none untimed (58.1, 6,981.8, 161.5, 0, 4,129.6) | `make hold-buffers` |
+| outline, ports, pins, pin order | R's plan, or release 1.0's for the L | 1,300.00 um high, release 3.0's width, pin sides, every segment's order, SDRAM pad order | equal to release 1.0 | `make check`, sign-off (frozen), `make outline-pins` |
+| starting utilization over the core, spare pool included | 52 +/- 1% | 52.95% (52.54% without the pool) | 52.95% (52.77% without the pool) | `make check` |
+| spare pool, reach of a free spare flop | 52.95% of the core less the cells | 57 groups, 12,585 um2, 175.6 um (placed for 200) | 26 groups, 5,472 um2, 310.8 um (placed for 325) | `make check`, `make spare-map` |
+| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.187 ns core, 0.113 ns mem | 0.241 ns core, 0.129 ns mem | `make clock-report` |
+| insertion delay, every corner and mode | 2.7 ns | 2.112 ns (shift slow, core) | 2.094 ns (shift slow, core) | `make clock-report` |
+| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.290 and 0.287 ns slow, 0.125 and 0.124 ns fast | 0.408 and 0.416 ns slow, 0.182 and 0.187 ns fast | `make clock-report` |
+| clock-pin slew, typical | 150 ps | 53.3 ps | 54.0 ps | sign-off (clocks) |
+| hold buffers, all modes and corners, with um2 on 2:1 paths, SRAM inputs, shift hops, gate enables and other paths | under 8% of cell area | 1.63%, none untimed (119.8, 8,074.1, 212.3, 0, 3,715.9) | 2.15%, none untimed (117.9, 9,400.4, 290.3, 7.3, 5,922.2) | `make hold-buffers` |
 | port budgets, slew, capacitance, fanout | SDC and Liberty | pass | pass | sign-off (electrical, sdc) |
 | routing, antennas, DRC (main rules), LVS | clean | pass, 0 markers | pass, 0 markers | sign-off |
-| DRC, the kit's extra rules | clean | 0 markers in nine decks | 0 markers in nine decks | `make drc-extra` |
-| global-route overflow | none | 3 tracks on 3 gcell edges (open) | 1 track on 1 gcell edge (open) | router log |
-| filled view: DRC with the fill rules, LVS | clean | pass, 0 markers, no short | pass, 0 markers, no short | `make signoff-filled`, 3.2 |
-| density of the filled view, global (Activ, Metal1 to Metal5, TopMetal1) | the kit's density rules | Activ 32.67% (35%, pending), metals 36.13 to 48.04% | Activ 32.12% (35%, pending), metals 36.17 to 48.07% | sign-off (drc, density), 3.2 |
-| density of the filled view, 800 um windows over the outline | the kit's window rules | every window passes | two Activ windows at the notch corner under 25% (pending) | `make fill-windows`, 3.2 |
-| worst slack change with the fill | estimate | func within 23 ps, shift setup -86 ps, every slack positive | func within 30 ps, shift setup -107 ps, every slack positive | `make fill-timing`, 3.2 |
+| DRC, the kit's extra rules | clean | 862 rules, 0 markers | 862 rules, 0 markers | `make drc-extra` |
+| global-route overflow | none | 1 track on 1 gcell edge (open) | 2 tracks on 2 gcell edges (open) | router log |
+| filled view: DRC with the fill rules, LVS | clean | LVS pass, DRC open only on the pending density rows | LVS pass, DRC open only on the pending density rows | `make signoff-filled` |
+| density of the filled view, global (Activ, Metal1 to Metal5, TopMetal1) | the kit's density rules | Activ 32.87% (35%, pending), metals 35.87 to 49.59% | Activ 32.29% (35%, pending), metals 35.71 to 49.74% | `make fill-density` |
+| density of the filled view, 800 um windows over the outline | the kit's window rules | every window passes | two Activ windows at the notch corner under 25% (20.14% and 9.78%, pending) | `make fill-windows` |
+| DRC, the kit's extra rules, filled view | clean | 862 rules, 0 markers | 862 rules, 0 markers | `make drc-extra-filled` |
+| worst slack change with the fill | estimate | func within 31 ps, shift setup -50 ps, every slack positive | func within 30 ps, shift setup -38 ps, every slack positive | `make fill-timing` |
 | throughput on the encoder's fetch pattern, search-window hit latency | 10 mem_clk cycles a burst, 7 core_clk cycles | 8.41 at 7.5 ns and 8.49 at 8.695 ns, 6 at both | 8.41 at 7.5 ns and 8.49 at 8.695 ns, 6 at both | bench |
-| cells | about 30,000 (ceiling 60,000) | 30,129 (the same netlist) | 30,129 | sign-off (size) |
+| cells | about 30,000 (ceiling 60,000) | 30,187 (the same netlist) | 30,187 | sign-off (size) |
 | coverage, lines and branches | 90% | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
-| mutants caught, all and in control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off (mutants), 3.2 |
+| mutants caught, all and in control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off (mutants) |
 | scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops | 8 chains of 789 flops | `make scan-check-final` |
 | bench with every register gate held open | every run | 12 of 12 | 12 of 12 | `make gate-bench` |
 | no control output unknown after reset | four-state | pass, RTL and netlist | pass, RTL and netlist | `make reset-x-check`, `make reset-x-check-final` |
-| hand-off SDCs against sign-off | same worst slack (5 ps tolerance) | 24 of 24, within 2.4 ps | 24 of 24, within 1.6 ps | `make handoff-check`, 3.1 |
-| timing views against the flat block | per port, 20 ps plus 10% of latency | 6 of 6, up to 178 ps pessimistic (shift slow) | 6 of 6, up to 177 ps pessimistic (shift slow) | `make handoff-check` |
-| LEF against the GDS and the pin plan | every pin alike | 575 pins, equal to the GDS and to R's pin plan | 575 pins, equal to release 1.0 | `make handoff-check` |
+| hand-off SDCs against sign-off | same worst slack (5 ps tolerance), same transition limits | 28 of 28, within 2.6 ps | 28 of 28, within 2.5 ps | `make handoff-check` |
+| timing views against the flat block, and their input limits | per port, 20 ps plus 10% of latency; the SDC's limits | 6 of 6, up to 163 ps pessimistic (func slow); every input at the SDC's limit | 6 of 6, up to 210 ps optimistic (`scan_out[0]`, func slow); every input at the SDC's limit | `make handoff-check` |
+| LEF against the GDS and the pin plan | every pin alike | 575 pins, equal to the GDS and to R's pin plan | 575 pins, equal to the GDS and to release 1.0 | `make handoff-check` |
 
 The power and IR-drop figures are estimates. The activity comes from a
 zero-delay simulation of the workload run, so glitch power is left out, and
-current density is not judged. The SDC sets no clock-path slew limit, so the
-project has no clock-pin slew script of its own.
+current density is not judged. Sign-off holds the data-path limit, and
+`make clock-slew` the clock-path limit, which sign-off does not read from
+the clocks.
 
 ## Releases
 
@@ -84,10 +87,14 @@ project has no clock-pin slew script of its own.
 | 3.0 | `0eecc3d` | derivative R beside the L, kept apart by `VARIANT` | `release-3.0.rst` |
 | 3.1 | `d3a64fa` | no layout change, with the last mutant caught, the hand-off SDC check in sign-off's timer, the traffic window and the controller proof's depth | `release-3.1.rst` |
 | 3.2 | `ebad385` | a filled view of each layout held to the kit's density rules, the rule for an apply against a refresh, the miters built in CI, no layout change | `release-3.2.rst` |
+| 3.3 | `6ce2890` | transition limits in the constraints (0.75 ns data, 0.2 ns clock), both layouts laid out again to meet them, and the hand-off views carrying them | `release-3.3.rst` |
 
 Each record holds the release's clean-checkout runs, what it closed and
-what stayed open. `make` builds release 2.0's L from main byte for byte, and
-`make VARIANT=R` release 3.0's R.
+what stayed open. `make` and `make VARIANT=R` build release 3.3's layouts
+from main byte for byte. Release 3.2's layouts (release 2.0's L and release
+3.0's R) are built from its commit in a checkout of its own:
+`git worktree add ../rel-3.2 ebad385`, then `make final` and
+`make VARIANT=R final` there.
 
 The RTL was frozen at commit `50f865b` (QUEUE_DEPTH 14). Later RTL changes
 are the hold reset (`7a6e647`), the clock gating (`2d9343e` to `07a9432`),
@@ -102,11 +109,11 @@ sign-off runs it, counts the L's notch as empty inside an 800 um window.
 
 | pending row | state |
 | --- | --- |
-| `layouts:global_route_overflow` | Global routing ends 3 tracks over on R (best 1 track after more than three floorplan attempts) and 1 track over on the L. The detailed router and sign-off find 0 violations. |
-| `adrastea_mif_filled:drc:rule/AFil.g`, `adrastea_mif_r_filled:drc:rule/AFil.g` | Global Activ 32.12% (L) and 32.67% (R) against 35%. Fill stays off the cells, and the rows hold filler cells without Activ. |
+| `layouts:global_route_overflow` | Global routing ends 1 track over on R and 2 tracks over on the L (release 3.3's layouts). The detailed router and sign-off find 0 violations. |
+| `adrastea_mif_filled:drc:rule/AFil.g`, `adrastea_mif_r_filled:drc:rule/AFil.g` | Global Activ 32.31% (L) and 32.89% (R) against 35% (the kit's deck). Fill stays off the cells, and the rows hold filler cells without Activ. |
 | `adrastea_mif_filled:drc:rule/TM2.c`, `adrastea_mif_r_filled:drc:rule/TM2.c` | TopMetal2 is the chip's layer. |
-| `adrastea_mif_filled:drc:rule/AFil.g2` | 'tool:' for five windows over the notch that pass over the outline; the two notch-corner windows (19.83%, 9.34%) are real misses, also listed for `make fill-windows` (`fill_windows_l`). |
-| `adrastea_mif_filled:drc:rule/M*Fil.h` | 'tool:' only; every metal window holds 28.6% or more over the outline. |
+| `adrastea_mif_filled:drc:rule/AFil.g2` | 'tool:' for four windows over the notch that pass over the outline; the two notch-corner windows (20.14%, 9.78%) are real misses, also listed for `make fill-windows` (`fill_windows_l`). |
+| `adrastea_mif_filled:drc:rule/M*Fil.h` | 'tool:' only; every metal window holds 28.8% or more over the outline. |
 
 The bench has no `tb/pending`. These stay open:
 
@@ -124,10 +131,13 @@ The bench has no `tb/pending`. These stay open:
   without fill.
 - R: only the two-port capture flops are fixed in their channels, and the
   starting utilization is inside the band but not at 52%. Fixes found on R
-  are not applied to the L.
-- The L: the RRB read pins end under the flow's 0.2 ns margin at the tree,
-  the ME ready's buffer tree is the router's, and two far SRAM clock pins
-  have their own drivers, which sign-off's slew check does not cover.
+  are not applied to the L, whose spare flops now reach 310.8 um.
+- The L: the ME ready's buffer tree is the router's, two far SRAM clock pins
+  have their own drivers 618 and 987 um away, and the RRB read clocks are
+  0.41 ns ahead of their capture flops, a little over the plan's 0.4 ns.
+- The clock-path limit is held by the project's script, not by sign-off,
+  and the tree is given the libraries' aim of 84 ps so that it does not
+  build to the 0.2 ns limit.
 - Some gates take an enable wider than the register's own load condition
   (`make gate-bench` shows that holding every gate open changes nothing).
   Sign-off's frozen check compares die and core by their bounding boxes, so
@@ -149,6 +159,7 @@ The bench has no `tb/pending`. These stay open:
 | `handoff`, `handoff-check` | the hand-off views and filled GDS, and their checks with the filled view's drc and lvs |
 | `fill-timing`, `fill-density`, `drc-extra-filled` | timing with the fill, the density windows before and after, the kit's extra rules on the filled view |
 | `timing-115mhz`, `drc-extra` | the 115 MHz grade, and the kit's extra DRC rules (over an hour) |
+| `clock-slew`, `port-report` | every clock-network pin's slew against the SDC's clock-path limit on sign-off's SPEF (run by `signoff`), and the ports' transitions for the integration notes |
 | `class-report`, `spare-map`, `traffic-window`, `power-traffic` | the figures of the run records |
 | `model` | the protocol models, the mutant proofs and the busy-clear check (about 13 minutes) |
 
@@ -157,8 +168,9 @@ the miters' short runs, the sign-off function checks, and for each layout
 the flow through placement, equivalence, the early sign-off and the
 floorplan checks with their bad cases, then the bench with the gates held
 open and shut, the traffic window and the busy-clear check's short cases.
-Releases 1.2, 1.1 and 1.0 are built from their commits, each in a checkout
-of its own (`git worktree add ../rel-1.2 df65d59`, then `make signoff`).
+Releases 3.2, 1.2, 1.1 and 1.0 are built from their commits, each in a
+checkout of its own (`git worktree add ../rel-1.2 df65d59`, then
+`make signoff`).
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts platform ihp-sg13g2, KLayout with the kit's fill
