@@ -50,7 +50,8 @@ that the mode holds open be the reference (below).
 
 CI on a clean clone with an empty HOME printed ``ci: 16 passed, 0 failed``
 in 539 s on ``3ba198a``, whose code equals ``6ce2890``'s (it adds only the
-tools' notes). CI_FINAL_LINE
+tools' notes), and in 517 s on ``8038993``, which adds the README's
+release 3.3 rows and this record. The final commit adds only this line.
 
 Before: release 3.2 at the limits
 ---------------------------------
