@@ -208,6 +208,7 @@ module adrastea_mif_tb;
   int error_kinds [string];
 
   // Prints the first few errors of each kind, so that one repeated fault does not hide the others.
+  // The first error of a kind is printed even past the overall limit.
   function automatic void fail(string message);
     string kind;
     errors++;
@@ -215,7 +216,7 @@ module adrastea_mif_tb;
     if (!error_kinds.exists(kind))
       error_kinds[kind] = 0;
     error_kinds[kind]++;
-    if (error_kinds[kind] <= 3 && errors <= 200)
+    if (error_kinds[kind] == 1 || (error_kinds[kind] <= 3 && errors <= 200))
       $display("%t BENCH ERROR %s", $realtime, message);
   endfunction
 
@@ -1028,6 +1029,7 @@ module adrastea_mif_tb;
   int rw_beats_owed = 0;
   longint rw_last_beat = 0;
   bit rw_data_hold = 0;                  // no new beat is presented while set
+  int rw_beat_stop = -1;                 // nor once rw_beats_sent reaches it
 
   function automatic void rw_accept(rect_t rect);
     int unsigned keys [$];
@@ -1141,7 +1143,8 @@ module adrastea_mif_tb;
       #1ns;
       if (accepted)
         rw_data_valid = 1'b0;
-      if (!rw_data_valid && !rw_data_hold && rw_beats.size() > 0 && $urandom_range(99) >= rw_data_gap_pct) begin
+      if (!rw_data_valid && !rw_data_hold && (rw_beat_stop < 0 || rw_beats_sent < rw_beat_stop) &&
+          rw_beats.size() > 0 && $urandom_range(99) >= rw_data_gap_pct) begin
         rw_beat_current = rw_beats.pop_front();
         rw_data = rw_beat_current.burst[64*rw_beat_current.beat +: 64];
         rw_data_valid = 1'b1;
@@ -2812,6 +2815,7 @@ module adrastea_mif_tb;
         "busy_clear":       test_busy_clear();
         "dropped":          test_dropped();
         "power_up":         test_power_up();
+        "apply_binding":    test_apply_binding();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -3763,6 +3767,151 @@ module adrastea_mif_tb;
     need(u_sdram.powerups == powerups_at_start + 2,
          $sformatf("%0d power-up sequences, expected 2", u_sdram.powerups - powerups_at_start));
     need(mc_beats >= 50 && rw_bursts >= 20, "power-up test checked too little");
+  endtask
+
+  // APPLY AGAINST ACCEPTED REQUESTS
+  // A request accepted before APPLY is written keeps the set in force at its acceptance, however
+  // long it waits for its mapping. Each case holds a request behind another one or keeps a window
+  // filling across the apply. APPLY_PENDING may stay 1 until the held request has started its
+  // mapping, so the request is released before APPLY_PENDING is polled.
+  function automatic int read_count_of(int unsigned key);
+    return u_sdram.read_count.exists(key) ? u_sdram.read_count[key] : 0;
+  endfunction
+
+  task automatic test_apply_binding();
+    reg_set_t r;
+    rect_t first;
+    rect_t held;
+    int requests;
+    int beats;
+    int unsigned old_key;
+    int unsigned new_key;
+    int old_reads;
+    int new_reads;
+    reg_set_t start_set;
+    bit start_keys [int unsigned];
+    int reads_before [int unsigned];
+    int stray;
+    int n;
+
+    r = fast_regs();
+    r.luma[1] = 32'd5145;
+    r.chroma[1] = 32'd3937;
+    plain_traffic();
+    bring_up(1, r);
+
+    // MC request behind a request of 128 bursts with mc_rsp_ready held low
+    first = '0;
+    first.mbx = 7'd20;
+    first.mby = 6'd30;
+    first.cols = 2'd3;
+    first.pairs = 5'd31;
+    held = '0;
+    held.frame = 2'd1;
+    held.mbx = 7'd40;
+    held.mby = 6'd6;
+    held.pair = 3'd3;
+    old_key = burst_address(r, 1, 0, 40, 6, 3);
+    old_reads = read_count_of(old_key);
+    mc_rsp_ready_pct = 0;
+    requests = mc_requests;
+    push_mc(first);
+    push_mc(held);
+    while (mc_requests < requests + 2) @(posedge core_clk);
+    wait_cycles(100);
+    r.luma[1] = 32'd8146;
+    new_key = burst_address(r, 1, 0, 40, 6, 3);
+    new_reads = read_count_of(new_key);
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_cycles(300);
+    mc_rsp_ready_pct = 100;
+    wait_apply_done();
+    drain();
+    need(read_count_of(old_key) > old_reads && read_count_of(new_key) == new_reads,
+         $sformatf("apply binding: MC request accepted before the apply read burst 0x%06h %0d times and 0x%06h of the new set %0d times",
+                   old_key, read_count_of(old_key) - old_reads, new_key, read_count_of(new_key) - new_reads));
+    push_mc(held);
+    drain();
+
+    // window filling across an apply that moves its base row, then an ADVANCE
+    r.timing0 = make_timing0(3, 15, 15, 31, 31, 2, 2);
+    r.luma[2] = 32'd3036;
+    apply_config(r);
+    start_set = r;
+    for (int j = 0; j <= window_columns; j++)
+      for (int i = 0; i < window_rows; i++)
+        for (int p = 0; p < row_pairs; p++)
+          start_keys[burst_address(start_set, 2, 0, window_mb_column(start_set, 66, j),
+                                   window_mb_row(start_set, 5, i), p)] = 1;
+    reads_before = u_sdram.read_count;
+    requests = me_starts;
+    push_me(1, 2, 66, 5);
+    while (me_starts == requests) @(posedge core_clk);
+    #(1400ns);
+    r.luma[2] = 32'd6038;
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_apply_done();
+    push_me_reads(16);
+    push_me(2);
+    push_me_reads(16);
+    drain();
+    stray = 0;
+    foreach (u_sdram.read_count[key])
+      if (u_sdram.read_count[key] > (reads_before.exists(key) ? reads_before[key] : 0) && !start_keys.exists(key))
+        stray++;
+    need(stray == 0, $sformatf("apply binding: window started before the apply read %0d bursts that the set of its START does not map",
+                               stray));
+
+    // write request behind one whose data channel paused
+    first = '0;
+    first.mbx = 7'd10;
+    first.mby = 6'd22;
+    first.cols = 2'd1;
+    first.pairs = 5'd3;
+    held = '0;
+    held.frame = 2'd1;
+    held.plane = 1'b1;
+    held.mbx = 7'd39;
+    held.mby = 6'd11;
+    held.pair = 3'd2;
+    old_key = burst_address(r, 1, 1, 39, 11, 2);
+    requests = rw_requests;
+    beats = rw_beats_sent;
+    rw_beat_stop = beats + 8;
+    push_rw(first);
+    push_rw(held);
+    while (rw_requests < requests + 2 || rw_beats_sent < beats + 8) @(posedge core_clk);
+    wait_cycles(20);
+    r.chroma[1] = 32'd5938;
+    r.luma[0] = 32'd2500;
+    r.chroma[0] = 32'd4100;
+    new_key = burst_address(r, 1, 1, 39, 11, 2);
+    write_registers(r);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_cycles(200);
+    rw_beat_stop = -1;
+    wait_apply_done();
+    while (rw_beats.size() > 0 || rw_data_valid) @(posedge core_clk);
+    n = 0;
+    while (model_burst(old_key) != latest_burst(old_key) && model_burst(new_key) != latest_burst(old_key) && n < 4000) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(model_burst(old_key) == latest_burst(old_key) && versions.exists(old_key),
+         $sformatf("apply binding: RW request accepted before the apply not written at its rows (burst 0x%06h, the new set gives 0x%06h)",
+                   old_key, new_key));
+    drain();
+    write_then_read(held, 8);
+    drain();
+
+    // requests after the apply take the new set
+    push_me(1, 2, 30, 10);
+    push_me_reads(12);
+    random_traffic(4, 4, 1);
+    drain();
+    need(me_checked >= 40 && mc_beats >= 520, "apply binding test checked too little");
   endtask
 
   // RUN CONTROL
