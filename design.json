@@ -78,7 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=backpressure +seed=1",
+      "+test=backpressure,write_stream +seed=1",
       "+test=order,same_burst,write_wrap +seed=1 +period_ns=8.695",
       "+test=me_edges,response_queue +seed=1",
       "+test=apply,apply_binding +seed=1",

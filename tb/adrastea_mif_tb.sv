@@ -2816,6 +2816,7 @@ module adrastea_mif_tb;
         "dropped":          test_dropped();
         "power_up":         test_power_up();
         "apply_binding":    test_apply_binding();
+        "write_stream":     test_write_stream();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -3912,6 +3913,120 @@ module adrastea_mif_tb;
     random_traffic(4, 4, 1);
     drain();
     need(me_checked >= 40 && mc_beats >= 520, "apply binding test checked too little");
+  endtask
+
+  // WRITE STREAM AGAINST READS
+  // The client offers a write beat in every cycle that rw_data_ready allows. Once the write buffer
+  // is full, an MC request and a START come, both for bursts that the stream wrote first, and the
+  // stream runs on for 60 us. A read burst waits only for the write bursts that were complete when
+  // it became ready to issue, at most the 128 of the write buffer and the commands queued ahead
+  // of it. Each of those takes at most 16 mem_clk cycles (a burst, tWR, tRP and tRCD of a row
+  // miss), about 23 us for all with refreshes. So the MC request's first beat must come within
+  // 25 us of its acceptance, and the window's fill READs must reach the pins no more than 25 us
+  // apart. At that pace a whole window takes milliseconds, so the window is completed and its READs
+  // are checked once the stream has ended.
+  localparam realtime STREAM_BOUND = 25us;
+  localparam realtime STREAM_SPAN = 60us;
+
+  task automatic test_write_stream();
+    rect_t target;
+    rect_t window_area;
+    rect_t stream;
+    reg_set_t r;
+    bit window_keys [int unsigned];
+    int requests;
+    int starts;
+    int beats;
+    int fill_reads;
+    int count;
+    bit streaming;
+    realtime pushed;
+    realtime mc_accepted;
+    realtime mc_first;
+    realtime last_fill;
+    realtime fill_gap;
+    r = fast_regs();
+    plain_traffic();
+    bring_up(1, r);
+
+    target = '0;
+    target.mbx = 7'd40;
+    target.mby = 6'd20;
+    window_area = '0;
+    window_area.mbx = 7'd58;
+    window_area.mby = 6'd19;
+    window_area.cols = 2'd3;
+    window_area.pairs = 5'd23;
+    for (int n = 0; n < 240; n++)
+      window_keys[fill_key(r, 0, 60, 20, n)] = 1;
+    stream = '0;
+    stream.frame = 2'd1;
+    stream.cols = 2'd3;
+    stream.pairs = 5'd31;
+    streaming = 1;
+    beats = rw_beats_sent;
+    fork
+      begin
+        push_rw(target);
+        push_rw(window_area);
+        for (int i = 0; streaming; i++) begin
+          stream.mbx = 7'(4 * (i % 16));
+          stream.mby = 6'(4 * ((i / 16) % 10));
+          push_rw(stream);
+        end
+      end
+      begin
+        wait_cycles(2000);
+        need(rw_beats_sent - beats >= 800 && rw_beats_sent - beats < 1900,
+             $sformatf("write stream: %0d beats taken in 2000 cycles, so the data channel was not throttled",
+                       rw_beats_sent - beats));
+        u_sdram.read_count.delete();
+        requests = mc_requests;
+        starts = me_starts;
+        beats = mc_beats;
+        push_mc(target);
+        push_me(1, 0, 60, 20);
+        push_me_reads(3);
+        pushed = $realtime;
+        mc_accepted = -1.0;
+        mc_first = -1.0;
+        last_fill = -1.0;
+        fill_gap = 0.0;
+        fill_reads = 0;
+        while ($realtime < pushed + STREAM_SPAN) begin
+          wait_cycles(50);
+          if (mc_accepted < 0 && mc_requests > requests)
+            mc_accepted = $realtime;
+          if (mc_first < 0 && mc_beats > beats)
+            mc_first = $realtime;
+          if (last_fill < 0 && me_starts > starts)
+            last_fill = $realtime;
+          count = 0;
+          foreach (u_sdram.read_count[key])
+            if (window_keys.exists(key))
+              count += u_sdram.read_count[key];
+          if (last_fill >= 0 && count > fill_reads) begin
+            fill_reads = count;
+            last_fill = $realtime;
+          end
+          if (last_fill >= 0 && $realtime - last_fill > fill_gap)
+            fill_gap = $realtime - last_fill;
+          need(rw_beats.size() > 0, "write stream: the client ran out of data to offer");
+        end
+        streaming = 0;
+        $display("write stream: MC first beat %0.1f us after acceptance, %0d fill READs in %0.0f us, at most %0.1f us apart",
+                 mc_first < 0 ? -1.0 : (mc_first - mc_accepted) / 1us, fill_reads, STREAM_SPAN / 1us,
+                 fill_gap / 1us);
+        need(mc_accepted >= 0 && mc_first >= 0 && mc_first - mc_accepted <= STREAM_BOUND,
+             $sformatf("write stream: MC request without a beat %0.1f us after acceptance with the write stream running",
+                       (mc_first < 0 ? $realtime - mc_accepted : mc_first - mc_accepted) / 1us));
+        need(fill_reads > 0 && fill_gap <= STREAM_BOUND,
+             $sformatf("write stream: %0d fill READs of the window, %0.1f us without one, with the write stream running",
+                       fill_reads, fill_gap / 1us));
+      end
+    join
+    drain();
+    need(me_checked >= 3 && mc_beats >= beats + 4, "write stream test checked too little");
   endtask
 
   // RUN CONTROL
