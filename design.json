@@ -87,7 +87,7 @@
       "+test=cfg_reset,buffer_full,busy_clear +seed=1",
       "+test=reset_sweep,dropped +seed=1",
       "+test=hold_overlap +seed=1",
-      "+test=starvation,miss_behind_hits,refresh_timing,refresh_apply +seed=1",
+      "+test=starvation,miss_behind_hits,refresh_timing,refresh_apply,activate_trc +seed=1",
       "+test=axi,scan_clock,power_up +seed=1"
     ]
   },

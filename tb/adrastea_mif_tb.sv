@@ -2817,6 +2817,7 @@ module adrastea_mif_tb;
         "power_up":         test_power_up();
         "apply_binding":    test_apply_binding();
         "write_stream":     test_write_stream();
+        "activate_trc":     test_activate_trc();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -4027,6 +4028,81 @@ module adrastea_mif_tb;
     join
     drain();
     need(me_checked >= 3 && mc_beats >= beats + 4, "write stream test checked too little");
+  endtask
+
+  // ACTIVATE AFTER tRC
+  // Two single-burst reads of two rows of bank 0, queued just after a refresh. With tRAS, tRP and
+  // tRCD at 1 the second ACTIVATE waits for tRC alone and must come exactly tRC after the first.
+  // With tRAS long the PRECHARGE waits for tRAS alone and may come at most 2 cycles late, and the
+  // ACTIVATE behind it must come in the first cycle that tRP and tRC allow.
+  task automatic activate_pair(reg_set_t r, output longint first_activate, output longint precharge,
+                               output longint second_activate);
+    rect_t near;
+    rect_t far;
+    int refreshes;
+    int n;
+    longint refresh;
+    drain();
+    refreshes = u_sdram.refreshes;
+    n = 0;
+    while (u_sdram.refreshes == refreshes && n < 4 * t_refi(r)) begin
+      @(posedge mem_clk);
+      n++;
+    end
+    need(n < 4 * t_refi(r), "activate test: no AUTO REFRESH before the reads");
+    #1ns;
+    refreshes = u_sdram.refreshes;
+    refresh = u_sdram.last_ref;
+    near = '0;
+    far = '0;
+    far.mbx = 7'd16;
+    push_mc(near);
+    push_mc(far);
+    wait_bank_command("ACTIVATE", refresh, 2000, first_activate);
+    wait_bank_command("PRECHARGE", first_activate, 2000, precharge);
+    wait_bank_command("ACTIVATE", first_activate, 2000, second_activate);
+    need(first_activate > refresh && precharge > first_activate && second_activate > precharge,
+         "activate test: ACTIVATE, PRECHARGE and ACTIVATE of bank 0 not seen in order");
+    need(u_sdram.refreshes == refreshes, "activate test: AUTO REFRESH between the two reads");
+    drain();
+  endtask
+
+  task automatic test_activate_trc();
+    reg_set_t r;
+    int trc_values [3] = '{14, 23, 12};
+    longint first_activate;
+    longint precharge;
+    longint second_activate;
+    longint allowed;
+    r = fast_regs();
+    r.timing1 = make_timing1(10, 300);
+    plain_traffic();
+    bring_up(1, r);
+    foreach (trc_values[i]) begin
+      r.timing0 = make_timing0(3, 1, 1, 1, trc_values[i], 1, 1);
+      apply_config(r);
+      activate_pair(r, first_activate, precharge, second_activate);
+      $display("activate test: tRC %0d, second ACTIVATE %0d cycles after the first", trc_values[i],
+               second_activate - first_activate);
+      need(second_activate - first_activate == trc_values[i],
+           $sformatf("activate test: ACTIVATE waiting for tRC %0d came %0d cycles after the first", trc_values[i],
+                     second_activate - first_activate));
+    end
+
+    r.timing0 = make_timing0(3, 1, 1, 20, 21, 1, 1);
+    apply_config(r);
+    activate_pair(r, first_activate, precharge, second_activate);
+    allowed = precharge + t_rp(r);
+    if (first_activate + t_rc(r) > allowed)
+      allowed = first_activate + t_rc(r);
+    $display("activate test: tRAS %0d, PRECHARGE %0d cycles after the ACTIVATE, next ACTIVATE %0d cycles after it",
+             t_ras(r), precharge - first_activate, second_activate - first_activate);
+    need(precharge - first_activate >= t_ras(r) && precharge - first_activate <= t_ras(r) + 2,
+         $sformatf("activate test: PRECHARGE waiting for tRAS %0d came %0d cycles after the ACTIVATE", t_ras(r),
+                   precharge - first_activate));
+    need(second_activate == allowed,
+         $sformatf("activate test: ACTIVATE %0d cycles after the PRECHARGE, tRP and tRC give %0d",
+                   second_activate - precharge, allowed - precharge));
   endtask
 
   // RUN CONTROL
