@@ -83,7 +83,7 @@
       "+test=me_edges,response_queue +seed=1",
       "+test=apply,apply_binding +seed=1",
       "+test=core_reset +seed=1",
-      "+test=mem_reset +seed=1",
+      "+test=mem_reset,mc_ring_reset +seed=1",
       "+test=cfg_reset,buffer_full,busy_clear +seed=1",
       "+test=reset_sweep,dropped +seed=1",
       "+test=hold_overlap +seed=1",

@@ -891,6 +891,15 @@ module adrastea_mif_tb;
   bit burst_error = 0;
   longint mc_last_done [int];            // cycle of each request's last beat
 
+  typedef struct packed {
+    int request;
+    int unsigned key;
+    logic error;
+  } mc_burst_record_t;
+
+  bit mc_burst_logging = 0;
+  mc_burst_record_t mc_burst_log [$];    // bursts as they return, while logging
+
   function automatic void mc_accept(rect_t rect);
     int unsigned keys [$];
     int unsigned keys_old [$];
@@ -953,6 +962,8 @@ module adrastea_mif_tb;
            $sformatf("MC data of request %0d beat %0d (burst 0x%06h): got %h expected %h", e.request, e.beat,
                      e.key, mc_rsp_data, latest_burst(e.key)[64*e.beat +: 64]));
     end
+    if (mc_burst_logging && e.beat == 3)
+      mc_burst_log.push_back('{request: e.request, key: e.key, error: mc_rsp_error});
     if (e.last) begin
       mc_last_done[e.request] = core_cyc;
       mc_may_error.delete(e.request);
@@ -2818,6 +2829,7 @@ module adrastea_mif_tb;
         "apply_binding":    test_apply_binding();
         "write_stream":     test_write_stream();
         "activate_trc":     test_activate_trc();
+        "mc_ring_reset":    test_mc_ring_reset();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -4103,6 +4115,90 @@ module adrastea_mif_tb;
     need(second_activate == allowed,
          $sformatf("activate test: ACTIVATE %0d cycles after the PRECHARGE, tRP and tRC give %0d",
                    second_activate - precharge, allowed - precharge));
+  endtask
+
+  // MC RING FULL AT A MEM RESET
+  // With mc_rsp_ready low, a request of 128 bursts fills the MC ring and the rest of it waits in
+  // the mapper, with one more request queued behind it. A burst that returns with data must have
+  // been read from the SDRAM before mem_rst_n fell, and every other burst of both requests, up to
+  // mc_rsp_last, must be an error.
+  task automatic test_mc_ring_reset();
+    rect_t big;
+    rect_t behind;
+    int requests;
+    int reads;
+    int n;
+    int data_bursts;
+    int error_bursts;
+    int late;
+    int read_at_fall [int unsigned];
+    plain_traffic();
+    bring_up(1, fast_regs());
+    u_sdram.read_count.delete();
+    big = '0;
+    big.frame = 2'd3;
+    big.mbx = 7'd4;
+    big.mby = 6'd11;
+    big.cols = 2'd3;
+    big.pairs = 5'd31;
+    behind = '0;
+    behind.frame = 2'd3;
+    behind.plane = 1'b1;
+    behind.mbx = 7'd30;
+    behind.mby = 6'd20;
+    behind.cols = 2'd1;
+    behind.pairs = 5'd1;
+    mc_rsp_ready_pct = 0;
+    requests = mc_requests;
+    push_mc(big);
+    push_mc(behind);
+    while (mc_requests < requests + 2) @(posedge core_clk);
+
+    // the ring is full once the READs stop
+    n = 0;
+    do begin
+      reads = u_sdram.reads;
+      wait_cycles(200);
+      n++;
+    end while (u_sdram.reads != reads && n < 50);
+    need(u_sdram.reads == reads, "MC ring test: READs did not stop with mc_rsp_ready low");
+    read_at_fall = u_sdram.read_count;
+    reads = 0;
+    foreach (read_at_fall[key])
+      reads += read_at_fall[key];
+    mc_burst_log.delete();
+    mc_burst_logging = 1;
+    mem_reset_pulse(16);
+    wait_sdram_ready(5000);
+    wait_cycles(100);
+    mc_rsp_ready_pct = 100;
+    drain();
+    mc_burst_logging = 0;
+
+    data_bursts = 0;
+    error_bursts = 0;
+    late = 0;
+    foreach (mc_burst_log[i]) begin
+      if (mc_burst_log[i].request < requests)
+        continue;
+      if (mc_burst_log[i].error) begin
+        error_bursts++;
+      end else begin
+        data_bursts++;
+        if (!read_at_fall.exists(mc_burst_log[i].key))
+          late++;
+      end
+    end
+    $display("MC ring test: %0d READs before mem_rst_n fell, %0d bursts with data, %0d with mc_rsp_error",
+             reads, data_bursts, error_bursts);
+    need(data_bursts + error_bursts == 132, $sformatf("MC ring test: %0d bursts returned, 132 expected",
+                                                       data_bursts + error_bursts));
+    need(late == 0, $sformatf("MC ring test: %0d bursts returned with data that were read only after mem_rst_n fell",
+                              late));
+    need(error_bursts >= 132 - reads, $sformatf("MC ring test: %0d error bursts, at least %0d had not been read",
+                                                error_bursts, 132 - reads));
+    random_mc(4);
+    drain();
   endtask
 
   // RUN CONTROL
