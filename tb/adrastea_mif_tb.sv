@@ -2830,6 +2830,7 @@ module adrastea_mif_tb;
         "write_stream":     test_write_stream();
         "activate_trc":     test_activate_trc();
         "mc_ring_reset":    test_mc_ring_reset();
+        "apply_stream":     test_apply_stream();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -4200,6 +4201,99 @@ module adrastea_mif_tb;
     random_mc(4);
     drain();
   endtask
+
+  // APPLIES IN A ROW
+  // APPLY is written again and again with the same registers, first every few cfg_clk cycles with
+  // traffic, then back to back with a long tRP. Every mode load must be followed by its AUTO
+  // REFRESH, which the SDRAM model checks, and the refresh interval must hold throughout.
+  task automatic apply_burst(realtime length, int most_gap);
+    logic [1:0] resp;
+    realtime stop;
+    logic [31:0] status;
+    int n;
+    int loads;
+    bit bursting;
+    stop = $realtime + length;
+    bursting = 1;
+
+    // Every mode load up to the quiet end is taken as an apply's, since all of them carry the same
+    // set. A reload may still follow once APPLY_PENDING reads 0.
+    fork
+      while (bursting) begin
+        u_sdram.apply_pending = 1;
+        @(negedge mem_clk);
+      end
+      begin
+        while ($realtime < stop) begin
+          apply_outstanding = 0;
+          axi_write(ADDR_CTRL, 32'h1, 4'hF, resp, 0, 0);
+          need(resp == RESP_OKAY, $sformatf("write of CTRL answered %b", resp));
+          if (most_gap > 0)
+            cfg_wait($urandom_range(most_gap));
+        end
+
+        n = 0;
+        do begin
+          reg_read(ADDR_STATUS, status);
+          n++;
+        end while (status[0] && n < 1000);
+        need(!status[0], "apply stream: APPLY_PENDING stayed 1");
+        n = 0;
+        do begin
+          loads = u_sdram.mode_loads;
+          repeat (300) @(posedge mem_clk);
+          n++;
+        end while (u_sdram.mode_loads != loads && n < 20);
+        bursting = 0;
+      end
+    join
+    u_sdram.apply_pending = 0;
+    apply_window = 0;
+    apply_outstanding = 0;
+  endtask
+
+  task automatic test_apply_stream();
+    reg_set_t r;
+    int refreshes;
+    int mode_loads;
+    longint start;
+    int least;
+    r = fast_regs();
+    r.timing0 = make_timing0(3, 3, 5, 7, 10, 2, 2);
+    r.timing1 = make_timing1(10, 300);
+    plain_traffic();
+    bring_up(1, r);
+
+    mode_loads = u_sdram.mode_loads;
+    fork
+      random_traffic(12, 8, 2);
+      apply_burst(25us, 4);
+    join
+    drain();
+    need(u_sdram.mode_loads - mode_loads >= 4,
+         $sformatf("apply stream: %0d mode loads with traffic", u_sdram.mode_loads - mode_loads));
+
+    r.timing0 = make_timing0(3, 3, 15, 7, 16, 2, 2);
+    apply_config(r);
+    mode_loads = u_sdram.mode_loads;
+    refreshes = u_sdram.refreshes;
+    start = u_sdram.cycle;
+    apply_burst(15us, 0);
+    least = int'((u_sdram.cycle - start) / longint'(refresh_allowed_cycles(r) + t_rp(r) + 1));
+    $display("apply stream: %0d mode loads and %0d refreshes in %0d mem_clk cycles of back-to-back applies",
+             u_sdram.mode_loads - mode_loads, u_sdram.refreshes - refreshes, u_sdram.cycle - start);
+    need(u_sdram.refreshes - refreshes >= least,
+         $sformatf("apply stream: %0d refreshes in %0d cycles, at least %0d expected", u_sdram.refreshes - refreshes,
+                   u_sdram.cycle - start, least));
+    need(u_sdram.mode_loads - mode_loads >= 10,
+         $sformatf("apply stream: %0d mode loads back to back", u_sdram.mode_loads - mode_loads));
+    random_traffic(4, 4, 1);
+    drain();
+  endtask
+
+  function automatic int refresh_allowed_cycles(reg_set_t r);
+    return int'(u_sdram.refresh_allowed(r));
+  endfunction
 
   // RUN CONTROL
   bit finished = 0;

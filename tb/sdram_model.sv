@@ -88,6 +88,7 @@ module sdram_model
   bit refresh_overdue = 0;
   int refresh_late_max = 0;            // cycles beyond tREFI, over the run
   bit command_since_ref = 1;           // a command other than AUTO REFRESH since the last one
+  bit refresh_after_mode = 0;          // an apply's mode load waits for its AUTO REFRESH
   int idle_refreshes = 0;              // refresh intervals with nothing else in them
   int powerup_refreshes = 0;
   longint powerup_precharge = NEVER;   // PRECHARGE all of the last power-up sequence
@@ -174,6 +175,7 @@ module sdram_model
     last_ref = NEVER;
     last_lmr = NEVER;
     command_since_ref = 1;
+    refresh_after_mode = 0;
   endfunction
 
   function automatic bit all_closed();
@@ -399,6 +401,10 @@ module sdram_model
       if (cke && state != S_RESET && command != CMD_NOP) begin
         if (command != CMD_REF)
           command_since_ref = 1;
+        if (state == S_READY && refresh_after_mode)
+          need(command == CMD_REF, $sformatf("%s after an apply's LOAD MODE REGISTER, AUTO REFRESH expected first",
+                                             command_name(command)));
+        refresh_after_mode = 0;
         case (state)
           S_WAIT: begin
             // The power-up wait tells which set the mem domain took, and every later check uses that set.
@@ -463,6 +469,7 @@ module sdram_model
                 refresh_limit = refresh_allowed(ref_set) + longint'(t_rp(holding) + 1);
                 active = holding;
                 apply_pending = 0;
+                refresh_after_mode = 1;
               end
               default: fail($sformatf("command code %b is not a listed command", command));
             endcase
