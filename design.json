@@ -84,7 +84,7 @@
       "+test=apply,apply_binding +seed=1",
       "+test=core_reset,apply_stream +seed=1",
       "+test=mem_reset,mc_ring_reset +seed=1",
-      "+test=cfg_reset,buffer_full,busy_clear +seed=1",
+      "+test=cfg_reset,buffer_full,busy_clear,cfg_reset_apply +seed=1",
       "+test=reset_sweep,dropped +seed=1",
       "+test=hold_overlap +seed=1",
       "+test=starvation,miss_behind_hits,refresh_timing,refresh_apply,activate_trc +seed=1",

@@ -430,6 +430,8 @@ module adrastea_mif_tb;
   int axi_ready_pct = 100;
   int axi_lag_max = 0;
   int axi_accesses = 0;
+  real axi_b_time = 0.0;                 // core_clk edge of the last B transfer
+  int axi_b_count = 0;
 
   task automatic cfg_wait(int count = 1);
     repeat (count) begin
@@ -497,6 +499,8 @@ module adrastea_mif_tb;
             fail("AXI B response before the write address and data");
           if (axi_bvalid && axi_bready && aw_done && w_done) begin
             axi_write_resp[axi_write_done] = axi_bresp;
+            axi_b_time = $realtime;
+            axi_b_count++;
             done = 1;
           end
           if (axi_awvalid && axi_awready) aw_done = 1;
@@ -2831,6 +2835,7 @@ module adrastea_mif_tb;
         "activate_trc":     test_activate_trc();
         "mc_ring_reset":    test_mc_ring_reset();
         "apply_stream":     test_apply_stream();
+        "cfg_reset_apply":  test_cfg_reset_apply();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -4294,6 +4299,87 @@ module adrastea_mif_tb;
   function automatic int refresh_allowed_cycles(reg_set_t r);
     return int'(u_sdram.refresh_allowed(r));
   endfunction
+
+  // CFG RESET RIGHT AFTER AN APPLY
+  // cfg_rst_n falls at a sweep of small offsets after the B transfer of the APPLY write. The apply
+  // must still load the written set whole: the mode register and timing on the mem side, the base
+  // rows and frame width in the mapper. The sets alternate, so a lost apply and one completed with
+  // reset values both show.
+  function automatic reg_set_t cfg_apply_regs(int which);
+    reg_set_t r;
+    r = fast_regs();
+    r.timing0 = which == 0 ? make_timing0(2, 5, 5, 11, 16, 3, 4) : make_timing0(2, 4, 6, 12, 18, 4, 3);
+    r.timing1 = make_timing1(which == 0 ? 13 : 15, 600);
+    r.frame = make_frame(which == 0 ? 46 : 60, 40);
+    for (int f = 0; f < 4; f++) begin
+      r.luma[f] = 32'(1100 + 1000 * which + 300 * f);
+      r.chroma[f] = 32'(1469 + 1000 * which + 300 * f - 600);
+    end
+    return r;
+  endfunction
+
+  task automatic test_cfg_reset_apply();
+    reg_set_t r;
+    rect_t rects [3];
+    int unsigned keys [$];
+    int earlier_reads [int unsigned];
+    int missing;
+    int b_count;
+    real offset;
+    logic [1:0] resp;
+    plain_traffic();
+    bring_up(1, fast_regs());
+    rects = '{default: '0};
+    rects[0].frame = 2'd2;
+    rects[0].plane = 1'b1;
+    rects[0].mbx = 7'd24;
+    rects[0].mby = 6'd36;
+    rects[1].mbx = 7'd50;
+    rects[1].mby = 6'd20;
+    rects[1].cols = 2'd1;
+    rects[2].frame = 2'd3;
+    rects[2].plane = 1'b1;
+    rects[2].mbx = 7'd37;
+    rects[2].mby = 6'd30;
+    for (int k = 0; k < 9; k++) begin
+      r = cfg_apply_regs(k % 2);
+      write_registers(r);
+      offset = k < 4 ? 0.4 + 0.9 * k : 0.4 + 0.5 * (k - 3) * core_period_ns;
+      b_count = axi_b_count;
+      fork
+        axi_write(ADDR_CTRL, 32'h1, 4'hF, resp, 0, 0);
+        begin
+          wait (axi_b_count > b_count);
+          #((offset - 0.37) * 1ns);
+          cfg_reset_pulse(16);
+        end
+      join
+      need(resp == RESP_OKAY, $sformatf("write of CTRL answered %b", resp));
+      wait_apply_done();
+      need(u_sdram.mode_cl == cas_latency(r),
+           $sformatf("cfg reset %0.2f ns after the APPLY response: mode register loaded CAS latency %0d, %0d written",
+                     offset, u_sdram.mode_cl, cas_latency(r)));
+      check_all_registers();
+
+      earlier_reads = u_sdram.read_count;
+      foreach (rects[i])
+        push_mc(rects[i]);
+      drain();
+      missing = 0;
+      foreach (rects[i]) begin
+        rect_keys(r, rects[i], keys);
+        foreach (keys[j])
+          if (!u_sdram.read_count.exists(keys[j]) ||
+              u_sdram.read_count[keys[j]] <= (earlier_reads.exists(keys[j]) ? earlier_reads[keys[j]] : 0))
+            missing++;
+      end
+      need(missing == 0,
+           $sformatf("cfg reset %0.2f ns after the APPLY response: %0d MC bursts not read at the rows of the written set",
+                     offset, missing));
+      random_traffic(2, 2, 0);
+      drain();
+    end
+  endtask
 
   // RUN CONTROL
   bit finished = 0;
