@@ -312,11 +312,13 @@ module scheduler
   assign precharge_period = 5'(timing.trp) - 5'd1;
   assign read_write = timing.cl3 ? 4'd11 : 4'd10;
 
+  // A timer that a command reloads with a second rule keeps counting down in that cycle too, so
+  // the running count enters the larger-of as one less.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_precharge[b] = precharge_count[b] > 5'd7 ? precharge_count[b] : 5'd7;
-      write_precharge[b] = precharge_count[b] > write_recovery ? precharge_count[b] : write_recovery;
-      precharge_activate[b] = activate_count[b] > precharge_period ? activate_count[b] : precharge_period;
+      read_precharge[b] = precharge_count[b] > 5'd8 ? precharge_count[b] - 5'd1 : 5'd7;
+      write_precharge[b] = precharge_count[b] > write_recovery + 5'd1 ? precharge_count[b] - 5'd1 : write_recovery;
+      precharge_activate[b] = activate_count[b] > 5'(timing.trp) ? activate_count[b] - 5'd1 : precharge_period;
     end
   end
 
