@@ -232,19 +232,20 @@ module sdram_ctrl
         end
 
         CLOSING: begin
-          // A mode load is followed by a refresh at once, so that a shorter tREFI holds from the
-          // first refresh on. The refresh waits for the new tRP after the mode load, because the
-          // closing precharges were timed with the old one.
+          // A mode load clears the refresh count, so its refresh follows at once and a shorter tREFI
+          // holds from the first refresh on. The refresh waits for the new tRP after the mode load,
+          // because the closing precharges were timed with the old one. A due refresh goes ahead of
+          // a mode load, so another apply that arrives within that wait cannot hold it off.
           if (waited && banks_closed) begin
-            if (config_stale) begin
+            if (refresh_due) begin
+              maint_refresh <= 1'b1;
+              wait_count <= 16'(timing_trfc) - 16'd1;
+              refresh_count <= timing_trefi - 16'd1;
+            end else if (config_stale) begin
               maint_load_mode <= 1'b1;
               config_stale <= mem_cfg_new;
               refresh_count <= '0;
               wait_count <= mem_cfg.trp > 4'd1 ? 16'(mem_cfg.trp) : 16'd1;
-            end else if (refresh_due) begin
-              maint_refresh <= 1'b1;
-              wait_count <= 16'(timing_trfc) - 16'd1;
-              refresh_count <= timing_trefi - 16'd1;
             end else begin
               close_request <= 1'b0;
               state <= RUN;
