@@ -19,6 +19,7 @@ module addr_mapper
   input  logic [2:0]                mc_request_pair,
   input  logic [1:0]                mc_request_cols,
   input  logic [4:0]                mc_request_pairs,
+  input  logic                      mc_request_error,
 
   // RW REQUESTS
   input  logic                      rw_request_valid,
@@ -34,7 +35,8 @@ module addr_mapper
   // FILL REQUESTS
   input  logic                      fill_valid,
   output logic                      fill_ready,
-  input  logic [1:0]                fill_frame,
+  input  logic [ROW_BITS-1:0]       fill_row_base,
+  input  logic [3:0]                fill_row_stride,
   input  logic [6:0]                fill_mbx,
   input  logic [5:0]                fill_mby,
   input  logic [2:0]                fill_pair,
@@ -46,6 +48,7 @@ module addr_mapper
   output logic [ROW_BITS-1:0]       mc_burst_row,
   output logic [BURST_COL_BITS-1:0] mc_burst_col,
   output logic                      mc_burst_last,
+  output logic                      mc_burst_error,
   output logic                      rw_burst_valid,
   input  logic                      rw_burst_ready,
   output logic [1:0]                rw_burst_bank,
@@ -234,12 +237,35 @@ module addr_mapper
     assign burst[walker] = mapped;
   end
 
-  // Last burst of an MC request
+  // MC REQUEST END AND ERROR
+  // An MC request accepted before the ports closed for a mem reset gets error bursts, also those that
+  // wait in the walker until the ports have opened again.
+  logic closed;
+  logic mc_load;
+  logic mc_position_error;
+
+  assign closed  = ~(ports_open & cross_core_reset_n);
+  assign mc_load = request_valid[0] & request_ready[0];
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      mc_burst_last <= 1'b0;
+      mc_position_error <= 1'b0;
+    end else if (mc_load) begin
+      mc_position_error <= mc_request_error | closed;
+    end else if (closed) begin
+      mc_position_error <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      mc_burst_last  <= 1'b0;
+      mc_burst_error <= 1'b0;
     end else if (position_take[0]) begin
-      mc_burst_last <= position_last[0];
+      mc_burst_last  <= position_last[0];
+      mc_burst_error <= mc_position_error | closed;
+    end else if (closed) begin
+      mc_burst_error <= 1'b1;
     end
   end
 
@@ -254,7 +280,7 @@ module addr_mapper
 
   // FILL WALKER
 
-  // A fill request is one luma burst. Its stages are emptied by the crossing reset, because sw_fill
+  // A fill request is one luma burst, with the base row and stride of its window. Its stages are emptied by the crossing reset, because sw_fill
   // takes fill_lost as the loss of every burst it has requested and not fully received.
   logic                fill_position_valid;
   logic [ROW_BITS-1:0] fill_base;
@@ -299,8 +325,8 @@ module addr_mapper
       fill_position_pair  <= 3'd0;
     end else if (fill_valid) begin
       if (fill_ready) begin
-        fill_base           <= core_cfg.luma_base[fill_frame];
-        fill_stride         <= stride;
+        fill_base           <= fill_row_base;
+        fill_stride         <= fill_row_stride;
         fill_position_mbx   <= fill_mbx;
         fill_position_mby   <= fill_mby;
         fill_position_pair  <= fill_pair;

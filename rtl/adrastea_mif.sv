@@ -90,6 +90,8 @@ module adrastea_mif
   logic core_reset_n;
   logic mem_reset_n;
   logic cfg_reset_n;
+  logic register_reset_n;
+  logic apply_copy_due;
   logic hold_reset_n;
   logic hold_mem_reset_n;
   logic cross_core_reset_n;
@@ -115,13 +117,16 @@ module adrastea_mif
     .core_clk_root      (core_clk_root),
     .mem_clk_root       (mem_clk_root),
     .cfg_clk            (cfg_clk),
+    .cfg_phase          (cfg_phase),
     .core_rst_n         (core_rst_n),
     .mem_rst_n          (mem_rst_n),
     .cfg_rst_n          (cfg_rst_n),
     .test_mode          (test_mode),
+    .apply_copy_due     (apply_copy_due),
     .core_reset_n       (core_reset_n),
     .mem_reset_n        (mem_reset_n),
     .cfg_reset_n        (cfg_reset_n),
+    .register_reset_n   (register_reset_n),
     .hold_reset_n       (hold_reset_n),
     .hold_mem_reset_n   (hold_mem_reset_n),
     .cross_core_reset_n (cross_core_reset_n),
@@ -145,10 +150,14 @@ module adrastea_mif
   logic      mem_cfg_new;
   logic      sdram_ready;
   logic      drop_increment;
+  logic      core_cfg_waiting;
+  logic      mc_requests_ahead;
+  logic      rw_requests_ahead;
 
   axi_regs u_axi_regs (
     .cfg_clk           (cfg_clk),
     .cfg_reset_n       (cfg_reset_n),
+    .register_reset_n  (register_reset_n),
     .scan_en           (scan_en),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
@@ -184,6 +193,7 @@ module adrastea_mif
     .register_mem_cfg  (register_mem_cfg),
     .register_core_cfg (register_core_cfg),
     .apply_pending     (apply_pending),
+    .apply_copy_due    (apply_copy_due),
     .mem_clk_root      (mem_clk_root),
     .mem_reset_n       (mem_reset_n),
     .hold_mem_reset_n  (hold_mem_reset_n),
@@ -193,7 +203,9 @@ module adrastea_mif
     .core_clk_root     (core_clk_root),
     .core_reset_n      (core_reset_n),
     .ports_open        (ports_open),
-    .core_cfg          (core_cfg)
+    .requests_ahead    (mc_requests_ahead | rw_requests_ahead),
+    .core_cfg          (core_cfg),
+    .core_cfg_waiting  (core_cfg_waiting)
   );
 
   // CROSSING
@@ -417,6 +429,7 @@ module adrastea_mif
   logic [2:0]                mc_request_pair;
   logic [1:0]                mc_request_cols;
   logic [4:0]                mc_request_pairs;
+  logic                      mc_request_error;
   logic                      mc_beat_valid;
   logic [63:0]               mc_beat_data;
   logic                      mc_beat_last;
@@ -443,6 +456,8 @@ module adrastea_mif
     .cross_core_reset_n (cross_core_reset_n),
     .cross_core_block   (cross_core_block),
     .ports_open         (ports_open),
+    .core_cfg_waiting   (core_cfg_waiting),
+    .mc_requests_ahead  (mc_requests_ahead),
     .mc_req_valid       (mc_req_valid),
     .mc_req_ready       (mc_req_ready),
     .mc_req_frame       (mc_req_frame),
@@ -466,6 +481,7 @@ module adrastea_mif
     .mc_request_pair    (mc_request_pair),
     .mc_request_cols    (mc_request_cols),
     .mc_request_pairs   (mc_request_pairs),
+    .mc_request_error   (mc_request_error),
     .mc_beat_valid      (mc_beat_valid),
     .mc_beat_data       (mc_beat_data),
     .mc_beat_last       (mc_beat_last),
@@ -480,6 +496,8 @@ module adrastea_mif
     .cross_core_reset_n  (cross_core_reset_n),
     .cross_core_block    (cross_core_block),
     .ports_open          (ports_open),
+    .core_cfg_waiting    (core_cfg_waiting),
+    .rw_requests_ahead   (rw_requests_ahead),
     .rw_req_valid        (rw_req_valid),
     .rw_req_ready        (rw_req_ready),
     .rw_req_frame        (rw_req_frame),
@@ -510,7 +528,8 @@ module adrastea_mif
   // MAPPING AND ARBITRATION
   logic                      fill_valid;
   logic                      fill_ready;
-  logic [1:0]                fill_frame;
+  logic [ROW_BITS-1:0]       fill_row_base;
+  logic [3:0]                fill_row_stride;
   logic [6:0]                fill_mbx;
   logic [5:0]                fill_mby;
   logic [2:0]                fill_pair;
@@ -520,6 +539,7 @@ module adrastea_mif
   logic [ROW_BITS-1:0]       mc_burst_row;
   logic [BURST_COL_BITS-1:0] mc_burst_col;
   logic                      mc_burst_last;
+  logic                      mc_burst_error;
   logic                      rw_burst_valid;
   logic                      rw_burst_ready;
   logic [1:0]                rw_burst_bank;
@@ -541,7 +561,9 @@ module adrastea_mif
   logic                      wb_token_valid;
   logic                      wb_token_skip;
   logic [6:0]                wb_token_slot;
-  logic                      wb_write_pending;
+  logic [1:0]                read_waiting;
+  logic [1:0]                read_taken;
+  logic [1:0]                writes_ahead;
   logic                      wb_token_take;
 
   addr_mapper u_addr_mapper (
@@ -560,6 +582,7 @@ module adrastea_mif
     .mc_request_pair    (mc_request_pair),
     .mc_request_cols    (mc_request_cols),
     .mc_request_pairs   (mc_request_pairs),
+    .mc_request_error   (mc_request_error),
     .rw_request_valid   (rw_request_valid),
     .rw_request_ready   (rw_request_ready),
     .rw_request_frame   (rw_request_frame),
@@ -571,7 +594,8 @@ module adrastea_mif
     .rw_request_pairs   (rw_request_pairs),
     .fill_valid         (fill_valid),
     .fill_ready         (fill_ready),
-    .fill_frame         (fill_frame),
+    .fill_row_base      (fill_row_base),
+    .fill_row_stride    (fill_row_stride),
     .fill_mbx           (fill_mbx),
     .fill_mby           (fill_mby),
     .fill_pair          (fill_pair),
@@ -581,6 +605,7 @@ module adrastea_mif
     .mc_burst_row       (mc_burst_row),
     .mc_burst_col       (mc_burst_col),
     .mc_burst_last      (mc_burst_last),
+    .mc_burst_error     (mc_burst_error),
     .rw_burst_valid     (rw_burst_valid),
     .rw_burst_ready     (rw_burst_ready),
     .rw_burst_bank      (rw_burst_bank),
@@ -606,6 +631,7 @@ module adrastea_mif
     .mc_burst_row       (mc_burst_row),
     .mc_burst_col       (mc_burst_col),
     .mc_burst_last      (mc_burst_last),
+    .mc_burst_error     (mc_burst_error),
     .rw_burst_valid     (rw_burst_valid),
     .rw_burst_ready     (rw_burst_ready),
     .rw_burst_bank      (rw_burst_bank),
@@ -627,7 +653,9 @@ module adrastea_mif
     .wb_token_valid     (wb_token_valid),
     .wb_token_skip      (wb_token_skip),
     .wb_token_slot      (wb_token_slot),
-    .wb_write_pending   (wb_write_pending),
+    .read_waiting       (read_waiting),
+    .read_taken         (read_taken),
+    .writes_ahead       (writes_ahead),
     .wb_token_take      (wb_token_take),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
@@ -673,6 +701,7 @@ module adrastea_mif
     .clk                 (core_clk_root),
     .core_reset_n        (core_reset_n),
     .cross_core_reset_n  (cross_core_reset_n),
+    .cfg_reset_n         (cfg_reset_n),
     .scan_en             (scan_en),
     .cfg_phase           (cfg_phase),
     .rw_beat_valid       (rw_beat_valid),
@@ -688,7 +717,9 @@ module adrastea_mif
     .wb_token_valid      (wb_token_valid),
     .wb_token_skip       (wb_token_skip),
     .wb_token_slot       (wb_token_slot),
-    .wb_write_pending    (wb_write_pending),
+    .read_waiting        (read_waiting),
+    .read_taken          (read_taken),
+    .writes_ahead        (writes_ahead),
     .wb_token_take       (wb_token_take),
     .drop_increment      (drop_increment)
   );
@@ -765,7 +796,8 @@ module adrastea_mif
     .window_base        (window_base),
     .fill_valid         (fill_valid),
     .fill_ready         (fill_ready),
-    .fill_frame         (fill_frame),
+    .fill_row_base      (fill_row_base),
+    .fill_row_stride    (fill_row_stride),
     .fill_mbx           (fill_mbx),
     .fill_mby           (fill_mby),
     .fill_pair          (fill_pair),

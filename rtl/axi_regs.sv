@@ -4,6 +4,7 @@ module axi_regs
 (
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,
+  input  logic        register_reset_n,
   input  logic        scan_en,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -233,7 +234,7 @@ module axi_regs
   logic registers_load;
   logic registers_clk;
 
-  assign registers_load = write_now | ~cfg_reset_n;
+  assign registers_load = write_now | ~register_reset_n;
 
   clock_gate u_gate_registers (
     .clk         (cfg_clk),
@@ -242,8 +243,10 @@ module axi_regs
     .gated_clk   (registers_clk)
   );
 
-  always_ff @(posedge registers_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  // The configuration registers and the APPLY pulse have their own reset, which waits while an
+  // apply's copy is due, so that the copy takes every register as written.
+  always_ff @(posedge registers_clk or negedge register_reset_n) begin
+    if (!register_reset_n) begin
       register_mem_cfg <= MEM_CFG_RESET;
       register_core_cfg <= CORE_CFG_RESET;
     end else if (write_now) begin
@@ -278,8 +281,8 @@ module axi_regs
     end
   end
 
-  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always_ff @(posedge cfg_clk or negedge register_reset_n) begin
+    if (!register_reset_n) begin
       apply_write <= 1'b0;
     end else begin
       apply_write <= write_now & (write_index == CTRL) & write_strobe[0] & write_data[0];

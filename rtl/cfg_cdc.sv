@@ -9,6 +9,7 @@ module cfg_cdc
   input  mem_cfg_t  register_mem_cfg,
   input  core_cfg_t register_core_cfg,
   output logic      apply_pending,
+  output logic      apply_copy_due,
   input  logic      mem_clk_root,
   input  logic      mem_reset_n,
   input  logic      hold_mem_reset_n,
@@ -18,20 +19,24 @@ module cfg_cdc
   input  logic      core_clk_root,
   input  logic      core_reset_n,
   input  logic      ports_open,
-  output core_cfg_t core_cfg
+  input  logic      requests_ahead,
+  output core_cfg_t core_cfg,
+  output logic      core_cfg_waiting
 );
 
   // HANDSHAKE SIGNALS
   logic      request;        // cfg to mem toggle
   logic      acknowledge;    // mem to cfg toggle, follows request
   logic      ask;            // mem to cfg toggle, asks for the holding set after a mem reset
-  logic      core_load;
+  logic      core_request;   // cfg to core toggle, one for each apply
+  logic      core_acknowledge;
   mem_cfg_t  hold_mem_cfg;
   core_cfg_t hold_core_cfg;
 
   // CFG SIDE
   logic acknowledge_cfg;
   logic ask_cfg;
+  logic core_acknowledge_cfg;
   logic ask_seen;
   logic apply_started;
   logic idle;
@@ -45,7 +50,17 @@ module cfg_cdc
     .q       ({acknowledge_cfg, ask_cfg})
   );
 
+  // The core acknowledge is cleared by a core reset, which the apply state keeps, so it comes
+  // through a synchronizer although both sides run on core_clk edges.
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_core_to_cfg (
+    .clk     (cfg_clk),
+    .reset_n (hold_reset_n),
+    .d       (core_acknowledge),
+    .q       (core_acknowledge_cfg)
+  );
+
   assign idle = request == acknowledge_cfg;
+  assign apply_copy_due = apply_pending & ~apply_started;
   assign start_apply = apply_pending & ~apply_started & idle;
   assign answer_ask = (ask_cfg != ask_seen) & idle;
 
@@ -85,9 +100,11 @@ module cfg_cdc
     if (!hold_reset_n) begin
       request <= 1'b0;
       ask_seen <= 1'b0;
-      core_load <= 1'b0;
+      core_request <= 1'b0;
     end else begin
-      core_load <= start_apply;
+      if (start_apply) begin
+        core_request <= ~core_request;
+      end
       if (start_apply | answer_ask) begin
         request <= ~request;
         ask_seen <= ask_cfg;
@@ -105,7 +122,7 @@ module cfg_cdc
       apply_started <= 1'b0;
     end else if (start_apply) begin
       apply_started <= 1'b1;
-    end else if (apply_started & idle & ~core_load) begin
+    end else if (apply_started & idle & (core_acknowledge_cfg == core_request)) begin
       apply_pending <= 1'b0;
     end
   end
@@ -177,14 +194,17 @@ module cfg_cdc
   end
 
   // CORE SIDE
-  // cfg_clk is core_clk with pulses removed, so the holding set is read here on timed paths.
-  // The copy follows the holding set for as long as the client ports are closed after a reset.
-  // That lasts past the first cfg_clk edges, so a holding set that starts without a reset edge in
+  // cfg_clk is core_clk with pulses removed, so the holding set and the request toggle are read here
+  // on timed paths. A new copy waits until the requests that the ports held when it came have
+  // entered the walkers, because each of them keeps the configuration it was accepted with. The
+  // copy follows the holding set for as long as the client ports are closed after a reset. That
+  // lasts past the first cfg_clk edges, so a holding set that starts without a reset edge in
   // simulation is cleared before the mapper can use it.
   logic core_cfg_load;
   logic core_cfg_clk;
 
-  assign core_cfg_load = ~ports_open | core_load;
+  assign core_cfg_waiting = core_request != core_acknowledge;
+  assign core_cfg_load = ~ports_open | (core_cfg_waiting & ~requests_ahead);
 
   clock_gate u_gate_core_cfg (
     .clk         (core_clk_root),
@@ -196,8 +216,10 @@ module cfg_cdc
   always_ff @(posedge core_cfg_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_cfg <= CORE_CFG_RESET;
+      core_acknowledge <= 1'b0;
     end else if (core_cfg_load) begin
       core_cfg <= hold_core_cfg;
+      core_acknowledge <= core_request;
     end
   end
 

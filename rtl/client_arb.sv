@@ -16,6 +16,7 @@ module client_arb
   input  logic [ROW_BITS-1:0]       mc_burst_row,
   input  logic [BURST_COL_BITS-1:0] mc_burst_col,
   input  logic                      mc_burst_last,
+  input  logic                      mc_burst_error,
   input  logic                      rw_burst_valid,
   output logic                      rw_burst_ready,
   input  logic [1:0]                rw_burst_bank,
@@ -41,8 +42,10 @@ module client_arb
   input  logic                      wb_token_valid,
   input  logic                      wb_token_skip,
   input  logic [6:0]                wb_token_slot,
-  input  logic                      wb_write_pending,
   output logic                      wb_token_take,
+  output logic [1:0]                read_waiting,
+  output logic [1:0]                read_taken,
+  input  logic [1:0]                writes_ahead,
 
   // COMMANDS
   output logic                      cmd_valid,
@@ -52,8 +55,9 @@ module client_arb
 
   // SELECTION
 
-  // A complete write burst blocks reads even while the RW walker has not yet produced its address,
-  // so a read that reaches the arbiter after the write's last beat can never pass it.
+  // A read waits for every write burst whose data were complete when it arrived here, even while the
+  // RW walker has not yet produced that burst's address, so a read that reaches the arbiter after the
+  // write's last beat can never pass it. Writes completed later wait behind the read.
   logic command_valid;
   logic push_allowed;
   logic load;
@@ -61,25 +65,35 @@ module client_arb
   logic skip_go;
   logic mc_want;
   logic fill_want;
-  logic reads_allowed;
+  logic mc_error;
+  logic mc_clear;
+  logic fill_clear;
+  logic read_turn;
   logic mc_go;
   logic fill_go;
   logic mc_error_go;
   logic prefer_fill;
 
-  assign push_allowed  = ports_open & cross_core_reset_n & ~cross_core_block;
-  assign load          = push_allowed & (~command_valid | cmd_ready);
-  assign write_go      = load & wb_token_valid & ~wb_token_skip & rw_burst_valid;
-  assign skip_go       = wb_token_valid & wb_token_skip & rw_burst_valid;
-  assign mc_want       = mc_burst_valid & mc_slot_free;
-  assign fill_want     = fill_burst_valid & fill_slot_free;
-  assign reads_allowed = load & ~wb_write_pending;
-  assign mc_go         = reads_allowed & mc_want & (~fill_want | ~prefer_fill);
-  assign fill_go       = reads_allowed & fill_want & (~mc_want | prefer_fill);
+  assign push_allowed = ports_open & cross_core_reset_n & ~cross_core_block;
+  assign load         = push_allowed & (~command_valid | cmd_ready);
+  assign mc_want      = mc_burst_valid & mc_slot_free;
+  assign fill_want    = fill_burst_valid & fill_slot_free;
+  assign mc_error     = ~(ports_open & cross_core_reset_n) | mc_burst_error;
+  assign mc_clear     = mc_want & ~mc_error & ~writes_ahead[0];
+  assign fill_clear   = fill_want & ~writes_ahead[1];
+  assign read_turn    = mc_clear | fill_clear;
+  assign write_go     = load & wb_token_valid & ~wb_token_skip & rw_burst_valid & ~read_turn;
+  assign skip_go      = wb_token_valid & wb_token_skip & rw_burst_valid;
+  assign mc_go        = load & mc_clear & (~fill_clear | ~prefer_fill);
+  assign fill_go      = load & fill_clear & (~mc_clear | prefer_fill);
 
-  // MC bursts met while the crossing is down or not yet reopened get a slot that is already done
-  // with error and send no command, so accepted MC requests still end with mc_rsp_last.
-  assign mc_error_go = ~(ports_open & cross_core_reset_n) & mc_want;
+  assign read_waiting = {fill_want, mc_want & ~mc_error};
+  assign read_taken   = {fill_go, mc_go};
+
+  // MC bursts met while the crossing is down or not yet reopened, and every later burst of a request
+  // accepted before that, get a slot that is already done with error and send no command, so
+  // accepted MC requests still end with mc_rsp_last.
+  assign mc_error_go = mc_error & mc_want;
 
   assign mc_burst_ready    = mc_go | mc_error_go;
   assign rw_burst_ready    = write_go | skip_go;

@@ -6,6 +6,8 @@ module mc_port (
   input  logic        cross_core_reset_n,
   input  logic        cross_core_block,
   input  logic        ports_open,
+  input  logic        core_cfg_waiting,
+  output logic        mc_requests_ahead,
 
   // CLIENT PORT
   input  logic        mc_req_valid,
@@ -33,6 +35,7 @@ module mc_port (
   output logic [2:0]  mc_request_pair,
   output logic [1:0]  mc_request_cols,
   output logic [4:0]  mc_request_pairs,
+  output logic        mc_request_error,
 
   // BEATS FROM THE RRB DRAIN
   input  logic        mc_beat_valid,
@@ -100,12 +103,15 @@ module mc_port (
 
   // REQUEST QUEUE
   request_t   queue [2];
+  logic [1:0] queue_error;   // accepted before the ports closed for a mem reset
   logic       queue_head;
   logic [1:0] queue_count;
   logic       queue_pop;
   logic       queue_clk;
+  logic       closed;
 
   assign queue_pop = mc_request_valid & mc_request_ready;
+  assign closed    = ~(ports_open & cross_core_reset_n);
 
   clock_gate u_gate_queue (
     .clk         (clk),
@@ -134,6 +140,41 @@ module mc_port (
       queue_count <= queue_count + 2'(accepted) - 2'(queue_pop);
     end
   end
+
+  // Every request that waits here while the ports are closed was accepted before a mem reset, so all
+  // of its bursts end in error, also those mapped after the ports have opened again.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      queue_error <= 2'b00;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (accepted && 1'(queue_head ^ queue_count[0]) == 1'(entry)) begin
+          queue_error[entry] <= closed;
+        end else if (closed) begin
+          queue_error[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign mc_request_error = queue_error[queue_head];
+
+  // REQUESTS AHEAD OF A NEW CONFIGURATION
+  // While a new core copy waits, the count stops following the queue and falls with each request
+  // that enters the walker. Those requests were accepted with the old copy and are mapped with it.
+  logic [1:0] ahead_count;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ahead_count <= 2'd0;
+    end else if (!core_cfg_waiting) begin
+      ahead_count <= queue_count + 2'(accepted) - 2'(queue_pop);
+    end else if (queue_pop && ahead_count != 2'd0) begin
+      ahead_count <= ahead_count - 2'd1;
+    end
+  end
+
+  assign mc_requests_ahead = ahead_count != 2'd0;
 
   assign mc_request_valid = queue_count != 2'd0;
   assign mc_request_frame = queue[queue_head].frame;

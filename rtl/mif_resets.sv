@@ -3,13 +3,16 @@ module mif_resets (
   input  logic core_clk_root,
   input  logic mem_clk_root,
   input  logic cfg_clk,
+  input  logic cfg_phase,
   input  logic core_rst_n,
   input  logic mem_rst_n,
   input  logic cfg_rst_n,
   input  logic test_mode,
+  input  logic apply_copy_due,
   output logic core_reset_n,
   output logic mem_reset_n,
   output logic cfg_reset_n,
+  output logic register_reset_n,
   output logic hold_reset_n,
   output logic hold_mem_reset_n,
   output logic cross_core_reset_n,
@@ -34,12 +37,37 @@ module mif_resets (
     .reset_n_out (mem_reset_n)
   );
 
-  reset_sync u_cfg_sync (
-    .clk         (cfg_clk),
-    .reset_n     (cfg_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (cfg_reset_n)
+  // CFG RESETS
+  // The cfg reset is taken on core_clk, which runs through it where cfg_clk may stop, and it asserts
+  // and releases only at clock edges. An AXI register then never clears inside the setup window of
+  // the apply's copy, nor drop_increment inside that of DROPPED. While an apply's copy is due, the
+  // configuration registers keep their values until it is taken, and the AXI channels stay in reset
+  // until the registers have been cleared.
+  logic cfg_running;
+  logic clear_owed;
+  logic clear_request;
+  logic channels_q;
+  logic registers_q;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_cfg_level_sync (
+    .clk     (core_clk_root),
+    .reset_n (1'b1),
+    .d       (cfg_rst_n),
+    .q       (cfg_running)
   );
+
+  assign clear_request = ~cfg_running | clear_owed;
+
+  // Both resets are released only at a cfg_clk edge, so the registers see a clock edge while in
+  // reset, also in a simulation whose reset is held from power-up without a falling edge.
+  always_ff @(posedge core_clk_root) begin
+    clear_owed  <= clear_request & apply_copy_due;
+    channels_q  <= ~clear_request & (channels_q | cfg_phase);
+    registers_q <= ~(clear_request & ~apply_copy_due) & (registers_q | cfg_phase);
+  end
+
+  assign cfg_reset_n      = channels_q | test_mode;
+  assign register_reset_n = registers_q | test_mode;
 
   // HOLD RESETS
   // The holding set is cleared only while all three resets are low. The three raw levels are

@@ -6,6 +6,8 @@ module rw_port (
   input  logic        cross_core_reset_n,
   input  logic        cross_core_block,
   input  logic        ports_open,
+  input  logic        core_cfg_waiting,
+  output logic        rw_requests_ahead,
 
   // CLIENT PORT
   input  logic        rw_req_valid,
@@ -125,6 +127,23 @@ module rw_port (
       queue_count <= queue_count + 2'(request_accepted) - 2'(queue_pop);
     end
   end
+
+  // REQUESTS AHEAD OF A NEW CONFIGURATION
+  // While a new core copy waits, the count stops following the queue and falls with each request
+  // that enters the walker. Those requests were accepted with the old copy and are mapped with it.
+  logic [1:0] ahead_count;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ahead_count <= 2'd0;
+    end else if (!core_cfg_waiting) begin
+      ahead_count <= queue_count + 2'(request_accepted) - 2'(queue_pop);
+    end else if (queue_pop && ahead_count != 2'd0) begin
+      ahead_count <= ahead_count - 2'd1;
+    end
+  end
+
+  assign rw_requests_ahead = ahead_count != 2'd0;
 
   assign rw_request_valid = queue_count != 2'd0;
   assign rw_request_frame = queue[queue_head].frame;

@@ -17,7 +17,8 @@ module sw_fill
 
   output logic        fill_valid,
   input  logic        fill_ready,
-  output logic [1:0]  fill_frame,
+  output logic [ROW_BITS-1:0] fill_row_base,
+  output logic [3:0]  fill_row_stride,
   output logic [6:0]  fill_mbx,
   output logic [5:0]  fill_mby,
   output logic [2:0]  fill_pair,
@@ -42,7 +43,9 @@ module sw_fill
   localparam logic [4:0] LAST_BURST = 5'd23;
 
   // WINDOW STATE
-  logic [1:0]        frame;
+  // A window keeps the luma base row and frame size of its START for every fill, those of its
+  // ADVANCEs included, so an apply in between cannot mix two frames in one window.
+  logic [ROW_BITS-1:0] row_base;
   logic signed [7:0] left_column;     // mbx - 4
   logic signed [6:0] top_row;         // mby - 1
   logic [6:0]        frame_width;
@@ -62,14 +65,14 @@ module sw_fill
 
   always_ff @(posedge window_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      frame <= '0;
+      row_base <= '0;
       left_column <= '0;
       top_row <= '0;
       frame_width <= '0;
       frame_height <= '0;
     end else if (window_load) begin
       if (window_start) begin
-        frame <= start_frame;
+        row_base <= core_cfg.luma_base[start_frame];
         left_column <= $signed({1'b0, start_mbx}) - 8'sd4;
         top_row <= $signed({1'b0, start_mby}) - 7'sd1;
         frame_width <= core_cfg.mbw;
@@ -94,6 +97,9 @@ module sw_fill
 
   assign window_base = base;
 
+  assign fill_row_base   = row_base;
+  assign fill_row_stride = 4'((8'(frame_width) + 8'd15) >> 4);
+
   // REQUEST AND RETURN POINTERS
   logic [3:0] request_column;
   logic [4:0] request_burst;
@@ -102,7 +108,6 @@ module sw_fill
   logic [1:0] return_beat;
   logic [6:0] outstanding;    // requested bursts of this window not yet arrived
   logic [6:0] stale;          // requested bursts of an earlier window not yet arrived
-  logic       request_stale;  // the held request belongs to an earlier window
 
   // Out of reset there is no window to fetch, and READs before the first
   // START are taken with undefined data so that the port can open.
@@ -146,22 +151,16 @@ module sw_fill
                       & ~window_advance
                       & ~fill_lost;
 
+  // A request still held at a START or a loss is withdrawn, so a request
+  // never outlives its window and takes the window's base row and stride
+  // as they are. The loss rewinds the request pointers over it.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       fill_valid <= 1'b0;
-      request_stale <= 1'b0;
     end else if (request_load) begin
       fill_valid <= 1'b1;
-      request_stale <= 1'b0;
-    end else begin
-      if (request_transfer) begin
-        fill_valid <= 1'b0;
-      end
-      // A held request must still go out unchanged, and its data are then
-      // dropped like those of every other burst of the old window.
-      if (fill_valid && !fill_ready && (window_start || fill_lost)) begin
-        request_stale <= 1'b1;
-      end
+    end else if (request_transfer || window_start || fill_lost) begin
+      fill_valid <= 1'b0;
     end
   end
 
@@ -174,12 +173,10 @@ module sw_fill
 
   always_ff @(posedge request_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      fill_frame <= '0;
       fill_mbx <= '0;
       fill_mby <= '0;
       fill_pair <= '0;
     end else if (request_load) begin
-      fill_frame <= frame;
       fill_mbx <= request_mbx;
       fill_mby <= request_mby;
       fill_pair <= request_burst[2:0];
@@ -238,11 +235,7 @@ module sw_fill
     end
 
     if (request_transfer) begin
-      if (request_stale) begin
-        stale_next = stale_next + 7'd1;
-      end else begin
-        outstanding_next = outstanding_next + 7'd1;
-      end
+      outstanding_next = outstanding_next + 7'd1;
     end
 
     if (beat_transfer) begin

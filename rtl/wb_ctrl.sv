@@ -5,6 +5,7 @@ module wb_ctrl
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        cross_core_reset_n,
+  input  logic        cfg_reset_n,
   input  logic        scan_en,
   input  logic        cfg_phase,
 
@@ -28,8 +29,12 @@ module wb_ctrl
   output logic        wb_token_valid,
   output logic        wb_token_skip,
   output logic [6:0]  wb_token_slot,
-  output logic        wb_write_pending,
   input  logic        wb_token_take,
+
+  // READS WAITING AT THE ARBITER
+  input  logic [1:0]  read_waiting,     // MC, fill
+  input  logic [1:0]  read_taken,
+  output logic [1:0]  writes_ahead,
 
   // DROPPED COUNT
   output logic        drop_increment
@@ -95,6 +100,7 @@ module wb_ctrl
   // not sit ahead of the arbiter and the RW walker in the same cycle.
   logic [7:0] fill_slot_next;
   logic [7:0] command_slot_next;
+  logic       wb_write_pending;
   logic [9:0] skip_count_next;
 
   assign fill_slot_next    = crossing_reset ? fill_slot : fill_slot + 8'(last_beat);
@@ -135,6 +141,39 @@ module wb_ctrl
       skip_count       <= skip_count_next;
       wb_write_pending <= fill_slot_next != command_slot_next;
       wb_token_skip    <= skip_count_next != 10'd0;
+    end
+  end
+
+  // WRITES AHEAD OF A WAITING READ
+  // A read waits only for the write bursts that were complete when it reached the arbiter. Each read
+  // client keeps the fill pointer it found there, so a steady write stream cannot hold it back. The
+  // flags are registered from the next pointer values, as the token flags are.
+  logic [1:0]      mark_valid;
+  logic [1:0][7:0] mark;
+  logic [1:0]      mark_valid_next;
+  logic [1:0][7:0] mark_next;
+
+  always_comb begin
+    for (int client = 0; client < 2; client++) begin
+      mark_valid_next[client] = read_waiting[client] & ~read_taken[client] & ~crossing_reset;
+      mark_next[client]       = mark_valid[client] ? mark[client] : fill_slot_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      mark_valid   <= 2'b00;
+      mark         <= '0;
+      writes_ahead <= 2'b00;
+    end else begin
+      for (int client = 0; client < 2; client++) begin
+        mark_valid[client] <= mark_valid_next[client];
+        if (!mark_valid[client]) begin
+          mark[client] <= fill_slot_next;
+        end
+        writes_ahead[client] <= mark_valid_next[client] ? command_slot_next != mark_next[client]
+                                                       : fill_slot_next != command_slot_next;
+      end
     end
   end
 
@@ -241,13 +280,22 @@ module wb_ctrl
 
   always_ff @(posedge drop_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      drop_pending   <= 10'd0;
+      drop_pending <= 10'd0;
+    end else if (cfg_phase) begin
+      drop_pending <= drop_total - 10'(drop_total != 10'd0);
+    end else begin
+      drop_pending <= drop_total;
+    end
+  end
+
+  // drop_increment is on the cfg reset of DROPPED, because a core reset that cleared it between clock
+  // edges could pass a runt through DROPPED's gate. It takes the core side's count like the first
+  // flop of a synchronizer, and DROPPED samples it one cfg_clk cycle later.
+  always_ff @(posedge drop_clk or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
       drop_increment <= 1'b0;
     end else if (cfg_phase) begin
       drop_increment <= drop_total != 10'd0;
-      drop_pending   <= drop_total - 10'(drop_total != 10'd0);
-    end else begin
-      drop_pending   <= drop_total;
     end
   end
 
