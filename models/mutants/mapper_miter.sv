@@ -15,6 +15,7 @@ module mapper_miter
   input  logic [2:0]                mc_request_pair,
   input  logic [1:0]                mc_request_cols,
   input  logic [4:0]                mc_request_pairs,
+  input  logic                      mc_request_error,
   input  logic                      rw_request_valid,
   input  logic [1:0]                rw_request_frame,
   input  logic                      rw_request_plane,
@@ -24,7 +25,8 @@ module mapper_miter
   input  logic [1:0]                rw_request_cols,
   input  logic [4:0]                rw_request_pairs,
   input  logic                      fill_valid,
-  input  logic [1:0]                fill_frame,
+  input  logic [ROW_BITS-1:0]       fill_row_base,
+  input  logic [3:0]                fill_row_stride,
   input  logic [6:0]                fill_mbx,
   input  logic [5:0]                fill_mby,
   input  logic [2:0]                fill_pair,
@@ -42,6 +44,7 @@ module mapper_miter
     logic [ROW_BITS-1:0]       mc_burst_row;
     logic [BURST_COL_BITS-1:0] mc_burst_col;
     logic                      mc_burst_last;
+    logic                      mc_burst_error;
     logic                      rw_burst_valid;
     logic [1:0]                rw_burst_bank;
     logic [ROW_BITS-1:0]       rw_burst_row;
@@ -70,6 +73,7 @@ module mapper_miter
     .mc_request_pair    (mc_request_pair),
     .mc_request_cols    (mc_request_cols),
     .mc_request_pairs   (mc_request_pairs),
+    .mc_request_error   (mc_request_error),
     .rw_request_valid   (rw_request_valid),
     .rw_request_ready   (original.rw_request_ready),
     .rw_request_frame   (rw_request_frame),
@@ -81,7 +85,8 @@ module mapper_miter
     .rw_request_pairs   (rw_request_pairs),
     .fill_valid         (fill_valid),
     .fill_ready         (original.fill_ready),
-    .fill_frame         (fill_frame),
+    .fill_row_base      (fill_row_base),
+    .fill_row_stride    (fill_row_stride),
     .fill_mbx           (fill_mbx),
     .fill_mby           (fill_mby),
     .fill_pair          (fill_pair),
@@ -91,6 +96,7 @@ module mapper_miter
     .mc_burst_row       (original.mc_burst_row),
     .mc_burst_col       (original.mc_burst_col),
     .mc_burst_last      (original.mc_burst_last),
+    .mc_burst_error     (original.mc_burst_error),
     .rw_burst_valid     (original.rw_burst_valid),
     .rw_burst_ready     (rw_burst_ready),
     .rw_burst_bank      (original.rw_burst_bank),
@@ -118,6 +124,7 @@ module mapper_miter
     .mc_request_pair    (mc_request_pair),
     .mc_request_cols    (mc_request_cols),
     .mc_request_pairs   (mc_request_pairs),
+    .mc_request_error   (mc_request_error),
     .rw_request_valid   (rw_request_valid),
     .rw_request_ready   (mutant.rw_request_ready),
     .rw_request_frame   (rw_request_frame),
@@ -129,7 +136,8 @@ module mapper_miter
     .rw_request_pairs   (rw_request_pairs),
     .fill_valid         (fill_valid),
     .fill_ready         (mutant.fill_ready),
-    .fill_frame         (fill_frame),
+    .fill_row_base      (fill_row_base),
+    .fill_row_stride    (fill_row_stride),
     .fill_mbx           (fill_mbx),
     .fill_mby           (fill_mby),
     .fill_pair          (fill_pair),
@@ -139,6 +147,7 @@ module mapper_miter
     .mc_burst_row       (mutant.mc_burst_row),
     .mc_burst_col       (mutant.mc_burst_col),
     .mc_burst_last      (mutant.mc_burst_last),
+    .mc_burst_error     (mutant.mc_burst_error),
     .rw_burst_valid     (mutant.rw_burst_valid),
     .rw_burst_ready     (rw_burst_ready),
     .rw_burst_bank      (mutant.rw_burst_bank),

@@ -178,7 +178,6 @@ module wb_harness
   logic       wb_token_valid;
   logic       wb_token_skip;
   logic [6:0] wb_token_slot;
-  logic       wb_write_pending;
   logic       wb_token_take;
 
   assign wb_token_take = wb_token_valid & (ORDERED | token_choice);
@@ -187,6 +186,7 @@ module wb_harness
     .clk                 (core_clk),
     .core_reset_n        (core_reset_n),
     .cross_core_reset_n  (cross_core_reset_n),
+    .cfg_reset_n         (core_reset_n),
     .scan_en             (1'b0),
     .cfg_phase           (cfg_phase),
     .rw_beat_valid       (rw_beat_valid),
@@ -202,8 +202,10 @@ module wb_harness
     .wb_token_valid      (wb_token_valid),
     .wb_token_skip       (wb_token_skip),
     .wb_token_slot       (wb_token_slot),
-    .wb_write_pending    (wb_write_pending),
     .wb_token_take       (wb_token_take),
+    .read_waiting        (2'b00),
+    .read_taken          (2'b00),
+    .writes_ahead        (),
     .drop_increment      ()
   );
 
