@@ -55,17 +55,23 @@ Clocks and test
 
 cfg_clk is made inside the block by dropping every other core_clk pulse, so
 it runs at half the core_clk frequency, 66.67 MHz (15 ns) in the 133 MHz
-grade and 57.5 MHz (17.39 ns) in the 115 MHz grade. Its rising edges
-coincide with core_clk rising edges.
-``cfg_clk_phase`` is 1 in exactly every second core_clk cycle while the core
-domain is out of reset. The clock gate's enable is cleared through two
-synchronizer flops, so cfg_clk stops between whole pulses: cfg_clk and
-``cfg_clk_phase`` stop within three core_clk edges after core_rst_n falls,
-stay stopped and 0 for the rest of the core reset, and restart within three
-core_clk edges after core_rst_n rises. A core_clk master of
-the AXI port must change its AXI outputs and sample the block's AXI outputs
-only at the core_clk rising edge that ends a cycle in which
-``cfg_clk_phase`` was 1.
+grade and 57.5 MHz (17.39 ns) in the 115 MHz grade. Its rising edges coincide
+with core_clk rising edges. ``cfg_clk_phase`` is 1 in exactly every second
+core_clk cycle while the core domain is out of reset.
+
+The clock gate's enable is cleared through two synchronizer flops, so cfg_clk
+stops between whole pulses. cfg_clk and ``cfg_clk_phase`` stop within three
+core_clk edges after core_rst_n falls and stay stopped and 0 for the rest of
+the core reset. After core_rst_n rises, ``cfg_clk_phase`` rises at the third
+core_clk edge and the first cfg_clk rising edge is the fourth. These edge
+counts, and the closing of the client ports at a mem reset (see Resets), hold
+when the first core_clk edge after the reset edge samples it. A reset edge
+inside that edge's setup window, or a first synchronizer flop that goes
+metastable, adds one edge.
+
+A core_clk master of the AXI port must change its AXI outputs and sample the
+block's AXI outputs only at the core_clk rising edge that ends a cycle in
+which ``cfg_clk_phase`` was 1.
 
 Client ports
 ------------
@@ -144,7 +150,8 @@ pair by row pair from the top, and within a row pair macroblock column by
 column from the left. A request with ``cols = 1`` and ``pairs = 10`` is 22
 bursts. The block does not check coordinates against the frame size. A
 rectangle that leaves the frame is mapped by the same formulas and reads or
-writes whatever those addresses hold.
+writes whatever those addresses hold. Positions past mbx 127 or mby 63 are
+plain integers in the formulas and never wrap (mbx 128 is in group 32).
 
 ME search-window port
 ~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +211,8 @@ the last START stay.
 
 READ returns the 16 pixels ``(x, y)`` to ``(x+15, y)`` of the current window
 as one response. A READ with ``x`` above 128 or ``y`` above 47 gets one
-response with undefined data.
+response with undefined data, and so does a READ before the first START after
+a core reset.
 
 ``me_req_ready`` is 0 for at least the cycle after every accepted START or
 ADVANCE and stays 0 until every active column of the new window is in the
@@ -409,7 +417,8 @@ samples the commands (values from the applied ``TIMING0`` and ``TIMING1``):
      - tRRD
    * - tRP
      - PRECHARGE
-     - ACTIVATE or AUTO REFRESH
+     - ACTIVATE, same bank, and AUTO REFRESH or LOAD MODE REGISTER after
+       the PRECHARGE of any bank
      - tRP
    * - read to precharge
      - READ
@@ -438,15 +447,16 @@ samples the commands (values from the applied ``TIMING0`` and ``TIMING1``):
 
 READ and WRITE go only to an open bank and ACTIVATE only to a closed one.
 AUTO REFRESH and LOAD MODE REGISTER are issued only with every bank closed.
-Two AUTO REFRESH commands are never more than ``tREFI + 1`` cycles apart
-once the power-up sequence has ended, except that a refresh may wait for the
-burst in progress and the precharges it needs, at most
-``16 + max(tRAS, 8 + tWR) + tRP`` cycles more (29 cycles at the reset
-values). The one cycle over ``tREFI`` is the cycle in which the sequencer
-leaves normal operation to close the banks, which it takes even when every
-bank is already closed, so a part's refresh interval should be programmed
-at least one cycle short of its own limit. A configuration reload also issues one AUTO REFRESH after the mode
-register is loaded, and the interval restarts there.
+Two AUTO REFRESH commands are never more than ``tREFI + 1`` cycles apart once
+the power-up sequence has ended, except that a refresh may wait for the burst
+in progress, the precharges it needs and tRC after the last ACTIVATE, at most
+``max(16 + max(tRAS, 8 + tWR) + tRP, tRC)`` cycles more (29 cycles at the
+reset values). The one cycle over ``tREFI`` is the cycle in which the
+sequencer leaves normal operation to close the banks, which it takes even
+when every bank is already closed, so a part's refresh interval should be
+programmed at least one cycle short of its own limit. A configuration reload
+also issues one AUTO REFRESH after the mode register is loaded, and the
+interval restarts there.
 
 The controller wastes no cycle on a command that waits for a single timing
 rule. When nothing else is queued and no refresh or apply is due, the device
@@ -456,19 +466,19 @@ least distance has passed. On the encoder's fetch pattern (the workload run of t
 the block moves one burst per at most 10 mem_clk cycles.
 
 Power-up sequence: after a mem reset the block holds ``sdram_cke`` at 0 and
-the command at NOP until the mem domain has an applied configuration. It
-then raises ``sdram_cke``, waits ``INIT.WAIT`` cycles with NOP, issues
-PRECHARGE all banks, eight AUTO REFRESH commands ``tRFC`` apart, and LOAD
-MODE REGISTER, then lowers ``sdram_dqm`` and accepts traffic. No other
-command comes between them, and the refresh interval starts at the last of
-the eight refreshes. An apply after the power-up sequence closes every open
-bank once the burst in progress ends, loads the mode register again and
-resumes.
-
-Release 1.2 raised the power-up refreshes from two to eight, because the
-board's SDRAM part asks for eight, and made the change in metal on its base
-layers. From release 2.0 the RTL in ``rtl/`` issues the eight AUTO REFRESH
-commands itself.
+the command at NOP until the mem domain has an applied configuration. The
+configuration reaches the mem domain on cfg_clk, so the sequence starts only
+once the core domain is also out of reset. The block then raises
+``sdram_cke`` and issues PRECHARGE all banks ``INIT.WAIT + 3`` cycles later,
+then eight AUTO REFRESH commands ``tRFC`` apart and LOAD MODE REGISTER, with
+no other command between them. ``sdram_dqm`` falls two cycles after the LOAD
+MODE REGISTER, before any other command, and the sequence ends there. The
+refresh interval starts at the last of the eight refreshes. An apply written
+during the sequence is loaded either by its LOAD MODE REGISTER or by a reload
+right after it. An apply after the power-up sequence closes every open bank
+once the burst in progress ends, loads the mode register again and resumes.
+Applies whose copies reach the mem domain before one such mode load are all
+served by that load, and only the last takes effect.
 
 Address map
 -----------
@@ -508,12 +518,13 @@ current one runs. Word ``w`` (0 to 7) of a burst holds bytes ``4w`` to
 AXI4-Lite registers
 -------------------
 
-The register block is an AXI4-Lite slave on cfg_clk with 12-bit addresses
-and 32-bit data. ``axi_wstrb`` selects the bytes written. Each channel takes
-one transfer at a time: a write needs both address and data and answers on
-B, a read answers on R. An unused address reads 0 and answers DECERR (11) on
-both channels; every other access answers OKAY (00). Registers and bits that
-are not listed read 0 and ignore writes.
+The register block is an AXI4-Lite slave on cfg_clk with 12-bit addresses and
+32-bit data. Address bits 1:0 are ignored, so an access acts on the register
+of its word address. ``axi_wstrb`` selects the bytes written. Each channel
+takes one transfer at a time: a write needs both address and data and answers
+on B, a read answers on R. An unused address reads 0 and answers DECERR (11)
+on both channels; every other access answers OKAY (00). Registers and bits
+that are not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +536,7 @@ are not listed read 0 and ignore writes.
      - reset value
    * - 0x000
      - CTRL
-     - W
+     - W, reads 0
      - 0 APPLY: writing 1 starts an apply, ignored while one is pending
      - 0
    * - 0x004
@@ -537,7 +548,8 @@ are not listed read 0 and ignore writes.
    * - 0x008
      - DROPPED
      - R, W clears
-     - 15:0 write bursts dropped by mem resets, saturating
+     - 15:0 write bursts dropped by mem resets, saturating. Any write
+       clears it, whatever its data and strobes
      - 0
    * - 0x010
      - TIMING0
@@ -571,13 +583,15 @@ are not listed read 0 and ignore writes.
      - 12:0 first row of the chroma plane of frame f
      - 256 f + 128
 
-Timing fields count mem_clk cycles and must be at least 1. The registers do
-not act until applied. An apply copies every register into a holding set and
-hands it to the core domain (base rows and frame size, used by the address
-mapper) and the mem domain (SDRAM timing and CAS latency). APPLY_PENDING is 1
-from the write of APPLY until both domains have loaded the copy. The first
-configuration after the three resets is the reset values, applied without a
-write of APPLY.
+Timing fields count mem_clk cycles and must be at least 1. tREFI must be at
+least tRFC, and INIT.WAIT at least ``max(tRFC, tRAS, 8 + tWR)``, so that the
+sequence after a mem reset keeps the rules of the commands issued before it.
+The registers do not act until applied. An apply copies every register into a
+holding set and hands it to the core domain (base rows and frame size, used
+by the address mapper) and the mem domain (SDRAM timing and CAS latency).
+APPLY_PENDING is 1 from the write of APPLY until both domains have loaded the
+copy. The first configuration after the three resets is the reset values,
+applied without a write of APPLY.
 
 Ordering
 --------
@@ -612,7 +626,9 @@ Where requests can meet on one address or resource, the outcome is this.
        client request accepted while APPLY_PENDING is 1 may be mapped with
        the old or the new base rows (order free), and the mapper changes
        bases only between requests. Requests accepted after APPLY_PENDING
-       has read 0 use the new ones
+       has read 0 use the new ones. A FRAME change may be applied only while
+       no client request is outstanding, and the search window needs a new
+       START after it
    * - START or ADVANCE against READ
      - a READ accepted before the START or ADVANCE reads the old window;
        READs cannot be accepted again until the new window is complete
@@ -672,19 +688,21 @@ applied before them, never a mixture, and a later apply completes.
        including ``mc_rsp_last``. Write bursts accepted on the data channel
        whose completion had not returned are dropped and counted in DROPPED,
        and so are the remaining bursts of a write request that was taking
-       data. The search window refetches the bursts that had not arrived,
-       after the power-up sequence, and the rest of the window stays valid.
-       After release the mem domain reloads the applied configuration and
-       runs the power-up sequence. The client ports close within four
-       core_clk cycles of mem_rst_n falling (no transfer at the fifth
-       core_clk rising edge after the fall or later, until the release). A
-       request accepted in those cycles is answered by the same rules as
-       one accepted before the fall. An MC request ends in error beats. A
-       write request whose data had started on the data channel when the
-       ports closed is dropped and counted from its first burst whose
-       completion had not returned, and one with no data accepted by then
-       keeps its place and is written after the release, like any write
-       request that had not yet started taking data. A write burst cut
+       data. A core reset that overlaps the mem reset may lose this count.
+       The search window refetches the bursts that had not arrived, after the
+       power-up sequence, and the rest of the window stays valid. After
+       release the mem domain reloads the applied configuration and runs the
+       power-up sequence. The request channels and the write data channel
+       close within four core_clk cycles of mem_rst_n falling (no transfer at
+       the fifth core_clk rising edge after the fall or later, until the
+       release). ME responses, and MC responses with their error beats, may
+       come during the reset. A request accepted in those cycles is answered
+       by the same rules as one accepted before the fall. An MC request ends
+       in error beats. A write request whose data had started on the data
+       channel when the ports closed is dropped and counted from its first
+       burst whose completion had not returned, and one with no data accepted
+       by then keeps its place and is written after the release, like any
+       write request that had not yet started taking data. A write burst cut
        short on the pins leaves that burst's SDRAM contents undefined until
        it is written again.
    * - cfg_rst_n
