@@ -590,8 +590,11 @@ The registers do not act until applied. An apply copies every register into a
 holding set and hands it to the core domain (base rows and frame size, used
 by the address mapper) and the mem domain (SDRAM timing and CAS latency).
 APPLY_PENDING is 1 from the write of APPLY until both domains have loaded the
-copy. The first configuration after the three resets is the reset values,
-applied without a write of APPLY.
+copy. The core domain loads it only once every client request accepted
+before the apply reached the core domain has started its mapping, so an MC
+request held behind ``mc_rsp_ready`` at 0 keeps APPLY_PENDING at 1. The first
+configuration after the three resets is the reset values, applied without a
+write of APPLY.
 
 Ordering
 --------
@@ -614,6 +617,10 @@ Where requests can meet on one address or resource, the outcome is this.
        the order is free
    * - search-window fill after a reconstruction write
      - as the MC read, counted from the START or ADVANCE that caused the fill
+   * - reads against a stream of writes
+     - a read burst (MC or fill) waits only for the write bursts whose data
+       were complete when it became ready to issue, so a write client sending
+       at full rate does not hold reads back
    * - MC read and search-window fill on one bank
      - the scheduler orders them; each client still receives its own data in
        its own request order
@@ -622,13 +629,15 @@ Where requests can meet on one address or resource, the outcome is this.
        closes the open banks and refreshes; queued commands wait
    * - apply against traffic
      - legal at any time. Queued and later commands use the new SDRAM timing
-       after the banks are closed and the mode register is reloaded. A
-       client request accepted while APPLY_PENDING is 1 may be mapped with
-       the old or the new base rows (order free), and the mapper changes
-       bases only between requests. Requests accepted after APPLY_PENDING
-       has read 0 use the new ones. A FRAME change may be applied only while
-       no client request is outstanding, and the search window needs a new
-       START after it
+       after the banks are closed and the mode register is reloaded. Every
+       client request is mapped with one set of base rows and frame size. An
+       MC or RW request uses the set in force when it was accepted, and a
+       search window's fills, including those that its later ADVANCEs cause,
+       use the luma base row and frame size in force at its START. A request
+       accepted while APPLY_PENDING is 1 may get either set, and one accepted
+       after APPLY_PENDING has read 0 gets the new set. A FRAME change may be
+       applied only while no client request is outstanding, and the search
+       window needs a new START after it
    * - START or ADVANCE against READ
      - a READ accepted before the START or ADVANCE reads the old window;
        READs cannot be accepted again until the new window is complete
@@ -649,11 +658,12 @@ cycle for the mode load.
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer
-in its own domain. The crossing between core_clk and mem_clk (both FIFOs,
-the command queue and the slot state of both buffers) is reset whenever
-core_rst_n or mem_rst_n is asserted. In the domain whose own reset is
-asserted the crossing reset asserts at once. In the other domain it is
+core_rst_n and mem_rst_n assert asynchronously and are released through a
+synchronizer in their own domain. cfg_rst_n is synchronized on core_clk and
+acts at core_clk edges. The crossing between core_clk and mem_clk (both
+FIFOs, the command queue and the slot state of both buffers) is reset
+whenever core_rst_n or mem_rst_n is asserted. In the domain whose own reset
+is asserted the crossing reset asserts at once. In the other domain it is
 asserted synchronously after that domain has stopped picking commands and
 closed its client ports, so no transfer is seen by one side only. The client
 ports reopen only after both sides have released the crossing.
@@ -662,10 +672,11 @@ The holding set of the last applied configuration is cleared to the reset
 values only when all three resets are asserted at once. Any single reset
 reloads its domain's applied copy from the holding set at release.
 
-mem_clk must run while any reset is asserted, because the three reset
-levels are sampled on it to decide a clear of the holding set. When all
-three resets overlap for at least 2 mem_clk cycles, the holding set is
-cleared. A shorter overlap either clears the whole holding set, as seen by
+mem_clk must run while any reset is asserted, because the three reset levels
+are sampled on it to decide a clear of the holding set. core_clk must run
+while cfg_rst_n is asserted, because the cfg reset is taken on its edges.
+When all three resets overlap for at least 2 mem_clk cycles, the holding set
+is cleared. A shorter overlap either clears the whole holding set, as seen by
 both the mem and the cfg side, or leaves all of it, so the applied
 configuration after the resets is either every reset value or every value
 applied before them, never a mixture, and a later apply completes.
@@ -706,8 +717,12 @@ applied before them, never a mixture, and a later apply completes.
        short on the pins leaves that burst's SDRAM contents undefined until
        it is written again.
    * - cfg_rst_n
-     - The AXI registers return to their reset values and the AXI channels
-       go idle. Every applied copy, the holding set and any apply in
+     - The AXI registers return to their reset values and the AXI channels go
+       idle two to three core_clk cycles after cfg_rst_n falls. While an
+       apply's copy is due (from the APPLY write until the holding set has
+       taken it), the configuration registers are cleared only once the copy
+       is taken, so a cfg reset after the B response of an APPLY write leaves
+       that apply whole. Every applied copy, the holding set and any apply in
        progress are kept. Traffic continues.
 
 The minimum reset lengths below cover the synchronizers, the crossing
@@ -724,7 +739,7 @@ cycles of the reset's own clock and are the same in both speed grades.
    * - mem_rst_n
      - 16 mem_clk cycles
    * - cfg_rst_n
-     - 8 cfg_clk cycles (16 core_clk cycles)
+     - 16 core_clk cycles (8 cfg_clk cycles)
 
 After a reset ends, the first transfer on a client port may be attempted in
 the next core_clk cycle: ready rises as soon as the port can take it. An AXI
