@@ -20,7 +20,7 @@ The clients are an ME search-window port with 128-bit responses, an MC read
 port and a reconstruction write port, both 64-bit. The address mapper turns a
 frame, a macroblock position and a rectangle into bursts of 32 bytes, each
 with its bank, row and column. Bursts cross to mem_clk as commands, wait in a
-16-entry queue (``QUEUE_DEPTH``, 12 to 24 accepted) and are issued by an
+14-entry queue (``QUEUE_DEPTH`` 14, 12 to 24 accepted) and are issued by an
 open-row scheduler that reorders for row hits, opens the next bank under the
 current burst and inserts refresh. Read data come back through the read-return
 buffers and are drained to each client in its own request order. The
