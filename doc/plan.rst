@@ -119,9 +119,11 @@ Write path
 The reconstruction port writes the four 64-bit beats of a burst into a
 write-buffer (WB) slot before the write command enters the FIFO, so the
 scheduler never waits for data. The slot is freed when its completion comes
-back. A complete write burst wins arbitration over reads, which gives the
+back. A read burst (MC or fill) waits at the arbiter only for the write
+bursts whose data were complete when it became ready to issue. This gives the
 ordering between a write and a later MC read that *Adrastea-MIF interface*
-states in its Ordering section.
+states in its Ordering section, and a write client sending at full rate does
+not hold reads back.
 
 Scheduler
 ~~~~~~~~~
@@ -180,7 +182,10 @@ holding set, and from there into the applied copies of the core domain (base
 rows and frame size for the mapper) and of the mem domain (SDRAM timing and
 CAS latency), with a request toggle and an acknowledge for each. The mapper
 and the mem side read only their applied copies. Every apply closes all
-banks and reloads the SDRAM mode register.
+banks and reloads the SDRAM mode register. Each request is mapped with the
+set in force when it was accepted (for a search window, at its START), and
+the core copy is loaded only once every request accepted before the apply
+has started its mapping.
 
 The holding set is cleared to the reset values only when all three resets
 are asserted together. The three raw levels go through one two-flop
@@ -194,18 +199,23 @@ mem_clk edge then samples all three levels low with margin. At the release of an
 its applied copy from the holding set, so a mem reset never loads values
 that software did not apply, and a core reset gives the mapper back the
 applied bases. An apply is sent from the holding set, and its toggles are
-not cleared by cfg_rst_n alone, so a cfg reset during an apply cannot mix new
-and default settings.
+not cleared by cfg_rst_n alone. While an apply's copy is due, from the APPLY
+write until the holding set has taken it, a cfg reset clears the
+configuration registers only after the copy, so it cannot mix new and
+default settings.
 
 Resets
 ~~~~~~
 
-Each of core_rst_n, mem_rst_n and cfg_rst_n asserts asynchronously and is
-released through a two-flop synchronizer in its own domain. The cfg_clk
-enable register and ``cfg_clk_phase`` are core_clk registers. They are
-cleared synchronously from core_rst_n through two plain synchronizer flops,
-so that a core reset ends cfg_clk between whole pulses, and they never see
-cfg_rst_n, so a cfg reset cannot stop the clock its own synchronizer needs.
+core_rst_n and mem_rst_n assert asynchronously and are released through a
+two-flop synchronizer in their own domain. cfg_rst_n is synchronized on
+core_clk, which must run while it is asserted, and clears the AXI registers
+and channels at a core_clk edge, so the clear is timed against every flop
+that reads those registers. The cfg_clk enable register and ``cfg_clk_phase``
+are core_clk registers. They are cleared synchronously from core_rst_n
+through two plain synchronizer flops, so that a core reset ends cfg_clk
+between whole pulses, and they never see cfg_rst_n, so a cfg reset never
+stops cfg_clk.
 
 The crossing (both FIFOs, the command queue and the slot state of both
 buffers) has its own reset in each domain. In the domain whose reset is
@@ -223,9 +233,12 @@ client ports reopen only after the core side has seen the mem side release.
 
 After a mem reset, every accepted MC burst that has not been delivered is
 answered with error beats up to ``mc_rsp_last``, in request order, and every
-write whose completion had not returned is counted in DROPPED. Some of the
-counted writes may already be in the SDRAM. sw_fill requests the missing
-bursts of its column again after the power-up sequence.
+write whose completion had not returned is counted in DROPPED. The count is
+handed to DROPPED by a flop that the core reset does not clear, so a core
+reset never corrupts DROPPED, but one that overlaps the mem reset may lose
+that reset's count. Some of the counted writes may already be in the SDRAM.
+sw_fill requests the missing bursts of its column again after the power-up
+sequence.
 
 Protocol models
 ~~~~~~~~~~~~~~~
