@@ -244,14 +244,16 @@ Test
 Every flop is on one of 8 scan chains (``scan_in[i]`` to ``scan_out[i]``),
 balanced within one flop. Shift is entered with ``test_mode`` = 1 and
 ``scan_en`` = 1, and capture with ``test_mode`` = 1 and ``scan_en`` = 0, both
-clocked by ``scan_clk`` at 25 MHz. In functional use both are 0. The
-tester must switch ``scan_en`` between ``scan_clk`` pulses: no mode times a
-``scan_en`` edge against a clock edge, and the flow adds no hold delay on
-the ``scan_en`` tree. Chains cross
-between the core and mem trees through lockup latches. The SRAMs are
-disabled while ``test_mode`` is 1 and have no BIST connection. The scan
-description in the hand-off gives each chain's order, lockup latches and
-clock domains.
+clocked by ``scan_clk`` at 25 MHz. In functional use both are 0.
+``core_rst_n``, ``mem_rst_n`` and ``cfg_rst_n`` must be held at 1 throughout
+shift and capture. ``test_mode`` holds only the output of each reset
+synchronizer inactive, so a reset pin that falls clears the synchronizer's
+two stage flops, which are in the chains. The tester must switch ``scan_en``
+between ``scan_clk`` pulses: no mode times a ``scan_en`` edge against a clock
+edge, and the flow adds no hold delay on the ``scan_en`` tree. Chains cross
+between the core and mem trees through lockup latches. The SRAMs are disabled
+while ``test_mode`` is 1 and have no BIST connection. The scan description in
+the hand-off gives each chain's order, lockup latches and clock domains.
 
 Hand-off views
 --------------

@@ -671,8 +671,8 @@ global placement. A chain may pass from one clock tree to another, and each
 such hop gets a lockup latch (``sg13g2_dllrq_1``, reset tied off), so shift
 across trees of different insertion holds with few buffers. No chain ends on
 the first stage of a synchronizer. In shift, ``test_mode`` and ``scan_en``
-are 1, every reset synchronizer output is held inactive, every clock gate is
-open and the SRAMs are disabled.
+are 1, the three reset pins are held at 1, every reset synchronizer output is
+held inactive, every clock gate is open and the SRAMs are disabled.
 
 Release 1.2's base had 6,310 flops in six chains of 789 and two of 788, and
 its metal change added one flop to each shorter chain. Release 2.0 has the

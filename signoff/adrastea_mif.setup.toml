@@ -16,7 +16,7 @@ reason = "asynchronous reset inputs, which reach only reset synchronizers and th
 scheme = "other"
 from = ["core_rst_n", "mem_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test_mode holds every reset synchronizer output inactive in scan shift"
+reason = "test_mode holds every reset synchronizer output inactive, and core_rst_n, mem_rst_n and cfg_rst_n are held at 1 throughout scan shift"
 
 [[crossing]]
 scheme = "reset"
