@@ -216,10 +216,12 @@ block and needs nothing from the chip.
 Resets
 ------
 
-The three resets are asynchronous and may be asserted in any order. Each is
-released inside the block through a synchronizer in its own domain. The
-chip's reset unit must hold each one for at least its minimum length,
-counted in cycles, which is the same in both grades:
+The three resets are asynchronous and may be asserted in any order.
+``core_rst_n`` and ``mem_rst_n`` are released inside the block through a
+synchronizer in their own domain, and ``cfg_rst_n`` is synchronized on
+``core_clk``, which must run while ``cfg_rst_n`` is asserted. The chip's
+reset unit must hold each one for at least its minimum length, counted in
+cycles, which is the same in both grades:
 
 .. list-table::
    :header-rows: 1
