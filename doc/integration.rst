@@ -216,10 +216,12 @@ block and needs nothing from the chip.
 Resets
 ------
 
-The three resets are asynchronous and may be asserted in any order. Each is
-released inside the block through a synchronizer in its own domain. The
-chip's reset unit must hold each one for at least its minimum length,
-counted in cycles, which is the same in both grades:
+The three resets are asynchronous and may be asserted in any order.
+``core_rst_n`` and ``mem_rst_n`` are released inside the block through a
+synchronizer in their own domain, and ``cfg_rst_n`` is synchronized on
+``core_clk``, which must run while ``cfg_rst_n`` is asserted. The chip's
+reset unit must hold each one for at least its minimum length, counted in
+cycles, which is the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +246,16 @@ Test
 Every flop is on one of 8 scan chains (``scan_in[i]`` to ``scan_out[i]``),
 balanced within one flop. Shift is entered with ``test_mode`` = 1 and
 ``scan_en`` = 1, and capture with ``test_mode`` = 1 and ``scan_en`` = 0, both
-clocked by ``scan_clk`` at 25 MHz. In functional use both are 0. The
-tester must switch ``scan_en`` between ``scan_clk`` pulses: no mode times a
-``scan_en`` edge against a clock edge, and the flow adds no hold delay on
-the ``scan_en`` tree. Chains cross
-between the core and mem trees through lockup latches. The SRAMs are
-disabled while ``test_mode`` is 1 and have no BIST connection. The scan
-description in the hand-off gives each chain's order, lockup latches and
-clock domains.
+clocked by ``scan_clk`` at 25 MHz. In functional use both are 0.
+``core_rst_n``, ``mem_rst_n`` and ``cfg_rst_n`` must be held at 1 throughout
+shift and capture. ``test_mode`` holds only the output of each reset
+synchronizer inactive, so a reset pin that falls clears the synchronizer's
+two stage flops, which are in the chains. The tester must switch ``scan_en``
+between ``scan_clk`` pulses: no mode times a ``scan_en`` edge against a clock
+edge, and the flow adds no hold delay on the ``scan_en`` tree. Chains cross
+between the core and mem trees through lockup latches. The SRAMs are disabled
+while ``test_mode`` is 1 and have no BIST connection. The scan description in
+the hand-off gives each chain's order, lockup latches and clock domains.
 
 Hand-off views
 --------------
