@@ -46,7 +46,8 @@ set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # RESETS
-# The resets stay asynchronous in shift, where test_mode holds every synchronizer output inactive.
+# The resets stay asynchronous in shift, where test_mode holds every synchronizer output inactive
+# and the reset pins are held at 1.
 # Their wires keep func's bound, the core_clk period (7.5 ns, or core_period as func.sdc reads it).
 if {[info exists ::core_period]} {
     set core_period $::core_period

@@ -721,8 +721,9 @@ applied before them, never a mixture, and a later apply completes.
        idle two to three core_clk cycles after cfg_rst_n falls. While an
        apply's copy is due (from the APPLY write until the holding set has
        taken it), the configuration registers are cleared only once the copy
-       is taken, so a cfg reset after the B response of an APPLY write leaves
-       that apply whole. Every applied copy, the holding set and any apply in
+       is taken, and the AXI channels stay idle until then, so a cfg reset
+       after the B response of an APPLY write leaves that apply whole. The
+       reset is released at a cfg_clk edge. Every applied copy, the holding set and any apply in
        progress are kept. Traffic continues.
 
 The minimum reset lengths below cover the synchronizers, the crossing

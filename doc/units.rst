@@ -13,7 +13,9 @@ Clocks and resets
 ``mif_clocks`` gives the tree roots ``core_clk_root``, ``mem_clk_root`` and
 the gated ``cfg_clk``, and ``cfg_phase`` (core domain), which is 1 in each
 core_clk cycle that ends on a cfg_clk rising edge. ``mif_resets`` gives, for
-each domain, a reset that asserts asynchronously and releases synchronously:
+the core and mem domains, a reset that asserts asynchronously and releases
+synchronously, and for the cfg domain resets that assert and release at
+core_clk edges:
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,14 @@ each domain, a reset that asserts asynchronously and releases synchronously:
      - mem_rst_n, synchronized
    * - ``cfg_reset_n``
      - cfg
-     - cfg_rst_n, synchronized
+     - cfg_rst_n, synchronized on core_clk and released at a cfg_clk edge;
+       held while ``register_reset_n`` owes a clear. AXI channels, DROPPED
+       and ``drop_increment``
+   * - ``register_reset_n``
+     - cfg
+     - as ``cfg_reset_n``, but held off while an apply's copy is due
+       (``apply_copy_due`` from ``cfg_cdc``); configuration registers and the
+       APPLY pulse
    * - ``hold_reset_n``
      - cfg
      - all three resets asserted together, sampled on mem_clk and decided by
@@ -93,7 +102,12 @@ Core side to crossing
    * - ``drop_increment``
      - out
      - DROPPED counts one for each cfg_clk edge at which this is 1; it
-       changes only at cfg_clk edges (in cycles where ``cfg_phase`` is 1)
+       changes only at cfg_clk edges (in cycles where ``cfg_phase`` is 1) and
+       is on ``cfg_reset_n``, so a core reset never changes it
+   * - ``core_cfg_waiting``, ``mc_requests_ahead``, ``rw_requests_ahead``
+     - in, out, out
+     - a new core copy waits; the MC or RW port still holds requests that
+       were queued when it came, which must enter the walker with the old copy
 
 A slot of 32 bytes occupies four consecutive addresses ``4 tag`` to
 ``4 tag + 3`` of a buffer pair. RRB slots 0 to 63 serve MC reads, 64 to 127
@@ -153,8 +167,13 @@ Core units
 the formulas of the interface note. ``client_arb`` takes one burst a cycle
 from MC, RW or search-window fill, gives it a slot (``rrb_ctrl`` for reads,
 ``wb_ctrl`` for writes, a write burst only once its four beats are in the
-WB) and pushes the command; a complete write burst wins over reads, so that
-the ordering rule of the interface note holds. ``rrb_ctrl`` keeps per slot a
+WB) and pushes the command. Each read client keeps the WB fill pointer that
+it found on arriving (``wb_ctrl``, ``writes_ahead``) and waits until every
+write burst before it has been commanded, so that the ordering rule of the
+interface note holds; a read that is clear goes ahead of later writes. MC
+bursts of a request accepted before the ports closed for a mem reset
+(``mc_request_error``, ``mc_burst_error``) take an error slot with no
+command. ``rrb_ctrl`` keeps per slot a
 done bit, an error bit and a last-of-request bit, sets done on a completion,
 and drains each ring in order to its client.
 
@@ -169,10 +188,12 @@ Between the mapper side and the search window:
    * - ``fill_valid``, ``fill_ready``
      - out, in
      - one luma burst request
-   * - ``fill_frame[1:0]``, ``fill_mbx[6:0]``, ``fill_mby[5:0]``,
-       ``fill_pair[2:0]``
+   * - ``fill_row_base[12:0]``, ``fill_row_stride[3:0]``, ``fill_mbx[6:0]``,
+       ``fill_mby[5:0]``, ``fill_pair[2:0]``
      - out
-     - the burst (macroblock coordinates already clamped into the frame)
+     - the burst (macroblock coordinates already clamped into the frame), with
+       the luma base row and row stride of its window's START; a request still
+       held at a START or a loss is withdrawn
    * - ``fill_beat_valid``, ``fill_beat_ready``, ``fill_beat_data[63:0]``
      - in, out, in
      - drained beats of fill bursts, four a burst, in request order
