@@ -104,9 +104,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # SPARE-POOL CAP
 # The starting utilization with the pool stays under the band's top of 53%,
-# less 0.05% of margin for the snapping of the floorplan's strips.
+# less 0.02% of margin for the snapping of the floorplan's strips.
 SPARE_CAP_MK = $(LAYOUT_DIR)/spare_cap.mk
-SPARE_UTILIZATION_CAP = 52.95
+SPARE_UTILIZATION_CAP = 52.98
 
 $(SPARE_CAP_MK): $(RESULTS)/2_floorplan.odb scripts/spare_cap.py scripts/check_floorplan.py
 	python3 scripts/spare_cap.py --floorplan-def $(RESULTS)/2_floorplan.def --floorplan-mk $(LAYOUT_DIR)/floorplan.mk \
