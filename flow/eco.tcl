@@ -50,7 +50,12 @@ foreach name $clock_touched {
   set placed [lsearch -all -inline -exact -not $placed $name]
 }
 
+# Under the functional case analysis test_mode is a constant, and repair_design passes over the nets
+# that it drives (the SRAM disables among them), while sign-off holds their edges to the limit too. The
+# case is lifted for this repair only.
+unset_case_analysis [get_ports test_mode]
 repair_design -cap_margin $::env(ECO_DESIGN_MARGIN) -slew_margin $::env(ECO_DESIGN_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
