@@ -733,6 +733,37 @@ reset-x-check-cases:
 		--replace rtl/axi_regs.sv=tests/cases/reset_x_bad/axi_regs.sv > $(SIM_DIR)/reset_x_cases.txt; test $$? -eq 1
 	test "$$(grep -o 'unknown [a-z_]*$$' $(SIM_DIR)/reset_x_cases.txt | tr '\n' ,)" = 'unknown axi_bvalid,'
 
+# RESET-DOMAIN CROSSINGS
+# Every flop that core_rst_n or cfg_rst_n clears at once is followed through
+# logic to the flops, latches, clock gates and SRAMs that the same reset does
+# not clear, in the synthesized netlist. A crossing into the first stage of a
+# synchronizer is exempt. Every other one must stand in constraints/rdc.toml
+# with its reason, and an entry that matches no crossing fails too.
+.PHONY: rdc-check rdc-check-bad
+RDC_DIR = $(BUILD)/rdc
+RDC_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+RDC_CHECK = python3 scripts/rdc_check.py --liberty $(RDC_LIBERTY) --synchronizer sync_2ff \
+	--reset-synchronizer reset_sync --resets core_rst_n cfg_rst_n --test-inputs test_mode scan_en
+
+rdc-check: $(SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(RDC_DIR)
+	$(RDC_CHECK) --netlist $< --rtl rtl/files.f --crossings constraints/rdc.toml --report $(RDC_DIR)/crossings.txt
+
+# The bad case plants a cfg flag that loads a core counter bit, beside a
+# synchronizer that takes the same bit, and lists a crossing that is gone.
+# It must fail on the flag and the stale entry alone.
+RDC_BAD = tests/cases/rdc_bad
+
+rdc-check-bad:
+	mkdir -p $(RDC_DIR)
+	$(RDC_CHECK) --netlist $(RDC_BAD)/netlist.v --rtl $(RDC_BAD)/files.f --crossings $(RDC_BAD)/crossings.toml \
+		--report $(RDC_DIR)/bad_crossings.txt > $(RDC_DIR)/bad.txt; test $$? -eq 1
+	cat $(RDC_DIR)/bad.txt
+	grep -E '^(unlisted|listed|exempt|stale|rdc_check)' $(RDC_DIR)/bad.txt | sed 's/ ([0-9]* s)$$//' | \
+		diff - $(RDC_BAD)/expected.txt
+	@echo "rdc-check-bad: the check failed as expected"
+
 # LANDING CHECKS
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
