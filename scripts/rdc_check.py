@@ -245,7 +245,7 @@ def build_cell(group):
                 raise CheckError(f"cell {cell.name}: output {name} has no function and the cell holds no state")
             if function.strip() in ("0", "1"):
                 cell.constant[name] = function.strip()
-            cell.arcs[name] = variables(function) & cell.inputs
+            cell.arcs[name] = (variables(function) | variables(pin_attribute(pins[name], "three_state"))) & cell.inputs
         unused = cell.inputs - set().union(*cell.arcs.values()) if cell.arcs else cell.inputs
         if unused:
             raise CheckError(f"cell {cell.name}: inputs {sorted(unused)} reach no output function")
@@ -457,7 +457,7 @@ def parse_netlist(path):
                 bits = [] if peek() == ")" else expression()
                 take(")")
                 instance.pins[pin] = bits
-                if peek() == ",":
+                if peek() != ")":
                     take(",")
             take(")")
             take(";")
