@@ -797,11 +797,14 @@ def find_crossings(design, resets, scopes, ignored):
                 endpoints[net].append((index, pin))
 
     watched = frozenset(resets)
+    cleared = {reset: 0 for reset in resets}
     crossings = []
     for index in sequential:
         source_resets = resets_of[index]
         if not (source_resets & watched) or design.cell(index).kind == "gate":
             continue
+        for reset in source_resets & watched:
+            cleared[reset] += 1
         start = design.nets(index, design.cell(index).outputs)
         seen = set(start)
         queue = deque(start)
@@ -822,7 +825,7 @@ def find_crossings(design, resets, scopes, ignored):
                 crossing.status = "exempt" if target in exempt else None
                 crossings.append(crossing)
     crossings.sort(key=lambda crossing: (crossing.source, crossing.destination))
-    return crossings, len(exempt)
+    return crossings, len(exempt), cleared
 
 
 # ACCEPTED CROSSINGS
@@ -873,8 +876,8 @@ def check(netlist_path, liberty_paths, rtl, synchronizers, reset_synchronizers, 
     scopes = synchronizer_scopes(rtl, netlist.top, kinds)
     design = Design(netlist, cells)
     ignored = held_test_inputs(design) | set(test_inputs)
-    crossings, exempt_flops = find_crossings(design, resets, scopes, ignored)
-    return design, ignored, crossings, exempt_flops
+    crossings, exempt_flops, cleared = find_crossings(design, resets, scopes, ignored)
+    return design, ignored, crossings, exempt_flops, cleared
 
 
 def register(name):
@@ -904,7 +907,7 @@ def main():
     started = time.time()
     try:
         entries = read_entries(args.crossings)
-        design, ignored, crossings, exempt_flops = check(args.netlist, args.liberty, args.rtl, args.synchronizer,
+        design, ignored, crossings, exempt_flops, cleared = check(args.netlist, args.liberty, args.rtl, args.synchronizer,
                                                           args.reset_synchronizer, args.resets, args.test_inputs)
     except (CheckError, OSError, UnicodeDecodeError) as error:
         print(f"rdc_check: FAIL {error}")
@@ -913,7 +916,8 @@ def main():
 
     # SUMMARY
     print(f"netlist {args.netlist}: {len(design.netlist.instances)} instances")
-    print(f"checked resets: {' '.join(args.resets)}")
+    print("flops and latches that each checked reset clears at once: "
+          + ", ".join(f"{reset} {count}" for reset, count in cleared.items()))
     print(f"test inputs left out of the reset trace: {' '.join(sorted(ignored)) or 'none'}")
     print(f"synchronizer flops exempt as destinations: {exempt_flops}")
     groups = defaultdict(list)

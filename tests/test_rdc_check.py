@@ -49,19 +49,19 @@ def roots(design, name):
 
 # RESET TRACING
 def test_test_inputs_are_found_on_test_pins():
-    design, ignored, _, _ = check(GOOD)
+    design, ignored, _, _, _ = check(GOOD)
     assert ignored == {"scan_en", "test_mode"}
 
 
 def test_resets_pass_through_synchronizers_and_logic():
-    design, _, _, _ = check(GOOD)
+    design, _, _, _, _ = check(GOOD)
     assert roots(design, "count") == {"core_rst_n"}
     assert roots(design, "u_cfg.value") == {"cfg_rst_n"}
     assert roots(design, "u_core_sync.stage[1]") == {"core_rst_n"}
 
 
 def test_reset_from_a_flop_without_reset_names_that_flop():
-    design, _, _, _ = check(GOOD)
+    design, _, _, _, _ = check(GOOD)
     assert roots(design, "copy") == {"level"}
     assert roots(design, "level") == set()
 
@@ -73,8 +73,9 @@ def crossing_set(crossings):
 
 
 def test_every_destination_kind():
-    _, _, crossings, exempt_flops = check(GOOD)
+    _, _, crossings, exempt_flops, cleared = check(GOOD)
     assert exempt_flops == 7
+    assert cleared == {"core_rst_n": 4, "cfg_rst_n": 7}
     assert crossing_set(crossings) == {
         ("u_cfg.value", "copy", "flop", ("D",), ("level",), None),
         ("count", "u_gate.u_cell", "gate", ("GATE",), (), None),
@@ -85,7 +86,7 @@ def test_every_destination_kind():
 
 
 def test_scan_data_and_clocks_are_no_destinations():
-    _, _, crossings, _ = check(GOOD)
+    _, _, crossings, _, _ = check(GOOD)
     destinations = {crossing.destination for crossing in crossings}
     # value takes count only on its scan data pin, and core_copy shares count's reset.
     assert "u_cfg.value" not in destinations
