@@ -133,7 +133,18 @@ module axi_regs
     .q       (sdram_ready_cfg)
   );
 
-  assign status = {~ports_open, sdram_ready_cfg, apply_pending};
+  // ports_open is cleared by a core reset, which the status register keeps, so it is synchronized
+  // although both sides run on core_clk edges.
+  logic ports_open_cfg;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_ports_sync (
+    .clk     (cfg_clk),
+    .reset_n (cfg_reset_n),
+    .d       (ports_open),
+    .q       (ports_open_cfg)
+  );
+
+  assign status = {~ports_open_cfg, sdram_ready_cfg, apply_pending};
 
   function automatic logic [31:0] view(input logic [9:0] index, input logic [2:0] status_bits,
                                        input logic [15:0] count, input mem_cfg_t mem_fields,
@@ -227,7 +238,9 @@ module axi_regs
     end
   end
 
-  assign merged = (view(write_index, status, dropped, register_mem_cfg, register_core_cfg) & ~write_mask) | (write_data & write_mask);
+  // STATUS and DROPPED take no merged write, so their views are left out here.
+  assign merged = (view(write_index, 3'd0, 16'd0, register_mem_cfg, register_core_cfg) & ~write_mask)
+                | (write_data & write_mask);
 
   // The gate also opens during the reset. A reset held from power-up has no falling edge, and a
   // simulation then sets these non-zero defaults only at a clock edge.

@@ -46,7 +46,9 @@ module cmd_cdc
   assign push = cmd_valid & cmd_ready;
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge core_clk_root or negedge cross_core_reset_n) begin
+  // The write pointer clears at a clock edge, never between edges, so a core reset that clears the
+  // push can still only reach the entry at the pointer, which the mem side has not been told about.
+  always_ff @(posedge core_clk_root) begin
     if (!cross_core_reset_n) begin
       write_binary <= '0;
       write_gray <= '0;

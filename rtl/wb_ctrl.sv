@@ -108,7 +108,9 @@ module wb_ctrl
   assign skip_count_next   = skip_count - 10'(take_skip) + 10'(lost_walker_bursts);
 
   // fill_slot and fill_beat address the write buffer and stay on the macro's ungated write clock.
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  // They clear at a clock edge, so a core reset that cuts a beat's write can reach only the slot
+  // being filled, which is neither complete nor commanded.
+  always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fill_slot <= 8'd0;
     end else begin
@@ -178,7 +180,7 @@ module wb_ctrl
   end
 
   // BEATS AND BUSY SLOTS
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fill_beat <= 2'd0;
     end else if (crossing_reset) begin
@@ -268,8 +270,7 @@ module wb_ctrl
 
   // The losses and the dropped count are all 0 outside a crossing reset and the hand-over of its
   // count, and then every flop of the group would load the 0 it holds.
-  assign drop_load = crossing_reset | (|lost_walker_bursts) | (|lost_data_bursts) | (|drop_pending)
-                   | drop_increment;
+  assign drop_load = crossing_reset | (|lost_walker_bursts) | (|lost_data_bursts) | (|drop_pending);
 
   clock_gate u_gate_drop (
     .clk         (clk),
@@ -288,10 +289,11 @@ module wb_ctrl
     end
   end
 
-  // drop_increment is on the cfg reset of DROPPED, because a core reset that cleared it between clock
-  // edges could pass a runt through DROPPED's gate. It takes the core side's count like the first
-  // flop of a synchronizer, and DROPPED samples it one cfg_clk cycle later.
-  always_ff @(posedge drop_clk or negedge cfg_reset_n) begin
+  // drop_increment is on the cfg reset of DROPPED and the ungated clock, because a core reset that
+  // cleared it, or cut a pulse of the drop group's gate, between clock edges could pass a runt through
+  // DROPPED's gate. It takes the core side's count like the first flop of a synchronizer, and DROPPED
+  // samples it one cfg_clk cycle later.
+  always_ff @(posedge clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
       drop_increment <= 1'b0;
     end else if (cfg_phase) begin
