@@ -851,8 +851,9 @@ scan-check-final: $(SIM_DIR)/final.v
 # belong to the L alone; R has the capture-flop distance to its two-port
 # macros' data pins.
 COMMON_LAYOUT_CHECKS = check clock-report clock-slew em hold-buffers scan-check-final reset-x-check reset-x-check-final \
-	gate-bench spare-map
-COMMON_CASE_CHECKS = check-cases report-cases clock-slew-bad em-bad scan-check-cases reset-x-check-cases gate-bench-cases
+	gate-bench spare-map rdc-check
+COMMON_CASE_CHECKS = check-cases report-cases clock-slew-bad em-bad scan-check-cases reset-x-check-cases gate-bench-cases \
+	rdc-check-bad
 ifeq ($(VARIANT),L)
 LAYOUT_CHECKS = $(COMMON_LAYOUT_CHECKS) check-notch outline-pins
 CASE_CHECKS = $(COMMON_CASE_CHECKS) check-notch-cases frozen-cases outline-pins-cases
