@@ -147,37 +147,43 @@ module wb_ctrl
   end
 
   // WRITES AHEAD OF A WAITING READ
-  // A read waits only for the write bursts that were complete when it reached the arbiter. Each read
-  // client keeps the fill pointer it found there, so a steady write stream cannot hold it back. The
-  // flags are registered from the next pointer values, as the token flags are.
-  logic [1:0]      mark_valid;
-  logic [1:0][7:0] mark;
-  logic [1:0]      mark_valid_next;
-  logic [1:0][7:0] mark_next;
+  // A read waits only for the write bursts that were complete when it reached the arbiter, so a
+  // steady write stream cannot hold it back. The fill pointer is marked when reads wait and none is
+  // marked yet, and the mark covers the reads waiting then. A covered read goes once every write
+  // before the mark has been commanded. A read that arrives later goes only with no complete write
+  // pending, or under the next mark, which is taken once the covered reads have gone. The flag is
+  // registered from the next pointer values, as the token flags are.
+  logic [1:0] covered;
+  logic [7:0] mark;
+  logic [1:0] covered_next;
+  logic [7:0] mark_next;
+  logic       writes_before_mark;
 
   always_comb begin
-    for (int client = 0; client < 2; client++) begin
-      mark_valid_next[client] = read_waiting[client] & ~read_taken[client] & ~crossing_reset;
-      mark_next[client]       = mark_valid[client] ? mark[client] : fill_slot_next;
+    covered_next = covered & read_waiting & ~read_taken;
+    mark_next    = mark;
+    if (covered == 2'b00) begin
+      covered_next = read_waiting & ~read_taken;
+      mark_next    = fill_slot_next;
+    end
+    if (crossing_reset) begin
+      covered_next = 2'b00;
     end
   end
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      mark_valid   <= 2'b00;
-      mark         <= '0;
-      writes_ahead <= 2'b00;
+      covered            <= 2'b00;
+      mark               <= 8'd0;
+      writes_before_mark <= 1'b0;
     end else begin
-      for (int client = 0; client < 2; client++) begin
-        mark_valid[client] <= mark_valid_next[client];
-        if (!mark_valid[client]) begin
-          mark[client] <= fill_slot_next;
-        end
-        writes_ahead[client] <= mark_valid_next[client] ? command_slot_next != mark_next[client]
-                                                       : fill_slot_next != command_slot_next;
-      end
+      covered            <= covered_next;
+      mark               <= mark_next;
+      writes_before_mark <= command_slot_next != mark_next;
     end
   end
+
+  assign writes_ahead = (covered & {2{writes_before_mark}}) | (~covered & {2{wb_write_pending}});
 
   // BEATS AND BUSY SLOTS
   always_ff @(posedge clk) begin
