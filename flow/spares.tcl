@@ -182,7 +182,19 @@ proc place_centres { unit_points reach } {
       set sum_x [expr {$sum_x + [lindex $point 0]}]
       set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    add_centre {*}[nearest_allowed [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    lassign [nearest_allowed [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]] cx cy
+    set shared 0
+    if { $::spare_share_control } {
+      foreach centre $::spare_centres {
+        if { hypot([lindex $centre 0] - $cx, [lindex $centre 1] - $cy) <= $reach } {
+          set shared 1
+          break
+        }
+      }
+    }
+    if { !$shared } {
+      add_centre $cx $cy
+    }
   }
   set control_groups [llength $::spare_centres]
 
@@ -241,6 +253,10 @@ foreach {kind master row} $group_cells {
 set delay_area [master_area sg13g2_dlygate4sd3_1]
 set tie_area [master_area sg13g2_tielo]
 
+# When the control units' own groups alone are over the cap, a control unit
+# within the reach of an earlier unit's group shares it, so that the pool
+# gives way to the band and not the other way round.
+set ::spare_share_control 0
 while { 1 } {
   set control_groups [place_centres $unit_points $reach]
   set groups [llength $::spare_centres]
@@ -249,8 +265,13 @@ while { 1 } {
     break
   }
   puts "Spare pool: $groups groups at a reach of $reach um need [format %.0f [expr {$total_area - $groups * $delay_area}]] um2 without delay cells, over $area_limit"
-  if { $groups <= $control_groups } {
-    puts "Error: spare pool: the control units' groups alone are over $area_limit um2"
+  if { $groups <= $control_groups && !$::spare_share_control } {
+    puts "Spare pool: the control units' groups alone are over $area_limit um2, so control units within the reach share a group"
+    set ::spare_share_control 1
+    continue
+  }
+  if { $groups <= 1 } {
+    puts "Error: spare pool: one group is over $area_limit um2"
     exit 1
   }
   set reach [expr {$reach + $::env(SPARE_REACH_STEP)}]
