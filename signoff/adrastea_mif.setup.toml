@@ -14,9 +14,9 @@ reason = "asynchronous reset inputs, which reach only reset synchronizers and th
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "mem_rst_n", "cfg_rst_n"]
+from = ["core_rst_n", "mem_rst_n"]
 modes = ["shift"]
-reason = "test_mode holds every reset synchronizer output inactive, and core_rst_n, mem_rst_n and cfg_rst_n are held at 1 throughout scan shift"
+reason = "test_mode holds every reset synchronizer output inactive, and core_rst_n and mem_rst_n are held at 1 throughout scan shift; cfg_rst_n reaches only a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "reset"
