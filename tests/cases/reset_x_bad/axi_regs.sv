@@ -4,6 +4,7 @@ module axi_regs
 (
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,
+  input  logic        register_reset_n,
   input  logic        scan_en,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -132,7 +133,18 @@ module axi_regs
     .q       (sdram_ready_cfg)
   );
 
-  assign status = {~ports_open, sdram_ready_cfg, apply_pending};
+  // ports_open is cleared by a core reset, which the status register keeps, so it is synchronized
+  // although both sides run on core_clk edges.
+  logic ports_open_cfg;
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_ports_sync (
+    .clk     (cfg_clk),
+    .reset_n (cfg_reset_n),
+    .d       (ports_open),
+    .q       (ports_open_cfg)
+  );
+
+  assign status = {~ports_open_cfg, sdram_ready_cfg, apply_pending};
 
   function automatic logic [31:0] view(input logic [9:0] index, input logic [2:0] status_bits,
                                        input logic [15:0] count, input mem_cfg_t mem_fields,
@@ -225,14 +237,16 @@ module axi_regs
     end
   end
 
-  assign merged = (view(write_index, status, dropped, register_mem_cfg, register_core_cfg) & ~write_mask) | (write_data & write_mask);
+  // STATUS and DROPPED take no merged write, so their views are left out here.
+  assign merged = (view(write_index, 3'd0, 16'd0, register_mem_cfg, register_core_cfg) & ~write_mask)
+                | (write_data & write_mask);
 
   // The gate also opens during the reset. A reset held from power-up has no falling edge, and a
   // simulation then sets these non-zero defaults only at a clock edge.
   logic registers_load;
   logic registers_clk;
 
-  assign registers_load = write_now | ~cfg_reset_n;
+  assign registers_load = write_now | ~register_reset_n;
 
   clock_gate u_gate_registers (
     .clk         (cfg_clk),
@@ -241,8 +255,10 @@ module axi_regs
     .gated_clk   (registers_clk)
   );
 
-  always_ff @(posedge registers_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  // The configuration registers and the APPLY pulse have their own reset, which waits while an
+  // apply's copy is due, so that the copy takes every register as written.
+  always_ff @(posedge registers_clk or negedge register_reset_n) begin
+    if (!register_reset_n) begin
       register_mem_cfg <= MEM_CFG_RESET;
       register_core_cfg <= CORE_CFG_RESET;
     end else if (write_now) begin
@@ -277,8 +293,8 @@ module axi_regs
     end
   end
 
-  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always_ff @(posedge cfg_clk or negedge register_reset_n) begin
+    if (!register_reset_n) begin
       apply_write <= 1'b0;
     end else begin
       apply_write <= write_now & (write_index == CTRL) & write_strobe[0] & write_data[0];
