@@ -39,7 +39,10 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TIE_CELL = sg13g2_tiehi L_HI
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 export SCAN_CLOCK_ROOTS = mem u_mem_mux.u_cell core u_core_mux.u_cell
-export SCAN_FIRST_STAGE_PATTERN = \.stage\[0\]
+# A synchronizer's first stage is stage[0] to stage[WIDTH-1], at most four
+# bits here. The pattern also takes the second stage of narrower ones, which
+# then may not end a chain either.
+export SCAN_FIRST_STAGE_PATTERN = \.stage\[[0-3]\]
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
 
 # PLACEMENT
