@@ -104,9 +104,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # SPARE-POOL CAP
 # The starting utilization with the pool stays under the band's top of 53%,
-# less 0.05% of margin for the snapping of the floorplan's strips.
+# less 0.02% of margin for the snapping of the floorplan's strips.
 SPARE_CAP_MK = $(LAYOUT_DIR)/spare_cap.mk
-SPARE_UTILIZATION_CAP = 52.95
+SPARE_UTILIZATION_CAP = 52.98
 
 $(SPARE_CAP_MK): $(RESULTS)/2_floorplan.odb scripts/spare_cap.py scripts/check_floorplan.py
 	python3 scripts/spare_cap.py --floorplan-def $(RESULTS)/2_floorplan.def --floorplan-mk $(LAYOUT_DIR)/floorplan.mk \
@@ -733,6 +733,37 @@ reset-x-check-cases:
 		--replace rtl/axi_regs.sv=tests/cases/reset_x_bad/axi_regs.sv > $(SIM_DIR)/reset_x_cases.txt; test $$? -eq 1
 	test "$$(grep -o 'unknown [a-z_]*$$' $(SIM_DIR)/reset_x_cases.txt | tr '\n' ,)" = 'unknown axi_bvalid,'
 
+# RESET-DOMAIN CROSSINGS
+# Every flop that core_rst_n or cfg_rst_n clears at once is followed through
+# logic to the flops, latches, clock gates and SRAMs that the same reset does
+# not clear, in the synthesized netlist. A crossing into the first stage of a
+# synchronizer is exempt. Every other one must stand in constraints/rdc.toml
+# with its reason, and an entry that matches no crossing fails too.
+.PHONY: rdc-check rdc-check-bad
+RDC_DIR = $(BUILD)/rdc
+RDC_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+RDC_CHECK = python3 scripts/rdc_check.py --liberty $(RDC_LIBERTY) --synchronizer sync_2ff \
+	--reset-synchronizer reset_sync --resets core_rst_n cfg_rst_n --test-inputs test_mode scan_en
+
+rdc-check: $(SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(RDC_DIR)
+	$(RDC_CHECK) --netlist $< --rtl rtl/files.f --crossings constraints/rdc.toml --report $(RDC_DIR)/crossings.txt
+
+# The bad case plants a cfg flag that loads a core counter bit, beside a
+# synchronizer that takes the same bit, and lists a crossing that is gone.
+# It must fail on the flag and the stale entry alone.
+RDC_BAD = tests/cases/rdc_bad
+
+rdc-check-bad:
+	mkdir -p $(RDC_DIR)
+	$(RDC_CHECK) --netlist $(RDC_BAD)/netlist.v --rtl $(RDC_BAD)/files.f --crossings $(RDC_BAD)/crossings.toml \
+		--report $(RDC_DIR)/bad_crossings.txt > $(RDC_DIR)/bad.txt; test $$? -eq 1
+	cat $(RDC_DIR)/bad.txt
+	grep -E '^(unlisted|listed|exempt|stale|rdc_check)' $(RDC_DIR)/bad.txt | sed 's/ ([0-9]* s)$$//' | \
+		diff - $(RDC_BAD)/expected.txt
+	@echo "rdc-check-bad: the check failed as expected"
+
 # LANDING CHECKS
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
@@ -820,8 +851,9 @@ scan-check-final: $(SIM_DIR)/final.v
 # belong to the L alone; R has the capture-flop distance to its two-port
 # macros' data pins.
 COMMON_LAYOUT_CHECKS = check clock-report clock-slew em hold-buffers scan-check-final reset-x-check reset-x-check-final \
-	gate-bench spare-map
-COMMON_CASE_CHECKS = check-cases report-cases clock-slew-bad em-bad scan-check-cases reset-x-check-cases gate-bench-cases
+	gate-bench spare-map rdc-check
+COMMON_CASE_CHECKS = check-cases report-cases clock-slew-bad em-bad scan-check-cases reset-x-check-cases gate-bench-cases \
+	rdc-check-bad
 ifeq ($(VARIANT),L)
 LAYOUT_CHECKS = $(COMMON_LAYOUT_CHECKS) check-notch outline-pins
 CASE_CHECKS = $(COMMON_CASE_CHECKS) check-notch-cases frozen-cases outline-pins-cases

@@ -20,7 +20,7 @@ The clients are an ME search-window port with 128-bit responses, an MC read
 port and a reconstruction write port, both 64-bit. The address mapper turns a
 frame, a macroblock position and a rectangle into bursts of 32 bytes, each
 with its bank, row and column. Bursts cross to mem_clk as commands, wait in a
-16-entry queue (``QUEUE_DEPTH``, 12 to 24 accepted) and are issued by an
+14-entry queue (``QUEUE_DEPTH`` 14, 12 to 24 accepted) and are issued by an
 open-row scheduler that reorders for row hits, opens the next bank under the
 current burst and inserts refresh. Read data come back through the read-return
 buffers and are drained to each client in its own request order. The
@@ -119,9 +119,11 @@ Write path
 The reconstruction port writes the four 64-bit beats of a burst into a
 write-buffer (WB) slot before the write command enters the FIFO, so the
 scheduler never waits for data. The slot is freed when its completion comes
-back. A complete write burst wins arbitration over reads, which gives the
+back. A read burst (MC or fill) waits at the arbiter only for the write
+bursts whose data were complete when it became ready to issue. This gives the
 ordering between a write and a later MC read that *Adrastea-MIF interface*
-states in its Ordering section.
+states in its Ordering section, and a write client sending at full rate does
+not hold reads back.
 
 Scheduler
 ~~~~~~~~~
@@ -180,7 +182,10 @@ holding set, and from there into the applied copies of the core domain (base
 rows and frame size for the mapper) and of the mem domain (SDRAM timing and
 CAS latency), with a request toggle and an acknowledge for each. The mapper
 and the mem side read only their applied copies. Every apply closes all
-banks and reloads the SDRAM mode register.
+banks and reloads the SDRAM mode register. Each request is mapped with the
+set in force when it was accepted (for a search window, at its START), and
+the core copy is loaded only once every request accepted before the apply
+has started its mapping.
 
 The holding set is cleared to the reset values only when all three resets
 are asserted together. The three raw levels go through one two-flop
@@ -194,18 +199,23 @@ mem_clk edge then samples all three levels low with margin. At the release of an
 its applied copy from the holding set, so a mem reset never loads values
 that software did not apply, and a core reset gives the mapper back the
 applied bases. An apply is sent from the holding set, and its toggles are
-not cleared by cfg_rst_n alone, so a cfg reset during an apply cannot mix new
-and default settings.
+not cleared by cfg_rst_n alone. While an apply's copy is due, from the APPLY
+write until the holding set has taken it, a cfg reset clears the
+configuration registers only after the copy, so it cannot mix new and
+default settings.
 
 Resets
 ~~~~~~
 
-Each of core_rst_n, mem_rst_n and cfg_rst_n asserts asynchronously and is
-released through a two-flop synchronizer in its own domain. The cfg_clk
-enable register and ``cfg_clk_phase`` are core_clk registers. They are
-cleared synchronously from core_rst_n through two plain synchronizer flops,
-so that a core reset ends cfg_clk between whole pulses, and they never see
-cfg_rst_n, so a cfg reset cannot stop the clock its own synchronizer needs.
+core_rst_n and mem_rst_n assert asynchronously and are released through a
+two-flop synchronizer in their own domain. cfg_rst_n is synchronized on
+core_clk, which must run while it is asserted, and clears the AXI registers
+and channels at a core_clk edge, so the clear is timed against every flop
+that reads those registers. The cfg_clk enable register and ``cfg_clk_phase``
+are core_clk registers. They are cleared synchronously from core_rst_n
+through two plain synchronizer flops, so that a core reset ends cfg_clk
+between whole pulses, and they never see cfg_rst_n, so a cfg reset never
+stops cfg_clk.
 
 The crossing (both FIFOs, the command queue and the slot state of both
 buffers) has its own reset in each domain. In the domain whose reset is
@@ -223,9 +233,12 @@ client ports reopen only after the core side has seen the mem side release.
 
 After a mem reset, every accepted MC burst that has not been delivered is
 answered with error beats up to ``mc_rsp_last``, in request order, and every
-write whose completion had not returned is counted in DROPPED. Some of the
-counted writes may already be in the SDRAM. sw_fill requests the missing
-bursts of its column again after the power-up sequence.
+write whose completion had not returned is counted in DROPPED. The count is
+handed to DROPPED by a flop that the core reset does not clear, so a core
+reset never corrupts DROPPED, but one that overlaps the mem reset may lose
+that reset's count. Some of the counted writes may already be in the SDRAM.
+sw_fill requests the missing bursts of its column again after the power-up
+sequence.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -658,8 +671,8 @@ global placement. A chain may pass from one clock tree to another, and each
 such hop gets a lockup latch (``sg13g2_dllrq_1``, reset tied off), so shift
 across trees of different insertion holds with few buffers. No chain ends on
 the first stage of a synchronizer. In shift, ``test_mode`` and ``scan_en``
-are 1, every reset synchronizer output is held inactive, every clock gate is
-open and the SRAMs are disabled.
+are 1, the three reset pins are held at 1, every reset synchronizer output is
+held inactive, every clock gate is open and the SRAMs are disabled.
 
 Release 1.2's base had 6,310 flops in six chains of 789 and two of 788, and
 its metal change added one flop to each shorter chain. Release 2.0 has the

@@ -5,6 +5,7 @@ module wb_ctrl
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        cross_core_reset_n,
+  input  logic        cfg_reset_n,
   input  logic        scan_en,
   input  logic        cfg_phase,
 
@@ -28,8 +29,12 @@ module wb_ctrl
   output logic        wb_token_valid,
   output logic        wb_token_skip,
   output logic [6:0]  wb_token_slot,
-  output logic        wb_write_pending,
   input  logic        wb_token_take,
+
+  // READS WAITING AT THE ARBITER
+  input  logic [1:0]  read_waiting,     // MC, fill
+  input  logic [1:0]  read_taken,
+  output logic [1:0]  writes_ahead,
 
   // DROPPED COUNT
   output logic        drop_increment
@@ -95,6 +100,7 @@ module wb_ctrl
   // not sit ahead of the arbiter and the RW walker in the same cycle.
   logic [7:0] fill_slot_next;
   logic [7:0] command_slot_next;
+  logic       wb_write_pending;
   logic [9:0] skip_count_next;
 
   assign fill_slot_next    = crossing_reset ? fill_slot : fill_slot + 8'(last_beat);
@@ -102,7 +108,9 @@ module wb_ctrl
   assign skip_count_next   = skip_count - 10'(take_skip) + 10'(lost_walker_bursts);
 
   // fill_slot and fill_beat address the write buffer and stay on the macro's ungated write clock.
-  always_ff @(posedge clk or negedge core_reset_n) begin
+  // They clear at a clock edge, so a core reset that cuts a beat's write can reach only the slot
+  // being filled, which is neither complete nor commanded.
+  always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fill_slot <= 8'd0;
     end else begin
@@ -138,8 +146,47 @@ module wb_ctrl
     end
   end
 
-  // BEATS AND BUSY SLOTS
+  // WRITES AHEAD OF A WAITING READ
+  // A read waits only for the write bursts that were complete when it reached the arbiter, so a
+  // steady write stream cannot hold it back. The fill pointer is marked when reads wait and none is
+  // marked yet, and the mark covers the reads waiting then. A covered read goes once every write
+  // before the mark has been commanded. A read that arrives later goes only with no complete write
+  // pending, or under the next mark, which is taken once the covered reads have gone. The flag is
+  // registered from the next pointer values, as the token flags are.
+  logic [1:0] covered;
+  logic [7:0] mark;
+  logic [1:0] covered_next;
+  logic [7:0] mark_next;
+  logic       writes_before_mark;
+
+  always_comb begin
+    covered_next = covered & read_waiting & ~read_taken;
+    mark_next    = mark;
+    if (covered == 2'b00) begin
+      covered_next = read_waiting & ~read_taken;
+      mark_next    = fill_slot_next;
+    end
+    if (crossing_reset) begin
+      covered_next = 2'b00;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      covered            <= 2'b00;
+      mark               <= 8'd0;
+      writes_before_mark <= 1'b0;
+    end else begin
+      covered            <= covered_next;
+      mark               <= mark_next;
+      writes_before_mark <= command_slot_next != mark_next;
+    end
+  end
+
+  assign writes_ahead = (covered & {2{writes_before_mark}}) | (~covered & {2{wb_write_pending}});
+
+  // BEATS AND BUSY SLOTS
+  always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fill_beat <= 2'd0;
     end else if (crossing_reset) begin
@@ -229,8 +276,7 @@ module wb_ctrl
 
   // The losses and the dropped count are all 0 outside a crossing reset and the hand-over of its
   // count, and then every flop of the group would load the 0 it holds.
-  assign drop_load = crossing_reset | (|lost_walker_bursts) | (|lost_data_bursts) | (|drop_pending)
-                   | drop_increment;
+  assign drop_load = crossing_reset | (|lost_walker_bursts) | (|lost_data_bursts) | (|drop_pending);
 
   clock_gate u_gate_drop (
     .clk         (clk),
@@ -241,13 +287,23 @@ module wb_ctrl
 
   always_ff @(posedge drop_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      drop_pending   <= 10'd0;
+      drop_pending <= 10'd0;
+    end else if (cfg_phase) begin
+      drop_pending <= drop_total - 10'(drop_total != 10'd0);
+    end else begin
+      drop_pending <= drop_total;
+    end
+  end
+
+  // drop_increment is on the cfg reset of DROPPED and the ungated clock, because a core reset that
+  // cleared it, or cut a pulse of the drop group's gate, between clock edges could pass a runt through
+  // DROPPED's gate. It takes the core side's count like the first flop of a synchronizer, and DROPPED
+  // samples it one cfg_clk cycle later.
+  always_ff @(posedge clk or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
       drop_increment <= 1'b0;
     end else if (cfg_phase) begin
       drop_increment <= drop_total != 10'd0;
-      drop_pending   <= drop_total - 10'(drop_total != 10'd0);
-    end else begin
-      drop_pending   <= drop_total;
     end
   end
 
