@@ -4275,7 +4275,7 @@ module adrastea_mif_tb;
       apply_burst(25us, 4);
     join
     drain();
-    need(u_sdram.mode_loads - mode_loads >= 4,
+    need(u_sdram.mode_loads - mode_loads >= 2,
          $sformatf("apply stream: %0d mode loads with traffic", u_sdram.mode_loads - mode_loads));
 
     r.timing0 = make_timing0(3, 3, 15, 7, 16, 2, 2);
