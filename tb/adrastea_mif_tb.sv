@@ -3588,7 +3588,7 @@ module adrastea_mif_tb;
   localparam int APPLY_LONG_TRFC = 50;
   localparam int APPLY_FIRST_TREFI = 52;
   localparam int APPLY_DELAY = 48;
-  localparam int APPLY_CASES = 88;
+  localparam int APPLY_CASES = 104;
 
   // Device cycle of the first logged command of a kind after a given cycle.
   task automatic wait_pin_after(logic [3:0] code, longint after, int limit, output longint stamp);
