@@ -380,12 +380,12 @@ swap's area (621,271 um2) and the macros (975,323 um2):
 - the estimate gives 51.99%; the floorplan measures 52.51%, because the
   floorplan tool adds tie cells for every constant pin and buffers at the
   ports (about 16,000 um2 that the estimate leaves out, as on the L);
-- the spare pool's cap is 52.95% of the core less the floorplan's cells,
-  13,379 um2. The groups are placed for a reach 15 um shorter than the
-  200 um that the plan names, because the tree, repair and the ECO add
-  cells after the pool is placed; at 185 um they need 66 groups, over the
-  cap, so the reach grows to 190 um: 63 groups, 13,374 um2, and 52.95% with
-  the pool. The distance map then holds the final layout to 205 um.
+- the spare pool's cap is 52.98% of the core less the floorplan's cells.
+  The groups are placed for a reach 15 um shorter than the one they are
+  held to, because the tree, repair and the ECO add cells after the pool
+  is placed. With release 3.5's RTL the cap leaves 8,794 um2, and the reach
+  grows to 240 um for 40 groups; the distance map then holds the final
+  layout to 255 um.
 
 The data flows from left to right. Widths in um from the left of the core:
 
@@ -791,22 +791,23 @@ about 2,079 x 1,831 um with a 792 x 772 um notch.
 The spare pool counts in the starting utilization, which the floorplan check
 holds to 52 +/- 1%. The pool gives way to the band, never the band or the
 outline to the pool. Its cap (``SPARE_AREA_LIMIT``) is computed from the
-floorplan by ``scripts/spare_cap.py`` as 52.95% of the core less the
-floorplan's cells. The 0.05% kept below the band's top is a margin of about
-1,500 um2 of the 3,057,297 um2 core. A full group of 13 spare cells and 5 tie
+floorplan by ``scripts/spare_cap.py`` as 52.98% of the core less the
+floorplan's cells. The 0.02% kept below the band's top is a margin of about
+600 um2 of the 3,057,297 um2 core. A full group of 13 spare cells and 5 tie
 cells is 226.8 um2, or 210.5 um2 without its delay cell (16.3 um2). Where the
 groups that a 200 um reach needs exceed the cap, delay cells leave first, and
 then the reach grows in 5 um steps until the groups fit. A reach of 150 um
-would need roughly 1.8 times the groups, more than the band allows.
+would need roughly 1.8 times the groups, more than the band allows. Each of
+the 14 control units normally has a group of its own. Where those groups
+alone exceed the cap, a control unit within the reach of an earlier unit's
+group shares it.
 
-Release 1.2's base held 45 full groups (10,206 um2) at 52.97%. Release 2.0's
-RTL adds the refresh count, and synthesis now reads the 7.5 ns constraints,
-so the floorplan's cells grow and the pool shrinks. With the 8.695 ns
-synthesis the pool took 44 groups, 30 of them with a delay cell, 9,751 um2
-under a cap of 9,760 um2, at a reach of 210 um, and the starting utilization
-was 52.95%. The figures of the 7.5 ns synthesis are measured by
-``make check`` (starting utilization) and ``make spare-map`` (reach of a free
-spare flop), and are kept in the release 2.0 run record.
+The mended RTL of release 3.5 takes 52.92% of the L's core at the
+floorplan, so the L's pool holds 5 groups, 4 of them at control units that
+share them, at a reach of 835 um (1,134 um2). R's core leaves room for 40
+groups, 14 at control units, at 240 um (8,794 um2). ``make check``
+(starting utilization) and ``make spare-map`` (reach of a free spare flop)
+measure them.
 
 Port budgets
 ~~~~~~~~~~~~
