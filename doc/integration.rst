@@ -121,7 +121,7 @@ Supply currents and current density
 
 For the chip's grid, at the highest supply of the three corners (1.32 V),
 each instance drawing its dynamic current at the fast corner and its leakage
-at the slow corner (125 C), ``make em`` on release 3.4's layout of the L
+at the slow corner (125 C), ``make em`` on the handed-over layout of the L
 gives:
 
 .. list-table::
@@ -132,13 +132,13 @@ gives:
      - average current, busiest window
      - largest current into one feed point (window)
    * - ``VDD``
-     - 18.776 mA
-     - 25.326 mA
-     - 0.360 mA, at (1125.18, 150.00) um
+     - 18.842 mA
+     - 25.573 mA
+     - 0.472 mA, at (747.18, 150.00) um
    * - ``VSS``
-     - 18.776 mA
-     - 25.326 mA
-     - 0.359 mA, at (1162.98, 148.65) um
+     - 18.842 mA
+     - 25.573 mA
+     - 0.474 mA, at (784.98, 148.65) um
 
 The busiest window is the traffic part of the workload, from the end of the
 SDRAM power-up sequence to the end of the run, with core_clk at 7.5 ns; at
@@ -170,12 +170,10 @@ Clocks
   cfg_clk at the mean arrival of the tree, as the hand-off SDC states.
 * ``scan_clk`` (25 MHz) drives all three trees when ``test_mode`` is 1.
 
-Insertion delay from each clock port to the registers, mean over the
-registers of each clock, gated registers included, from sign-off's run of
-the release 1.2 layout (``runs/release-1.2.rst``). In shift one figure
-covers the registers of all three trees. The delays belong to the layout,
-so they are the same in both grades. Release 2.0 rebuilds the trees, and
-sign-off's clock latency on its layout replaces these figures:
+Clock arrival at the registers of each tree, earliest to latest, from the
+clock report of the handed-over layout (``make clock-report``, which
+``make signoff`` runs), gated registers included. cfg_clk shares the core
+tree. The delays belong to the layout, so they are the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -185,33 +183,34 @@ sign-off's clock latency on its layout replaces these figures:
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk``
+   * - ``core_clk`` and cfg_clk
      - func
-     - 1.917
-     - 1.210
-     - 0.806
-   * - cfg_clk
-     - func
-     - 1.954
-     - 1.227
-     - 0.813
+     - 1.617 to 1.782
+     - 1.045 to 1.154
+     - 0.703 to 0.791
    * - ``mem_clk``
      - func
-     - 1.672
-     - 1.047
-     - 0.691
-   * - ``scan_clk``
+     - 1.539 to 1.641
+     - 1.002 to 1.073
+     - 0.692 to 0.745
+   * - ``scan_clk``, core tree
      - shift
-     - 2.006
-     - 1.259
-     - 0.837
+     - 1.770 to 1.935
+     - 1.136 to 1.245
+     - 0.766 to 0.855
+   * - ``scan_clk``, mem tree
+     - shift
+     - 1.691 to 1.793
+     - 1.095 to 1.166
+     - 0.756 to 0.809
 
-The skew inside each tree was at most 0.162 ns on the release 1.2 layout
-(``make clock-report``). The chip should balance its clock to the block's
-ports against these figures, or use the timing views, which carry the same
-latencies. The read clock pins of the two RRB macros are clocked about 0.2
-to 0.4 ns ahead of their capture flops on purpose, which is inside the
-block and needs nothing from the chip.
+The skew is at most 0.165 ns in the core tree and 0.102 ns in the mem tree,
+and the latest register sees its clock 1.935 ns after the port (shift,
+slow). The timing views carry the latencies of this layout. The chip should
+balance its clock to the block's ports against these figures, or time with
+the views. The read clock pins of the two RRB macros are clocked 0.31 ns
+(slow) to 0.14 ns (fast) ahead of their capture flops on purpose, which is
+inside the block and needs nothing from the chip.
 
 Resets
 ------

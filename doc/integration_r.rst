@@ -98,8 +98,7 @@ Supply currents and current density
 
 For the chip's grid, at the highest supply of the three corners (1.32 V),
 each instance drawing its dynamic current at the fast corner and its leakage
-at the slow corner (125 C), ``make em`` on release 3.4's layout of R
-gives:
+at the slow corner (125 C), ``make em`` on R's handed-over layout gives:
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +108,13 @@ gives:
      - average current, busiest window
      - largest current into one feed point (window)
    * - ``VDD``
-     - 18.530 mA
-     - 25.259 mA
-     - 0.304 mA, at (671.58, 449.68) um
+     - 18.680 mA
+     - 25.448 mA
+     - 0.287 mA, at (747.18, 449.68) um
    * - ``VSS``
-     - 18.530 mA
-     - 25.260 mA
-     - 0.307 mA, at (709.38, 450.00) um
+     - 18.680 mA
+     - 25.448 mA
+     - 0.290 mA, at (709.38, 450.00) um
 
 The busiest window is the traffic part of the workload, from the end of the
 SDRAM power-up sequence to the end of the run, with core_clk at 7.5 ns; at
@@ -137,9 +136,10 @@ Clock entry and insertion
 clock muxes and the cfg_clk gate stand in the top rows just below them, so
 the trees start beside the pins. The clocking (cfg_clk as half of core_clk,
 ``cfg_clk_phase``, scan_clk on all trees in test mode) is the first chip's.
-Insertion delay from each clock port to the registers, mean over the
-registers of each clock, gated registers included, from sign-off's run of
-R's release 3.0 layout (in shift one figure covers all three trees):
+Clock arrival at the registers of each tree, earliest to latest, from the
+clock report of R's handed-over layout (``make VARIANT=R clock-report``,
+which ``make VARIANT=R signoff`` runs), gated registers included. cfg_clk
+shares the core tree:
 
 .. list-table::
    :header-rows: 1
@@ -149,34 +149,34 @@ R's release 3.0 layout (in shift one figure covers all three trees):
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk``
+   * - ``core_clk`` and cfg_clk
      - func
-     - 1.877
-     - 1.191
-     - 0.802
-   * - cfg_clk
-     - func
-     - 1.869
-     - 1.208
-     - 0.825
+     - 1.667 to 1.833
+     - 1.100 to 1.227
+     - 0.756 to 0.876
    * - ``mem_clk``
      - func
-     - 1.573
-     - 1.016
-     - 0.696
-   * - ``scan_clk``
+     - 1.473 to 1.584
+     - 0.969 to 1.051
+     - 0.679 to 0.756
+   * - ``scan_clk``, core tree
      - shift
-     - 1.939
-     - 1.230
-     - 0.833
+     - 1.792 to 1.958
+     - 1.175 to 1.302
+     - 0.809 to 0.929
+   * - ``scan_clk``, mem tree
+     - shift
+     - 1.598 to 1.710
+     - 1.045 to 1.127
+     - 0.733 to 0.810
 
-The project's clock report on the same layout gives a skew of 0.204 ns in
-the core tree (core_clk and cfg_clk registers together) and 0.121 ns in the
-mem tree, and 2.06 ns of insertion at the latest register (shift, slow).
-The timing views carry the same latencies. Balance the chip's clocks to the
-block's ports against them, or time with the views. As on the L, the read
-clock pins of the two RRB macros are clocked about 0.38 ns (slow) ahead of
-their capture flops on purpose, inside the block.
+The skew is at most 0.166 ns in the core tree and 0.111 ns in the mem tree,
+and the latest register sees its clock 1.958 ns after the port (shift,
+slow). The timing views carry the latencies of this layout. Balance the
+chip's clocks to the block's ports against these figures, or time with the
+views. As on the L, the read clock pins of the two RRB macros are clocked
+0.32 ns (slow) to 0.14 ns (fast) ahead of their capture flops on purpose,
+inside the block.
 
 Timing at both grades
 ---------------------
