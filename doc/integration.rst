@@ -35,24 +35,18 @@ least the slack that it has at 133 MHz, while hold is the same
 - every mask layer is made again. The outline, the pins, the pin order and
   the abstract LEF are release 1.0's, and the hand-off checks compare them
   with release 1.0's layout, so the chip's floorplan does not change;
-- the function at the ports is release 1.2's. The eight power-up AUTO
-  REFRESH commands that release 1.2 made in metal are now in the RTL;
+- the function at the ports is the one that *Adrastea-MIF interface*
+  specifies. Release 3.5 mends seven defects against it in the RTL, with no
+  change of port, register or reset value;
 - the spare-cell pool stays in the base layers for a later metal change;
 - the GDS, the netlists, the SPEF, the timing views, the SDC files and the
-  scan description are issued again from the release 2.0 layout. The SDC
+  scan description are issued again from the release 3.5 layout. The SDC
   files of both modes are written at 7.5 ns, and the timing views are at
   133 MHz (see Hand-off views for the 115 MHz grade).
 
-Release 1.2 (commit ``df65d59``) was a metal change on a base that added
-the spare pool. Release 1.1 added register clock gating inside the block,
-with new timing views and SDC files for both modes, a later clock
-insertion, and the power on the workload down from 33.6 to 13.7 mW.
-
-Figures below that come from a layout run are marked with their release.
-Those of release 1.2 come from its layout and sign-off run
-(``runs/release-1.2.rst``). Release 2.0 rebuilds the clock trees for
-7.5 ns, and its own figures come from the same checks on its layout
-(*Release 2.0*, ``runs/release-2.0.rst``).
+Figures below come from the release 3.5 layout and its runs
+(*Release 3.5*, ``runs/release-3.5.rst``), unless they are marked with an
+earlier release.
 
 Outline and pins
 ----------------
@@ -344,8 +338,8 @@ an output, and the router's timer takes its early arrival less the common
 path pessimism. The second reads every output budget tighter than sign-off,
 by the register's early to late spread less that credit (about 60 ps at the
 fast corner), so it errs on the safe side. The check therefore runs in
-sign-off's timer. From release 3.1 it gives the L's files within 1.6 ps of
-sign-off's worst slacks in both modes at both corners.
+sign-off's timer. On the release 3.5 layout it gives the L's files within
+0.7 ps of sign-off's worst slacks in both modes at both corners.
 
 The SDC files of both modes are written at 7.5 ns, with ``core_period`` as
 the documented variable for the 115 MHz grade. It must be set before a file
@@ -423,8 +417,8 @@ The block was timed with an ``sg13g2_buf_4`` on each data input, an
 ``sg13g2_buf_8`` on each clock input and 0.020 pF on each output. The last
 column gives the transitions that these produced at the block's pins in
 sign-off's timer at the slow corner, with the routed netlist and sign-off's
-SPEF (``make port-report`` on release 3.3's layout, ``6ce2890``). They are the
-same in func and shift.
+SPEF of the handed-over layout (``make port-report``). They are the same in
+func and shift.
 
 .. list-table::
    :header-rows: 1
@@ -436,38 +430,38 @@ same in func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.309 (``rw_data[24]``), median 0.050
+     - 0.028 to 0.175 (``me_req_frame[1]``), median 0.066
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.031
+     - 0.030
    * - ``mem_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.032
+     - 0.031
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
      - 0.028
    * - outputs (307)
-     - 0.75 ns, and 0.30 to 2.40 pF
+     - 0.75 ns, and 0.30 to 4.80 pF
      - 0.020 pF
-     - 0.040 to 0.620 (``sdram_addr[10]``)
+     - 0.040 to 0.665 (``sdram_dq_o[29]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 219 outputs,
-0.60 pF on 72, 1.20 pF on 12 and 2.40 pF on 4). The transition limit is
-reached first on every output. With the slowest input edge in the slow view,
-``sdram_addr[10]`` reaches 0.75 ns at about 0.041 pF of load outside the
-block, ``sdram_addr[11]`` at 0.054 pF and every other output at 0.06 pF or
-more, so the chip's wire and pad on these SDRAM pins must stay under that.
+``max_capacitance`` of the cell that drives it (0.30 pF on 195 outputs,
+0.60 pF on 71, 1.20 pF on 29, 2.40 pF on 11 and 4.80 pF on 1). The
+transition limit is reached first on every output. With the slowest input
+edge in the slow view, ``sdram_dq_o[29]`` reaches 0.75 ns at about 0.034 pF
+of load outside the block, ``sdram_dq_o[31]`` at 0.046 pF and every other
+output at 0.065 pF or more, so the chip's wire and pad on these SDRAM pins
+must stay under that.
 
 The views' clock and delay tables reach 0.749 ns of input transition. The
 setup and hold tables of a data input end between 0.641 and 0.750 ns. In the
-slow view 15 inputs (10 ``rw_data``, 4 ``sdram_dq_i`` and one ``me_req_x``
-bit) end under 0.7 ns, most at 0.641 ns, so a transition between a table's
-end and the limit is extrapolated at those pins. ``make view-limits-check``
-holds every view to the constraints' limits.
+slow view one input (a ``me_req_x`` bit) ends under 0.7 ns, so a transition
+between a table's end and the limit is extrapolated there.
+``make view-limits-check`` holds every view to the constraints' limits.
 
 Metal fill
 ----------
@@ -478,7 +472,7 @@ top cell and nothing else: the cells, wires and vias are those of the
 signed-off database, and a check (``make fill-check``) holds every other shape
 of the top cell to the signed-off GDS. The chip should take the filled GDS.
 The filled view passed the kit's main DRC rules, the fill rules among them,
-and LVS with no short (``make signoff-filled``, release 3.3).
+and LVS with no short (``make signoff-filled``).
 
 The block's fill covers Activ and GatPoly, Metal1 to Metal5, and TopMetal1
 between the grid's straps. Metal fill is at least 0.8 um from the block's
@@ -497,48 +491,46 @@ its pins among them. The notch holds no fill of the block.
 
 The chip must still fill TopMetal2 over the block, the notch with the clock
 and reset unit, and the 5 um band inside the outline. It must also bring the
-die's global Activ density to the kit's 35% minimum. The block reaches 32.29%,
+die's global Activ density to the kit's 35% minimum. The block reaches 32.33%,
 because its rows hold plain filler cells without Activ, and the two 800 um
 windows at the notch corner, whose part in the block is only the pin channels
-along the notch, hold 20.14% and 9.78% Activ over the outline. At the chip
+along the notch, hold 20.82% and 9.68% Activ over the outline. At the chip
 these windows lie mostly over the clock and reset unit.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         29.03            32.29
-GatPoly       17.29            19.26
-Metal1        25.34            37.51
-Metal2        16.84            35.71
-Metal3        20.00            37.16
-Metal4        19.02            44.26
-Metal5         9.04            49.74
+Activ         29.04            32.33
+GatPoly       17.29            19.28
+Metal1        25.35            37.51
+Metal2        16.81            35.70
+Metal3        19.84            37.07
+Metal4        18.99            43.50
+Metal5         9.71            48.06
 TopMetal1      8.26            48.07
 TopMetal2      0.00             0.00
 ============  ===============  ===============
 
 The densities are taken over the L outline (3,140,305 um2), not its bounding
-box, by ``make fill-density`` on release 3.3's layout (the kit's density deck
-read within 0.02 points of it in release 3.2). The lowest and highest window
-of each layer are in the release 3.3 record.
+box, by ``make fill-density``, which also gives the lowest and highest
+window of each layer (the kit's density deck read 32.35% for Activ).
 
 Timing with fill. The signed-off layout and its filled copy were extracted
 alike with the router's extraction, which sees the fill, and timed with the
-hand-off SDC files (``make fill-timing``, release 3.3's layout). The worst
-slacks moved by at most 31 ps in func and 38 ps in shift, and every check
-keeps a positive slack:
+hand-off SDC files (``make fill-timing``). The worst slacks moved by at most
+37 ps in func and 15 ps in shift, and every check keeps a positive slack:
 
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.270     0.270         +0.4
-func    slow    hold   0.133     0.149        +16.7
-func    fast    setup  2.603     2.573        -30.1
-func    fast    hold   0.067     0.078        +10.4
-shift   slow    setup  6.690     6.651        -38.4
-shift   slow    hold   0.264     0.274        +10.4
-shift   fast    setup  7.168     7.153        -15.2
-shift   fast    hold   0.048     0.049         +0.8
+func    slow    setup  0.240     0.243      +2.9
+func    slow    hold   0.192     0.230      +37.2
+func    fast    setup  2.651     2.622      -28.6
+func    fast    hold   0.066     0.082      +16.9
+shift   slow    setup  6.494     6.480      -14.6
+shift   slow    hold   0.294     0.281      -12.9
+shift   fast    setup  7.078     7.072      -6.0
+shift   fast    hold   0.092     0.083      -8.3
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill, as signed

@@ -3,20 +3,20 @@ Integration notes for the second chip: derivative R
 
 Derivative R is Adrastea-MIF for the second encoder chip of the family: the
 same hard block, ``adrastea_mif``, with the same function, ports, clocks,
-modes and speed grades as release 2.0 on the first chip, on a rectangle that
-fits the second chip's slot in its lower right corner. The block's RTL and
-netlist are release 2.0's bit for bit; its outline, pin plan, floorplan,
-grid, clock trees and closure are its own. Port behaviour is in the
-Adrastea-MIF interface note, and what these notes do not say about the
-clocks, resets and test is as in the first chip's integration notes. The
-first chip keeps the L (release 2.0's layout, unchanged in release 3.0).
+modes and speed grades as the first chip's L, on a rectangle that fits
+the second chip's slot in its lower right corner. The block's RTL and
+netlist are the L's bit for bit; its outline, pin plan, floorplan, grid,
+clock trees and closure are its own. Port behaviour is in the Adrastea-MIF
+interface note, and what these notes do not say about the clocks, resets
+and test is as in the first chip's integration notes.
 
 The views of R are written by ``make VARIANT=R handoff`` into
 ``build/r/handoff``. Their file names are those of the L's views
 (``adrastea_mif.lef``, ``adrastea_mif.gds`` and so on), because the macro is
 ``adrastea_mif`` on both chips; keep the two chips' view sets in folders of
-their own. Figures below come from R's release 3.0 layout and its checks
-(*Release 3.0*, ``runs/release-3.0.rst``).
+their own. Figures below come from R's release 3.5 layout and its runs
+(*Release 3.5*, ``runs/release-3.5.rst``), unless marked with an earlier
+release.
 
 Outline and pins
 ----------------
@@ -196,8 +196,7 @@ Constraints
 R's SDC files are written and checked as the L's (*Integration notes*,
 Hand-off views). Read in sign-off's own
 timer with R's routed netlist and SPEF, they give sign-off's worst setup
-and hold slacks within 2.4 ps in both modes at the slow and fast corners
-(release 3.1). The tightest output budget at the fast corner is that of the
+and hold slacks within 1.9 ps in both modes at the slow and fast corners. The tightest output budget at the fast corner is that of the
 ME port's outputs (3.9 ns after the core_clk arrival at the reference
 register, worst at ``me_rsp_valid``). A timer that takes the reference
 register's early arrival as the capture edge, less the common path
@@ -213,9 +212,9 @@ notes*, Pin transitions and loads): 0.75 ns at every data input and 0.2 ns
 at ``core_clk``, ``mem_clk`` and ``scan_clk``, in both modes and at every
 corner. The chip must deliver R's inputs within them. R was timed with the
 same drivers and load as the L, and sign-off's timer read the transitions
-below at the slow corner, with the routed netlist and sign-off's SPEF
-(``make VARIANT=R port-report``, release 3.3's layout, ``6ce2890``). They
-are the same in func and shift.
+below at the slow corner, with the routed netlist and sign-off's SPEF of
+R's handed-over layout (``make VARIANT=R port-report``). They are the same
+in func and shift.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +226,7 @@ are the same in func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.247 (``sdram_dq_i[1]``), median 0.076
+     - 0.028 to 0.234 (``sdram_dq_i[6]``), median 0.069
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
@@ -239,24 +238,25 @@ are the same in func and shift.
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.026
+     - 0.027
    * - outputs (307)
-     - 0.75 ns, and 0.30 to 1.20 pF
+     - 0.75 ns, and 0.30 to 2.40 pF
      - 0.020 pF
-     - 0.076 to 0.607 (``sdram_dq_o[14]``)
+     - 0.044 to 0.651 (``sdram_dq_o[13]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 224 outputs,
-0.60 pF on 70 and 1.20 pF on 13), and the transition limit is reached first
-on every output. The SDRAM data outputs leave the least room. With the
-slowest input edge in the slow view, ``sdram_dq_o[14]`` reaches 0.75 ns at
-about 0.043 pF of load outside the block and ``sdram_dq_o[3]`` at 0.047 pF,
-so the chip's wire and pad on these bits must stay under that. Every other
-output has about 0.05 pF or more.
+``max_capacitance`` of the cell that drives it (0.30 pF on 221 outputs,
+0.60 pF on 67, 1.20 pF on 18 and 2.40 pF on 1), and the transition limit is
+reached first on every output. The SDRAM data outputs leave the least room.
+With the slowest input edge in the slow view, ``sdram_dq_o[13]`` reaches
+0.75 ns at about 0.036 pF of load outside the block, and six outputs in all
+(``sdram_dq_o[8]``, ``[9]`` and ``[14]`` at 0.041 to 0.042 pF among them)
+under 0.05 pF, so the chip's wire and pad on these bits must stay under
+that.
 
 The views' clock and delay tables reach 0.749 ns of input transition. In the
 slow view the setup and hold tables of 4 inputs (one ``mc_req_mbx``, one
-``me_req_frame`` and two ``sdram_dq_i`` bits) end under 0.7 ns, and every
+``mc_req_pair`` and two ``sdram_dq_i`` bits) end under 0.7 ns, and every
 other one nearer the limit, so a transition between a table's end and the
 limit is extrapolated at those pins.
 
@@ -267,45 +267,45 @@ R's hand-off holds the signed-off GDS without fill and
 ``adrastea_mif_filled.gds`` with fill in the top cell, built as on the L
 (*Integration notes*, Metal fill). The chip should take the filled GDS. It
 passed the kit's main DRC rules, the fill rules among them, and LVS with no
-short (``make VARIANT=R signoff-filled``, release 3.3). The fill covers Activ
-and GatPoly off the cells, Metal1 to Metal5, and TopMetal1 between the
-straps, kept back 5 um from the outline for the reasons given for the L. The
-LEF's obstructions cover the metal fill.
+short (``make VARIANT=R signoff-filled`` on the handed-over layout). The
+fill covers Activ and GatPoly off the cells, Metal1 to Metal5, and TopMetal1
+between the straps, kept back 5 um from the outline for the reasons given
+for the L. The LEF's obstructions cover the metal fill.
 
 The chip must still fill TopMetal2 over the block and the 5 um band inside
 the outline, and bring the die's global Activ density to the kit's 35%
-minimum, since R reaches 32.87%. Every 800 um window of R meets the kit's
+minimum, since R reaches 32.83%. Every 800 um window of R meets the kit's
 window rules.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         28.46            32.87
-GatPoly       16.62            19.29
-Metal1        25.37            37.56
-Metal2        16.88            35.87
-Metal3        19.96            36.90
-Metal4        19.37            43.90
-Metal5         9.30            49.59
+Activ         28.48            32.83
+GatPoly       16.60            19.23
+Metal1        25.40            37.57
+Metal2        16.88            35.60
+Metal3        20.10            36.79
+Metal4        19.43            43.69
+Metal5         9.55            48.96
 TopMetal1      8.26            48.04
 TopMetal2      0.00             0.00
 ============  ===============  ===============
 
 With the fill, extracted by the router's extraction and timed with the
-hand-off SDC files (``make VARIANT=R fill-timing``, release 3.3's layout), every check keeps a
+hand-off SDC files (``make VARIANT=R fill-timing``), every check keeps a
 positive slack:
 
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.239     0.242         +2.8
-func    slow    hold   0.175     0.206        +30.9
-func    fast    setup  2.631     2.613        -17.9
-func    fast    hold   0.067     0.079        +11.9
-shift   slow    setup  6.146     6.096        -49.7
-shift   slow    hold   0.270     0.266         -3.5
-shift   fast    setup  6.930     6.909        -20.8
-shift   fast    hold   0.065     0.066         +1.1
+func    slow    setup  0.200     0.206      +6.4
+func    slow    hold   0.146     0.176      +29.2
+func    fast    setup  2.691     2.677      -13.7
+func    fast    hold   0.066     0.068      +2.4
+shift   slow    setup  6.286     6.251      -35.5
+shift   slow    hold   0.278     0.293      +15.1
+shift   fast    setup  7.006     6.991      -15.0
+shift   fast    hold   0.066     0.071      +4.1
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill.
