@@ -261,6 +261,27 @@ path class that each buffer serves.
      - 1.63%
      - 119.8 / 8,074.1 / 212.3 / 3,715.9 (0 on a gate enable)
      - release-3.3.rst
+   * - the L, release 3.5 layout (mended RTL)
+     - sign-off
+     - +0.251 / 0
+     - +0.065
+     - 0
+     - 0 (router and sign-off)
+     - 732,335
+     - 1.61%
+     - 50.8 / 8,083.2 / 50.8 / 3,581.6 (0 on a gate enable)
+     - release-3.5.rst
+   * - R, release 3.5 layout (mended RTL)
+     - sign-off
+     - +0.225 / 0
+     - +0.061
+     - 0
+     - 0 (router and sign-off)
+     - 748,425
+     - 1.48%
+     - 58.1 / 7,083.4 / 215.9 / 3,741.3 (0 on a gate enable)
+     - release-3.5.rst
+
 The testbench's first integration is recorded in testbench-first.rst, the
 surviving mutants of 274ba3b in mutants.rst, the hand-off views in
 handoff-views.rst, release 1.0's power by split, unit, phase and register
@@ -270,4 +291,6 @@ mutants.rst. Release 3.1 changed no layout; its runs (sign-off of both
 layouts, the hand-off SDC replay, the traffic window and the mutant checks)
 are in release-3.1.rst and mutants.rst.
 Release 3.4 changed no layout either; its sign-off runs of both layouts and
-the current-density check (``make em``) are in release-3.4.rst.
+the current-density check (``make em``) are in release-3.4.rst. Release 3.5's
+RTL mends, the reset-domain crossing check and both new layouts are in
+release-3.5.rst.

@@ -18,59 +18,58 @@ layout also serves the 115 MHz grade (core_clk 8.695 ns).
 | --- | --- |
 | ![Routed layout of the L](doc/layout.png) | ![Routed layout of R](doc/layout_r.png) |
 
-Both layouts of release 3.4 (release 3.3's layouts) pass sign-off, but the
-project's own target of no global-route overflow is missed on both and is
-not signed off (see open items).
+Both layouts of release 3.5 pass sign-off. Release 3.5 mends seven defects
+at the ports in the RTL and lays both layouts out again from the mended
+netlist.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) unless noted, and come from
-the release 3.4 run on `6dc8705` (see its record), whose layouts are release
-3.3's, unless marked with another release. "Sign-off" is `signoff run`, the
-make targets are the project's own scripts, and "bench" is the testbench's
+release 3.5's runs (see its record). "Sign-off" is `signoff run`, the make
+targets are the project's own scripts, and "bench" is the testbench's
 workload run.
 
 | target | limit | R | the L | source |
 | --- | --- | --- | --- | --- |
 | core_clk period | at most 7.5 ns (goal) | 7.5 ns | 7.5 ns | sign-off (goals) |
-| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty (at least 0.261, 0.300 and 0.522 ns) and 5% OCV | +0.241 ns (search-window read) | +0.279 ns (RRB read) | sign-off (slack) |
-| setup, shift (40 ns) | slack >= 0 | +6.038 ns | +6.630 ns | sign-off (slack) |
-| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.059 ns shift fast, +0.063 ns func fast | +0.051 ns shift fast, +0.066 ns func fast | sign-off (slack) |
-| setup at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +0.897 ns func (scheduler pick, mem_clk), +7.233 ns shift | +1.224 ns func, +7.825 ns shift | `make timing-115mhz` |
-| transition on data pins, both modes, every corner | 0.75 ns (plan) | 0.674 ns worst, 30 outputs over 0.5 ns | 0.662 ns worst, 52 outputs over 0.5 ns | sign-off (electrical), `make clock-slew` |
-| transition on the clock paths, both modes, every corner | 0.2 ns at the slow corner (plan) | 185.0 ps slow, 128.7 ps typical | 174.8 ps slow, 125.1 ps typical | `make clock-slew` |
-| power on the workload (func, seed 1), with sequential, clock tree, macros, combinational and leakage | at most 23.5 mW (project goal) | 15.77 mW (8.12, 5.53, 1.39, 0.74, 0.05) | 15.96 mW (8.10, 5.77, 1.39, 0.70, 0.05) | sign-off (power, goals) |
-| power in the traffic window (201,485 ns to the end), same split | estimate | 21.46 mW (9.13, 6.22, 4.40, 1.71, 0.06) | 21.49 mW (9.12, 6.40, 4.39, 1.58, 0.05) | `make power-traffic` |
-| supply current at 1.32 V, whole workload and traffic window (dynamic at the fast corner, leakage at the slow) | estimate | 18.53 and 25.26 mA a supply, largest feed 0.307 mA | 18.78 and 25.33 mA a supply, largest feed 0.360 mA | `make em` |
-| current density, every grid and signal wire and via, worst ratio to its limit by class | the kit's limits derated to 125 C (plan): ratio at most 1 | 0.676 rails (VDD Metal1), 0.462 clock nets (Via1), 0.135 signal nets, 0.098 stacks, 0.024 straps, 0.018 SRAM pins | 0.605 rails (VSS Metal1), 0.384 clock nets (Via1), 0.103 signal nets, 0.095 stacks, 0.027 straps, 0.017 SRAM pins | `make em` |
-| static IR drop per rail, feeds every 150 um | 3% | 0.077% VDD, 0.049% VSS | 0.057% VDD, 0.069% VSS | sign-off (ir) |
+| setup, func (core_clk 7.5 ns, mem_clk 10 ns, cfg_clk 15 ns) | 3% uncertainty (at least 0.261, 0.300 and 0.522 ns) and 5% OCV | +0.225 ns (RRB read) | +0.251 ns (RRB read) | sign-off (slack) |
+| setup, shift (40 ns) | slack >= 0 | +6.118 ns | +6.452 ns | sign-off (slack) |
+| hold, slow and fast, both modes, clock gates included | 50 ps uncertainty | +0.061 ns shift fast, +0.065 ns func fast | +0.091 ns shift fast, +0.065 ns func fast | sign-off (slack) |
+| setup at the 115 MHz grade (core_clk 8.695 ns), same layout | slack >= 0 | +1.380 ns func (scheduler pick, mem_clk), +7.313 ns shift | +0.734 ns func (scheduler pick, mem_clk), +7.647 ns shift | `make timing-115mhz` |
+| transition on data pins, both modes, every corner | 0.75 ns (plan) | 0.716 ns worst, 59 outputs over 0.5 ns | 0.708 ns worst, 48 outputs over 0.5 ns | sign-off (electrical), `make clock-slew` |
+| transition on the clock paths, both modes, every corner | 0.2 ns at the slow corner (plan) | 189.2 ps slow, 146.3 ps typical | 175.2 ps slow, 113.9 ps typical | `make clock-slew` |
+| power on the workload (func, seed 1), with sequential, clock tree, macros, combinational and leakage | at most 23.5 mW (project goal) | 15.90 mW (8.22, 5.53, 1.39, 0.76, 0.06) | 16.02 mW (8.23, 5.73, 1.39, 0.68, 0.05) | sign-off (power, goals) |
+| power in the traffic window (201,485 ns to the end), same split | estimate | 21.61 mW (9.26, 6.18, 4.42, 1.75, 0.06) | 21.70 mW (9.27, 6.44, 4.42, 1.57, 0.05) | `make power-traffic` |
+| supply current at 1.32 V, whole workload and traffic window (dynamic at the fast corner, leakage at the slow) | estimate | 18.68 and 25.45 mA a supply, largest feed 0.290 mA | 18.84 and 25.57 mA a supply, largest feed 0.474 mA | `make em` |
+| current density, every grid and signal wire and via, worst ratio to its limit by class | the kit's limits derated to 125 C (plan): ratio at most 1 | 0.683 rails (VDD Metal1), 0.429 clock nets (Via1), 0.138 signal nets, 0.096 stacks, 0.024 straps, 0.018 SRAM pins | 0.555 rails (VSS Metal1), 0.439 clock nets (Via2), 0.080 signal nets, 0.083 stacks, 0.027 straps, 0.017 SRAM pins | `make em` |
+| static IR drop per rail, feeds every 150 um | 3% | 0.085% VDD, 0.046% VSS | 0.058% VDD, 0.054% VSS | sign-off (ir) |
 | die area | at most 3,754,500 um2 | 3,159,936 um2 (2,430.72 x 1,300.00 um, R's goal at most 3,245,000 um2) | 3,754,404 um2 | sign-off (goals) |
 | outline, ports, pins, pin order | R's plan, or release 1.0's for the L | 1,300.00 um high, release 3.0's width, pin sides, every segment's order, SDRAM pad order | equal to release 1.0 | `make check`, sign-off (frozen), `make outline-pins` |
-| starting utilization over the core, spare pool included | 52 +/- 1% | 52.95% (52.54% without the pool) | 52.95% (52.77% without the pool) | `make check` |
-| spare pool, reach of a free spare flop | 52.95% of the core less the cells | 57 groups, 12,585 um2, 175.6 um (placed for 200) | 26 groups, 5,472 um2, 310.8 um (placed for 325) | `make check`, `make spare-map` |
-| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.187 ns core, 0.113 ns mem | 0.241 ns core, 0.129 ns mem | `make clock-report` |
-| insertion delay, every corner and mode | 2.7 ns | 2.112 ns (shift slow, core) | 2.094 ns (shift slow, core) | `make clock-report` |
-| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.290 and 0.287 ns slow, 0.125 and 0.124 ns fast | 0.408 and 0.416 ns slow, 0.182 and 0.187 ns fast | `make clock-report` |
-| clock-pin slew, typical | 150 ps | 53.3 ps | 54.0 ps | sign-off (clocks) |
-| hold buffers, all modes and corners, with um2 on 2:1 paths, SRAM inputs, shift hops, gate enables and other paths | under 8% of cell area | 1.63%, none untimed (119.8, 8,074.1, 212.3, 0, 3,715.9) | 2.15%, none untimed (117.9, 9,400.4, 290.3, 7.3, 5,922.2) | `make hold-buffers` |
+| starting utilization over the core, spare pool included | 52 +/- 1% | 52.98% (52.69% without the pool) | 52.96% (52.92% without the pool) | `make check` |
+| spare pool, reach of a free spare flop | 52.98% of the core less the cells | 40 groups, 8,794 um2, 246.6 um (placed for 240) | 5 groups (4 shared by the control units), 1,134 um2, 747.3 um (placed for 835) | `make check`, `make spare-map` |
+| skew per domain (core_clk and cfg_clk together, gated flops counted) | 0.6 ns | 0.166 ns core, 0.111 ns mem | 0.165 ns core, 0.102 ns mem | `make clock-report` |
+| insertion delay, every corner and mode | 2.7 ns | 1.958 ns (shift slow, core) | 1.935 ns (shift slow, core) | `make clock-report` |
+| RRB read clocks ahead of their capture flops | 0.2 to 0.4 ns (plan) | 0.316 and 0.317 ns slow, 0.136 and 0.136 ns fast | 0.307 and 0.308 ns slow, 0.135 and 0.136 ns fast | `make clock-report` |
+| clock-pin slew, typical | 150 ps | 53.9 ps | 52.6 ps | sign-off (clocks) |
+| hold buffers, all modes and corners, with um2 on 2:1 paths, SRAM inputs, shift hops, gate enables and other paths | under 8% of cell area | 1.48%, none untimed (58.1, 7,083.4, 215.9, 0, 3,741.3) | 1.61%, none untimed (50.8, 8,083.2, 50.8, 0, 3,581.6) | `make hold-buffers` |
 | port budgets, slew, capacitance, fanout | SDC and Liberty | pass | pass | sign-off (electrical, sdc) |
 | routing, antennas, DRC (main rules), LVS | clean | pass, 0 markers | pass, 0 markers | sign-off |
 | DRC, the kit's extra rules | clean | 862 rules, 0 markers | 862 rules, 0 markers | `make drc-extra` |
-| global-route overflow | none | 1 track on 1 gcell edge (open) | 2 tracks on 2 gcell edges (open) | router log |
+| global-route overflow | none | 0 | 0 | router log |
 | filled view: DRC with the fill rules, LVS | clean | LVS pass, DRC open only on the pending density rows | LVS pass, DRC open only on the pending density rows | `make signoff-filled` |
-| density of the filled view, global (Activ, Metal1 to Metal5, TopMetal1) | the kit's density rules | Activ 32.87% (35%, pending), metals 35.87 to 49.59% | Activ 32.29% (35%, pending), metals 35.71 to 49.74% | `make fill-density` |
-| density of the filled view, 800 um windows over the outline | the kit's window rules | every window passes | two Activ windows at the notch corner under 25% (20.14% and 9.78%, pending) | `make fill-windows` |
+| density of the filled view, global (Activ, Metal1 to Metal5, TopMetal1) | the kit's density rules | Activ 32.83% (35%, pending), metals 35.60 to 48.96% | Activ 32.33% (35%, pending), metals 35.70 to 48.07% | `make fill-density` |
+| density of the filled view, 800 um windows over the outline | the kit's window rules | every window passes | two Activ windows at the notch corner under 25% (20.82% and 9.68%, pending) | `make fill-windows` |
 | DRC, the kit's extra rules, filled view | clean | 862 rules, 0 markers | 862 rules, 0 markers | `make drc-extra-filled` |
-| worst slack change with the fill | estimate | func within 31 ps, shift setup -50 ps, every slack positive | func within 30 ps, shift setup -38 ps, every slack positive | `make fill-timing` |
-| throughput on the encoder's fetch pattern, search-window hit latency | 10 mem_clk cycles a burst, 7 core_clk cycles | 8.41 at 7.5 ns and 8.49 at 8.695 ns, 6 at both | 8.41 at 7.5 ns and 8.49 at 8.695 ns, 6 at both | bench |
-| cells | about 30,000 (ceiling 60,000) | 30,187 (the same netlist) | 30,187 | sign-off (size) |
-| coverage, lines and branches | 90% | 99.20%, 94.51% | 99.20%, 94.51% | sign-off (coverage) |
+| worst slack change with the fill | estimate | func within 29 ps, shift setup -36 ps, every slack positive | func within 37 ps, shift setup -15 ps, every slack positive | `make fill-timing` |
+| throughput on the encoder's fetch pattern, search-window hit latency | 10 mem_clk cycles a burst, 7 core_clk cycles | 8.39 at 7.5 ns and 8.48 at 8.695 ns, 6 at both | 8.39 at 7.5 ns and 8.48 at 8.695 ns, 6 at both | bench |
+| cells | about 30,000 (ceiling 60,000) | 30,354 (the same netlist) | 30,354 | sign-off (size) |
+| coverage, lines and branches | 90% | 99.23%, 94.85% | 99.23%, 94.85% | sign-off (coverage) |
 | mutants caught, all and in control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off (mutants) |
-| scan shift through all 8 chains, every gate open | every chain | 8 chains of 789 flops | 8 chains of 789 flops | `make scan-check-final` |
+| scan shift through all 8 chains, every gate open | every chain | 8 chains of 793 or 794 flops | 8 chains of 793 or 794 flops | `make scan-check-final` |
 | bench with every register gate held open | every run | 12 of 12 | 12 of 12 | `make gate-bench` |
 | no control output unknown after reset | four-state | pass, RTL and netlist | pass, RTL and netlist | `make reset-x-check`, `make reset-x-check-final` |
-| hand-off SDCs against sign-off | same worst slack (5 ps tolerance), same transition limits | 28 of 28, within 2.6 ps | 28 of 28, within 2.5 ps | `make handoff-check` |
-| timing views against the flat block, and their input limits | per port, 20 ps plus 10% of latency; the SDC's limits | 6 of 6, up to 163 ps pessimistic (func slow); every input at the SDC's limit | 6 of 6, up to 210 ps optimistic (`scan_out[0]`, func slow); every input at the SDC's limit | `make handoff-check` |
+| hand-off SDCs against sign-off | same worst slack (5 ps tolerance), same transition limits | 28 of 28, within 1.9 ps | 28 of 28, within 0.7 ps | `make handoff-check` |
+| timing views against the flat block, and their input limits | per port, 20 ps plus 10% of latency; the SDC's limits | 6 of 6, up to 188 ps pessimistic (`axi_wready`, shift slow); every input at the SDC's limit | 6 of 6, up to 177 ps pessimistic (`axi_bvalid`, func slow); every input at the SDC's limit | `make handoff-check` |
 | LEF against the GDS and the pin plan | every pin alike | 575 pins, equal to the GDS and to R's pin plan | 575 pins, equal to the GDS and to release 1.0 | `make handoff-check` |
 
 The power and IR-drop figures are estimates. The activity comes from a
@@ -96,32 +95,35 @@ does not read from the clocks.
 | 3.2 | `ebad385` | a filled view of each layout held to the kit's density rules, the rule for an apply against a refresh, the miters built in CI, no layout change | `release-3.2.rst` |
 | 3.3 | `6ce2890` | transition limits in the constraints (0.75 ns data, 0.2 ns clock), both layouts laid out again to meet them, and the hand-off views carrying them | `release-3.3.rst` |
 | 3.4 | `6dc8705` | current density judged on both layouts (`make em`), every ratio under 1, no layout change | `release-3.4.rst` |
+| 3.5 | `746bc03` | seven RTL mends at the ports, a reset-domain crossing check, both layouts laid out again with no global-route overflow | `release-3.5.rst` |
 
 Each record holds the release's clean-checkout runs, what it closed and
-what stayed open. `make` and `make VARIANT=R` build release 3.4's layouts
-from main byte for byte; they equal release 3.3's. Release 3.3 is built from
-its commit in a checkout of its own: `git worktree add ../rel-3.3 6ce2890`,
-then `make final` and `make VARIANT=R final` there. Release 3.2's layouts
-(release 2.0's L and release 3.0's R) are built the same way from `ebad385`.
+what stayed open. `make` and `make VARIANT=R` build release 3.5's layouts
+from main. No ECO script or metal patch of an earlier layout is left in the
+tree: every layout is rebuilt from its release commit in a checkout of its
+own, for example `git worktree add ../rel-3.4 6dc8705`, then `make final`
+and `make VARIANT=R final` there (release 3.4's layouts are release 3.3's).
+Release 3.2's layouts (release 2.0's L and release 3.0's R) are built the
+same way from `ebad385`.
 
 The RTL was frozen at commit `50f865b` (QUEUE_DEPTH 14). Later RTL changes
 are the hold reset (`7a6e647`), the clock gating (`2d9343e` to `07a9432`),
-and release 2.0's power-up refreshes and ME last select (`29ecd44`).
+release 2.0's power-up refreshes and ME last select (`29ecd44`), and
+release 3.5's mends (`089ba0a`, `fd47865`, `ad1bfff`, `f6fc298`, `c977fe6`).
 
 ## Open items and weaknesses
 
-`signoff/pending` holds these rows. The first is the project's own; the
-others are the filled views' density rules that only the chip can meet, and
-the rows that begin with 'tool:' mark where the kit's density deck, as
-sign-off runs it, counts the L's notch as empty inside an 800 um window.
+`signoff/pending` holds these rows: the filled views' density rules that
+only the chip can meet, and the rows that begin with 'tool:', which mark
+where the kit's density deck, as sign-off runs it, counts the L's notch as
+empty inside an 800 um window.
 
 | pending row | state |
 | --- | --- |
-| `layouts:global_route_overflow` | Global routing ends 1 track over on R and 2 tracks over on the L (release 3.3's layouts). The detailed router and sign-off find 0 violations. |
-| `adrastea_mif_filled:drc:rule/AFil.g`, `adrastea_mif_r_filled:drc:rule/AFil.g` | Global Activ 32.31% (L) and 32.89% (R) against 35% (the kit's deck). Fill stays off the cells, and the rows hold filler cells without Activ. |
+| `adrastea_mif_filled:drc:rule/AFil.g`, `adrastea_mif_r_filled:drc:rule/AFil.g` | Global Activ 32.35% (L) and 32.85% (R) against 35% (the kit's deck). Fill stays off the cells, and the rows hold filler cells without Activ. |
 | `adrastea_mif_filled:drc:rule/TM2.c`, `adrastea_mif_r_filled:drc:rule/TM2.c` | TopMetal2 is the chip's layer. |
-| `adrastea_mif_filled:drc:rule/AFil.g2` | 'tool:' for four windows over the notch that pass over the outline; the two notch-corner windows (20.14%, 9.78%) are real misses, also listed for `make fill-windows` (`fill_windows_l`). |
-| `adrastea_mif_filled:drc:rule/M*Fil.h` | 'tool:' only; every metal window holds 28.8% or more over the outline. |
+| `adrastea_mif_filled:drc:rule/AFil.g2` | 'tool:' for four windows over the notch that pass over the outline; the two notch-corner windows (20.82%, 9.68%) are real misses, also listed for `make fill-windows` (`fill_windows_l`). |
+| `adrastea_mif_filled:drc:rule/M*Fil.h` | 'tool:' only; every metal window holds 28.7% or more over the outline. |
 
 The bench has no `tb/pending`. These stay open:
 
@@ -129,20 +131,36 @@ The bench has no `tb/pending`. These stay open:
   design has 14). The busy-clear check finds the mutant's traces by random
   simulation, and `busy_clear` covers slots 72 and 100 only. CI builds the
   miters and runs them a few steps, but the proofs stay in `make model`.
-- The bench's 12 runs took 32.9 s on a loaded machine in release 3.2's
-  function check; an unloaded time was not measured. The apply rule's
-  bound on the refresh interval allows the new tRP and one cycle more, and
-  back-to-back applies and the other timing rules across an apply have no
-  test of their own.
+- The bench's 12 runs took 55 and 66 s in release 3.5's two sign-off runs on a
+  loaded machine, over the 40 s that sign-off asks for; an unloaded time was
+  not measured. The apply rule's bound on the refresh interval allows the
+  new tRP and one cycle more, and the timing rules across an apply other
+  than tRFC and the refresh interval have no test of their own.
+- An apply stays pending (APPLY_PENDING 1) until every request that the MC
+  and RW ports held when its copy reached the core domain has entered the
+  mapper, so an MC request held behind `mc_rsp_ready` at 0 holds it for as
+  long as that lasts.
+- Under a write stream at the data channel's full rate the bench bounds an
+  MC request's first beat (25 us, 10.5 us measured) and the gap between
+  window READs, but not a whole window's fill, which takes milliseconds
+  there; the window is completed and checked after the stream stops. The
+  tRAS half of the timer mend has a test that the design before the mend
+  passes too, since its PRECHARGE came within the note's allowance.
+- `make rdc-check` accepts eight groups of reset-domain crossings, each with
+  a written reason that the check itself cannot verify.
+- cfg_rst_n is taken on core_clk, which must run while it is asserted. A
+  cfg reset that meets an apply whose copy waits for the mem domain keeps
+  the AXI channels idle until the copy is taken.
 - The fill's timing comes from the router's extraction, whose way of tying
   the fill is not documented. The hand-off SPEF and views are of the layout
   without fill.
 - R: only the two-port capture flops are fixed in their channels, and the
   starting utilization is inside the band but not at 52%. Fixes found on R
-  are not applied to the L, whose spare flops now reach 310.8 um.
-- The L: the ME ready's buffer tree is the router's, two far SRAM clock pins
-  have their own drivers 618 and 987 um away, and the RRB read clocks are
-  0.41 ns ahead of their capture flops, a little over the plan's 0.4 ns.
+  are not applied to the L.
+- The L: the mended RTL leaves its frozen core 52.92% full before the spare
+  pool, so the pool holds 5 groups, shared by the control units, and a free
+  spare flop is up to 747.3 um away. The ME ready's buffer tree is the
+  router's.
 - The clock-path limit is held by the project's script, not by sign-off,
   and the tree is given the libraries' aim of 84 ps so that it does not
   build to the 0.2 ns limit.
@@ -173,17 +191,19 @@ The bench has no `tb/pending`. These stay open:
 | `handoff`, `handoff-check` | the hand-off views and filled GDS, and their checks with the filled view's drc and lvs |
 | `fill-timing`, `fill-density`, `drc-extra-filled` | timing with the fill, the density windows before and after, the kit's extra rules on the filled view |
 | `timing-115mhz`, `drc-extra` | the 115 MHz grade, and the kit's extra DRC rules (over an hour) |
+| `rdc-check`, `rdc-check-bad` | every reset-domain crossing of the synthesized netlist against the accepted list (`constraints/rdc.toml`), and its bad case (both run by `signoff` and CI) |
 | `clock-slew`, `port-report` | every clock-network pin's slew against the SDC's clock-path limit on sign-off's SPEF (run by `signoff`), and the ports' transitions for the integration notes |
 | `em`, `em-bad` | current density of every supply-grid and signal wire and via against the derated limits, on sign-off's database, SPEF and the traffic window's activity (`constraints/em.toml`), and its bad case, a narrowed strap (both run by `signoff`) |
 | `class-report`, `spare-map`, `traffic-window`, `power-traffic` | the figures of the run records |
 | `model` | the protocol models, the mutant proofs and the busy-clear check (about 13 minutes) |
 
 The test command is `bash .ci/run`, which CI runs. It runs the model tests,
-the miters' short runs, the sign-off function checks, and for each layout
+the miters' short runs, the sign-off function checks, the reset-domain
+crossing check with its bad case, and for each layout
 the flow through placement, equivalence, the early sign-off and the
 floorplan checks with their bad cases, then the bench with the gates held
 open and shut, the traffic window and the busy-clear check's short cases.
-Releases 3.3, 3.2, 1.2, 1.1 and 1.0 are built from their commits, each in a
+Releases 3.4, 3.3, 3.2, 1.2, 1.1 and 1.0 are built from their commits, each in a
 checkout of its own (`git worktree add ../rel-1.2 df65d59`, then
 `make signoff`).
 
