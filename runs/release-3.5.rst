@@ -11,7 +11,8 @@ corrupt DROPPED, was found in the RTL, and a new check of reset-domain
 crossings (``make rdc-check``) now covers its kind.
 
 Release 3.5 is commit ``746bc03``; the commits after it add only the
-README's rows and this record.
+README's rows, this record and the new layouts' figures in the reasons of
+the pending density rows.
 
 The mends
 ---------
@@ -306,8 +307,7 @@ CI
 
 CI on a clean clone of ``746bc03`` with an empty HOME printed
 ``ci: 17 passed, 0 failed`` in 934 s, with the kit's extra-rule DRC runs
-beside it. Its new step runs ``make rdc-check rdc-check-bad``. Later commits
-add only the README's rows and this record. ``make model`` (the protocol
+beside it. Its new step runs ``make rdc-check rdc-check-bad``. ``make model`` (the protocol
 models, the mutant proofs and the busy-clear check, outside CI) passed every
 proof and case in 1,127 s: the crossing and pick models, both mutant
 miters, and the busy-clear design proof, its planted change and the
