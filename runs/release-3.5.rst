@@ -130,10 +130,10 @@ The testbench
 
 The six new tests join existing runs, so the bench keeps its twelve runs.
 Each was built and run on ``46a7b30`` and failed there with the message in
-the table above; all twelve runs pass on the mended RTL in sign-off (both
-simulators: sign-off's, and the four-state one of ``make gate-bench``, with
-the gates held open and as drawn). Two changes to existing checks came with
-them, neither of a rule:
+the table above, apart from the tRAS case of ``activate_trc``. All twelve
+runs pass on the mended RTL in sign-off's simulator and in the four-state
+one of ``make gate-bench``, with every register gate held open. Two changes
+to existing checks came with them, neither of a rule:
 
 - ``apply_stream`` asks its traffic part for two mode loads instead of four,
   because applies whose copies reach the mem domain before one mode load
