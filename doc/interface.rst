@@ -619,8 +619,9 @@ Where requests can meet on one address or resource, the outcome is this.
      - as the MC read, counted from the START or ADVANCE that caused the fill
    * - reads against a stream of writes
      - a read burst (MC or fill) waits only for the write bursts whose data
-       were complete when it became ready to issue, so a write client sending
-       at full rate does not hold reads back
+       were complete when it became ready to issue, or, if a read of the
+       other client was already waiting then, when that read went. A write
+       client sending at full rate does not hold reads back
    * - MC read and search-window fill on one bank
      - the scheduler orders them; each client still receives its own data in
        its own request order

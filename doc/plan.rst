@@ -120,7 +120,8 @@ The reconstruction port writes the four 64-bit beats of a burst into a
 write-buffer (WB) slot before the write command enters the FIFO, so the
 scheduler never waits for data. The slot is freed when its completion comes
 back. A read burst (MC or fill) waits at the arbiter only for the write
-bursts whose data were complete when it became ready to issue. This gives the
+bursts whose data were complete when it became ready to issue, or when the
+other client's read that was waiting before it went. This gives the
 ordering between a write and a later MC read that *Adrastea-MIF interface*
 states in its Ordering section, and a write client sending at full rate does
 not hold reads back.

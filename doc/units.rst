@@ -167,10 +167,12 @@ Core units
 the formulas of the interface note. ``client_arb`` takes one burst a cycle
 from MC, RW or search-window fill, gives it a slot (``rrb_ctrl`` for reads,
 ``wb_ctrl`` for writes, a write burst only once its four beats are in the
-WB) and pushes the command. Each read client keeps the WB fill pointer that
-it found on arriving (``wb_ctrl``, ``writes_ahead``) and waits until every
-write burst before it has been commanded, so that the ordering rule of the
-interface note holds; a read that is clear goes ahead of later writes. MC
+WB) and pushes the command. ``wb_ctrl`` marks the WB fill pointer when reads
+wait and none is marked, and the mark covers the reads waiting then
+(``writes_ahead``). A covered read waits until every write burst before the
+mark has been commanded, and a read that arrives later goes only with no
+complete write pending or under the next mark, so that the ordering rule of
+the interface note holds; a read that is clear goes ahead of later writes. MC
 bursts of a request accepted before the ports closed for a mem reset
 (``mc_request_error``, ``mc_burst_error``) take an error slot with no
 command. ``rrb_ctrl`` keeps per slot a

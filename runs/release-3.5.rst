@@ -11,8 +11,9 @@ corrupt DROPPED, was found in the RTL, and a new check of reset-domain
 crossings (``make rdc-check``) now covers its kind.
 
 Release 3.5 is commit ``746bc03``; the commits after it add only the
-README's rows, this record and the new layouts' figures in the reasons of
-the pending density rows.
+README's rows, this record, the new layouts' figures in the reasons of the
+pending density rows, and an exact wording of how long a read waits for
+writes in the interface note, the plan and the units note.
 
 The mends
 ---------
