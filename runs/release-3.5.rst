@@ -308,7 +308,8 @@ CI
 
 CI on a clean clone of ``746bc03`` with an empty HOME printed
 ``ci: 17 passed, 0 failed`` in 934 s, with the kit's extra-rule DRC runs
-beside it. Its new step runs ``make rdc-check rdc-check-bad``. ``make model`` (the protocol
+beside it, and the same in 991 s on ``3282177``, which adds the README's
+rows and this record. Its new step runs ``make rdc-check rdc-check-bad``. ``make model`` (the protocol
 models, the mutant proofs and the busy-clear check, outside CI) passed every
 proof and case in 1,127 s: the crossing and pick models, both mutant
 miters, and the busy-clear design proof, its planted change and the
