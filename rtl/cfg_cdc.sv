@@ -59,8 +59,11 @@ module cfg_cdc
     .q       (core_acknowledge_cfg)
   );
 
+  // An apply's copy is due from the edge that takes the APPLY write, one edge before apply_pending
+  // rises, until the holding set has taken the registers. A write while an apply is pending is
+  // ignored and owes no copy.
   assign idle = request == acknowledge_cfg;
-  assign apply_copy_due = apply_pending & ~apply_started;
+  assign apply_copy_due = apply_pending ? ~apply_started : apply_write;
   assign start_apply = apply_pending & ~apply_started & idle;
   assign answer_ask = (ask_cfg != ask_seen) & idle;
 
@@ -196,15 +199,17 @@ module cfg_cdc
   // CORE SIDE
   // cfg_clk is core_clk with pulses removed, so the holding set and the request toggle are read here
   // on timed paths. A new copy waits until the requests that the ports held when it came have
-  // entered the walkers, because each of them keeps the configuration it was accepted with. The
-  // copy follows the holding set for as long as the client ports are closed after a reset. That
-  // lasts past the first cfg_clk edges, so a holding set that starts without a reset edge in
-  // simulation is cleared before the mapper can use it.
+  // entered the walkers, because each of them keeps the configuration it was accepted with. While
+  // the client ports are closed after a reset, the copy follows the holding set whenever no request
+  // waits in the MC and RW queues: requests kept through a mem reset enter their walkers after the
+  // release with the copy that they were accepted with. The ports stay closed past the first
+  // cfg_clk edges, so a holding set that starts without a reset edge in simulation is cleared
+  // before the mapper can use it.
   logic core_cfg_load;
   logic core_cfg_clk;
 
   assign core_cfg_waiting = core_request != core_acknowledge;
-  assign core_cfg_load = ~ports_open | (core_cfg_waiting & ~requests_ahead);
+  assign core_cfg_load = (~ports_open | core_cfg_waiting) & ~requests_ahead;
 
   clock_gate u_gate_core_cfg (
     .clk         (core_clk_root),
