@@ -618,7 +618,9 @@ def main():
         side_of, pins = pin_sides(ports, dims, plan)
         Path(args.make_include).write_text(
             f"export DIE_AREA = {flat(die)}\n"
-            f"export CORE_AREA = {flat(core)}\n")
+            f"export CORE_AREA = {flat(core)}\n"
+            + (f"export SPARE_REACH_MARGIN = {plan['spare_reach_margin']}\n"
+               if "spare_reach_margin" in plan else ""))
         write_tcl(args.tcl, macros, places, orientations, macro_sizes, corner_cells, l_corner_places(dims),
                   pins, dims)
         report += [
