@@ -679,14 +679,17 @@ module adrastea_mif_tb;
   endtask
 
   // AXI OUTPUTS DURING A CFG RESET
-  bit cfg_rst_low_q = 0;
+  // The channels go idle two to three core_clk cycles after the fall, so a transfer can still
+  // complete at an edge up to three cycles after it, such as a B response due just then.
+  realtime cfg_rst_fall = 0;
+
+  always @(negedge cfg_rst_n)
+    cfg_rst_fall = $realtime;
+
   always @(posedge core_clk) begin
-    if (cfg_clk_phase === 1'b1) begin
-      if (started && cfg_rst_low_q && !cfg_rst_n)
-        need({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} == 5'b0,
-             "AXI channel not idle during cfg reset");
-      cfg_rst_low_q = !cfg_rst_n;
-    end
+    if (cfg_clk_phase === 1'b1 && started && !cfg_rst_n && $realtime - cfg_rst_fall > 3.0 * core_period_ns * 1ns)
+      need({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} == 5'b0,
+           "AXI channel not idle during cfg reset");
   end
 
   // ME PORT
