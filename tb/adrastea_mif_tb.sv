@@ -2834,6 +2834,7 @@ module adrastea_mif_tb;
         "dropped":          test_dropped();
         "power_up":         test_power_up();
         "apply_binding":    test_apply_binding();
+        "apply_mem_reset":  test_apply_mem_reset();
         "write_stream":     test_write_stream();
         "activate_trc":     test_activate_trc();
         "mc_ring_reset":    test_mc_ring_reset();
@@ -3935,6 +3936,199 @@ module adrastea_mif_tb;
     random_traffic(4, 4, 1);
     drain();
     need(me_checked >= 40 && mc_beats >= 520, "apply binding test checked too little");
+  endtask
+
+  // APPLY ACROSS A MEM RESET
+  // Write requests accepted before an APPLY write wait without data through a mem reset, so the
+  // core copy of the new set is due while the ports are closed. They keep their place and must be
+  // written at the rows of the set in force at their acceptance. The luma request takes its walker
+  // and the chroma one waits in the port queue behind it.
+  function automatic int bursts_not_at(reg_set_t kept, reg_set_t other, rect_t rect, output int moved);
+    int unsigned keys [$];
+    int unsigned other_keys [$];
+    int missing;
+    rect_keys(kept, rect, keys);
+    rect_keys(other, rect, other_keys);
+    missing = 0;
+    moved = 0;
+    foreach (keys[b]) begin
+      if (!versions.exists(keys[b]) || model_burst(keys[b]) != latest_burst(keys[b]))
+        missing++;
+      if (other_keys[b] != keys[b] && model_burst(other_keys[b]) != latest_burst(other_keys[b]))
+        moved++;
+    end
+    return missing;
+  endfunction
+
+  // A write that went to other rows never matches its expectation, so once it is reported the
+  // expectation is dropped and the SDRAM content taken, and the later cases still run.
+  function automatic void take_misplaced(reg_set_t other, rect_t rect);
+    int unsigned other_keys [$];
+    rect_keys(other, rect, other_keys);
+    foreach (other_keys[b])
+      if (model_burst(other_keys[b]) != latest_burst(other_keys[b]))
+        add_version(other_keys[b], model_burst(other_keys[b]));
+    foreach (pending[key]) begin
+      if (pending[key].size() > 0)
+        add_version(key, model_burst(key));
+      pending_count -= pending[key].size();
+    end
+    pending.delete();
+  endfunction
+
+  task automatic wait_writes_landed(int limit = 4000);
+    int n;
+    n = 0;
+    while ((pending_count > 0 || rw_beats.size() > 0 || rw_data_valid) && n < limit) begin
+      @(posedge mem_clk);
+      n++;
+    end
+  endtask
+
+  // The apply stays pending while a held request waits, so STATUS shows no end of the sequence.
+  task automatic wait_power_up_held();
+    logic [31:0] status;
+    int n;
+    n = 0;
+    while (u_sdram.powerups <= powerups_before && n < 5000) begin
+      cfg_wait();
+      n++;
+    end
+    need(u_sdram.powerups > powerups_before, "power-up sequence did not finish");
+    powerups_before = u_sdram.powerups;
+    reg_read(ADDR_STATUS, status);
+    need(status[0], "APPLY_PENDING read 0 after a mem reset while a write request accepted before the apply waited in the RW queue");
+  endtask
+
+  task automatic write_base_rows(reg_set_t r);
+    for (int f = 0; f < 4; f++) begin
+      reg_write(ADDR_LUMA + 12'(4 * f), r.luma[f]);
+      reg_write(ADDR_CHROMA + 12'(4 * f), r.chroma[f]);
+    end
+  endtask
+
+  task automatic test_apply_mem_reset();
+    reg_set_t r;
+    reg_set_t moved;
+    rect_t rects [2];
+    int requests;
+    int missing;
+    int stray;
+    int unsigned old_key;
+    int unsigned new_key;
+    int powerups_at_start;
+    realtime apply_delay;
+    realtime reset_delay;
+
+    r = fast_regs();
+    r.frame = make_frame(46, 40);
+    r.chroma[1] = 32'd6748;
+    plain_traffic();
+    bring_up(1, r);
+    powerups_at_start = u_sdram.powerups;
+
+    // two write requests with their data held back
+    rects = '{default: '0};
+    rects[0].mbx = 7'd36;
+    rects[0].mby = 6'd24;
+    rects[0].cols = 2'd1;
+    rects[0].pairs = 5'd3;
+    rects[1].frame = 2'd1;
+    rects[1].plane = 1'b1;
+    rects[1].mbx = 7'd3;
+    rects[1].mby = 6'd5;
+    rects[1].pair = 3'd3;
+    rw_data_hold = 1;
+    requests = rw_requests;
+    push_rw(rects[0]);
+    push_rw(rects[1]);
+    while (rw_requests < requests + 2) @(posedge core_clk);
+
+    // new base rows applied, then a mem reset while the apply waits
+    #(1100ns);
+    moved = r;
+    for (int f = 0; f < 4; f++) begin
+      moved.luma[f] = 32'(r.luma[f] + 3000);
+      moved.chroma[f] = 32'(r.chroma[f] + 2500);
+    end
+    moved.chroma[1] = 32'd557;
+    write_base_rows(moved);
+    reg_write(ADDR_CTRL, 32'h1);
+    #(2600ns);
+    mem_reset_pulse(16);
+    wait_power_up_held();
+
+    // data of both requests after the power-up sequence
+    rw_data_hold = 0;
+    wait_apply_done();
+    wait_writes_landed();
+    for (int i = 0; i < 2; i++) begin
+      missing = bursts_not_at(r, moved, rects[i], stray);
+      old_key = i == 0 ? burst_address(r, 0, 0, 36, 24, 0) : burst_address(r, 1, 1, 3, 5, 3);
+      new_key = i == 0 ? burst_address(moved, 0, 0, 36, 24, 0) : burst_address(moved, 1, 1, 3, 5, 3);
+      need(missing == 0 && stray == 0,
+           $sformatf("RW request %0d, accepted before an APPLY write and held through a mem reset: %0d bursts not written at the rows of its set and %0d written at the new set's rows (first burst bank %0d row %0d, the new set gives row %0d)",
+                     i + 1, missing, stray, address_bank(old_key), address_row(old_key), address_row(new_key)));
+      if (missing > 0 || stray > 0)
+        take_misplaced(moved, rects[i]);
+    end
+    drain();
+    check_dropped();
+
+    // the same rectangle after APPLY_PENDING has read 0
+    write_then_read(rects[1], 8);
+    drain();
+    missing = bursts_not_at(moved, r, rects[1], stray);
+    need(missing == 0, $sformatf("RW request accepted after an apply across a mem reset not written at bank %0d row %0d",
+                                 address_bank(new_key), address_row(new_key)));
+
+    // random applies raced by mem resets
+    for (int k = 0; k < 4; k++) begin
+      rw_data_hold = 1;
+      requests = rw_requests;
+      rects[0] = random_rect(1, 1);
+      rects[1] = random_rect(1, 1);
+      rects[1].plane = !rects[0].plane;
+      push_rw(rects[0]);
+      push_rw(rects[1]);
+      while (rw_requests < requests + 2) @(posedge core_clk);
+      r = core_cfg;
+      moved = r;
+      moved.luma[1] = 32'($urandom_range(8191));
+      moved.chroma[1] = 32'($urandom_range(8191));
+      reg_write(ADDR_LUMA + 12'h004, moved.luma[1]);
+      reg_write(ADDR_CHROMA + 12'h004, moved.chroma[1]);
+      reset_delay = 1ns * $urandom_range(2500);
+      apply_delay = 1ns * $urandom_range(int'(reset_delay / 1ns) + 100);
+      fork
+        begin
+          #(apply_delay);
+          reg_write(ADDR_CTRL, 32'h1);
+        end
+        begin
+          #(reset_delay);
+          mem_reset_pulse(16);
+        end
+      join
+      wait_power_up_held();
+      rw_data_hold = 0;
+      wait_apply_done();
+      wait_writes_landed();
+      for (int i = 0; i < 2; i++) begin
+        missing = bursts_not_at(r, moved, rects[i], stray);
+        need(missing == 0 && stray == 0,
+             $sformatf("race %0d of an apply (%0.0f ns) and a mem reset (%0.0f ns): %s RW request accepted before the apply has %0d bursts not at the rows of its set and %0d at the new set's rows",
+                       k, apply_delay / 1ns, reset_delay / 1ns, rects[i].plane ? "chroma" : "luma", missing, stray));
+        if (missing > 0 || stray > 0)
+          take_misplaced(moved, rects[i]);
+      end
+      drain();
+      check_dropped();
+    end
+    random_traffic(4, 4, 1);
+    drain();
+    need(u_sdram.powerups == powerups_at_start + 5,
+         $sformatf("apply across mem reset test: %0d power-up sequences, expected 5", u_sdram.powerups - powerups_at_start));
   endtask
 
   // WRITE STREAM AGAINST READS
