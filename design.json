@@ -79,12 +79,12 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure,write_stream +seed=1",
-      "+test=order,same_burst,write_wrap +seed=1 +period_ns=8.695",
+      "+test=order,same_burst,write_wrap,cfg_reset_apply_edge +seed=1 +period_ns=8.695",
       "+test=me_edges,response_queue +seed=1",
       "+test=apply,apply_binding,apply_mem_reset +seed=1",
       "+test=core_reset,apply_stream +seed=1",
       "+test=mem_reset,mc_ring_reset +seed=1",
-      "+test=cfg_reset,buffer_full,busy_clear,cfg_reset_apply +seed=1",
+      "+test=cfg_reset,buffer_full,busy_clear,cfg_reset_apply,cfg_reset_apply_edge +seed=1",
       "+test=reset_sweep,dropped +seed=1",
       "+test=hold_overlap +seed=1",
       "+test=starvation,miss_behind_hits,refresh_timing,refresh_apply,activate_trc +seed=1",

@@ -2840,6 +2840,7 @@ module adrastea_mif_tb;
         "mc_ring_reset":    test_mc_ring_reset();
         "apply_stream":     test_apply_stream();
         "cfg_reset_apply":  test_cfg_reset_apply();
+        "cfg_reset_apply_edge": test_cfg_reset_apply_edge();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -4576,6 +4577,199 @@ module adrastea_mif_tb;
       random_traffic(2, 2, 0);
       drain();
     end
+  endtask
+
+  // CFG RESET AT THE APPLY HANDSHAKE
+  // The APPLY write is driven here by a master on core_clk that the cfg reset leaves running, and
+  // cfg_rst_n falls at a sweep of offsets after the cfg_clk edge at which awready and wready take
+  // the address and data. An apply answered OKAY must load the written set in both domains. With
+  // no response either set may stand, or none may be applied, but only as a whole, and the next
+  // apply must complete. The written set has CAS latency 2 and every other value above or away
+  // from the reset values, so the mode load names the set that the mem side took.
+  task automatic apply_against_cfg_reset(real offset_cycles, output bit answered, output logic [1:0] resp);
+    int n;
+    answered = 0;
+    resp = 2'bxx;
+    axi_quiet();
+    cfg_wait();
+    #1ns;
+    axi_awaddr = ADDR_CTRL;
+    axi_awvalid = 1;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    n = 0;
+    do begin
+      cfg_wait();
+      n++;
+    end while (!(axi_awready && axi_wready) && n < 20);
+    need(n < 20, "cfg reset at the APPLY handshake: awready and wready did not rise together");
+
+    // the model may see either set in the mode load
+    applies++;
+    u_sdram.holding = regs_ref;
+    u_sdram.holding_other = reset_regs();
+    u_sdram.apply_either = 1;
+    u_sdram.apply_pending = 1;
+    fork
+      begin
+        #(offset_cycles * core_period_ns * 1ns);
+        cfg_rst_n = 1'b0;
+        regs_ref = reset_regs();
+        dropped_min = 0;
+        dropped_max = 0;
+        #(16 * core_period_ns * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        #1ns;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        for (int i = 0; i < 24 && !answered; i++) begin
+          cfg_wait();
+          if (axi_bvalid === 1'b1) begin
+            answered = 1;
+            resp = axi_bresp;
+          end
+        end
+        #1ns;
+        axi_bready = 0;
+      end
+    join
+    axi_hold = 0;
+  endtask
+
+  task automatic test_cfg_reset_apply_edge();
+    reg_set_t written;
+    reg_set_t previous;
+    reg_set_t taken;
+    rect_t rects [3];
+    int unsigned keys [$];
+    int earlier_reads [int unsigned];
+    int mode_loads;
+    int missing;
+    int n;
+    int okay_count;
+    int silent_written;
+    int silent_reset;
+    int silent_none;
+    string okay_offsets;
+    string silent_offsets;
+    real offset;
+    bit answered;
+    logic [1:0] resp;
+    logic [31:0] status;
+
+    plain_traffic();
+    bring_up(1, fast_regs());
+    written = cfg_apply_regs(0);
+    rects = '{default: '0};
+    rects[0].frame = 2'd2;
+    rects[0].plane = 1'b1;
+    rects[0].mbx = 7'd24;
+    rects[0].mby = 6'd36;
+    rects[1].mbx = 7'd50;
+    rects[1].mby = 6'd20;
+    rects[1].cols = 2'd1;
+    rects[2].frame = 2'd3;
+    rects[2].plane = 1'b1;
+    rects[2].mbx = 7'd37;
+    rects[2].mby = 6'd30;
+    okay_count = 0;
+    silent_written = 0;
+    silent_reset = 0;
+    silent_none = 0;
+    okay_offsets = "";
+    silent_offsets = "";
+
+    for (int k = 0; k < 30; k++) begin
+      offset = 0.05 + 0.1 * k;
+      previous = applied;
+      write_registers(written);
+      mode_loads = u_sdram.mode_loads;
+      apply_against_cfg_reset(offset, answered, resp);
+
+      // outcome of the apply
+      n = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        n++;
+      end while (status[0] && n < 1000);
+      need(!status[0], $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: APPLY_PENDING stayed 1",
+                                 offset));
+      n = 0;
+      while (u_sdram.apply_pending && n < 300) begin
+        @(posedge mem_clk);
+        n++;
+      end
+      if (u_sdram.mode_loads == mode_loads) begin
+        u_sdram.apply_pending = 0;
+        u_sdram.apply_either = 0;
+        u_sdram.holding = previous;
+        taken = previous;
+      end else begin
+        taken = u_sdram.took_other ? reset_regs() : written;
+      end
+      need(u_sdram.mode_loads <= mode_loads + 1,
+           $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: %0d mode loads", offset,
+                     u_sdram.mode_loads - mode_loads));
+      if (answered) begin
+        okay_count++;
+        okay_offsets = {okay_offsets, $sformatf(" %0.2f", offset)};
+        need(resp == RESP_OKAY, $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: response %b",
+                                          offset, resp));
+        need(u_sdram.mode_loads == mode_loads + 1 && !u_sdram.took_other,
+             $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: APPLY answered OKAY, but %s",
+                       offset, u_sdram.mode_loads == mode_loads ? "no mode register load followed" :
+                       $sformatf("the mode register was loaded with CAS latency %0d, %0d written", u_sdram.mode_cl,
+                                 cas_latency(written))));
+      end else begin
+        silent_offsets = {silent_offsets, $sformatf(" %0.2f", offset)};
+        if (u_sdram.mode_loads == mode_loads)
+          silent_none++;
+        else if (u_sdram.took_other)
+          silent_reset++;
+        else
+          silent_written++;
+      end
+      applied = taken;
+      core_cfg = taken;
+      apply_window = 0;
+      apply_outstanding = 0;
+
+      // the mapper must hold the set that the mem side took
+      earlier_reads = u_sdram.read_count;
+      foreach (rects[i])
+        push_mc(rects[i]);
+      drain();
+      missing = 0;
+      foreach (rects[i]) begin
+        rect_keys(taken, rects[i], keys);
+        foreach (keys[j])
+          if (!u_sdram.read_count.exists(keys[j]) ||
+              u_sdram.read_count[keys[j]] <= (earlier_reads.exists(keys[j]) ? earlier_reads[keys[j]] : 0))
+            missing++;
+      end
+      need(missing == 0,
+           $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: the mem side took the %s set, but %0d MC bursts were not read at its rows",
+                     offset, taken == written ? "written" : "earlier or reset", missing));
+
+      // a later apply of the reset values completes
+      if (!answered) begin
+        reg_write(ADDR_CTRL, 32'h1);
+        wait_apply_done();
+        need(u_sdram.mode_cl == 3,
+             $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: the next apply loaded CAS latency %0d",
+                       offset, u_sdram.mode_cl));
+      end
+    end
+    $display("cfg reset at the APPLY handshake, core_clk %0.3f ns: %0d offsets answered OKAY (%s ), %0d without a response (%s ): %0d loaded the written set, %0d the reset values, %0d no apply",
+             core_period_ns, okay_count, okay_offsets, 30 - okay_count, silent_offsets, silent_written, silent_reset,
+             silent_none);
+    need(okay_count >= 10 && okay_count <= 25, "cfg reset at the APPLY handshake: the sweep missed the response edge");
+    random_traffic(2, 2, 0);
+    drain();
   endtask
 
   // RUN CONTROL

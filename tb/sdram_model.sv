@@ -60,6 +60,7 @@ module sdram_model
   reg_set_t holding_other = reset_regs();  // second set that the next power-up may take
   bit either_set = 0;                  // next power-up may take holding or holding_other
   bit took_other = 0;                  // last power-up took holding_other
+  bit apply_either = 0;                // next apply's mode load may take holding or holding_other
 
   // STATE
   state_t state = S_IDLE;
@@ -465,6 +466,14 @@ module sdram_model
               CMD_REF: do_refresh();
               CMD_LMR: begin
                 need(apply_pending, "LOAD MODE REGISTER without an apply");
+                // The CAS latency in the mode word tells which set an apply whose outcome is open took.
+                if (apply_either) begin
+                  apply_either = 0;
+                  took_other = addr[6:4] == 3'(cas_latency(holding_other)) &&
+                               cas_latency(holding_other) != cas_latency(holding);
+                  if (took_other)
+                    holding = holding_other;
+                end
                 do_mode_load();
                 refresh_limit = refresh_allowed(ref_set) + longint'(t_rp(holding) + 1);
                 active = holding;
