@@ -4016,6 +4016,7 @@ module adrastea_mif_tb;
     int unsigned old_key;
     int unsigned new_key;
     int powerups_at_start;
+    string plane_name;
     realtime apply_delay;
     realtime reset_delay;
 
@@ -4119,10 +4120,13 @@ module adrastea_mif_tb;
       wait_apply_done();
       wait_writes_landed();
       for (int i = 0; i < 2; i++) begin
+        plane_name = "luma";
+        if (rects[i].plane)
+          plane_name = "chroma";
         missing = bursts_not_at(r, moved, rects[i], stray);
         need(missing == 0 && stray == 0,
              $sformatf("race %0d of an apply (%0.0f ns) and a mem reset (%0.0f ns): %s RW request accepted before the apply has %0d bursts not at the rows of its set and %0d at the new set's rows",
-                       k, apply_delay / 1ns, reset_delay / 1ns, rects[i].plane ? "chroma" : "luma", missing, stray));
+                       k, apply_delay / 1ns, reset_delay / 1ns, plane_name, missing, stray));
         if (missing > 0 || stray > 0)
           take_misplaced(moved, rects[i]);
       end
