@@ -679,14 +679,17 @@ module adrastea_mif_tb;
   endtask
 
   // AXI OUTPUTS DURING A CFG RESET
-  bit cfg_rst_low_q = 0;
+  // The channels go idle two to three core_clk cycles after the fall, so a transfer can still
+  // complete at an edge up to three cycles after it, such as a B response due just then.
+  realtime cfg_rst_fall = 0;
+
+  always @(negedge cfg_rst_n)
+    cfg_rst_fall = $realtime;
+
   always @(posedge core_clk) begin
-    if (cfg_clk_phase === 1'b1) begin
-      if (started && cfg_rst_low_q && !cfg_rst_n)
-        need({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} == 5'b0,
-             "AXI channel not idle during cfg reset");
-      cfg_rst_low_q = !cfg_rst_n;
-    end
+    if (cfg_clk_phase === 1'b1 && started && !cfg_rst_n && $realtime - cfg_rst_fall > 3.0 * core_period_ns * 1ns)
+      need({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} == 5'b0,
+           "AXI channel not idle during cfg reset");
   end
 
   // ME PORT
@@ -2831,11 +2834,13 @@ module adrastea_mif_tb;
         "dropped":          test_dropped();
         "power_up":         test_power_up();
         "apply_binding":    test_apply_binding();
+        "apply_mem_reset":  test_apply_mem_reset();
         "write_stream":     test_write_stream();
         "activate_trc":     test_activate_trc();
         "mc_ring_reset":    test_mc_ring_reset();
         "apply_stream":     test_apply_stream();
         "cfg_reset_apply":  test_cfg_reset_apply();
+        "cfg_reset_apply_edge": test_cfg_reset_apply_edge();
         default:            fail($sformatf("unknown test %s", later_tests[i]));
       endcase
     end
@@ -3934,6 +3939,206 @@ module adrastea_mif_tb;
     need(me_checked >= 40 && mc_beats >= 520, "apply binding test checked too little");
   endtask
 
+  // APPLY ACROSS A MEM RESET
+  // Write requests accepted before an APPLY write wait without data through a mem reset, so the
+  // core copy of the new set is due while the ports are closed. They keep their place and must be
+  // written at the rows of the set in force at their acceptance. The luma request takes its walker
+  // and the chroma one waits in the port queue behind it.
+  function automatic int bursts_not_at(reg_set_t kept, reg_set_t other, rect_t rect, output int moved);
+    int unsigned keys [$];
+    int unsigned other_keys [$];
+    int missing;
+    rect_keys(kept, rect, keys);
+    rect_keys(other, rect, other_keys);
+    missing = 0;
+    moved = 0;
+    foreach (keys[b]) begin
+      if (!versions.exists(keys[b]) || model_burst(keys[b]) != latest_burst(keys[b]))
+        missing++;
+      if (other_keys[b] != keys[b] && model_burst(other_keys[b]) != latest_burst(other_keys[b]))
+        moved++;
+    end
+    return missing;
+  endfunction
+
+  // A write that went to other rows never matches its expectation, so once it is reported the
+  // expectation is dropped and the SDRAM content taken, and the later cases still run.
+  function automatic void take_misplaced(reg_set_t other, rect_t rect);
+    int unsigned other_keys [$];
+    rect_keys(other, rect, other_keys);
+    foreach (other_keys[b])
+      if (model_burst(other_keys[b]) != latest_burst(other_keys[b]))
+        add_version(other_keys[b], model_burst(other_keys[b]));
+    foreach (pending[key]) begin
+      if (pending[key].size() > 0)
+        add_version(key, model_burst(key));
+      pending_count -= pending[key].size();
+    end
+    pending.delete();
+  endfunction
+
+  task automatic wait_writes_landed(int limit = 4000);
+    int n;
+    n = 0;
+    while ((pending_count > 0 || rw_beats.size() > 0 || rw_data_valid) && n < limit) begin
+      @(posedge mem_clk);
+      n++;
+    end
+  endtask
+
+  // The apply may stay pending while a held request waits, so STATUS is not polled for the end of
+  // the sequence.
+  task automatic wait_power_up_held();
+    int n;
+    n = 0;
+    while (u_sdram.powerups <= powerups_before && n < 5000) begin
+      cfg_wait();
+      n++;
+    end
+    need(u_sdram.powerups > powerups_before, "power-up sequence did not finish");
+    powerups_before = u_sdram.powerups;
+  endtask
+
+  task automatic write_base_rows(reg_set_t r);
+    for (int f = 0; f < 4; f++) begin
+      reg_write(ADDR_LUMA + 12'(4 * f), r.luma[f]);
+      reg_write(ADDR_CHROMA + 12'(4 * f), r.chroma[f]);
+    end
+  endtask
+
+  task automatic test_apply_mem_reset();
+    reg_set_t r;
+    reg_set_t moved;
+    rect_t rects [2];
+    int requests;
+    int missing;
+    int stray;
+    int unsigned old_key;
+    int unsigned new_key;
+    int powerups_at_start;
+    string plane_name;
+    realtime apply_delay;
+    realtime reset_delay;
+
+    r = fast_regs();
+    r.frame = make_frame(46, 40);
+    r.chroma[1] = 32'd6748;
+    plain_traffic();
+    bring_up(1, r);
+    powerups_at_start = u_sdram.powerups;
+
+    // two write requests with their data held back
+    rects = '{default: '0};
+    rects[0].mbx = 7'd36;
+    rects[0].mby = 6'd24;
+    rects[0].cols = 2'd1;
+    rects[0].pairs = 5'd3;
+    rects[1].frame = 2'd1;
+    rects[1].plane = 1'b1;
+    rects[1].mbx = 7'd3;
+    rects[1].mby = 6'd5;
+    rects[1].pair = 3'd3;
+    rw_data_hold = 1;
+    requests = rw_requests;
+    push_rw(rects[0]);
+    push_rw(rects[1]);
+    while (rw_requests < requests + 2) @(posedge core_clk);
+
+    // new base rows applied, then a mem reset while the apply waits
+    #(1100ns);
+    moved = r;
+    for (int f = 0; f < 4; f++) begin
+      moved.luma[f] = 32'(r.luma[f] + 3000);
+      moved.chroma[f] = 32'(r.chroma[f] + 2500);
+    end
+    moved.chroma[1] = 32'd557;
+    write_base_rows(moved);
+    reg_write(ADDR_CTRL, 32'h1);
+    #(2600ns);
+    mem_reset_pulse(16);
+    wait_power_up_held();
+
+    // data of both requests after the power-up sequence
+    rw_data_hold = 0;
+    wait_apply_done();
+    wait_writes_landed();
+    for (int i = 0; i < 2; i++) begin
+      missing = bursts_not_at(r, moved, rects[i], stray);
+      old_key = i == 0 ? burst_address(r, 0, 0, 36, 24, 0) : burst_address(r, 1, 1, 3, 5, 3);
+      new_key = i == 0 ? burst_address(moved, 0, 0, 36, 24, 0) : burst_address(moved, 1, 1, 3, 5, 3);
+      need(missing == 0 && stray == 0,
+           $sformatf("RW request %0d, accepted before an APPLY write and held through a mem reset: %0d bursts not written at the rows of its set and %0d written at the new set's rows (first burst bank %0d row %0d, the new set gives row %0d)",
+                     i + 1, missing, stray, address_bank(old_key), address_row(old_key), address_row(new_key)));
+      if (missing > 0 || stray > 0)
+        take_misplaced(moved, rects[i]);
+    end
+    drain();
+    check_dropped();
+
+    // the same rectangle after APPLY_PENDING has read 0
+    write_then_read(rects[1], 8);
+    drain();
+    missing = bursts_not_at(moved, r, rects[1], stray);
+    need(missing == 0, $sformatf("RW request accepted after an apply across a mem reset not written at bank %0d row %0d",
+                                 address_bank(new_key), address_row(new_key)));
+
+    // random applies raced by mem resets
+    for (int k = 0; k < 4; k++) begin
+      rw_data_hold = 1;
+      requests = rw_requests;
+      rects[0] = random_rect(1, 1);
+      rects[0].cols = 2'd1;
+      rects[0].pairs = 5'(3 + $urandom_range(4));
+      rects[1] = random_rect(1, 1);
+      rects[1].plane = !rects[0].plane;
+      push_rw(rects[0]);
+      push_rw(rects[1]);
+      while (rw_requests < requests + 2) @(posedge core_clk);
+      r = core_cfg;
+      moved = r;
+      moved.luma[1] = 32'($urandom_range(8191));
+      moved.chroma[1] = 32'($urandom_range(8191));
+      reg_write(ADDR_LUMA + 12'h004, moved.luma[1]);
+      reg_write(ADDR_CHROMA + 12'h004, moved.chroma[1]);
+      reset_delay = 1ns * $urandom_range(2500);
+      apply_delay = 1ns * $urandom_range(int'(reset_delay / 1ns) + 100);
+      if (trace)
+        $display("%t race %0d: apply at %0.0f ns, mem reset at %0.0f ns", $realtime, k, apply_delay / 1ns,
+                 reset_delay / 1ns);
+      fork
+        begin
+          #(apply_delay);
+          reg_write(ADDR_CTRL, 32'h1);
+        end
+        begin
+          #(reset_delay);
+          mem_reset_pulse(16);
+        end
+      join
+      wait_power_up_held();
+      rw_data_hold = 0;
+      wait_apply_done();
+      wait_writes_landed();
+      for (int i = 0; i < 2; i++) begin
+        plane_name = "luma";
+        if (rects[i].plane)
+          plane_name = "chroma";
+        missing = bursts_not_at(r, moved, rects[i], stray);
+        need(missing == 0 && stray == 0,
+             $sformatf("race %0d of an apply (%0.0f ns) and a mem reset (%0.0f ns): %s RW request accepted before the apply has %0d bursts not at the rows of its set and %0d at the new set's rows",
+                       k, apply_delay / 1ns, reset_delay / 1ns, plane_name, missing, stray));
+        if (missing > 0 || stray > 0)
+          take_misplaced(moved, rects[i]);
+      end
+      drain();
+      check_dropped();
+    end
+    random_traffic(4, 4, 1);
+    drain();
+    need(u_sdram.powerups == powerups_at_start + 5,
+         $sformatf("apply across mem reset test: %0d power-up sequences, expected 5", u_sdram.powerups - powerups_at_start));
+  endtask
+
   // WRITE STREAM AGAINST READS
   // The client offers a write beat in every cycle that rw_data_ready allows. Once the write buffer
   // is full, an MC request and a START come, both for bursts that the stream wrote first, and the
@@ -4379,6 +4584,199 @@ module adrastea_mif_tb;
       random_traffic(2, 2, 0);
       drain();
     end
+  endtask
+
+  // CFG RESET AT THE APPLY HANDSHAKE
+  // The APPLY write is driven here by a master on core_clk that the cfg reset leaves running, and
+  // cfg_rst_n falls at a sweep of offsets after the cfg_clk edge at which awready and wready take
+  // the address and data. An apply answered OKAY must load the written set in both domains. With
+  // no response either set may stand, or none may be applied, but only as a whole, and the next
+  // apply must complete. The written set has CAS latency 2 and every other value above or away
+  // from the reset values, so the mode load names the set that the mem side took.
+  task automatic apply_against_cfg_reset(real offset_cycles, output bit answered, output logic [1:0] resp);
+    int n;
+    answered = 0;
+    resp = 2'bxx;
+    axi_quiet();
+    cfg_wait();
+    #1ns;
+    axi_awaddr = ADDR_CTRL;
+    axi_awvalid = 1;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    n = 0;
+    do begin
+      cfg_wait();
+      n++;
+    end while (!(axi_awready && axi_wready) && n < 20);
+    need(n < 20, "cfg reset at the APPLY handshake: awready and wready did not rise together");
+
+    // the model may see either set in the mode load
+    applies++;
+    u_sdram.holding = regs_ref;
+    u_sdram.holding_other = reset_regs();
+    u_sdram.apply_either = 1;
+    u_sdram.apply_pending = 1;
+    fork
+      begin
+        #(offset_cycles * core_period_ns * 1ns);
+        cfg_rst_n = 1'b0;
+        regs_ref = reset_regs();
+        dropped_min = 0;
+        dropped_max = 0;
+        #(16 * core_period_ns * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        #1ns;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        for (int i = 0; i < 24 && !answered; i++) begin
+          cfg_wait();
+          if (axi_bvalid === 1'b1) begin
+            answered = 1;
+            resp = axi_bresp;
+          end
+        end
+        #1ns;
+        axi_bready = 0;
+      end
+    join
+    axi_hold = 0;
+  endtask
+
+  task automatic test_cfg_reset_apply_edge();
+    reg_set_t written;
+    reg_set_t previous;
+    reg_set_t taken;
+    rect_t rects [3];
+    int unsigned keys [$];
+    int earlier_reads [int unsigned];
+    int mode_loads;
+    int missing;
+    int n;
+    int okay_count;
+    int silent_written;
+    int silent_reset;
+    int silent_none;
+    string okay_offsets;
+    string silent_offsets;
+    real offset;
+    bit answered;
+    logic [1:0] resp;
+    logic [31:0] status;
+
+    plain_traffic();
+    bring_up(1, fast_regs());
+    written = cfg_apply_regs(0);
+    rects = '{default: '0};
+    rects[0].frame = 2'd2;
+    rects[0].plane = 1'b1;
+    rects[0].mbx = 7'd24;
+    rects[0].mby = 6'd36;
+    rects[1].mbx = 7'd50;
+    rects[1].mby = 6'd20;
+    rects[1].cols = 2'd1;
+    rects[2].frame = 2'd3;
+    rects[2].plane = 1'b1;
+    rects[2].mbx = 7'd37;
+    rects[2].mby = 6'd30;
+    okay_count = 0;
+    silent_written = 0;
+    silent_reset = 0;
+    silent_none = 0;
+    okay_offsets = "";
+    silent_offsets = "";
+
+    for (int k = 0; k < 30; k++) begin
+      offset = 0.05 + 0.1 * k;
+      previous = applied;
+      write_registers(written);
+      mode_loads = u_sdram.mode_loads;
+      apply_against_cfg_reset(offset, answered, resp);
+
+      // outcome of the apply
+      n = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        n++;
+      end while (status[0] && n < 1000);
+      need(!status[0], $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: APPLY_PENDING stayed 1",
+                                 offset));
+      n = 0;
+      while (u_sdram.apply_pending && n < 300) begin
+        @(posedge mem_clk);
+        n++;
+      end
+      if (u_sdram.mode_loads == mode_loads) begin
+        u_sdram.apply_pending = 0;
+        u_sdram.apply_either = 0;
+        u_sdram.holding = previous;
+        taken = previous;
+      end else begin
+        taken = u_sdram.took_other ? reset_regs() : written;
+      end
+      need(u_sdram.mode_loads <= mode_loads + 1,
+           $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: %0d mode loads", offset,
+                     u_sdram.mode_loads - mode_loads));
+      if (answered) begin
+        okay_count++;
+        okay_offsets = {okay_offsets, $sformatf(" %0.2f", offset)};
+        need(resp == RESP_OKAY, $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: response %b",
+                                          offset, resp));
+        need(u_sdram.mode_loads == mode_loads + 1 && !u_sdram.took_other,
+             $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: APPLY answered OKAY, but %s",
+                       offset, u_sdram.mode_loads == mode_loads ? "no mode register load followed" :
+                       $sformatf("the mode register was loaded with CAS latency %0d, %0d written", u_sdram.mode_cl,
+                                 cas_latency(written))));
+      end else begin
+        silent_offsets = {silent_offsets, $sformatf(" %0.2f", offset)};
+        if (u_sdram.mode_loads == mode_loads)
+          silent_none++;
+        else if (u_sdram.took_other)
+          silent_reset++;
+        else
+          silent_written++;
+      end
+      applied = taken;
+      core_cfg = taken;
+      apply_window = 0;
+      apply_outstanding = 0;
+
+      // the mapper must hold the set that the mem side took
+      earlier_reads = u_sdram.read_count;
+      foreach (rects[i])
+        push_mc(rects[i]);
+      drain();
+      missing = 0;
+      foreach (rects[i]) begin
+        rect_keys(taken, rects[i], keys);
+        foreach (keys[j])
+          if (!u_sdram.read_count.exists(keys[j]) ||
+              u_sdram.read_count[keys[j]] <= (earlier_reads.exists(keys[j]) ? earlier_reads[keys[j]] : 0))
+            missing++;
+      end
+      need(missing == 0,
+           $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: the mem side took the %s set, but %0d MC bursts were not read at its rows",
+                     offset, taken == written ? "written" : "earlier or reset", missing));
+
+      // a later apply of the reset values completes
+      if (!answered) begin
+        reg_write(ADDR_CTRL, 32'h1);
+        wait_apply_done();
+        need(u_sdram.mode_cl == 3,
+             $sformatf("cfg reset %0.2f core_clk cycles after the APPLY handshake: the next apply loaded CAS latency %0d",
+                       offset, u_sdram.mode_cl));
+      end
+    end
+    $display("cfg reset at the APPLY handshake, core_clk %0.3f ns: %0d offsets answered OKAY (%s ), %0d without a response (%s ): %0d loaded the written set, %0d the reset values, %0d no apply",
+             core_period_ns, okay_count, okay_offsets, 30 - okay_count, silent_offsets, silent_written, silent_reset,
+             silent_none);
+    need(okay_count >= 10 && okay_count <= 25, "cfg reset at the APPLY handshake: the sweep missed the response edge");
+    random_traffic(2, 2, 0);
+    drain();
   endtask
 
   // RUN CONTROL
