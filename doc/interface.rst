@@ -592,7 +592,8 @@ by the address mapper) and the mem domain (SDRAM timing and CAS latency).
 APPLY_PENDING is 1 from the write of APPLY until both domains have loaded the
 copy. The core domain loads it only once every client request accepted
 before the apply reached the core domain has started its mapping, so an MC
-request held behind ``mc_rsp_ready`` at 0 keeps APPLY_PENDING at 1. The first
+request held behind ``mc_rsp_ready`` at 0, or a write request kept through a
+mem reset, keeps APPLY_PENDING at 1 until it starts. The first
 configuration after the three resets is the reset values, applied without a
 write of APPLY.
 
@@ -720,11 +721,14 @@ applied before them, never a mixture, and a later apply completes.
    * - cfg_rst_n
      - The AXI registers return to their reset values and the AXI channels go
        idle two to three core_clk cycles after cfg_rst_n falls. While an
-       apply's copy is due (from the APPLY write until the holding set has
-       taken it), the configuration registers are cleared only once the copy
-       is taken, and the AXI channels stay idle until then, so a cfg reset
-       after the B response of an APPLY write leaves that apply whole. The
-       reset is released at a cfg_clk edge. Every applied copy, the holding set and any apply in
+       apply's copy is due (from the cfg_clk edge after the APPLY write's
+       handshake until the holding set has taken it), the configuration
+       registers are cleared only once the copy is taken, and the AXI
+       channels stay idle until then. A reset that acts at that edge or
+       earlier cancels the write, with no B response and no apply, and one
+       that acts later leaves the apply whole even if it cuts the B
+       response, so every APPLY write answered OKAY is applied as written.
+       The reset is released at a cfg_clk edge. Every applied copy, the holding set and any apply in
        progress are kept. Traffic continues.
 
 The minimum reset lengths below cover the synchronizers, the crossing

@@ -186,7 +186,7 @@ and the mem side read only their applied copies. Every apply closes all
 banks and reloads the SDRAM mode register. Each request is mapped with the
 set in force when it was accepted (for a search window, at its START), and
 the core copy is loaded only once every request accepted before the apply
-has started its mapping.
+has started its mapping, also while the ports are closed for a mem reset.
 
 The holding set is cleared to the reset values only when all three resets
 are asserted together. The three raw levels go through one two-flop
@@ -200,10 +200,10 @@ mem_clk edge then samples all three levels low with margin. At the release of an
 its applied copy from the holding set, so a mem reset never loads values
 that software did not apply, and a core reset gives the mapper back the
 applied bases. An apply is sent from the holding set, and its toggles are
-not cleared by cfg_rst_n alone. While an apply's copy is due, from the APPLY
-write until the holding set has taken it, a cfg reset clears the
-configuration registers only after the copy, so it cannot mix new and
-default settings.
+not cleared by cfg_rst_n alone. While an apply's copy is due, from the
+cfg_clk edge that takes the APPLY write until the holding set has taken it, a
+cfg reset clears the configuration registers only after the copy, so it
+cannot mix new and default settings.
 
 Resets
 ~~~~~~

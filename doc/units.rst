@@ -107,7 +107,9 @@ Core side to crossing
    * - ``core_cfg_waiting``, ``mc_requests_ahead``, ``rw_requests_ahead``
      - in, out, out
      - a new core copy waits; the MC or RW port still holds requests that
-       were queued when it came, which must enter the walker with the old copy
+       were queued when it came (or, while the ports are closed after a
+       reset, any queued request), which must enter the walker with the old
+       copy
 
 A slot of 32 bytes occupies four consecutive addresses ``4 tag`` to
 ``4 tag + 3`` of a buffer pair. RRB slots 0 to 63 serve MC reads, 64 to 127
