@@ -382,11 +382,11 @@ swap's area (621,271 um2) and the macros (975,323 um2):
   floorplan tool adds tie cells for every constant pin and buffers at the
   ports (about 16,000 um2 that the estimate leaves out, as on the L);
 - the spare pool's cap is 52.98% of the core less the floorplan's cells.
-  The groups are placed for a reach 15 um shorter than the one they are
+  The groups are placed for a reach 30 um shorter than the one they are
   held to, because the tree, repair and the ECO add cells after the pool
-  is placed. With release 3.5's RTL the cap leaves 8,794 um2, and the reach
-  grows to 240 um for 40 groups; the distance map then holds the final
-  layout to 255 um.
+  is placed. With release 3.6's RTL the cap leaves 10,891 um2, and the
+  reach grows to 205 um for 50 groups; the distance map then holds the
+  final layout to 235 um.
 
 The data flows from left to right. Widths in um from the left of the core:
 
@@ -553,7 +553,10 @@ read branch than their capture flops, by an offset of about 0.2 to 0.4 ns.
 After the tree is built, a two-port read clock whose read paths have less
 than 0.2 ns of setup slack (estimated parasitics) moves up its branch one
 buffer net at a time until they have it, never onto the clock gate's own
-output.
+output. The clock-slew repair that follows can split the net that the pins
+joined and put the capture flops' part of the branch behind one or two more
+buffers. On the L of release 3.6 the offset is therefore 0.57 ns at the slow
+corner and 0.26 ns at the fast one.
 At 7.5 ns the macro's read access leaves no room for the capture flop's
 setup (see SRAM capture margins), and the offset gives that path its setup
 margin. The clock script finds these two pins by query. The skew target
@@ -803,12 +806,12 @@ the 14 control units normally has a group of its own. Where those groups
 alone exceed the cap, a control unit within the reach of an earlier unit's
 group shares it.
 
-The mended RTL of release 3.5 takes 52.92% of the L's core at the
-floorplan, so the L's pool holds 5 groups, 4 of them at control units that
-share them, at a reach of 835 um (1,134 um2). R's core leaves room for 40
-groups, 14 at control units, at 240 um (8,794 um2). ``make check``
-(starting utilization) and ``make spare-map`` (reach of a free spare flop)
-measure them.
+The RTL of release 3.6 takes 52.86% of the L's core at the floorplan, so
+the L's pool holds 17 groups, 14 of them at control units, at a reach of
+485 um (3,774 um2), and its distance map holds the final layout to 500 um
+(a 15 um margin). R's core leaves room for 50 groups, 14 at control units,
+at 205 um (10,883 um2). ``make check`` (starting utilization) and
+``make spare-map`` (reach of a free spare flop) measure them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1110,7 +1113,7 @@ fast corner (1.32 V, -55 C) is about 0.3 ns at sharp slews (``B_ADDR``),
 which the offset largely covers. The capture hold at the fast corner keeps
 a wide margin, because the least access there is 2.35 ns (``B_DOUT``,
 falling output), 2.24 ns with the early derate, against an offset of at most
-0.4 ns and the flop's hold. The offset that the tree gives is read from
+0.4 ns at the fast corner and the flop's hold. The offset that the tree gives is read from
 ``make clock-report``, and the slack of the capture and of the B-side inputs
 in both modes and at both corners from sign-off.
 
