@@ -36,16 +36,17 @@ least the slack that it has at 133 MHz, while hold is the same
   the abstract LEF are release 1.0's, and the hand-off checks compare them
   with release 1.0's layout, so the chip's floorplan does not change;
 - the function at the ports is the one that *Adrastea-MIF interface*
-  specifies. Release 3.5 mends seven defects against it in the RTL, with no
-  change of port, register or reset value;
+  specifies. Release 3.6 mends nine defects against it in the RTL since
+  release 3.4 (seven in release 3.5 and two in 3.6), with no change of port,
+  register or reset value;
 - the spare-cell pool stays in the base layers for a later metal change;
 - the GDS, the netlists, the SPEF, the timing views, the SDC files and the
-  scan description are issued again from the release 3.5 layout. The SDC
+  scan description are issued again from the release 3.6 layout. The SDC
   files of both modes are written at 7.5 ns, and the timing views are at
   133 MHz (see Hand-off views for the 115 MHz grade).
 
-Figures below come from the release 3.5 layout and its runs
-(*Release 3.5*, ``runs/release-3.5.rst``), unless they are marked with an
+Figures below come from the release 3.6 layout and its runs
+(*Release 3.6*, ``runs/release-3.6.rst``), unless they are marked with an
 earlier release.
 
 Outline and pins
@@ -126,13 +127,13 @@ gives:
      - average current, busiest window
      - largest current into one feed point (window)
    * - ``VDD``
-     - 18.842 mA
-     - 25.573 mA
-     - 0.472 mA, at (747.18, 150.00) um
+     - 18.703 mA
+     - 25.364 mA
+     - 0.386 mA, at (1,200.78, 150.00) um
    * - ``VSS``
-     - 18.842 mA
-     - 25.573 mA
-     - 0.474 mA, at (784.98, 148.65) um
+     - 18.703 mA
+     - 25.364 mA
+     - 0.377 mA, at (1,162.98, 148.65) um
 
 The busiest window is the traffic part of the workload, from the end of the
 SDRAM power-up sequence to the end of the run, with core_clk at 7.5 ns; at
@@ -144,7 +145,7 @@ kit gives no peak or RMS limit, and none was judged.
 
 The block's own wires were judged against the kit's electromigration limits,
 derated to 125 C (*Adrastea-MIF plan*, Current-density limits): the worst
-ratio is 0.605 (a Metal1 rail of VSS); the worst clock net is at 0.384 and the worst signal net at 0.103. The chip's TopMetal2, its TopVia2
+ratio is 0.634 (a Metal1 rail of VSS); the worst clock net is at 0.393 and the worst signal net at 0.132. The chip's TopMetal2, its TopVia2
 and its pads were not judged.
 
 Clocks
@@ -179,31 +180,31 @@ tree. The delays belong to the layout, so they are the same in both grades:
      - fast (ns)
    * - ``core_clk`` and cfg_clk
      - func
-     - 1.617 to 1.782
-     - 1.045 to 1.154
-     - 0.703 to 0.791
+     - 1.663 to 2.069
+     - 1.081 to 1.366
+     - 0.730 to 0.958
    * - ``mem_clk``
      - func
-     - 1.539 to 1.641
-     - 1.002 to 1.073
-     - 0.692 to 0.745
+     - 1.444 to 1.534
+     - 0.944 to 1.007
+     - 0.654 to 0.721
    * - ``scan_clk``, core tree
      - shift
-     - 1.770 to 1.935
-     - 1.136 to 1.245
-     - 0.766 to 0.855
+     - 1.826 to 2.232
+     - 1.178 to 1.464
+     - 0.797 to 1.024
    * - ``scan_clk``, mem tree
      - shift
-     - 1.691 to 1.793
-     - 1.095 to 1.166
-     - 0.756 to 0.809
+     - 1.605 to 1.695
+     - 1.041 to 1.104
+     - 0.720 to 0.787
 
-The skew is at most 0.165 ns in the core tree and 0.102 ns in the mem tree,
-and the latest register sees its clock 1.935 ns after the port (shift,
+The skew is at most 0.406 ns in the core tree and 0.090 ns in the mem tree,
+and the latest register sees its clock 2.232 ns after the port (shift,
 slow). The timing views carry the latencies of this layout. The chip should
 balance its clock to the block's ports against these figures, or time with
-the views. The read clock pins of the two RRB macros are clocked 0.31 ns
-(slow) to 0.14 ns (fast) ahead of their capture flops on purpose, which is
+the views. The read clock pins of the two RRB macros are clocked 0.57 ns
+(slow) to 0.26 ns (fast) ahead of their capture flops on purpose, which is
 inside the block and needs nothing from the chip.
 
 Resets
@@ -338,8 +339,8 @@ an output, and the router's timer takes its early arrival less the common
 path pessimism. The second reads every output budget tighter than sign-off,
 by the register's early to late spread less that credit (about 60 ps at the
 fast corner), so it errs on the safe side. The check therefore runs in
-sign-off's timer. On the release 3.5 layout it gives the L's files within
-0.7 ps of sign-off's worst slacks in both modes at both corners.
+sign-off's timer. On the release 3.6 layout it gives the L's files within
+1.5 ps of sign-off's worst slacks in both modes at both corners.
 
 The SDC files of both modes are written at 7.5 ns, with ``core_period`` as
 the documented variable for the 115 MHz grade. It must be set before a file
@@ -491,22 +492,22 @@ its pins among them. The notch holds no fill of the block.
 
 The chip must still fill TopMetal2 over the block, the notch with the clock
 and reset unit, and the 5 um band inside the outline. It must also bring the
-die's global Activ density to the kit's 35% minimum. The block reaches 32.33%,
+die's global Activ density to the kit's 35% minimum. The block reaches 32.42%,
 because its rows hold plain filler cells without Activ, and the two 800 um
 windows at the notch corner, whose part in the block is only the pin channels
-along the notch, hold 20.82% and 9.68% Activ over the outline. At the chip
+along the notch, hold 19.90% and 10.15% Activ over the outline. At the chip
 these windows lie mostly over the clock and reset unit.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         29.04            32.33
-GatPoly       17.29            19.28
-Metal1        25.35            37.51
-Metal2        16.81            35.70
-Metal3        19.84            37.07
-Metal4        18.99            43.50
-Metal5         9.71            48.06
+Activ         29.04            32.42
+GatPoly       17.29            19.23
+Metal1        25.35            37.57
+Metal2        16.81            35.45
+Metal3        19.84            36.88
+Metal4        18.99            43.72
+Metal5         9.71            47.99
 TopMetal1      8.26            48.07
 TopMetal2      0.00             0.00
 ============  ===============  ===============
