@@ -14,8 +14,8 @@ The views of R are written by ``make VARIANT=R handoff`` into
 ``build/r/handoff``. Their file names are those of the L's views
 (``adrastea_mif.lef``, ``adrastea_mif.gds`` and so on), because the macro is
 ``adrastea_mif`` on both chips; keep the two chips' view sets in folders of
-their own. Figures below come from R's release 3.5 layout and its runs
-(*Release 3.5*, ``runs/release-3.5.rst``), unless marked with an earlier
+their own. Figures below come from R's release 3.6 layout and its runs
+(*Release 3.6*, ``runs/release-3.6.rst``), unless marked with an earlier
 release.
 
 Outline and pins
@@ -88,7 +88,7 @@ TopMetal2 straps should cross the TopMetal1 straps and be joined to them by
 TopVia2 at every crossing. Sign-off judged the block's static IR drop at
 the slow corner fed at the crossings of TopMetal2 straps every 150 um in y
 with the TopMetal1 straps (``signoff/adrastea_mif_r.power.toml``, written
-from R's final layout): 0.062% of VDD and 0.046% of VSS at 15.70 mW on the
+from R's final layout): 0.054% of VDD and 0.052% of VSS at 15.99 mW on the
 workload at 133 MHz, of the 3% a rail that the specification allows for the
 chip and the block together. The figure holds only for a TopMetal2 pitch of
 150 um or less, and the chip's own drop to the crossings adds to it.
@@ -108,13 +108,13 @@ at the slow corner (125 C), ``make em`` on R's handed-over layout gives:
      - average current, busiest window
      - largest current into one feed point (window)
    * - ``VDD``
-     - 18.680 mA
-     - 25.448 mA
-     - 0.287 mA, at (747.18, 449.68) um
+     - 18.794 mA
+     - 25.616 mA
+     - 0.289 mA, at (595.98, 449.68) um
    * - ``VSS``
-     - 18.680 mA
-     - 25.448 mA
-     - 0.290 mA, at (709.38, 450.00) um
+     - 18.794 mA
+     - 25.616 mA
+     - 0.298 mA, at (558.18, 450.00) um
 
 The busiest window is the traffic part of the workload, from the end of the
 SDRAM power-up sequence to the end of the run, with core_clk at 7.5 ns; at
@@ -126,7 +126,7 @@ kit gives no peak or RMS limit, and none was judged.
 
 The block's own wires were judged against the kit's electromigration limits,
 derated to 125 C (*Adrastea-MIF plan*, Current-density limits): the worst
-ratio is 0.676 (a Metal1 rail of VDD); the worst clock net is at 0.462 and the worst signal net at 0.135. The chip's TopMetal2, its TopVia2
+ratio is 0.794 (a Metal1 rail of VSS); the worst clock net is at 0.430 and the worst signal net at 0.103. The chip's TopMetal2, its TopVia2
 and its pads were not judged.
 
 Clock entry and insertion
@@ -151,27 +151,27 @@ shares the core tree:
      - fast (ns)
    * - ``core_clk`` and cfg_clk
      - func
-     - 1.667 to 1.833
-     - 1.100 to 1.227
-     - 0.756 to 0.876
+     - 1.736 to 1.942
+     - 1.133 to 1.264
+     - 0.781 to 0.897
    * - ``mem_clk``
      - func
-     - 1.473 to 1.584
-     - 0.969 to 1.051
-     - 0.679 to 0.756
+     - 1.573 to 1.671
+     - 1.032 to 1.108
+     - 0.719 to 0.783
    * - ``scan_clk``, core tree
      - shift
-     - 1.792 to 1.958
-     - 1.175 to 1.302
-     - 0.809 to 0.929
+     - 1.866 to 2.072
+     - 1.211 to 1.342
+     - 0.836 to 0.952
    * - ``scan_clk``, mem tree
      - shift
-     - 1.598 to 1.710
-     - 1.045 to 1.127
-     - 0.733 to 0.810
+     - 1.703 to 1.800
+     - 1.109 to 1.185
+     - 0.774 to 0.838
 
-The skew is at most 0.166 ns in the core tree and 0.111 ns in the mem tree,
-and the latest register sees its clock 1.958 ns after the port (shift,
+The skew is at most 0.205 ns in the core tree and 0.098 ns in the mem tree,
+and the latest register sees its clock 2.072 ns after the port (shift,
 slow). The timing views carry the latencies of this layout. Balance the
 chip's clocks to the block's ports against these figures, or time with the
 views. As on the L, the read clock pins of the two RRB macros are clocked
@@ -196,7 +196,7 @@ Constraints
 R's SDC files are written and checked as the L's (*Integration notes*,
 Hand-off views). Read in sign-off's own
 timer with R's routed netlist and SPEF, they give sign-off's worst setup
-and hold slacks within 1.9 ps in both modes at the slow and fast corners. The tightest output budget at the fast corner is that of the
+and hold slacks within 2.0 ps in both modes at the slow and fast corners. The tightest output budget at the fast corner is that of the
 ME port's outputs (3.9 ns after the core_clk arrival at the reference
 register, worst at ``me_rsp_valid``). A timer that takes the reference
 register's early arrival as the capture edge, less the common path
