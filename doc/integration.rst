@@ -514,7 +514,7 @@ TopMetal2      0.00             0.00
 
 The densities are taken over the L outline (3,140,305 um2), not its bounding
 box, by ``make fill-density``, which also gives the lowest and highest
-window of each layer (the kit's density deck read 32.35% for Activ).
+window of each layer (the kit's density deck read 32.44% for Activ).
 
 Timing with fill. The signed-off layout and its filled copy were extracted
 alike with the router's extraction, which sees the fill, and timed with the

@@ -274,19 +274,19 @@ for the L. The LEF's obstructions cover the metal fill.
 
 The chip must still fill TopMetal2 over the block and the 5 um band inside
 the outline, and bring the die's global Activ density to the kit's 35%
-minimum, since R reaches 32.83%. Every 800 um window of R meets the kit's
+minimum, since R reaches 32.80%. Every 800 um window of R meets the kit's
 window rules.
 
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         28.48            32.83
-GatPoly       16.60            19.23
-Metal1        25.40            37.57
-Metal2        16.88            35.60
-Metal3        20.10            36.79
-Metal4        19.43            43.69
-Metal5         9.55            48.96
+Activ         28.48            32.80
+GatPoly       16.60            19.25
+Metal1        25.40            37.56
+Metal2        16.88            35.77
+Metal3        20.10            37.07
+Metal4        19.43            43.60
+Metal5         9.55            48.82
 TopMetal1      8.26            48.04
 TopMetal2      0.00             0.00
 ============  ===============  ===============
