@@ -519,19 +519,19 @@ window of each layer (the kit's density deck read 32.44% for Activ).
 Timing with fill. The signed-off layout and its filled copy were extracted
 alike with the router's extraction, which sees the fill, and timed with the
 hand-off SDC files (``make fill-timing``). The worst slacks moved by at most
-37 ps in func and 15 ps in shift, and every check keeps a positive slack:
+30 ps in func and 56 ps in shift, and every check keeps a positive slack:
 
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.240     0.243      +2.9
-func    slow    hold   0.192     0.230      +37.2
-func    fast    setup  2.651     2.622      -28.6
-func    fast    hold   0.066     0.082      +16.9
-shift   slow    setup  6.494     6.480      -14.6
-shift   slow    hold   0.294     0.281      -12.9
-shift   fast    setup  7.078     7.072      -6.0
-shift   fast    hold   0.092     0.083      -8.3
+func    slow    setup  0.421     0.429      +7.2
+func    slow    hold   0.193     0.223      +29.5
+func    fast    setup  2.665     2.640      -25.0
+func    fast    hold   0.068     0.077      +8.8
+shift   slow    setup  5.676     5.620      -55.8
+shift   slow    hold   0.242     0.237      -4.9
+shift   fast    setup  6.745     6.723      -22.0
+shift   fast    hold   0.073     0.070      -2.5
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill, as signed
