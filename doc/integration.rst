@@ -501,13 +501,13 @@ these windows lie mostly over the clock and reset unit.
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         29.04            32.42
-GatPoly       17.29            19.23
-Metal1        25.35            37.57
-Metal2        16.81            35.45
-Metal3        19.84            36.88
-Metal4        18.99            43.72
-Metal5         9.71            47.99
+Activ         29.16            32.42
+GatPoly       17.26            19.23
+Metal1        25.50            37.57
+Metal2        16.88            35.45
+Metal3        19.98            36.88
+Metal4        19.04            43.72
+Metal5         9.50            47.99
 TopMetal1      8.26            48.07
 TopMetal2      0.00             0.00
 ============  ===============  ===============
