@@ -431,36 +431,36 @@ func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.175 (``me_req_frame[1]``), median 0.066
+     - 0.028 to 0.221 (``rw_data[63]``), median 0.050
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.030
+     - 0.031
    * - ``mem_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.031
+     - 0.032
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.028
+     - 0.029
    * - outputs (307)
-     - 0.75 ns, and 0.30 to 4.80 pF
+     - 0.75 ns, and 0.30 to 2.40 pF
      - 0.020 pF
-     - 0.040 to 0.665 (``sdram_dq_o[29]``)
+     - 0.047 to 0.659 (``sdram_dq_o[29]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 195 outputs,
-0.60 pF on 71, 1.20 pF on 29, 2.40 pF on 11 and 4.80 pF on 1). The
+``max_capacitance`` of the cell that drives it (0.30 pF on 202 outputs,
+0.60 pF on 65, 1.20 pF on 25 and 2.40 pF on 15). The
 transition limit is reached first on every output. With the slowest input
-edge in the slow view, ``sdram_dq_o[29]`` reaches 0.75 ns at about 0.034 pF
-of load outside the block, ``sdram_dq_o[31]`` at 0.046 pF and every other
-output at 0.065 pF or more, so the chip's wire and pad on these SDRAM pins
-must stay under that.
+edge in the slow view, ``sdram_dq_o[29]`` reaches 0.75 ns at about 0.035 pF
+of load outside the block, ``sdram_ba[0]`` at 0.052 pF, ``sdram_addr[12]`` at
+0.055 pF and every other output at 0.066 pF or more, so the chip's wire and
+pad on these SDRAM pins must stay under that.
 
 The views' clock and delay tables reach 0.749 ns of input transition. The
 setup and hold tables of a data input end between 0.641 and 0.750 ns. In the
-slow view one input (a ``me_req_x`` bit) ends under 0.7 ns, so a transition
+slow view four inputs (``rw_data`` bits) end under 0.7 ns, so a transition
 between a table's end and the limit is extrapolated there.
 ``make view-limits-check`` holds every view to the constraints' limits.
 
