@@ -226,7 +226,7 @@ in func and shift.
    * - data inputs (263)
      - 0.75 ns
      - ``sg13g2_buf_4``
-     - 0.028 to 0.234 (``sdram_dq_i[6]``), median 0.069
+     - 0.028 to 0.235 (``sdram_dq_i[4]``), median 0.072
    * - ``core_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
@@ -234,29 +234,28 @@ in func and shift.
    * - ``mem_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.028
+     - 0.029
    * - ``scan_clk``
      - 0.2 ns
      - ``sg13g2_buf_8``
-     - 0.027
+     - 0.026
    * - outputs (307)
      - 0.75 ns, and 0.30 to 2.40 pF
      - 0.020 pF
-     - 0.044 to 0.651 (``sdram_dq_o[13]``)
+     - 0.042 to 0.640 (``sdram_dq_o[13]``)
 
 In the views each output keeps ``max_transition`` 0.75 ns and the
-``max_capacitance`` of the cell that drives it (0.30 pF on 221 outputs,
-0.60 pF on 67, 1.20 pF on 18 and 2.40 pF on 1), and the transition limit is
+``max_capacitance`` of the cell that drives it (0.30 pF on 211 outputs,
+0.60 pF on 56, 1.20 pF on 13 and 2.40 pF on 27), and the transition limit is
 reached first on every output. The SDRAM data outputs leave the least room.
 With the slowest input edge in the slow view, ``sdram_dq_o[13]`` reaches
-0.75 ns at about 0.036 pF of load outside the block, and six outputs in all
-(``sdram_dq_o[8]``, ``[9]`` and ``[14]`` at 0.041 to 0.042 pF among them)
-under 0.05 pF, so the chip's wire and pad on these bits must stay under
-that.
+0.75 ns at about 0.038 pF of load outside the block and ``sdram_dq_o[15]``
+at 0.045 pF, the two outputs under 0.05 pF, so the chip's wire and pad on
+these bits must stay under that.
 
 The views' clock and delay tables reach 0.749 ns of input transition. In the
-slow view the setup and hold tables of 4 inputs (one ``mc_req_mbx``, one
-``mc_req_pair`` and two ``sdram_dq_i`` bits) end under 0.7 ns, and every
+slow view the setup and hold tables of 4 inputs (one ``mc_req_pair``, one
+``me_req_mby`` and two ``sdram_dq_i`` bits) end under 0.7 ns, and every
 other one nearer the limit, so a transition between a table's end and the
 limit is extrapolated at those pins.
 
@@ -280,13 +279,13 @@ window rules.
 ============  ===============  ===============
 Layer         Global before %  Global after %
 ============  ===============  ===============
-Activ         28.48            32.80
-GatPoly       16.60            19.25
-Metal1        25.40            37.56
-Metal2        16.88            35.77
-Metal3        20.10            37.07
-Metal4        19.43            43.60
-Metal5         9.55            48.82
+Activ         28.45            32.80
+GatPoly       16.62            19.25
+Metal1        25.36            37.56
+Metal2        16.92            35.77
+Metal3        20.11            37.07
+Metal4        19.38            43.60
+Metal5         9.64            48.82
 TopMetal1      8.26            48.04
 TopMetal2      0.00             0.00
 ============  ===============  ===============
@@ -298,14 +297,14 @@ positive slack:
 ======  ======  =====  ========  =========  =========
 Mode    Corner  Check  Final ns  Filled ns  Change ps
 ======  ======  =====  ========  =========  =========
-func    slow    setup  0.200     0.206      +6.4
-func    slow    hold   0.146     0.176      +29.2
-func    fast    setup  2.691     2.677      -13.7
-func    fast    hold   0.066     0.068      +2.4
-shift   slow    setup  6.286     6.251      -35.5
-shift   slow    hold   0.278     0.293      +15.1
-shift   fast    setup  7.006     6.991      -15.0
-shift   fast    hold   0.066     0.071      +4.1
+func    slow    setup  0.243     0.242      -0.3
+func    slow    hold   0.192     0.218      +26.8
+func    fast    setup  2.451     2.436      -14.7
+func    fast    hold   0.069     0.082      +13.2
+shift   slow    setup  6.312     6.280      -31.9
+shift   slow    hold   0.323     0.317      -6.1
+shift   fast    setup  7.002     6.989      -13.0
+shift   fast    hold   0.086     0.097      +11.3
 ======  ======  =====  ========  =========  =========
 
 The hand-off SPEF and views are those of the layout without fill.
