@@ -281,6 +281,26 @@ path class that each buffer serves.
      - 1.48%
      - 58.1 / 7,083.4 / 215.9 / 3,741.3 (0 on a gate enable)
      - release-3.5.rst
+   * - the L, release 3.6 layout (``c8e1434``)
+     - sign-off
+     - +0.444 / 0
+     - +0.065
+     - 0
+     - 0 (router and sign-off)
+     - 746,430
+     - 1.79%
+     - 814.7 / 7,849.1 / 270.3 / 4,418.1 (0 on a gate enable)
+     - release-3.6.rst
+   * - R, release 3.6 layout (``c8e1434``)
+     - sign-off
+     - +0.248 / 0
+     - +0.068
+     - 0
+     - 0 (router and sign-off)
+     - 743,997
+     - 1.67%
+     - 246.8 / 7,538.8 / 203.2 / 4,396.3 (7.3 on a gate enable)
+     - release-3.6.rst
 
 The testbench's first integration is recorded in testbench-first.rst, the
 surviving mutants of 274ba3b in mutants.rst, the hand-off views in
@@ -293,4 +313,4 @@ are in release-3.1.rst and mutants.rst.
 Release 3.4 changed no layout either; its sign-off runs of both layouts and
 the current-density check (``make em``) are in release-3.4.rst. Release 3.5's
 RTL mends, the reset-domain crossing check and both new layouts are in
-release-3.5.rst.
+release-3.5.rst, and release 3.6's two mends and layouts in release-3.6.rst.
