@@ -187,6 +187,8 @@ The bench has no `tb/pending`. These stay open:
   build to the 0.2 ns limit.
 - Some gates take an enable wider than the register's own load condition
   (`make gate-bench` shows that holding every gate open changes nothing).
+  `make gate-bench` passes no period, so its runs use the bench's default
+  core_clk period of 8.695 ns, not 7.5 ns.
   Sign-off's frozen check compares die and core by their bounding boxes, so
   `make outline-pins` stands in for the L and the supplies.
 - The SPEF comes from one set of extraction rules, and the testbench cannot
